@@ -1,0 +1,153 @@
+=============================================
+Transmit-receive sequencer design review
+=============================================
+
+.. sectnum::
+   :depth: 1
+
+Findings
+========
+
+The plan was reviewed before design work against the requirements alone. Concrete cases were
+worked through it step by step (area and pin counts against the floorplan, budgets across
+boundaries and corners, the clock and power plans and the hazards of the design), and only faults
+shown by a failing case were kept. The plan was then fixed. Two further cases, CASE-1 and
+CASE-2, were found while settling the micro-architecture and were fixed in the same way.
+
+The findings are listed below. A row names the testbench run (``+test=NAME``) or the sign-off
+check that covers it, and stays open until that run or check exists and passes. Any later change
+to the architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Entry 0 is a therapy burst on pattern 0 with three repeats and entry 1 an imaging firing
+       on pattern 1. The next reload started during repeat 1, so repeats 2 and 3 fired pattern 1.
+     - high
+     - The next entry's reload starts only after the strobe of the current entry's last repeat.
+     - ``+test=interleave``
+     - open
+   * - R2
+     - An element crossed its allowance during an imaging firing that followed a therapy burst.
+       The report came while the current entry was imaging and was dropped, so the next therapy
+       burst kept its full count.
+     - medium
+     - Any report between one therapy strobe and the next shortens the next therapy burst.
+     - ``+test=cutoff``
+     - open
+   * - R3
+     - One 32-bit schedule word left 18 bits for repeats and interval, at most 262,143 cycles,
+       while a 1,000-cycle therapy burst at 150 cycles per half lasts 300,000 cycles and the
+       longest firing 587,265.
+     - medium
+     - Two words per entry (0x2000 to 0x203F) with a 24-bit interval in clk cycles.
+     - ``+test=registers``, ``+test=longest``
+     - open
+   * - R4
+     - From a random start about a quarter of the drive pairs hold ``11``, and the pipelined reset
+       clears the drive bank only after three clk edges, or never while clk is stopped.
+     - high
+     - Each drive bit passes a gate that is open only while the other bit of its pair is 0 and
+       ``test_mode`` is 0.
+     - ``+test=reset_clk``, ``+test=reset_both``, on RTL and netlists
+     - open
+   * - R5
+     - A table write waited behind a reload, ``reg_rst_n`` was pulsed for 4 ``reg_clk`` cycles
+       and the master then read ``STATUS``. The old write executed about 28 cycles later, and
+       its acknowledge answered the read.
+     - high
+     - The clk side drops an ungranted access when the request level falls, finishes a granted
+       one in fixed time and acknowledges only a level still high. The ``reg_clk`` side raises a
+       new level only after seeing the acknowledge low. The minimum reset length covers this.
+     - ``+test=reset_reg``
+     - open
+   * - R6
+     - The kit's model of the SRAM ORs new data into the stored word and starts unknown, so an
+       entry never loses a 1 and March C- fails every bit of every macro with no fault.
+     - high
+     - The project's own model of the macro, in which a write replaces the word, with a stuck-at
+       hook, named as the macro's model for sign-off.
+     - ``+test=registers``, ``+test=bist``
+     - open
+   * - R7
+     - A read that completed as ``rst_n`` asserted was acknowledged with 0x00000000, because the
+       acknowledge already in the synchronizer arrived after the reset cleared the read-data
+       register.
+     - medium
+     - The specification gives the edge from which ``csr_ack`` is low after each reset. The
+       read-data register has no reset and loads only when an access completes.
+     - ``+test=reset_clk``
+     - open
+   * - R8
+     - A BIST run started during a running schedule took all SRAMs in mid-reload and left them
+       at zero. The reload resumed and fired a partial aperture.
+     - medium
+     - BIST starts only with the schedule stopped and the reload idle, is refused and flagged
+       otherwise, and leaves the schedule disarmed.
+     - ``+test=bist``
+     - open
+   * - R9
+     - Sign-off needs a buffer at each switching port. With the tiles flush against the south,
+       west and east edges, no row could hold the buffers of the 2,562 ``drv_out``, ``rx_in``
+       and ``rx_out`` ports.
+     - high
+     - A 5 um standard-cell strip between the tile row and those edges. The top grows to about
+       640 x 305 um.
+     - electrical on ``trs_top``, floorplan check
+     - open
+   * - R10
+     - With a tile insertion delay of about 250 ps at SS inside each top port path, ``rx_out``
+       needs 1.05 x (250 + 150) = 420 ps against 377 ps, and tile north inputs miss hold at FF
+       by about 49 ps.
+     - high
+     - A tile insertion target, and a top tree that clocks each tile pin early by it, so that
+       top registers, SRAM clock pins and tile registers share one arrival.
+     - timing on ``trs_top``, flat timing script
+     - open
+   * - R11
+     - Bump rows and columns alternate VDD and VSS, so one M8 or M9 strap under a row or column
+       touches both nets.
+     - medium
+     - A VDD and a VSS strap side by side under each bump column (M9) and row (M8). Each pad
+       touches only its own net's strap, and the feed points lie on that strap.
+     - grid, ir and lvs on ``trs_top``
+     - open
+   * - Minor
+     - ``test_mode`` forced ``ilk_out`` low although every drive is held off in that mode.
+     - low
+     - ``test_mode`` forces ``ilk_out`` high.
+     - scan shift simulation
+     - open
+   * - CASE-1
+     - The pulse generator drove each phase for ``width`` cycles, so ``width`` set the carrier
+       frequency of each element instead of its amplitude, and elements of one firing ran at
+       different frequencies and burst lengths.
+     - high
+     - Each schedule entry carries a half-period H, sent with the strobe. All elements share
+       the carrier 2H and the burst length, and ``width`` is the on-time within each half.
+     - ``+test=reload_fire``, ``+test=longest``, ``+test=workload``
+     - open
+   * - CASE-2
+     - After a reset of one domain alone, the ``reg_clk`` side raised a new request at once, and
+       the clk side's acknowledge of an access from before the reset answered it. The new access
+       was acknowledged with stale data and never executed.
+     - high
+     - The request level stays low for at least 3 ``reg_clk`` cycles and rises only while the
+       acknowledge is seen low. The clk side acknowledges only while it sees the level high.
+     - ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both``
+     - open
+
+Notes
+=====
+
+Two points were checked and showed no fault. The SRAMs' 50 ps hold time needs about 1,100 hold
+buffers at FF, which fit beside the SRAM pin edges where room is kept for them. Peak power is taken
+at full width, and the case of width 1, where the drives toggle fastest, is recorded as well.

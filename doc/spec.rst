@@ -1,0 +1,856 @@
+========================================
+Transmit-receive sequencer specification
+========================================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+The transmit-receive sequencer fires the 1,024 elements of a spiral-array therapy-imaging probe
+and carries the receive beamformer's 256-bit sample bus across the element row. It is built in
+the ASAP7 kit for a 1.5 GHz clock, in two levels. The tile, ``trs_tile``, holds ``CHANNELS``
+element channels. It is hardened once and placed eight times in a west-east row. The top,
+``trs_top``, holds the eight tiles, eight pattern SRAMs, the sequencer with its schedule, the
+reload engine, the register port, the memory BIST and the spine that feeds the tiles from the
+north.
+
+The two levels are listed below.
+
+=====  ============  ====================  =============  =========================================
+Level  Module        Instances             Planned cells  Contents
+=====  ============  ====================  =============  =========================================
+tile   ``trs_tile``  8 (``u_tile[0..7]``)  36,000         channels, receive stage, spine entry,
+                                                          drive bank
+top    ``trs_top``   1                     25,000         sequencer, schedule, reload engine, table
+                                                          port, BIST, register port, spine stations
+=====  ============  ====================  =============  =========================================
+
+A firing starts with a fire strobe from the sequencer. Each channel swaps its shadow entry into
+its active entry, waits its firing delay and then drives its element's bipolar pulser with a
+burst whose carrier period and length come from the schedule and whose on-time comes from the
+pattern. While a firing runs, the reload engine copies the next pattern from its SRAM into the
+shadow entries at one 128-bit word (four elements) per cycle. A leaky accumulator in each channel
+cuts an element that exceeds its duty allowance, and the sequencer shortens the next therapy
+burst when any element was cut. Tables and schedule are loaded through a request and acknowledge
+register port on a separate 200 MHz clock. Ports, registers and the outcome of concurrent requests
+are given in the interface specification.
+
+Function
+========
+
+Patterns and elements
+---------------------
+
+A pattern holds one 32-bit entry per element. Its fields are listed below.
+
+=============  =======  =================================================================
+Field          Bits     Meaning
+=============  =======  =================================================================
+``delay``      [15:0]   firing delay D, in clk cycles from the swap to the first drive
+``width``      [23:16]  on-time W, in clk cycles, within each half of the carrier period
+``allowance``  [31:24]  duty allowance A, the element is cut above A x 256 counted cycles
+=============  =======  =================================================================
+
+Pattern entries are stored four to a 128-bit SRAM word. Entry ``e`` lies in word ``w = e / 4``,
+lane ``l = e % 4``, bits ``[32l+31:32l]``. Word ``w`` is sent to tile ``t = w / (CHANNELS/4)``
+with local group index ``g = w % (CHANNELS/4)``, and lane ``l`` loads channel ``4g + l`` of that
+tile. The entry index is therefore the element index ``t * CHANNELS + 4g + l``, and a reload
+sends words 0 to ``2 * CHANNELS - 1`` only. Element ``e`` drives ``drv_out[2e+1:2e]``. Bit ``2e``
+is the positive phase (pair value ``01``) and bit ``2e+1`` the negative phase (``10``). The
+pair ``00`` is idle and ``11`` is never driven. Element 0 is at the west end of the row.
+
+Channel
+-------
+
+A channel (``trs_channel``) holds the registers below. The cluster around it holds the firing's
+cycle count N and half-period H, captured with the fire strobe.
+
+=============  ====  ======  ===========================================
+Register       Bits  Reset   Function
+=============  ====  ======  ===========================================
+shadow entry   32    none    loaded from the reload bus
+active entry   16    none    ``width`` and ``allowance``, loaded on fire
+state          2     IDLE    IDLE, WAIT (delay count) or PULSE
+delay counter  16    0       loaded with ``delay`` on fire
+phase counter  8     0       position within the current half-period
+polarity       1     0       positive or negative half
+cycle counter  10    0       carrier periods remaining
+accumulator    16    0       leaky count of driven cycles
+cut            1     0       element forced idle by the accumulator
+drive          2     ``00``  drive register, feeds the tile's drive bank
+=============  ====  ======  ===========================================
+
+Edges are numbered as rising clk edges. Edge F is the edge at which the sequencer's strobe
+register loads 1, so ``trig_out`` is high in the one cycle that follows F. The strobe reaches
+all channels in the same edge, L = F + 4. The timeline of one element, with D, W, H and N as
+above, is given below.
+
+===============  ========================================================================
+Edge             Event
+===============  ========================================================================
+F                sequencer strobe register high, with N and H beside it
+F + 1            spine station registers
+F + 2            tile entry registers
+F + 3            cluster fire register, N and H captured
+F + 4 (L)        active entry loaded from shadow, delay counter loaded with D, state WAIT
+F + 5 + D        drive register first non-idle
+F + 6 + D        ``drv_out`` first non-idle (after the drive bank register)
+F + 6 + D + 2HN  ``drv_out`` idle again, channel IDLE
+===============  ========================================================================
+
+The burst on ``drv_out`` lasts 2HN cycles. Counting j from 0 for the cycle after edge
+F + 6 + D, the pair in cycle j depends on the position q = j mod 2H as listed below, with
+M = min(W, H).
+
+===============  ======
+Position q       Pair
+===============  ======
+0 <= q < M       ``01``
+M <= q < H       ``00``
+H <= q < H + M   ``10``
+H + M <= q < 2H  ``00``
+===============  ======
+
+All elements of a firing therefore share the carrier period 2H and the burst length, while W
+sets only the on-time within each half and so the amplitude that the pulser delivers. A width of
+H or more gives full halves. W = 0, N = 0 or H = 0 gives no pulse, and the channel returns to
+IDLE. N is the cycle count sent with the strobe, which for a therapy burst may be shortened
+(see the sequencer below).
+
+A strobe always restarts the channel at edge L, also while it still pulses, and the old burst is
+abandoned. On ``drv_out`` the old burst is seen until edge F + 6, the pair is ``00`` from edge
+F + 6 for D cycles, and the new burst starts at edge F + 6 + D. The accumulator and the cut are
+not changed by a strobe.
+
+While the cluster's cutoff register is high (``ilk_in`` through the spine), the drive register
+loads ``00``. The delay, phase and cycle counters run on, so the firing's time is not stopped.
+
+Accumulator and cut
+-------------------
+
+Each channel integrates its on-time in a 16-bit accumulator with a leak. The registers are
+updated at each edge by the rules below, where ``on`` is 1 while the drive register is not
+``00``, ``tick`` is the cluster's leak tick and the limit is A x 256.
+
+===========  ===============================================================
+Register     Next value
+===========  ===============================================================
+accumulator  acc + on - (tick and acc /= 0), saturating at 0xFFFF
+cut          1 if acc > limit, else 0 if acc = 0, else unchanged
+drive        ``00`` while cut, cutoff or reset is set, else the burst's pair
+===========  ===============================================================
+
+The accumulator is cleared by reset only. A strobe neither clears it nor releases a cut.
+Let X be the edge after which the accumulator first holds a value above the limit. Then cut is
+set after edge X + 1, the drive register is ``00`` after X + 2 and ``drv_out`` is idle from edge
+X + 3, a cutoff latency of 3 cycles against the requirement of 4. The cut is released only when
+the accumulator has leaked down to 0. If the accumulator is 0 after edge Z, the cut clears after
+Z + 1 and ``drv_out`` can be driven again from edge Z + 3. The element then resumes at the
+current position of its firing, and a cut can therefore hold across any number of strobes. With
+``LEAK_RATE`` 15 there is no leak, and a cut element stays cut until ``rst_n``.
+
+The leak tick comes from a free-running 15-bit prescaler in the tile, cleared by the tile reset.
+For ``LEAK_RATE`` r from 0 to 14 the tick is high when the low r bits of the count are 0, once
+every 2^r cycles. The tick is registered in each cluster, so a channel sees it one cycle after
+the prescaler. ``LEAK_RATE`` 15 gives no tick.
+
+Cluster and tile
+----------------
+
+The tile is made of the parts below.
+
+==============  ================  ====================================================
+Part            Module            Function
+==============  ================  ====================================================
+spine entry     in ``trs_tile``   one register stage for each north input, and the
+                                  output register of ``over_limit``
+clusters        ``trs_cluster``   eight channels, replicated fire, cutoff, reset and
+                                  leak tick registers, N and H, over-limit OR register
+channels        ``trs_channel``   as described above
+leak prescaler  in ``trs_tile``   15-bit counter, tick decode by ``leak_rate``
+drive bank      in ``trs_tile``   one register per drive bit along the south edge,
+                                  then the pair gate
+receive stage   ``trs_rx_stage``  256 data registers and a valid register
+==============  ================  ====================================================
+
+The shadow entries of group g load when the entry-registered ``reload_valid`` is 1 and
+``reload_index`` equals g, through one clock gate per group. The active entries load on the
+cluster fire register through one clock gate per group. The pair gate after the bank registers
+is ``drv_out[2i] = bank[2i] & ~bank[2i+1] & ~test_mode`` and
+``drv_out[2i+1] = bank[2i+1] & ~bank[2i] & ~test_mode``, so a pair cannot show ``11``, even
+before reset has reached the bank. The fire, cutoff and reset registers of the clusters and the
+spine stations are replicated on purpose and must be kept apart through synthesis, because
+merging them undoes the fan-out tree.
+
+Receive bus
+-----------
+
+The beamformer's bus enters tile 0 at the west edge of the top and leaves tile 7 at the east
+edge, with one register stage in each tile and none at the top. Each tile's 256 data registers
+load through clock gates enabled by the incoming ``rx_in_valid`` and hold their value while it is
+0. The valid register is a plain register, reset to 0. The value of ``rx_out_valid`` in cycle
+n + 8 is that of ``rx_in_valid`` in cycle n, and ``rx_out_data`` in cycle n + 8 is the
+``rx_in_data`` of cycle n when that word was valid. Otherwise it holds the last valid word.
+
+Sequencer and schedule
+----------------------
+
+The sequencer (``trs_sequencer``) steps through a 32-entry schedule held in flops. Each entry
+names a pattern, its kind (therapy burst or imaging firing), the cycle count N, the half-period
+H, the repeat count R and the interval between strobes. Field positions are in the interface
+specification. Operation follows these rules:
+
+* The sequencer is idle until ``CTRL.ARM`` is 1 and a rising edge is seen on the registered
+  ``trig_in``. It then starts at entry 0. A rising edge of ``trig_in`` at any other time is
+  ignored.
+* On entering entry k the sequencer latches its fields and requests a reload of its pattern.
+  The first strobe of the entry follows the reload's last SRAM address by at least 2 cycles, so
+  the swap at edge F + 4 comes after the last shadow write at edge c + 5.
+* The entry is fired R + 1 times from the same shadow entries. Strobes are at least
+  ``interval`` cycles apart, also from the last strobe of one entry to the first of the next.
+* After the strobe of the last repeat, the sequencer moves to entry 0 if k >= ``CTRL.LAST``,
+  else to k + 1, latches that entry and starts its reload. The reload therefore runs while the
+  last firing of the previous entry goes on.
+* Schedule words written while the sequencer runs take effect the next time that entry is
+  latched.
+* When ``CTRL.ARM`` is cleared, no further strobe is issued. A reload in progress completes, the
+  firing in progress completes on ``drv_out``, and ``STATUS.RUNNING`` falls when the sequencer is
+  back in its idle state.
+
+With the SRAM free, the reload's first address comes at most 6 cycles after the strobe that ends
+an entry, or after the edge that samples a ``trig_in`` rising edge, and the next strobe comes at
+most 4 cycles after the reload's last address. The strobe spacing at an entry change is therefore
+at least 2 x CHANNELS + 2 and at most max(``interval``, 2 x CHANNELS + 10) cycles, and it equals
+``interval`` whenever ``interval`` is 2 x CHANNELS + 10 or more. Repeats of one entry are exactly
+``interval`` cycles apart, and intervals of 0 and 1 act as 2, because no strobe follows another
+in the next cycle. A start is taken only while no BIST run is in progress. The longest firing,
+65,535 + 2 x 255 x 1,023 = 587,265 cycles, fits the 24-bit interval.
+
+A therapy burst is shortened after over-limit reports by a shift s from 0 to 10, cleared when the
+sequencer starts. At each therapy strobe s becomes min(s + 1, 10) if a report was seen since the
+previous therapy strobe (or since the start), and 0 otherwise. The strobe then carries
+max(N >> s, 1) cycles, or 0 when N is 0. Imaging strobes carry N unchanged and neither change s
+nor close the report window. A report counts for the first therapy strobe that is issued after
+the edge at which the report stands in the sequencer's report register, which is edge X + 5 for a
+crossing at X. With N = 1,000 and a report before each therapy strobe, the bursts carry 500,
+250, 125 and so on down to 1 cycle. The first therapy burst whose window holds no report carries
+the full N again. ``BURST_CYCLES`` shows the count of the last therapy strobe.
+
+``trig_out`` is the strobe register gated by ``test_mode``, a one-cycle pulse per strobe, and
+``FIRE_COUNT`` counts strobes. ``ilk_out`` is a register of the registered ``ilk_in`` OR the
+over-limit report, so it is high while the interlock or a cut holds any element off.
+
+Reload engine and table port
+----------------------------
+
+The reload engine (``trs_reload``) reads words 0 to 2 x CHANNELS - 1 of the selected SRAM, one per
+cycle without a stall, once the table port has granted that SRAM. The SRAM address is registered
+at edge c, the SRAM reads at c + 1, the reload register (data, per-tile valid and local index)
+loads at c + 2, the spine station at c + 3, the tile entry at c + 4 and the shadow entry at
+c + 5. ``RELOAD_WORDS`` and ``RELOAD_CYCLES`` record the words and the cycles from first to last
+word, inclusive, of the last completed reload. Because a granted reload does not stall, both
+equal 2 x CHANNELS.
+
+The table port (``trs_table_port``) arbitrates each SRAM at grant time with the priority BIST,
+then reload, then register access. A granted access is not preempted. A register access to SRAM
+p waits while a reload or a BIST run uses p, and a reload waits for a register access that was
+granted before it. The macro has no bit mask, so a register write of one entry is a
+read-modify-write of its word. Each granted register access, to the tables or elsewhere, ends a
+fixed number G of clk cycles after its grant, with G at most 8. The table read-modify-write sets
+this length.
+
+Register bridge
+---------------
+
+The register bridge (``trs_csr_bridge``) joins the ``reg_clk`` port to the clk-domain register file
+(``trs_csr``) by a level handshake through two-flop synchronizers in each direction. Its
+behaviour at the pins is given in the interface specification. Inside, the rules are these:
+
+* The ``reg_clk`` side raises its request level only when ``csr_req`` is 1, its synchronized
+  acknowledge is 0, the level has been 0 for at least 3 ``reg_clk`` cycles and the clk domain is
+  out of reset as seen through a reset synchronizer in ``reg_clk``. It captures ``csr_write``,
+  ``csr_addr`` and ``csr_wdata`` in hold registers on the same edge.
+* The clk side requests the table port or the register file on a rising level. If the level falls
+  before the grant, the access is dropped. Once granted, it completes after G cycles and loads the
+  read-data register, which has no reset and loads only on completion. It raises its acknowledge
+  level only if the request level is still high, and lowers it when the level is low.
+* ``csr_ack`` is a register that is 1 only while the request level and the synchronized
+  acknowledge are both 1. ``csr_rdata`` loads from the read-data register when the synchronized
+  acknowledge rises.
+
+The 3-cycle rule keeps the level low for 15 ns, which covers the clk side seeing the fall
+(3 clk cycles, 2 ns), finishing a granted access (G = 8 cycles, 5.3 ns) and lowering its
+acknowledge (1 cycle). A granted access abandoned by the ``reg_clk`` side therefore always sees
+the level low at its completion and is not acknowledged to a later request.
+
+Memory BIST
+-----------
+
+The BIST (``trs_mbist``) runs March C- on all eight SRAMs in parallel, over the 256 words of
+128 bits. Its elements are listed below, ten operations per word and 2,560 SRAM cycles in all.
+
+====  =====  ==========
+Step  Order  Operations
+====  =====  ==========
+1     up     w0
+2     up     r0, w1
+3     up     r1, w0
+4     down   r0, w1
+5     down   r1, w0
+6     up     r0
+====  =====  ==========
+
+For each macro the BIST keeps a sticky 128-bit map with one bit per data bit that failed any
+read, the first failing word address with a valid bit, and the expected value at that first
+fail, stored as one bit. Map bit b belongs to lane b / 32, entry bit b % 32. ``STATUS.BIST_FAIL``
+is the OR of all maps. A start (``CMD.BIST_START``) is accepted only while the sequencer is idle,
+the reload engine is idle and no BIST run is in progress. It clears the results and
+``BIST_REFUSED``, sets ``BIST_BUSY`` and at the end sets ``BIST_DONE`` and clears ``CTRL.ARM``,
+because all tables then hold test data. A start at any other time is refused, ``BIST_REFUSED``
+is set, and nothing else changes.
+
+Observing each data bit separately is what makes the test locate faults rather than only detect
+them. Popkov ("Check and diagnostic tests for conjunctors, disjunctors and inverters", section 1)
+separates the check of whether all elements are sound from the diagnosis that names each faulty
+element and the constant (0 or 1) that it is stuck at, when only single-output circuits can be
+observed, and shows that diagnosing k faults among N elements from combined outputs needs on
+the order of k log2(N / k) observations. Yablonsky ("Some questions of reliability and control of control systems",
+section III) states the same difference as telling the sound state apart from each fault
+(checking) against telling each pair of faults apart (diagnosis), for which a test needs at
+least log2 m binary answers for m fault classes. One macro has 256 x 128 x 2 = 65,536 single
+stuck-at cell faults, so a diagnosis needs at least 17 bits of result, and a single pass/fail
+flag can only check. Here each bit is a separate output. A stuck-at-1 cell first fails in step 2
+with expected value 0, a stuck-at-0 cell first fails in step 3 with expected value 1, and only
+reads of that cell fail. The map bit, the first failing address and the expected value
+therefore name the macro, word, bit and stuck value of a single fault in one pass. Faults in
+different macros are located independently. For two faults in one macro the map still names
+both bits, but only the first failing address is kept.
+
+The kit's behavioural model of ``fakeram_256x128`` ORs new data into the stored word, so the
+project keeps a model of the macro, named as the macro's model for sign-off. In it a write
+replaces the addressed word, and a stuck-at fault (macro, address, bit, value) can be injected
+from the testbench.
+
+Units and modules
+=================
+
+The top contains the units below, one module per file. SRAMs, clock gates and synchronizers are
+only instantiated through their wrappers.
+
+==================  ==================  ======================================================
+Unit                Module              Function
+==================  ==================  ======================================================
+register bridge     ``trs_csr_bridge``  four-phase port in ``reg_clk``, level handshake to clk
+register file       ``trs_csr``         address decode, control, status, schedule write
+sequencer           ``trs_sequencer``   schedule, burst and firing interleave, shortening
+reload engine       ``trs_reload``      one 128-bit word per cycle to the spine
+table port          ``trs_table_port``  SRAM arbitration, 32-bit read-modify-write
+memory BIST         ``trs_mbist``       March C- on all SRAMs, per-bit fail maps
+spine               ``trs_spine``       west and east stations, fan-out and over-limit OR
+SRAM                ``trs_sram``        wrapper of ``fakeram_256x128`` (``u_sram[0..7]``)
+clock gate          ``trs_clock_gate``  integrated clock gate, test enable on ``scan_en``
+synchronizer        ``trs_sync``        two-flop data synchronizer
+reset synchronizer  ``trs_reset_sync``  two flops, asynchronous assertion, synchronous release
+==================  ==================  ======================================================
+
+The west station serves tiles 0 to 3 and the east station tiles 4 to 7. Each sits at the middle
+of its half-row and adds one register stage to the reload data (one copy per station), the
+per-tile ``reload_valid`` and local index, the strobe with N and H, ``leak_rate``, ``cutoff``,
+the per-tile reset and the OR of its four tiles' ``over_limit``. Tiles do not know their
+position, because the top decodes each tile's ``reload_valid``.
+
+Pipelines and latencies
+=======================
+
+The stage counts below are the same in all tiles, because the tiles share one layout and
+both stations have one stage.
+
+====================================  ===========================================  ========  ============
+Path                                  Stages                                       Latency   Requirement
+====================================  ===========================================  ========  ============
+fire strobe to channel load           sequencer, station, entry, cluster, channel  4 cycles  at most 6
+reload address to shadow write        SRAM, reload register, station, entry,       5 cycles  one word per
+                                      shadow                                                 cycle
+crossing to ``drv_out`` idle          cut, drive register, drive bank              3 cycles  at most 4
+``ilk_in`` to every ``drv_out`` idle  input register, station, entry, cluster,     6 stages  none
+                                      drive register, drive bank
+crossing to sequencer report          cut, cluster OR, tile output, station OR,    5 cycles  none
+                                      sequencer input register
+``rx_in_*`` to ``rx_out_*``           one register per tile                        8 cycles  exactly 8
+====================================  ===========================================  ========  ============
+
+The first ``drv_out`` edge of an element is edge F + 6 + D. For ``ilk_in``, if edge I is the
+first edge that samples it high, all ``drv_out`` pairs are idle from edge I + 5, and drives resume
+from edge J + 5 after the first edge J that samples it low. ``ilk_out`` rises after edge I + 1,
+and after edge X + 6 for a crossing at X.
+
+Clocks and modes
+================
+
+Clocks
+------
+
+Two asynchronous clocks are used. Their targets are listed below.
+
+===========  =======  ==========  =================  ===============================
+Clock        Port     Period      Setup / hold unc.  Domain
+===========  =======  ==========  =================  ===============================
+``clk``      clk      666.667 ps  20 / 8 ps          tiles and all top logic but the
+                                                     register front end
+``reg_clk``  reg_clk  5 ns        150 / 8 ps         ``reg_clk`` side of the bridge
+shift        both     10 ns       as above           every scan chain
+===========  =======  ==========  =================  ===============================
+
+The clock plan gives all registers of the design one arrival. The tile's tree is built to an
+insertion delay target of about 250 ps at SS, and its port registers, including the receive
+registers behind their clock gates, must lie within the sign-off window of 30 ps around the
+mean. The top's tree delivers the clock to each tile's ``clk`` pin early by that insertion, so
+the top's registers, the SRAM clock pins and the tile registers share one arrival. Without
+this the tile's insertion would fall into every top port path, because the top's port budgets
+count from the mean arrival at the top's registers. The tile's timing model carries its
+insertion delay for the top's tree to balance against.
+
+Modes and test inputs
+---------------------
+
+Two modes are timed. Their settings are listed below.
+
+=====  ===========  =============  ============================  ====================
+Mode   ``scan_en``  ``test_mode``  Clocks                        Purpose
+=====  ===========  =============  ============================  ====================
+func   0            0              clk 666.667 ps, reg_clk 5 ns  operation
+shift  1            1              both 10 ns                    scan load and unload
+=====  ===========  =============  ============================  ====================
+
+While ``test_mode`` is 1, the reset synchronizers are bypassed so the reset pins act directly,
+``drv_out`` and ``trig_out`` are forced low so that a shift cannot fire an element, and ``ilk_out``
+is forced high, which is true while all drives are held off. ``scan_en`` selects the scan path
+of the flops and is the test enable of the clock gates.
+
+Clock-domain crossings
+----------------------
+
+Each crossing uses one of the schemes below. The data paths are bounded in delay so that they
+settle before their qualifying level has passed its synchronizer.
+
+===================================  ==========  ====================================  ==============
+Signal                               Direction   Scheme                                Bound
+===================================  ==========  ====================================  ==============
+request level                        reg to clk  ``trs_sync``, two flops               one clk period
+acknowledge level                    clk to reg  ``trs_sync``, two flops               one clk period
+hold registers (write, addr, wdata)  reg to clk  stable while the level is high        one clk period
+read-data register                   clk to reg  stable while the acknowledge is high  one clk period
+``rst_n``                            to clk      ``trs_reset_sync``                    one clk period
+``rst_n``                            to reg_clk  ``trs_reset_sync``                    one clk period
+``reg_rst_n``                        to reg_clk  ``trs_reset_sync``                    one clk period
+===================================  ==========  ====================================  ==============
+
+Resets
+======
+
+Structure
+---------
+
+Each domain has an asynchronous active-low reset (``rst_n`` for clk, ``reg_rst_n`` for
+``reg_clk``). It asserts a two-flop reset synchronizer asynchronously and is released through it
+synchronously. Beyond the synchronizer the reset is a pipelined synchronous reset, so every other
+register is a plain scan flop. The ``reg_clk`` side also watches ``rst_n`` through a second reset
+synchronizer in ``reg_clk``.
+
+Edges are counted from E1, the first clk edge that takes the asserted reset into the first
+register stage after the synchronizer. E1 is the first edge after the assertion, or the second
+if the assertion falls within that edge's setup window. On release, R is the edge after which
+the synchronizer output is high, the second or third clk edge after the deassertion. The
+pipeline is listed below.
+
+==============================================  =============  ============
+Registers                                       In reset from  Running from
+==============================================  =============  ============
+first reset stage of each top unit              E1             R + 1
+top logic, station per-tile reset registers     E2             R + 2
+tile entry reset register                       E3             R + 3
+entry valid, receive valid, prescaler, cluster  E4             R + 4
+channel control state, drive bank               E5             R + 5
+==============================================  =============  ============
+
+All ``drv_out`` pairs are therefore idle from edge E5 on, and no pair shows ``11`` at any time,
+also from a random start with clk stopped, because of the pair gate. ``rx_out_valid`` is 0 from
+E4, and ``trig_out`` and ``ilk_out`` are 0 from E2 (``ilk_out`` is 1 while ``test_mode`` is 1).
+On the ``reg_clk`` side both reset synchronizer outputs are combined and registered once more
+before they reach the bridge, because they fall asynchronously and the bridge uses them as
+synchronous resets. A1 is the edge at which the bridge takes the reset. It is the second rising
+``reg_clk`` edge after the assertion of ``rst_n`` or ``reg_rst_n``, or the third when the
+assertion falls within the setup window of the first. The request level and ``csr_ack`` are
+cleared at A1, so ``csr_ack`` is low from A1. The ``reg_clk`` side leaves reset after the third
+or fourth ``reg_clk`` edge after the later deassertion of the two resets it watches.
+
+Effect of each reset
+--------------------
+
+The effect of each reset is listed below. Outcomes at the ports for each phase of a register
+transfer are given in the interface specification.
+
+===================  ==========================================================================
+Reset                Effect
+===================  ==========================================================================
+``rst_n`` alone      The clk domain is reset. The sequencer stops, ``CTRL`` and all status,
+                     statistics and BIST results return to 0, a reload or BIST run is
+                     abandoned, and all drives are idle. Table SRAMs, the schedule, the shadow
+                     and active entries and the read-data register keep their contents. The
+                     ``reg_clk`` side sees the reset through its synchronizer, holds the level
+                     and ``csr_ack`` at 0 and accepts no transfer until the clk domain is out
+                     of reset.
+``reg_rst_n`` alone  The ``reg_clk`` side is reset. The clk domain runs on, with the schedule,
+                     firings, reloads and BIST unaffected. An access that is not yet granted is
+                     dropped, and one already granted completes without an acknowledge.
+both together        The whole design is reset as above. A request held through both is served
+                     once after both resets have ended, whichever ends last.
+===================  ==========================================================================
+
+Minimum length
+--------------
+
+Each reset must be held long enough for the synchronizers, the pipeline and the register
+bridge's handshake that it clears. The items are derived below with the clk period of 0.667 ns,
+the ``reg_clk`` period of 5 ns and the bridge's fixed granted-access length of at most 8 clk
+cycles.
+
+For ``rst_n``, the clk pipeline and the ``reg_clk`` side's view of the reset must both be
+complete before the release. The chain is listed below.
+
+=========================================================================  =========  =======
+Item                                                                       Cycles     Time
+=========================================================================  =========  =======
+clk synchronizer takes the reset (E1) and the pipeline reaches the         6 clk      4.0 ns
+farthest channel (E5)
+``reg_clk`` side takes the reset (A1, at most the third edge) and drops    3 reg_clk  15.0 ns
+its level
+clk-side level synchronizer shows the level low, so the clk side does not  3 clk      2.0 ns
+take the pre-reset level as a new request on release
+longest chain (second and third rows)                                                 17.0 ns
+=========================================================================  =========  =======
+
+For ``reg_rst_n``, the clk domain keeps running, and an access that it has granted must be
+finished without an acknowledge before the ``reg_clk`` side can take a new request. The chain is
+listed below.
+
+========================================================================  =========  =======
+Item                                                                      Cycles     Time
+========================================================================  =========  =======
+``reg_clk`` side takes the reset (A1, at most the third edge) and the     3 reg_clk  15.0 ns
+level falls
+clk-side level synchronizer shows the level low                           3 clk      2.0 ns
+total                                                                                17.0 ns
+========================================================================  =========  =======
+
+A granted access then completes in at most 8 clk cycles (5.3 ns) without an acknowledge, and an
+acknowledge already high is lowered one clk cycle later. This does not add to the reset length,
+because the level-low count of three ``reg_clk`` cycles (15 ns) starts again when the
+``reg_clk`` side leaves reset, and the level cannot rise before it ends.
+
+Rounded up to whole ``reg_clk`` cycles, each chain needs 4 cycles. The minimum length of
+``rst_n`` and of ``reg_rst_n`` is 4 ``reg_clk`` cycles, 20 ns, which is also 30 clk cycles. A
+request held through a reset is taken at the sixth or seventh rising ``reg_clk`` edge after the
+later deassertion (three or four edges for the synchronizer and its register, and three for the
+count). The return of the clk side's acknowledge through the ``reg_clk`` synchronizer is covered
+by the rule that the level rises only while the synchronized acknowledge is 0, and does not add
+to the reset length.
+
+Sizing
+======
+
+The sizing parameter ``CHANNELS`` is a multiple of 8 from 80 to 128, and the array is always
+8 x CHANNELS elements. It starts at 128 and is set once, after the first synthesis of the tile,
+to the value that brings the tile nearest 36,000 cells. The tile's cells are about a fixed part
+(receive stage, entry, bank share) plus a part per channel, and the value is chosen from that
+split. The sizing record is listed below.
+
+===============  ==========  ================================================================
+Step             CHANNELS    Tile cells
+===============  ==========  ================================================================
+plan estimate    128         36,000 (flop count below, logic from the requirement's estimate)
+first synthesis  128         The cell count of the first tile synthesis is recorded in the
+                             run records.
+chosen value     from the    The chosen value and its cell count are recorded in the run
+                 rule above  records.
+===============  ==========  ================================================================
+
+The tile's flop count at CHANNELS = 128 is listed below. It sets the scan chain lengths and most
+of the tile's area.
+
+==============  ========  ======
+Group           Per unit  Flops
+==============  ========  ======
+channels (128)  104       13,312
+clusters (16)   23        368
+spine entry     160       160
+leak prescaler  15        15
+drive bank      256       256
+receive stage   257       257
+total                     14,368
+==============  ========  ======
+
+The top holds about 4,000 flops, mostly the schedule (32 x 54 bits), the BIST results
+(8 x 138 bits), the stations and the table port.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile's area is derived from its cells below, with cell areas from the ASAP7 library
+abstracts. Each flop becomes a scan flop (``SDFHx1``, 0.3645 um2, against 0.2916 um2 for
+``DFFHQNx1``), and the logic cells of the mix average about 0.11 um2.
+
+======================================  ========================
+Item                                    Area
+======================================  ========================
+14,368 scan flops at 0.3645 um2         5,237 um2
+21,632 logic cells at 0.11 um2          2,380 um2
+taps, clock tree, hold and repair (5%)  about 380 um2
+cell area after routing                 about 8,000 um2
+core at 63% utilization                 about 12,700 um2
+1:2.6, long side north-south            69.9 x 181.7 um
+chosen outline                          70 x 182 um (12,740 um2)
+======================================  ========================
+
+The utilization of 63% after routing counts taps and excludes fill. It is low because the tile is
+wire-bound by the receive bus. Clusters stack from north to south in channel order, the drive
+bank lines the south edge, and the spine entry registers and the clock pin sit at the north
+centre. The receive pins sit on M4 and M6 between the power straps, with bit i of ``rx_in`` and
+``rx_out`` at one height, and the 257 receive registers lie on those straight lines. The pins are
+placed as below. Signals use M1 to M6.
+
+=====  =========================================  =====  ======
+Edge   Pins                                       Count  Layers
+=====  =========================================  =====  ======
+west   ``rx_in_data``, ``rx_in_valid``            257    M4, M6
+east   ``rx_out_data``, ``rx_out_valid``          257    M4, M6
+south  ``drv_out``                                256    M3, M5
+north  spine inputs, ``over_limit``, scan, clock  179    M3, M5
+=====  =========================================  =====  ======
+
+Top
+---
+
+The top's size follows from the tile row and the SRAM row, because its 25,000 cells (about
+4,000 um2 with the port buffers) need far less than the area left between them. The derivation
+is listed below.
+
+========================================  ================================
+Item                                      Size
+========================================  ================================
+width                                     5 + 8 x 70 + 7 x 10 + 5 = 640 um
+south port-buffer strip                   5 um
+tile row                                  182 um
+logic and spine band                      30 um
+SRAM row (upright macros, 16.72 x 84 um)  84 um
+north margin                              4 um
+height                                    5 + 182 + 30 + 84 + 4 = 305 um
+========================================  ================================
+
+The eight tiles sit in one row 5 um above the south edge, 10 um apart, the largest channel
+allowed. A standard-cell strip of 5 um runs between the tile row and the south, west and east
+edges. It holds the buffer that sign-off requires at each of the 2,562 ``drv_out``, ``rx_in`` and
+``rx_out`` ports, each below or beside the tile pin that it serves. Tile channels carry no
+standard cells, and nothing of the top but power crosses a tile. The spine runs west-east along
+the north edge of the tiles with a station at the middle of each half-row, and the table port,
+reload engine, sequencer and register file sit in the band above it. Signals use M1 to M7.
+
+The north band holds the eight SRAMs upright in a centred row, in mirrored pairs whose pin edges
+face a shared logic channel with that pair's BIST comparators and hold buffers. Each macro has
+266 signal pins on M4 along its 84 um pin edge, so a channel carries 532 nets. Escaping them on
+M3 and M5 needs about 13 um of channel width, and the channel is 20 um wide. A pair is
+2 x 16.72 + 20 = 53.44 um wide, and four pairs with 10 um gaps span 244 um, centred over the
+middle of the row where the reload engine selects one SRAM. The north ports are placed outside
+the SRAM row's span.
+
+SRAM timing
+-----------
+
+The macro has only a typical timing view. It is timed at all corners with a 10% derate, and
+all figures that rest on it are estimates. Its 50 ps hold time needs a hold buffer on most of
+its 138 inputs at FF, about 1,100 in all (about 65 um2), placed in the logic channel beside each
+pin edge. Its clock-to-output of 218 ps (240 ps derated) leaves about 370 ps for the SRAM
+select and the wire to the reload register.
+
+Port and partition budgets
+==========================
+
+Top ports
+---------
+
+The top's port budgets are the outside share of the period, counted from the mean clock arrival
+at the top's registers. The time left inside is the period less the budget and the setup
+uncertainty, as listed below.
+
+=========================  ======  ========  ===============================================
+Ports                      Budget  Inside    Inside path
+=========================  ======  ========  ===============================================
+``rx_in_*``                270 ps  376.7 ps  port buffer, strip wire, tile 0 to its register
+``rx_out_*``               270 ps  376.7 ps  tile 7 register to pin, strip wire, buffer
+``drv_out``                300 ps  346.7 ps  bank register, pair gate, strip wire, buffer
+``trig_in``, ``ilk_in``    360 ps  286.7 ps  buffer and wire to the input register
+``trig_out``, ``ilk_out``  360 ps  286.7 ps  register, ``test_mode`` gate, wire, buffer
+``csr_*``                  2.5 ns  2.35 ns   register bridge, ``reg_clk``
+``scan_in``, ``scan_out``  4.0 ns  5.98 ns   shift mode, to and from the chain ends
+=========================  ======  ========  ===============================================
+
+The paths to ``trig_out`` and ``ilk_out`` cross about 100 um from the sequencer's band to the
+north edge, so they need a buffered route within their 286.7 ps.
+
+Tile partitions
+---------------
+
+The tile is timed with separate budgets, chosen so that the top's share fits the paths around the
+tile. The tile's north inputs are registered at its entry, so they get most of the period less
+the top station's clock-to-q and wire. The budgets are listed below.
+
+==========================  =====================  ===========  =========================================
+Tile ports                  Tile budget            Tile inside  Top's share
+==========================  =====================  ===========  =========================================
+north inputs                input 250 ps           396.7 ps     station clock-to-q and up to about 130 um
+                                                                of buffered wire
+``over_limit``              output 250 ps          396.7 ps     wire to the station and its 4-input OR
+``rx_in_*``                 input 360 ps           286.7 ps     90 ps for the port buffer and wire
+                                                                (tile 0), or the neighbour's ``rx_out``
+``rx_out_*``                output 360 ps          286.7 ps     90 ps for the wire and port buffer
+                                                                (tile 7), or the neighbour's ``rx_in``
+``drv_out``                 output 360 ps          286.7 ps     60 ps for the strip wire and port buffer
+``scan_in``, ``scan_out``   5.0 ns (shift)         4.98 ns      1 ns from the top's scan ports
+``scan_en``, ``test_mode``  constant in each mode
+==========================  =====================  ===========  =========================================
+
+Between two tiles the receive path is 286.7 + 286.7 = 573.4 ps of the 646.7 ps available, which
+leaves 73 ps for the 10 um channel wire. The minimum input and output delays at the tile are 0,
+so hold is met inside the tile against any top path.
+
+Power grid and IR drop
+======================
+
+Power estimate
+--------------
+
+Peak load is every channel bursting at full width (W = H = 255) with a reload running, the receive
+bus toggling each cycle and 4 mW for each SRAM, read in each cycle. The estimate below shares the
+total between tiles and top by cell count. It is replaced by the first power run, which also
+records the case W = H = 1, where the drives toggle fastest. The IR workload uses whichever of the
+two is higher.
+
+===========================  ============
+Load                         Estimate
+===========================  ============
+eight SRAMs                  32 mW
+eight tiles (288,000 cells)  about 0.25 W
+top logic (25,000 cells)     about 0.02 W
+total                        about 0.3 W
+===========================  ============
+
+The total is about 1.6 W/mm2 over the die and about 2.4 W/mm2 over the tiles, 3.9 uA/um2 at
+0.63 V.
+
+IR budget
+---------
+
+Static drop is linear in load current. The requirement of 3% per rail at 1.25 times peak power is
+therefore 2.4% at peak. It is shared out as 1.8% for the top (bumps to tile pins and the top's
+own cells) and 0.6% inside a tile, because the drops of the two levels add. IR maps are drawn at
+each of the eight tile positions.
+
+Grid
+----
+
+Bumps at 50 um pitch, VDD and VSS in a checkerboard, cover the top in 13 columns and 6 rows. Each
+bump row and column alternates nets, so one strap under a row or column would touch both. The grid
+therefore has a VDD and a VSS strap side by side under each bump column on M9 and under each bump
+row on M8, and each bump pad touches only its own net's strap. Sign-off's feed points for a bump
+lie on that strap under its pad. The layers are listed below.
+
+=====  ======  ==========  ========================  ===============================
+Level  Layer   Direction   Pitch (VDD and VSS pair)  Role
+=====  ======  ==========  ========================  ===============================
+top    M9      vertical    50 um                     under each bump column
+top    M8      horizontal  50 um                     under each bump row
+top    M7      vertical    12.5 um                   whole die, crosses tile M6 pins
+top    M5, M6  both        5.4 um, 10.8 um           north band only
+top    M1, M2  rails       0.54 um                   top rows
+tile   M6      horizontal  10.8 um, 0.288 um wide    supply pins
+tile   M5      vertical    5.4 um, 0.12 um wide      feeds the rails
+tile   M1, M2  rails       0.54 um                   cell rows
+=====  ======  ==========  ========================  ===============================
+
+The top's M7 straps cross the tile's M6 straps at each M7 pitch. The M6 pitch of the tile leaves
+at least half of the M6 tracks to the receive bus and routing. A pair of 0.288 um straps with its
+spacing blocks about 12 of the 169 tracks in each 10.8 um, so 93% of the M6 tracks stay free.
+
+The tile's drop at peak is estimated below from the layer resistances of the kit, with the tile's
+31 mW (49 mA at 0.63 V) spread evenly. Each line is a uniformly loaded strap fed at both ends.
+
+=================================  =============
+Segment                            Drop
+=================================  =============
+M1 and M2 rails between M5 straps  0.2 mV
+M5 straps between M6 straps        1.2 mV
+M6 straps between M7 crossings     1.1 mV
+total                              2.5 mV (0.4%)
+budget                             3.8 mV (0.6%)
+=================================  =============
+
+The rest of the budget is left for vias and local peaks.
+
+Scan
+====
+
+All flops are scanned except the synchronizer stages listed below. Chains do not mix clocks, and
+clock gates take ``scan_en`` on their test enable. The chains are listed below.
+
+=====  ======  =======  ===============================  =============
+Level  Chains  Clock    Flops per chain                  Limit
+=====  ======  =======  ===============================  =============
+tile   8       clk      about 1,800 (14,368 in all)      at most 2,100
+top    7       clk      about 560                        none
+top    1       reg_clk  about 85                         none
+top    64      clk      tile chains passed to the ports  as the tile
+=====  ======  =======  ===============================  =============
+
+Scan port bit ``8t + k`` is chain k of tile t (t from 0 to 7), bits 64 to 70 are the top's clk
+chains and bit 71 is its ``reg_clk`` chain. Chains are stitched after placement, so the RTL ties
+``scan_out`` to 0. The unscanned stages are listed below.
+
+============================  =====  ==========================================
+Synchronizer                  Flops  Reason
+============================  =====  ==========================================
+``rst_n`` to clk              2      asynchronous reset flops, bypassed in test
+``reg_rst_n`` to reg_clk      2      asynchronous reset flops, bypassed in test
+``rst_n`` to reg_clk          2      asynchronous reset flops, bypassed in test
+request level to clk          2      first stage samples an asynchronous level
+acknowledge level to reg_clk  2      first stage samples an asynchronous level
+============================  =====  ==========================================
+
+The kit has no scan flop with an asynchronous reset, and a scan mux in a data synchronizer would
+add delay to its resolution time. The SRAMs are tested by the BIST.
+
+Sign-off naming
+===============
+
+The names and figures used by sign-off are listed below.
+
+==================  ====================================================================
+Item                Value
+==================  ====================================================================
+levels              ``trs_tile``, ``trs_top``
+modes               ``func``, ``shift``
+clocks, resets      ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
+corners             ASAP7 SS, TT and FF, OCV 5%, 10% on the typical-only SRAM view
+threshold voltages  LVT and RVT free, SLVT at most 25% of cells at each level
+routing layers      tile M1 to M6, top M1 to M7 with M8 and M9 for power only
+IR limit            tile 0.6%, top 1.8%
+throughput figures  ``FIGURE reload_words W`` (words written to shadow entries by one
+                    reload) and ``FIGURE reload_cycles C`` (cycles from its first to its
+                    last shadow write, inclusive), goal W / C >= 1.0
+latency figures     ``FIGURE fire_latency`` (strobe to channel load, 4) and
+                    ``FIGURE cutoff_latency`` (crossing to ``drv_out`` idle, 3)
+==================  ====================================================================
