@@ -11,8 +11,8 @@ Findings
 The plan was reviewed before design work against the requirements alone. Concrete cases were
 worked through it step by step (area and pin counts against the floorplan, budgets across
 boundaries and corners, the clock and power plans and the hazards of the design), and only faults
-shown by a failing case were kept. The plan was then fixed. Two further cases, CASE-1 and
-CASE-2, were found while settling the micro-architecture and were fixed in the same way.
+shown by a failing case were kept. The plan was then fixed. Two further cases (R12 and R13) came from a second reading of the
+plan and were fixed in the same way.
 
 The findings are listed below. A row names the testbench run (``+test=NAME``) or the sign-off
 check that covers it, and stays open until that run or check exists and passes. Any later change
@@ -126,7 +126,7 @@ to the architecture gets the same review.
      - ``test_mode`` forces ``ilk_out`` high.
      - scan shift simulation
      - open
-   * - CASE-1
+   * - R12
      - The pulse generator drove each phase for ``width`` cycles, so ``width`` set the carrier
        frequency of each element instead of its amplitude, and elements of one firing ran at
        different frequencies and burst lengths.
@@ -135,7 +135,7 @@ to the architecture gets the same review.
        the carrier 2H and the burst length, and ``width`` is the on-time within each half.
      - ``+test=reload_fire``, ``+test=longest``, ``+test=workload``
      - open
-   * - CASE-2
+   * - R13
      - After a reset of one domain alone, the ``reg_clk`` side raised a new request at once, and
        the clk side's acknowledge of an access from before the reset answered it. The new access
        was acknowledged with stale data and never executed.

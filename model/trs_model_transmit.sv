@@ -1,0 +1,225 @@
+// ============================================================================
+// trs_model_transmit.sv : element channels, accumulators and drive bank model
+// ============================================================================
+
+module trs_model_transmit;
+
+  import trs_model_pkg::*;
+
+  localparam longint NEVER = -64'sd1 <<< 62;
+
+  // --------------------------------------------------------------------------
+  // Element state
+  // --------------------------------------------------------------------------
+
+  logic [31:0] shadow        [ELEMENTS];
+  logic [31:0] staged        [ELEMENTS];
+  logic [7:0]  width         [ELEMENTS];
+  logic [7:0]  allowance     [ELEMENTS];
+  longint      first_edge    [ELEMENTS];
+  logic [15:0] accumulator   [ELEMENTS];
+  bit          cut           [ELEMENTS];
+  logic [1:0]  drive         [ELEMENTS];
+  logic [1:0]  bank          [ELEMENTS];
+  bit          busy          [ELEMENTS];
+  longint      crossing_edge [ELEMENTS];
+
+  logic [2*ELEMENTS-1:0] expected_drive;
+
+  // Firing shared by every channel
+  int unsigned firing_cycles;
+  int unsigned firing_half;
+
+  // Strobe in flight to the channels
+  bit          pending;
+  longint      pending_edge;
+  int unsigned pending_cycles;
+  int unsigned pending_half;
+
+  // Cutoff pipeline: input register, station, tile entry, cluster
+  bit cutoff_pipe [CUTOFF_TO_CLUSTER + 1];
+
+  // Report pipeline: cluster OR, tile output, station, then the sequencer
+  // input register as report
+  bit report_pipe [REPORT_TO_SEQUENCER - 1];
+  bit staged_pending;
+  bit any_cut;
+  bit report;
+  bit ilk_out;
+
+  int unsigned leak_rate;
+  int unsigned leak_count;
+
+  // --------------------------------------------------------------------------
+  // Reset of the clk domain
+  // --------------------------------------------------------------------------
+
+  task automatic reset_state();
+    for (int i = 0; i < ELEMENTS; i++) begin
+      first_edge[i]    = NEVER;
+      accumulator[i]   = '0;
+      cut[i]           = 1'b0;
+      drive[i]         = 2'b00;
+      bank[i]          = 2'b00;
+      busy[i]          = 1'b0;
+      crossing_edge[i] = NEVER;
+    end
+    foreach (cutoff_pipe[k])
+      cutoff_pipe[k] = 1'b0;
+    foreach (report_pipe[k])
+      report_pipe[k] = 1'b0;
+    expected_drive   = '0;
+    firing_cycles    = 0;
+    firing_half      = 0;
+    pending          = 1'b0;
+    staged_pending   = 1'b0;
+    any_cut          = 1'b0;
+    report           = 1'b0;
+    ilk_out          = 1'b0;
+    leak_count       = 0;
+  endtask
+
+  initial begin
+    for (int i = 0; i < ELEMENTS; i++) begin
+      shadow[i]    = '0;
+      width[i]     = '0;
+      allowance[i] = '0;
+    end
+    leak_rate = 0;
+    reset_state();
+  end
+
+  // --------------------------------------------------------------------------
+  // Reload and fire
+  // --------------------------------------------------------------------------
+
+  // A reload that follows a strobe writes the shadow entries after the swap
+  // of that strobe, so it is held until the swap when one is in flight
+  task automatic load_shadow(int element, logic [31:0] value);
+    if (pending) begin
+      staged[element] = value;
+      staged_pending  = 1'b1;
+    end
+    else
+      shadow[element] = value;
+  endtask
+
+  task automatic schedule_fire(longint strobe_edge, int unsigned cycles, int unsigned half_period);
+    pending        = 1'b1;
+    pending_edge   = strobe_edge + FIRE_TO_LOAD;
+    pending_cycles = cycles;
+    pending_half   = half_period;
+  endtask
+
+  function automatic bit firing_live(int element, longint edge_index);
+    longint span;
+    span = 2 * longint'(firing_half) * longint'(firing_cycles);
+    return first_edge[element] != NEVER && edge_index < first_edge[element] + span;
+  endfunction
+
+  function automatic bit leak_tick();
+    if (leak_rate == 0)
+      return 1'b1;
+    if (leak_rate >= 15)
+      return 1'b0;
+    return (leak_count & ((1 << leak_rate) - 1)) == 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One clk edge
+  // --------------------------------------------------------------------------
+
+  // ilk_sample is the value of ilk_in at this edge. Registers update from their
+  // values before the edge, as the hardware does.
+  task automatic step(longint edge_index, bit ilk_sample);
+    bit          cutoff;
+    bit          tick;
+    bit          load;
+    bit          cut_seen;
+    bit          over;
+    logic [1:0]  generated;
+    logic [1:0]  drive_next;
+    logic [15:0] limit;
+    int unsigned sum;
+
+    cutoff = cutoff_pipe[CUTOFF_TO_CLUSTER];
+    tick   = leak_tick();
+    load   = pending && edge_index == pending_edge;
+
+    ilk_out = cutoff_pipe[0] | report;
+    report  = report_pipe[REPORT_TO_SEQUENCER - 2];
+    for (int k = REPORT_TO_SEQUENCER - 2; k > 0; k--)
+      report_pipe[k] = report_pipe[k - 1];
+    report_pipe[0] = any_cut;
+
+    for (int k = CUTOFF_TO_CLUSTER; k > 0; k--)
+      cutoff_pipe[k] = cutoff_pipe[k - 1];
+    cutoff_pipe[0] = ilk_sample;
+
+    cut_seen = 1'b0;
+    for (int i = 0; i < ELEMENTS; i++) begin
+      if (busy[i] || load) begin
+
+        // drive register from the generator state before the edge
+        generated = 2'b00;
+        if (first_edge[i] != NEVER)
+          generated = drive_phase(edge_index - first_edge[i], width[i], firing_half, firing_cycles);
+        drive_next = (cut[i] || cutoff) ? 2'b00 : generated;
+
+        // accumulator and cut
+        limit = {allowance[i], 8'h00};
+        over  = accumulator[i] > limit;
+        sum   = accumulator[i] + ((drive[i] != 2'b00) ? 1 : 0) - ((tick && accumulator[i] != 0) ? 1 : 0);
+        if (over)
+          cut[i] = 1'b1;
+        else if (accumulator[i] == 0)
+          cut[i] = 1'b0;
+        accumulator[i] = (sum > 16'hFFFF) ? 16'hFFFF : sum[15:0];
+        if (!over && accumulator[i] > limit)
+          crossing_edge[i] = edge_index;
+
+        bank[i]  = drive[i];
+        drive[i] = drive_next;
+        expected_drive[2*i +: 2] = bank[i];
+
+        // fire: active entry and delay counter load on this edge
+        if (load) begin
+          width[i]     = shadow[i][23:16];
+          allowance[i] = shadow[i][31:24];
+          first_edge[i] = edge_index + 1 + longint'(shadow[i][15:0]);
+          if (shadow[i][23:16] == 0 || pending_half == 0 || pending_cycles == 0)
+            first_edge[i] = NEVER;
+        end
+
+        busy[i] = cut[i] || accumulator[i] != 0 || drive[i] != 2'b00 || bank[i] != 2'b00
+                  || (load ? (first_edge[i] != NEVER) : firing_live(i, edge_index + 1));
+        cut_seen |= cut[i];
+      end
+    end
+
+    if (load) begin
+      firing_cycles    = pending_cycles;
+      firing_half      = pending_half;
+      pending          = 1'b0;
+      if (staged_pending)
+        foreach (shadow[i])
+          shadow[i] = staged[i];
+      staged_pending = 1'b0;
+    end
+
+    any_cut    = cut_seen;
+    leak_count = (leak_count + 1) & 16'h7FFF;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Queries
+  // --------------------------------------------------------------------------
+
+  function automatic bit quiet();
+    for (int i = 0; i < ELEMENTS; i++)
+      if (busy[i])
+        return 1'b0;
+    return !pending;
+  endfunction
+
+endmodule

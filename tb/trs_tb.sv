@@ -1,0 +1,1554 @@
+// ============================================================================
+// trs_tb.sv : self-checking top-level testbench of the sequencer
+// ============================================================================
+
+module trs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import trs_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Bench constants
+  // --------------------------------------------------------------------------
+
+  localparam real REG_PERIOD_NS       = 5.0;
+  localparam real REG_PHASE_NS        = 1.3;
+  localparam real CLOCK_HOLD_NS       = 100.0;
+  localparam real RESET_NS            = 20.0;
+  localparam real POWER_ON_RESET_NS   = 40.0;
+  localparam int  RESET_DRIVE_EDGES   = 5;
+  localparam int  RESET_VALID_EDGES   = 4;
+  localparam int  RESET_OUTPUT_EDGES  = 2;
+  localparam int  RESET_RELEASE_EDGES = 10;
+  localparam int  ACK_LOW_EDGES       = 3;
+  localparam int  CSR_TIMEOUT         = 4000;
+  localparam int  REPORT_LIMIT        = 12;
+
+  localparam logic [2*ELEMENTS-1:0] EVEN_BITS = {ELEMENTS{2'b01}};
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  logic                  clk;
+  logic                  reg_clk;
+  logic                  rst_n;
+  logic                  reg_rst_n;
+  logic [RX_BITS-1:0]    rx_in_data;
+  logic                  rx_in_valid;
+  wire  [RX_BITS-1:0]    rx_out_data;
+  wire                   rx_out_valid;
+  wire  [2*ELEMENTS-1:0] drv_out;
+  logic                  csr_req;
+  logic                  csr_write;
+  logic [15:0]           csr_addr;
+  logic [31:0]           csr_wdata;
+  wire                   csr_ack;
+  wire  [31:0]           csr_rdata;
+  logic                  trig_in;
+  wire                   trig_out;
+  logic                  ilk_in;
+  wire                   ilk_out;
+  logic                  scan_en;
+  logic                  test_mode;
+  logic [71:0]           scan_in;
+  wire  [71:0]           scan_out;
+
+  trs_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .rx_in_data   (rx_in_data),
+    .rx_in_valid  (rx_in_valid),
+    .rx_out_data  (rx_out_data),
+    .rx_out_valid (rx_out_valid),
+    .drv_out      (drv_out),
+    .csr_req      (csr_req),
+    .csr_write    (csr_write),
+    .csr_addr     (csr_addr),
+    .csr_wdata    (csr_wdata),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata),
+    .trig_in      (trig_in),
+    .trig_out     (trig_out),
+    .ilk_in       (ilk_in),
+    .ilk_out      (ilk_out),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  trs_model model ();
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+
+  string                 test_name;
+  real                   period_ns;
+  bit                    clocks_on     = 1'b0;
+  int unsigned           errors        = 0;
+  int unsigned           reports       = 0;
+  longint                edge_count    = 0;
+
+  bit                    drive_check   = 1'b0;
+  bit                    rx_check      = 1'b0;
+  bit                    ilk_check     = 1'b0;
+  bit                    strobe_check  = 1'b0;
+  bit                    master_abort  = 1'b0;
+  int unsigned           rx_mode       = 0;
+
+  // Values the DUT sampled at the last clk edge
+  bit                    ilk_sample    = 1'b0;
+  bit                    trig_sample   = 1'b0;
+  bit                    trig_previous = 1'b0;
+  bit                    rx_valid_sample;
+  logic [RX_BITS-1:0]    rx_data_sample;
+
+  // Observations
+  longint                strobe_edges [$];
+  longint                last_strobe      = -10;
+  longint                last_active_edge = 0;
+  logic [2*ELEMENTS-1:0] drive_seen       = '0;
+  int unsigned           drive_errors     = 0;
+  logic [RX_BITS-1:0]    rx_seen_one      = '0;
+  logic [RX_BITS-1:0]    rx_seen_zero     = '0;
+  int unsigned           rx_compared      = 0;
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  // Details go to the log and the run goes on; the one $error comes at the end
+  function automatic void fail(string message);
+    errors++;
+    if (reports < REPORT_LIMIT) begin
+      $display("ERROR %0.3f ns edge %0d: %s", $realtime, edge_count, message);
+      reports++;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (model.faults != 0)
+      fail($sformatf("%0d bench faults in the model", model.faults));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    clk = 1'b0;
+    wait (clocks_on);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    wait (clocks_on);
+    #(REG_PHASE_NS);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Drive pairs are never 11, from time zero on
+  // --------------------------------------------------------------------------
+
+  // drv_out moves only on clk edges and test_mode, so it is looked at after
+  // every clk edge and through the clock hold at the start
+  function automatic void check_pairs();
+    if ((|(drv_out & (drv_out >> 1) & EVEN_BITS)) === 1'b1)
+      fail("drv_out pair driven 11");
+  endfunction
+
+  initial begin
+    #0.01;
+    while (!clocks_on) begin
+      check_pairs();
+      #1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge sampling and the cycle monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    edge_count++;
+    ilk_sample      = ilk_in;
+    trig_previous   = trig_sample;
+    trig_sample     = trig_in;
+    rx_valid_sample = rx_in_valid;
+    rx_data_sample  = rx_in_data;
+  end
+
+  // Outputs are read half a cycle after the edge that set them
+  always @(negedge clk) begin
+    bit     in_time;
+    longint edge_index;
+    edge_index = edge_count;
+    check_pairs();
+    model.clock_edge(edge_index, ilk_sample);
+    model.receive.step(rx_valid_sample, rx_data_sample);
+
+    if (drv_out != 0)
+      last_active_edge = edge_index;
+
+    if (drive_check && drv_out !== model.transmit.expected_drive)
+      report_drive_mismatch(edge_index);
+
+    if (trig_out === 1'b1) begin
+      if (strobe_check) begin
+        if (edge_index == last_strobe + 1)
+          fail("trig_out high for more than one cycle");
+        else if (!model.sequencer.running)
+          fail("fire strobe while the schedule is stopped");
+        else begin
+          model.fire_strobe(edge_index, in_time);
+          if (!in_time)
+            fail($sformatf("fire strobe outside edges %0d to %0d",
+                           model.sequencer.earliest, model.sequencer.latest));
+        end
+      end
+      strobe_edges.push_back(edge_index);
+      last_strobe = edge_index;
+    end
+    else if (strobe_check && model.sequencer.running && edge_index > model.sequencer.latest) begin
+      fail($sformatf("fire strobe missing, expected by edge %0d", model.sequencer.latest));
+      model.sequencer.stop();
+    end
+
+    model.report_edge(edge_index);
+    if (trig_sample && !trig_previous)
+      model.trigger(edge_index);
+
+    if (rx_check)
+      check_receive();
+
+    if (ilk_check && ilk_out !== model.transmit.ilk_out)
+      fail($sformatf("ilk_out %b, expected %b", ilk_out, model.transmit.ilk_out));
+  end
+
+  task automatic report_drive_mismatch(longint edge_index);
+    int shown;
+    drive_errors++;
+    if (drive_errors > 4) begin
+      errors++;
+      return;
+    end
+    shown = 0;
+    for (int i = 0; i < ELEMENTS && shown < 4; i++)
+      if (drv_out[2*i +: 2] !== model.transmit.expected_drive[2*i +: 2]) begin
+        fail($sformatf("element %0d (tile %0d) drv_out %b, expected %b, acc %0d cut %0d, last strobe %0d",
+                       i, i / CHANNELS, drv_out[2*i +: 2], model.transmit.expected_drive[2*i +: 2],
+                       model.transmit.accumulator[i], model.transmit.cut[i], last_strobe));
+        shown++;
+      end
+  endtask
+
+  task automatic check_receive();
+    if (rx_out_valid !== model.receive.out_valid())
+      fail($sformatf("rx_out_valid %b, expected %b", rx_out_valid, model.receive.out_valid()));
+    if (model.receive.out_known()) begin
+      if (rx_out_data !== model.receive.out_data())
+        fail($sformatf("rx_out_data %h, expected %h", rx_out_data, model.receive.out_data()));
+      else begin
+        rx_seen_one  |= rx_out_data;
+        rx_seen_zero |= ~rx_out_data;
+        rx_compared++;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port master
+  // --------------------------------------------------------------------------
+
+  // Four-phase: request up, acknowledge up, request down, acknowledge down.
+  // The master stands for a reg_clk client, so reg_rst_n resets it and
+  // abandons its transfer, while rst_n alone leaves the request held.
+  task automatic csr_transfer(bit write, logic [15:0] address, logic [31:0] data,
+                              output logic [31:0] rdata, output bit acknowledged);
+    int waited;
+    acknowledged = 1'b0;
+    rdata        = 'x;
+    @(negedge reg_clk);
+    waited = 0;
+    while (csr_ack === 1'b1 && waited < CSR_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (master_abort)
+      return;
+    csr_write = write;
+    csr_addr  = address;
+    csr_wdata = data;
+    csr_req   = 1'b1;
+    waited    = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && !master_abort && waited < CSR_TIMEOUT);
+    if (master_abort) begin
+      csr_req = 1'b0;
+      return;
+    end
+    if (csr_ack !== 1'b1) begin
+      fail($sformatf("no acknowledge for %s at %h", write ? "write" : "read", address));
+      csr_req = 1'b0;
+      return;
+    end
+    acknowledged = 1'b1;
+    rdata        = csr_rdata;
+    csr_req      = 1'b0;
+    waited       = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack === 1'b1 && !master_abort && waited < CSR_TIMEOUT);
+  endtask
+
+  task automatic csr_write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          acknowledged;
+    csr_transfer(1'b1, address, data, rdata, acknowledged);
+    if (acknowledged)
+      model.write_register(address, data);
+  endtask
+
+  task automatic csr_read_register(logic [15:0] address, output logic [31:0] data);
+    bit acknowledged;
+    csr_transfer(1'b0, address, '0, data, acknowledged);
+  endtask
+
+  task automatic csr_check(logic [15:0] address, string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          acknowledged;
+    csr_transfer(1'b0, address, '0, data, acknowledged);
+    if (!acknowledged)
+      return;
+    model.read_register(address, expected, mask);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  // Handshake rules at the port, looked at just after the reg_clk edge,
+  // where the master's request has been stable for half a cycle
+  bit csr_ack_previous       = 1'b0;
+  bit csr_acked_this_request = 1'b0;
+  always @(posedge reg_clk) begin
+    #0.1;
+    if (csr_ack === 1'b1 && !csr_ack_previous) begin
+      if (csr_req !== 1'b1)
+        fail("csr_ack raised without a request");
+      else if (csr_acked_this_request)
+        fail("second acknowledge for one request");
+      csr_acked_this_request = 1'b1;
+    end
+    if (csr_req !== 1'b1)
+      csr_acked_this_request = 1'b0;
+    csr_ack_previous = (csr_ack === 1'b1);
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic power_on();
+    rst_n       = 1'b0;
+    reg_rst_n   = 1'b0;
+    csr_req     = 1'b0;
+    csr_write   = 1'b0;
+    csr_addr    = '0;
+    csr_wdata   = '0;
+    trig_in     = 1'b0;
+    ilk_in      = 1'b0;
+    rx_in_valid = 1'b0;
+    rx_in_data  = '0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+
+    // No clk edge yet, so only the pair gate keeps 11 off the pins
+    #(CLOCK_HOLD_NS);
+    clocks_on = 1'b1;
+    #(POWER_ON_RESET_NS);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    model.reset_clk_domain();
+    drive_check  = 1'b1;
+    strobe_check = 1'b1;
+    wait_edges(RESET_RELEASE_EDGES);
+  endtask
+
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Assert rst_n for its minimum length, checking the drive pins go idle.
+  // Receive traffic pauses from the assertion until the reset pipeline has
+  // let go, because the valid registers stay cleared for a few edges after
+  // the release and the data registers then hold what they had.
+  // Other branches wait for these events rather than on the reset pins. With
+  // a wait on rst_n itself, the simulator missed the asynchronous assertion
+  // edge in the reset synchronizers and took the reset one edge late.
+  event clk_reset_released;
+  event both_resets_released;
+
+  task automatic pulse_clk_reset(real length_ns);
+    longint      asserted;
+    longint      idle_edge;
+    int unsigned traffic;
+    bit          receive;
+    traffic      = rx_mode;
+    receive      = rx_check;
+    rx_mode      = 0;
+    rx_in_valid  = 1'b0;
+    drive_check  = 1'b0;
+    strobe_check = 1'b0;
+    ilk_check    = 1'b0;
+    rx_check     = 1'b0;
+    rst_n        = 1'b0;
+    asserted     = edge_count;
+    idle_edge    = -1;
+    fork
+      begin
+        #(length_ns);
+        rst_n = 1'b1;
+        -> clk_reset_released;
+      end
+      begin
+        // E1 is the first edge after the assertion
+        while (rst_n == 1'b0) begin
+          @(negedge clk);
+          if (idle_edge < 0 && drv_out === '0 && rx_out_valid === 1'b0)
+            idle_edge = edge_count;
+          if (rst_n == 1'b0) begin
+            if (edge_count - asserted >= RESET_DRIVE_EDGES && drv_out !== '0)
+              fail($sformatf("drv_out active in reset, asserted after edge %0d", asserted));
+            if (edge_count - asserted >= RESET_VALID_EDGES && rx_out_valid !== 1'b0)
+              fail($sformatf("rx_out_valid high in reset, asserted after edge %0d", asserted));
+            if (edge_count - asserted >= RESET_OUTPUT_EDGES && (trig_out !== 1'b0 || ilk_out !== 1'b0))
+              fail($sformatf("trig_out %b ilk_out %b in reset, asserted after edge %0d",
+                             trig_out, ilk_out, asserted));
+          end
+        end
+      end
+      begin
+        int edges;
+        edges = 0;
+        while (rst_n == 1'b0) begin
+          @(negedge reg_clk);
+          edges++;
+          if (edges >= ACK_LOW_EDGES && rst_n == 1'b0 && csr_ack !== 1'b0)
+            fail("csr_ack high in rst_n");
+        end
+      end
+    join
+    if (idle_edge - asserted > RESET_VALID_EDGES)
+      $display("drv_out idle and rx_out_valid low after edge %0d, %0d edges after the assertion",
+               idle_edge, idle_edge - asserted);
+    model.reset_clk_domain();
+    for (int s = 0; s < RX_STAGES; s++)
+      model.receive.known[s] = 1'b0;
+    @(negedge clk);
+    drive_check  = 1'b1;
+    strobe_check = 1'b1;
+    wait_edges(RESET_RELEASE_EDGES);
+    rx_mode  = traffic;
+    rx_check = receive;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Patterns and schedule
+  // --------------------------------------------------------------------------
+
+  task automatic write_entry(int unsigned pattern, int unsigned entry, logic [31:0] value);
+    csr_write_register(table_address(pattern, entry), value);
+  endtask
+
+  // Delays and widths of every element, with width 0, below, at and above
+  // the half-period among them, and the first element at delay 0
+  function automatic logic [31:0] pattern_value(int unsigned style, int unsigned element);
+    case (style)
+      0:       return entry_word((element == 0) ? 0 : (element * 37) % 61,
+                                 (element % 8 == 7) ? 0 : 1 + element % 6, 255);
+      1:       return entry_word(60 - (element * 11) % 45, 1 + (element * 3) % 5, 255);
+      default: return entry_word(element % 16, 255, 255);
+    endcase
+  endfunction
+
+  task automatic write_pattern(int unsigned pattern, int unsigned style);
+    for (int e = 0; e < ELEMENTS; e++)
+      write_entry(pattern, e, pattern_value(style, e));
+  endtask
+
+  // One entry in every reload word, on a lane that turns with the word, so
+  // every tile, group and lane is loaded; the rest stays as BIST left it
+  function automatic int word_lane(int unsigned style, int unsigned word);
+    return 4 * word + (word + 2 * style) % 4;
+  endfunction
+
+  task automatic write_pattern_sparse(int unsigned pattern, int unsigned style);
+    for (int w = 0; w < RELOAD_WORDS; w++)
+      write_entry(pattern, word_lane(style, w), pattern_value(style, word_lane(style, w)));
+  endtask
+
+  task automatic write_schedule(int unsigned index, int unsigned pattern, bit therapy, int unsigned cycles,
+                                int unsigned half_period, int unsigned repeats, int unsigned interval);
+    schedule_entry_t entry;
+    entry.pattern     = pattern;
+    entry.therapy     = therapy;
+    entry.cycles      = cycles;
+    entry.half_period = half_period;
+    entry.repeats     = repeats;
+    entry.interval    = interval;
+    csr_write_register(ADDR_SCHEDULE + 16'(2*index), schedule_word0(entry));
+    csr_write_register(ADDR_SCHEDULE + 16'(2*index + 1), schedule_word1(entry));
+    model.schedule_written();
+  endtask
+
+  task automatic write_ctrl(bit arm, int unsigned last_entry, int unsigned leak_rate);
+    csr_write_register(ADDR_CTRL, {20'h0, leak_rate[3:0], 2'b00, last_entry[4:0], arm});
+  endtask
+
+  task automatic pulse_trigger();
+    @(negedge clk);
+    trig_in = 1'b1;
+    wait_edges(2);
+    trig_in = 1'b0;
+  endtask
+
+  task automatic wait_strobes(int count, int timeout_edges);
+    int target;
+    int waited;
+    target = strobe_edges.size() + count;
+    waited = 0;
+    while (strobe_edges.size() < target && waited < timeout_edges) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (strobe_edges.size() < target)
+      fail($sformatf("%0d of %0d fire strobes seen", strobe_edges.size() - (target - count), count));
+  endtask
+
+  task automatic wait_quiet(int timeout_edges);
+    int waited;
+    waited = 0;
+    while (!model.transmit.quiet() && waited < timeout_edges) begin
+      wait_edges(16);
+      waited += 16;
+    end
+    wait_edges(8);
+  endtask
+
+  task automatic stop_schedule(int unsigned last_entry, int unsigned leak_rate);
+    write_ctrl(1'b0, last_entry, leak_rate);
+    wait_quiet(200000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST
+  // --------------------------------------------------------------------------
+
+  int fault_macros [4];
+  int fault_words  [4];
+  int fault_bits   [4];
+  bit fault_values [4];
+
+  task automatic set_faults(int count);
+    trs_sram_fault_pkg::fault_count = count;
+    for (int f = 0; f < 4; f++) begin
+      trs_sram_fault_pkg::fault_macro[f] = fault_macros[f];
+      trs_sram_fault_pkg::fault_addr[f]  = fault_words[f];
+      trs_sram_fault_pkg::fault_bit[f]   = fault_bits[f];
+      trs_sram_fault_pkg::fault_value[f] = fault_values[f];
+    end
+  endtask
+
+  task automatic wait_status(int bit_index, bit level, int timeout_reg_cycles, output bit reached);
+    logic [31:0] status;
+    reached = 1'b0;
+    for (int k = 0; k < timeout_reg_cycles; k += 4) begin
+      csr_read_register(ADDR_STATUS, status);
+      if (status[bit_index] == level) begin
+        reached = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Start BIST and run it out, with count faults in place
+  task automatic run_bist(int count);
+    bit finished;
+    set_faults(count);
+    csr_write_register(ADDR_CMD, 32'h1);
+    wait_status(STATUS_BIST_BUSY, 1'b0, 4000, finished);
+    if (!finished) begin
+      fail("BIST did not finish");
+      return;
+    end
+    model.bist_complete(count, fault_macros, fault_words, fault_bits, fault_values);
+  endtask
+
+  // With BIST_FAIL low every map is empty, so only the first-fail words are read
+  task automatic check_bist_results();
+    csr_check(ADDR_STATUS, "STATUS after BIST");
+    for (int m = 0; m < PATTERNS; m++)
+      for (int j = 0; j < 6; j++)
+        if (model.bist_fail() || j >= 4)
+          csr_check(ADDR_BIST_RESULT + 16'(16*m + j), $sformatf("BIST result of macro %0d", m));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Measurements
+  // --------------------------------------------------------------------------
+
+  // Edges from the strobe register to the first drv_out edge of an element,
+  // less the drive register and the drive bank
+  task automatic measure_fire_latency(int element, int timeout_edges, output int latency);
+    longint strobe_edge;
+    int     waited;
+    latency = -1;
+    waited  = 0;
+    while (trig_out !== 1'b1 && waited < timeout_edges) begin
+      @(negedge clk);
+      waited++;
+    end
+    strobe_edge = edge_count;
+    while (drv_out[2*element +: 2] === 2'b00 && edge_count - strobe_edge < 64 + 2*RELOAD_WORDS)
+      @(negedge clk);
+    if (drv_out[2*element +: 2] !== 2'b00)
+      latency = int'(edge_count - strobe_edge) - 2;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Background receive traffic
+  // --------------------------------------------------------------------------
+
+  function automatic logic [RX_BITS-1:0] random_word();
+    logic [RX_BITS-1:0] word;
+    for (int k = 0; k < RX_BITS / 32; k++)
+      word[32*k +: 32] = $urandom();
+    return word;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rx_mode == 1) begin
+      rx_in_valid = ($urandom_range(0, 3) != 0);
+      rx_in_data  = random_word();
+    end
+    else if (rx_mode == 2) begin
+      rx_in_valid = 1'b1;
+      rx_in_data  = ~rx_in_data;
+    end
+  end
+
+  always @(negedge clk)
+    drive_seen |= drv_out;
+
+  // --------------------------------------------------------------------------
+  // Shared checks
+  // --------------------------------------------------------------------------
+
+  task automatic check_status_zero(string what);
+    logic [31:0] data;
+    csr_read_register(ADDR_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("STATUS %h %s, expected 00000000", data, what));
+  endtask
+
+  task automatic check_counters(string what);
+    csr_check(ADDR_RELOAD_WORDS, {"RELOAD_WORDS ", what});
+    csr_check(ADDR_RELOAD_CYCLES, {"RELOAD_CYCLES ", what});
+    csr_check(ADDR_FIRE_COUNT, {"FIRE_COUNT ", what});
+    csr_check(ADDR_BURST_CYCLES, {"BURST_CYCLES ", what});
+  endtask
+
+  // An abandoned write leaves the old or the new value, and it stays
+  task automatic check_settled_entry(int unsigned pattern, int unsigned entry, logic [31:0] old_value,
+                                     logic [31:0] new_value, bit acknowledged, bit dropped);
+    logic [31:0] first;
+    logic [31:0] second;
+    csr_read_register(table_address(pattern, entry), first);
+    if (acknowledged && first !== new_value)
+      fail($sformatf("acknowledged write to %0d/%0d lost: %h, expected %h", pattern, entry, first, new_value));
+    else if (dropped && first !== old_value)
+      fail($sformatf("dropped write to %0d/%0d landed: %h, expected %h", pattern, entry, first, old_value));
+    else if (first !== old_value && first !== new_value)
+      fail($sformatf("entry %0d/%0d holds %h, neither %h nor %h", pattern, entry, first, old_value, new_value));
+    model.write_register(table_address(pattern, entry), first);
+    wait_edges(40);
+    csr_read_register(table_address(pattern, entry), second);
+    if (second !== first)
+      fail($sformatf("entry %0d/%0d changed from %h to %h after the reset", pattern, entry, first, second));
+  endtask
+
+  task automatic wait_stopped();
+    bit reached;
+    wait_status(STATUS_RUNNING, 1'b0, 2000, reached);
+    if (!reached)
+      fail("STATUS.RUNNING did not fall after ARM was cleared");
+    wait_status(STATUS_RELOAD_BUSY, 1'b0, 2000, reached);
+    if (!reached)
+      fail("STATUS.RELOAD_BUSY did not fall");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [15:0] unmapped [12];
+    int unsigned word;
+
+    // reset values
+    check_status_zero("after reset");
+    csr_check(ADDR_CTRL, "CTRL after reset");
+    csr_check(ADDR_CMD, "CMD after reset");
+    check_counters("after reset");
+    for (int m = 0; m < PATTERNS; m += 7)
+      for (int j = 0; j < 6; j++)
+        csr_check(ADDR_BIST_RESULT + 16'(16*m + j), "BIST result after reset");
+
+    // control and command
+    csr_write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    csr_check(ADDR_CTRL, "CTRL reserved bits");
+    csr_write_register(ADDR_CTRL, 32'h0000_0A2A);
+    csr_check(ADDR_CTRL, "CTRL");
+    csr_write_register(ADDR_CTRL, 32'h0000_0000);
+    csr_write_register(ADDR_CMD, 32'hFFFF_FFFE);
+    csr_check(ADDR_CMD, "CMD");
+    check_status_zero("after a CMD write without BIST_START");
+
+    // read-only registers ignore writes
+    for (logic [15:0] a = ADDR_STATUS; a <= ADDR_BURST_CYCLES; a++)
+      csr_write_register(a, 32'hFFFF_FFFF);
+    check_status_zero("after a write");
+    check_counters("after a write");
+    csr_write_register(ADDR_BIST_RESULT + 16'h23, 32'hFFFF_FFFF);
+    csr_check(ADDR_BIST_RESULT + 16'h23, "BIST result after a write");
+
+    // schedule, with an interval above 18 bits
+    for (int k = 0; k < 2*SCHEDULE_ENTRIES; k += 3)
+      csr_write_register(ADDR_SCHEDULE + 16'(k), 32'hC000_0000 | (32'h0135_7A2D * (k + 1)));
+    csr_write_register(ADDR_SCHEDULE + 16'd1, 32'hFFFF_FFFF);
+    csr_write_register(ADDR_SCHEDULE + 16'd15, 32'd600000);
+    csr_write_register(ADDR_SCHEDULE + 16'd62, 32'hFFFF_FFFF);
+    csr_write_register(ADDR_SCHEDULE + 16'd63, 32'hFFFF_FFFF);
+    model.schedule_written();
+    for (int k = 0; k < 2*SCHEDULE_ENTRIES; k += 3)
+      csr_check(ADDR_SCHEDULE + 16'(k), $sformatf("schedule word %0d", k));
+    csr_check(ADDR_SCHEDULE + 16'd1, "schedule word 1");
+    csr_check(ADDR_SCHEDULE + 16'd62, "schedule word 62");
+
+    // table lanes: one lane rewritten leaves its three neighbours
+    for (int p = 0; p < PATTERNS; p++) begin
+      word = (p * 37 + 5) % SRAM_WORDS;
+      for (int l = 0; l < 4; l++)
+        write_entry(p, 4*word + l, 32'h1000_0001 * (p + 1) + 32'h0101_0000 * l);
+      write_entry(p, 4*word + (p % 4), ~(32'h0F0F_0F0F + p));
+      write_entry(p, 0, 32'hA5A5_0000 + p);
+      write_entry(p, PATTERN_ENTRIES - 1, 32'h5A5A_0000 + p);
+      for (int l = 0; l < 4; l++)
+        csr_check(table_address(p, 4*word + l), $sformatf("table %0d lane %0d", p, l));
+    end
+    for (int p = 0; p < PATTERNS; p++) begin
+      csr_check(table_address(p, 0), $sformatf("table %0d entry 0", p));
+      csr_check(table_address(p, PATTERN_ENTRIES - 1), $sformatf("table %0d entry 1023", p));
+    end
+
+    // unmapped addresses
+    unmapped = '{16'h2040, 16'h2FFF, 16'h3007, 16'h30FF, 16'h3106, 16'h317F,
+                 16'h3180, 16'h31FF, 16'h3200, 16'h4000, 16'h8000, 16'hFFFF};
+    foreach (unmapped[k]) begin
+      csr_write_register(unmapped[k], 32'hFFFF_FFFF);
+      csr_check(unmapped[k], "unmapped address");
+    end
+
+    // nothing moved
+    check_status_zero("at the end");
+    csr_check(ADDR_CTRL, "CTRL at the end");
+    for (int k = 0; k < 2*SCHEDULE_ENTRIES; k += 9)
+      csr_check(ADDR_SCHEDULE + 16'(k), $sformatf("schedule word %0d at the end", k));
+    csr_check(ADDR_SCHEDULE + 16'd15, "interval 600000");
+    csr_check(ADDR_SCHEDULE + 16'd63, "interval of entry 31");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reload_fire
+  // --------------------------------------------------------------------------
+
+  task automatic test_reload_fire();
+    int       latency;
+    bit       driven;
+    logic [31:0] first;
+    logic [31:0] second;
+
+    run_bist(0);
+    write_pattern_sparse(0, 0);
+    write_pattern_sparse(1, 1);
+    write_entry(0, 0, pattern_value(0, 0));
+    write_schedule(0, 0, 1'b1, 2, 4, 2, 120);
+    write_schedule(1, 1, 1'b0, 3, 3, 1, 150);
+    write_ctrl(1'b1, 1, 0);
+    drive_seen = '0;
+
+    fork
+      measure_fire_latency(0, 4000, latency);
+      pulse_trigger();
+    join
+    if (latency != FIRE_TO_LOAD)
+      fail($sformatf("fire latency %0d, expected %0d", latency, FIRE_TO_LOAD));
+
+    // entry 0 three times, entry 1 twice, twice round
+    wait_strobes(9, 20000);
+    stop_schedule(1, 0);
+    wait_stopped();
+
+    for (int e = 0; e < ELEMENTS; e++) begin
+      first  = model.tables[0][e];
+      second = model.tables[1][e];
+      driven = drive_seen[2*e +: 2] != 2'b00;
+      if ((first[23:16] != 0 || second[23:16] != 0) && !driven)
+        fail($sformatf("element %0d never drove", e));
+    end
+    check_counters("after the schedule");
+    csr_check(ADDR_STATUS, "STATUS after the schedule");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // interleave
+  // --------------------------------------------------------------------------
+
+  task automatic test_interleave();
+    int          clean [8];
+    int unsigned expected [12];
+    bit          matched;
+
+    run_bist(0);
+    clean = '{5, 130, 250, 333, 410, 505, 580, ELEMENTS - 1};
+    foreach (clean[k]) begin
+      write_entry(0, clean[k], entry_word((3 * k) % 20, 4, 255));
+      write_entry(1, clean[k], entry_word(k, 3, 255));
+      write_entry(2, clean[k], entry_word(2 * k, 2, 255));
+    end
+
+    // allowance 0 with a leak every cycle: the element cuts on its first
+    // on-cycles and reports in every firing of its pattern
+    write_entry(1, 262, entry_word(10, 4, 0));
+    write_entry(2, ELEMENTS - 70, entry_word(4, 4, 0));
+
+    write_schedule(0, 0, 1'b1, 8, 4, 0, 400);
+    write_schedule(1, 1, 1'b0, 4, 4, 0, 400);
+    write_schedule(2, 0, 1'b1, 8, 4, 1, 400);
+    write_schedule(3, 2, 1'b1, 8, 4, 3, 400);
+    write_schedule(4, 1, 1'b0, 4, 4, 0, 400);
+    write_schedule(5, 0, 1'b1, 8, 4, 1, 400);
+    write_ctrl(1'b1, 5, 0);
+    ilk_check = 1'b1;
+    pulse_trigger();
+    wait_strobes(12, 40000);
+    stop_schedule(5, 0);
+    wait_stopped();
+
+    // halved after the imaging report, down to one cycle, then restored
+    expected = '{8, 4, 4, 8, 8, 4, 2, 1, 4, 1, 8, 8};
+    matched  = model.sequencer.sent_log.size() == 12;
+    for (int k = 0; k < 12 && matched; k++)
+      matched = model.sequencer.sent_log[k] == expected[k];
+    if (!matched)
+      fail("schedule did not take the planned shortening steps");
+    if (model.sequencer.ambiguous)
+      fail("an over-limit report changed next to a therapy strobe");
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT");
+    csr_check(ADDR_BURST_CYCLES, "BURST_CYCLES");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // longest
+  // --------------------------------------------------------------------------
+
+  // Scaled to the run time: a firing of 13,750 cycles. The 24-bit range of
+  // the interval is covered by the read-back.
+  localparam int LONG_DELAY    = 1000;
+  localparam int LONG_CYCLES   = 25;
+  localparam int LONG_HALF     = 255;
+  localparam int LONG_INTERVAL = 15000;
+
+  task automatic test_longest();
+    longint therapy_strobe;
+    longint imaging_strobe;
+    longint last_pulse;
+    longint expected_last;
+
+    run_bist(0);
+
+    // interval read-back at the top of the range
+    write_schedule(2, 0, 1'b1, 1023, 255, 0, 600000);
+    write_schedule(3, 0, 1'b1, 1023, 255, 0, 24'hFFFFFF);
+    for (int k = 4; k < 8; k++)
+      csr_check(ADDR_SCHEDULE + 16'(k), $sformatf("schedule word %0d", k));
+
+    write_entry(0, 0, entry_word(LONG_DELAY, LONG_HALF, 255));
+    write_entry(0, ELEMENTS / 2 + 3, entry_word(0, LONG_HALF, 255));
+    write_entry(0, ELEMENTS - 1, entry_word(40, 100, 255));
+    write_entry(1, 0, entry_word(0, 1, 255));
+    write_entry(1, ELEMENTS / 2 + 3, entry_word(3, 2, 255));
+    write_entry(1, ELEMENTS - 1, entry_word(0, 2, 255));
+    write_schedule(0, 0, 1'b1, LONG_CYCLES, LONG_HALF, 0, LONG_INTERVAL);
+    write_schedule(1, 1, 1'b0, 1, 2, 0, 300);
+    write_ctrl(1'b1, 1, 0);
+    pulse_trigger();
+    wait_strobes(1, 4000);
+    therapy_strobe = strobe_edges[$];
+    wait_strobes(1, LONG_INTERVAL + 4000);
+    imaging_strobe = strobe_edges[$];
+    last_pulse     = last_active_edge;
+    stop_schedule(1, 0);
+
+    expected_last = therapy_strobe + FIRE_TO_LOAD + 1 + LONG_DELAY + 2*LONG_HALF*LONG_CYCLES;
+    if (imaging_strobe - therapy_strobe != LONG_INTERVAL)
+      fail($sformatf("imaging strobe %0d edges after the therapy strobe, expected %0d",
+                     imaging_strobe - therapy_strobe, LONG_INTERVAL));
+    if (last_pulse != expected_last)
+      fail($sformatf("last therapy pulse at edge %0d, expected %0d", last_pulse, expected_last));
+    if (last_pulse >= imaging_strobe + FIRE_TO_LOAD)
+      fail("imaging swap before the last therapy pulse");
+    $display("longest firing %0d cycles, interval %0d, imaging swap %0d edges after the last pulse",
+             expected_last - therapy_strobe - FIRE_TO_LOAD - 1, LONG_INTERVAL,
+             imaging_strobe + FIRE_TO_LOAD - last_pulse);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cutoff
+  // --------------------------------------------------------------------------
+
+  task automatic measure_crossings(int hot [], int timeout_edges, output int worst);
+    longint idle_edge [];
+    longint start;
+    int     latency;
+    bit     done;
+    start     = edge_count;
+    idle_edge = new[hot.size()];
+    foreach (idle_edge[k])
+      idle_edge[k] = -1;
+    worst = -1;
+    done  = 1'b0;
+    while (!done && edge_count - start < timeout_edges) begin
+      @(negedge clk);
+      done = 1'b1;
+      foreach (hot[k]) begin
+        if (idle_edge[k] < 0 && model.transmit.crossing_edge[hot[k]] >= start
+            && drv_out[2*hot[k] +: 2] === 2'b00)
+          idle_edge[k] = edge_count;
+        done &= idle_edge[k] >= 0;
+      end
+    end
+    foreach (hot[k]) begin
+      if (idle_edge[k] < 0) begin
+        fail($sformatf("element %0d did not cut", hot[k]));
+        continue;
+      end
+      latency = int'(idle_edge[k] - model.transmit.crossing_edge[hot[k]]);
+      if (latency > worst)
+        worst = latency;
+      if (latency != 3)
+        fail($sformatf("element %0d idle %0d edges after its crossing, expected 3", hot[k], latency));
+    end
+  endtask
+
+  task automatic test_cutoff();
+    int          hot [];
+    int          worst;
+    longint      sample_edge;
+    longint      idle_edge;
+    logic [31:0] status;
+
+    run_bist(0);
+
+    // over-limit crossing, no leak: allowance 1 passes at 257 on-cycles
+    hot = '{3, 200, 401, ELEMENTS - 150, ELEMENTS - 2};
+    foreach (hot[k])
+      write_entry(0, hot[k], entry_word(5 * k, 8, 1));
+    write_entry(0, 64, entry_word(2, 4, 255));
+    write_entry(0, ELEMENTS - 40, entry_word(2, 4, 255));
+    write_schedule(0, 0, 1'b1, 30, 8, 0, 1000);
+    write_ctrl(1'b1, 0, 15);
+    ilk_check = 1'b1;
+    pulse_trigger();
+    measure_crossings(hot, 2000, worst);
+    $display("cutoff latency %0d edges from the accumulator crossing", worst);
+    write_ctrl(1'b0, 0, 15);
+    wait_edges(600);
+    csr_read_register(ADDR_STATUS, status);
+    if (status[STATUS_OVER_LIMIT] !== 1'b1)
+      fail("STATUS.OVER_LIMIT low while elements are cut");
+    if (ilk_out !== 1'b1)
+      fail("ilk_out low while elements are cut");
+
+    // leak every cycle empties the accumulators and releases the cut. The
+    // model takes the new rate at the acknowledge, after the hardware, so
+    // ilk_out is not compared until both have drained.
+    ilk_check = 1'b0;
+    write_ctrl(1'b0, 0, 0);
+    wait_quiet(4000);
+    wait_stopped();
+    if (ilk_out !== 1'b0)
+      fail("ilk_out high with no element cut");
+    ilk_check = 1'b1;
+
+    // ilk_in: one element in every cluster, driving without gaps
+    for (int c = 0; c < ELEMENTS / 8; c++)
+      write_entry(1, 8*c + c % 8, entry_word(c % 8, 6, 255));
+    write_schedule(0, 1, 1'b0, 40, 6, 0, 2000);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    wait_strobes(1, 4000);
+    wait_edges(30);
+    ilk_in      = 1'b1;
+    sample_edge = edge_count + 1;
+    while (drv_out !== '0 && edge_count < sample_edge + 16)
+      @(negedge clk);
+    idle_edge = edge_count;
+    if (drv_out !== '0)
+      fail("ilk_in did not cut the drives");
+    else if (idle_edge - sample_edge + 1 > 6)
+      fail($sformatf("ilk_in cut after %0d cycles, limit 6", idle_edge - sample_edge + 1));
+    $display("ilk_in cut every drive %0d cycles after its sampling edge", idle_edge - sample_edge + 1);
+    csr_read_register(ADDR_STATUS, status);
+    if (status[STATUS_ILK_IN] !== 1'b1)
+      fail("STATUS.ILK_IN low while ilk_in is high");
+    if (ilk_out !== 1'b1)
+      fail("ilk_out low while ilk_in is high");
+    ilk_in = 1'b0;
+    wait_quiet(4000);
+
+    // test_mode holds every drive and trig_out low and ilk_out high
+    wait_strobes(1, 4000);
+    wait_edges(25);
+    drive_check = 1'b0;
+    ilk_check   = 1'b0;
+    test_mode   = 1'b1;
+    repeat (20) begin
+      @(negedge clk);
+      if (drv_out !== '0 || trig_out !== 1'b0 || ilk_out !== 1'b1)
+        fail("test_mode does not hold the outputs");
+    end
+    test_mode = 1'b0;
+    wait_edges(2);
+    drive_check = 1'b1;
+    wait_edges(8);
+    ilk_check = 1'b1;
+    write_ctrl(1'b0, 0, 0);
+    wait_quiet(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rxbus
+  // --------------------------------------------------------------------------
+
+  task automatic test_rxbus();
+    logic [RX_BITS-1:0] marker;
+    longint             sample_edge;
+    rx_check = 1'b1;
+
+    // walking one and walking zero, valid every cycle
+    for (int i = 0; i < RX_BITS; i++) begin
+      @(negedge clk);
+      rx_in_valid = 1'b1;
+      rx_in_data  = '0;
+      rx_in_data[i] = 1'b1;
+    end
+    for (int i = 0; i < RX_BITS; i++) begin
+      @(negedge clk);
+      rx_in_data    = '1;
+      rx_in_data[i] = 1'b0;
+    end
+
+    // random valid and data
+    rx_mode = 1;
+    wait_edges(400);
+    rx_mode = 0;
+
+    // data held while valid is low
+    for (int k = 0; k < 30; k++) begin
+      @(negedge clk);
+      rx_in_valid = 1'b0;
+      rx_in_data  = random_word();
+    end
+
+    // a marked sample crosses in exactly eight cycles
+    marker = random_word();
+    @(negedge clk);
+    rx_in_valid = 1'b1;
+    rx_in_data  = marker;
+    sample_edge = edge_count + 1;
+    @(negedge clk);
+    rx_in_valid = 1'b0;
+    rx_in_data  = ~marker;
+    while (!(rx_out_valid === 1'b1 && rx_out_data === marker) && edge_count < sample_edge + 20)
+      @(negedge clk);
+    if (edge_count - sample_edge + 1 != RX_STAGES)
+      fail($sformatf("receive bus crossing %0d cycles, expected %0d", edge_count - sample_edge + 1, RX_STAGES));
+    wait_edges(20);
+
+    if (~rx_seen_one != 0 || ~rx_seen_zero != 0)
+      fail("a receive bit lane did not toggle");
+    if (rx_compared < 900)
+      fail($sformatf("only %0d receive samples compared", rx_compared));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset helpers
+  // --------------------------------------------------------------------------
+
+  task automatic pulse_reg_reset(real length_ns);
+    master_abort = 1'b1;
+    reg_rst_n    = 1'b0;
+    fork
+      #(length_ns);
+      begin
+        int edges;
+        edges = 0;
+        while (reg_rst_n == 1'b0) begin
+          @(negedge reg_clk);
+          edges++;
+          if (edges >= ACK_LOW_EDGES && reg_rst_n == 1'b0 && csr_ack !== 1'b0)
+            fail("csr_ack high in reg_rst_n");
+        end
+      end
+    join_any
+    reg_rst_n    = 1'b1;
+    master_abort = 1'b0;
+  endtask
+
+  task automatic pulse_both_resets(real length_ns);
+    master_abort = 1'b1;
+    reg_rst_n    = 1'b0;
+    pulse_clk_reset(length_ns);
+    reg_rst_n    = 1'b1;
+    master_abort = 1'b0;
+    -> both_resets_released;
+  endtask
+
+  // Register cycles from a request to its acknowledge falling
+  task automatic measure_transfer(output int reg_cycles, output int ack_edges);
+    logic [31:0] data;
+    bit          acknowledged;
+    longint      request_edge;
+    reg_cycles = 0;
+    ack_edges  = 0;
+    fork
+      csr_transfer(1'b0, ADDR_CTRL, '0, data, acknowledged);
+      begin
+        @(posedge csr_req);
+        request_edge = edge_count;
+        fork
+          begin
+            @(posedge csr_ack);
+            ack_edges = int'(edge_count - request_edge);
+          end
+          begin
+            do begin
+              @(posedge reg_clk);
+              reg_cycles++;
+            end while (!(csr_ack === 1'b0 && csr_req === 1'b0));
+          end
+        join
+      end
+    join
+    $display("register transfer %0d reg_clk cycles, acknowledge %0d clk edges after the request",
+             reg_cycles, ack_edges);
+  endtask
+
+  // A table write with reg_rst_n in a given reg_clk cycle of its transfer,
+  // then an access in the first cycle after the reset
+  task automatic reg_reset_during_write(int unsigned pattern, int unsigned entry, logic [31:0] new_value,
+                                        int cycle, bit both, bit dropped, logic [15:0] first_address);
+    logic [31:0] old_value;
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    bit          acknowledged;
+    model.read_register(table_address(pattern, entry), old_value, mask);
+    fork
+      csr_transfer(1'b1, table_address(pattern, entry), new_value, rdata, acknowledged);
+      begin
+        @(posedge csr_req);
+        repeat (cycle) @(posedge reg_clk);
+        #1;
+        if (both)
+          pulse_both_resets(RESET_NS);
+        else
+          pulse_reg_reset(RESET_NS);
+      end
+    join
+    if (acknowledged)
+      model.write_register(table_address(pattern, entry), new_value);
+    csr_check(first_address, $sformatf("first access after the reset in cycle %0d", cycle));
+    check_settled_entry(pattern, entry, old_value, new_value, acknowledged, dropped);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_reg
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_reg();
+    int reg_cycles;
+    int ack_edges;
+    bit finished;
+
+    run_bist(0);
+    write_entry(3, 16, entry_word(16, 0, 16));
+    measure_transfer(reg_cycles, ack_edges);
+
+    // idle port, every cycle of a transfer
+    for (int k = 0; k <= reg_cycles + 1; k++)
+      reg_reset_during_write(3, 32 + k, entry_word(k, 0, 128 + k), k, 1'b0, 1'b0, table_address(3, 16));
+
+    // behind a reload: the write waits, so the reset drops it
+    for (int e = 0; e < 8; e++)
+      write_entry(4, 64 * e + 7, entry_word(e, 3, 255));
+    write_schedule(0, 4, 1'b0, 2, 3, 0, 400);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    for (int k = 0; k < 6; k++) begin
+      wait_strobes(1, 2000);
+      reg_reset_during_write(4, 200 + k, entry_word(k, 0, 1), k, 1'b0, 1'b1, ADDR_CTRL);
+    end
+    stop_schedule(0, 0);
+    wait_stopped();
+
+    // behind BIST: the write must not land after the run
+    for (int k = 1; k <= 3; k += 2) begin
+      csr_write_register(ADDR_CMD, 32'h1);
+      reg_reset_during_write(5, 100 + k, entry_word(k, 9, 9), k, 1'b0, 1'b0, ADDR_CTRL);
+      wait_status(STATUS_BIST_DONE, 1'b1, 4000, finished);
+      wait_status(STATUS_BIST_BUSY, 1'b0, 400, finished);
+      model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
+      csr_check(table_address(5, 100 + k), "write abandoned behind BIST");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_clk
+  // --------------------------------------------------------------------------
+
+  // A held transfer with rst_n asserted a number of clk edges after its request
+  task automatic clk_reset_during_transfer(bit write, int unsigned entry, logic [31:0] value, int offset);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          acknowledged;
+    fork
+      csr_transfer(write, table_address(3, entry), value, rdata, acknowledged);
+      begin
+        @(posedge csr_req);
+        repeat (offset) @(posedge clk);
+        #0.1;
+        pulse_clk_reset(RESET_NS);
+      end
+    join
+    if (!acknowledged)
+      return;
+    if (write)
+      model.write_register(table_address(3, entry), value);
+    else begin
+      model.read_register(table_address(3, entry), expected, mask);
+      if (rdata !== expected)
+        fail($sformatf("read of entry %0d with rst_n at edge %0d returned %h, expected %h",
+                       entry, offset, rdata, expected));
+    end
+  endtask
+
+  task automatic test_reset_clk();
+    int reg_cycles;
+    int ack_edges;
+
+    run_bist(0);
+    for (int e = 0; e < 26; e++)
+      write_entry(3, e, entry_word(1000 + e, 0, e) ^ 32'h5500_0000);
+    for (int e = 0; e < 16; e++)
+      write_entry(2, 40 * e + e % 4, entry_word(e % 12, 1 + e % 5, 255));
+    rx_mode  = 1;
+    rx_check = 1'b1;
+
+    // rst_n in the middle of a burst
+    write_schedule(0, 2, 1'b1, 20, 5, 3, 300);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    wait_strobes(2, 4000);
+    wait_edges(30);
+    fork
+      pulse_clk_reset(RESET_NS);
+      begin
+        @(clk_reset_released);
+        csr_check(table_address(3, 5), "first access after rst_n");
+      end
+    join
+    csr_check(ADDR_CTRL, "CTRL after rst_n");
+    check_counters("after rst_n");
+    check_status_zero("after rst_n");
+
+    // firing again after the reset
+    write_schedule(0, 2, 1'b1, 20, 5, 1, 300);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    wait_strobes(3, 4000);
+    stop_schedule(0, 0);
+
+    // rst_n in clk steps across the reg_clk cycles around an acknowledge
+    measure_transfer(reg_cycles, ack_edges);
+    for (int k = -12; k <= 12; k++) begin
+      clk_reset_during_transfer(1'b0, k + 12, '0, ack_edges + k);
+    end
+
+    // held writes through rst_n are served once and not lost
+    for (int k = -6; k <= 6; k += 2) begin
+      clk_reset_during_transfer(1'b1, 40 + (k + 6) / 2, entry_word(k + 6, 0, 200), ack_edges + k);
+      csr_check(table_address(3, 40 + (k + 6) / 2), "write held through rst_n");
+    end
+    rx_mode = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_both
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_both();
+    int unsigned seed;
+    int          reg_cycles;
+    int          ack_edges;
+    int unsigned element;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // random start: tables, a running schedule, receive traffic
+    run_bist(0);
+    for (int k = 0; k < 24; k++) begin
+      element = $urandom_range(0, ELEMENTS - 1);
+      write_entry(k % 2, element, entry_word($urandom_range(0, 40), $urandom_range(0, 9), $urandom_range(0, 255)));
+    end
+    for (int e = 0; e < 4; e++)
+      write_entry(6, e, $urandom());
+    write_schedule(0, 0, 1'b1, $urandom_range(1, 12), $urandom_range(1, 6), $urandom_range(0, 3), 300);
+    write_schedule(1, 1, 1'b0, $urandom_range(1, 12), $urandom_range(1, 6), $urandom_range(0, 3), 300);
+    write_ctrl(1'b1, 1, 0);
+    rx_mode  = 1;
+    rx_check = 1'b1;
+    pulse_trigger();
+    wait_edges($urandom_range(300, 2500));
+
+    // both resets together
+    fork
+      pulse_both_resets(RESET_NS);
+      begin
+        @(both_resets_released);
+        csr_check(table_address(6, 3), "first access after both resets");
+      end
+    join
+    csr_check(ADDR_CTRL, "CTRL after both resets");
+    check_counters("after both resets");
+    check_status_zero("after both resets");
+
+    // both resets across every cycle of a write
+    measure_transfer(reg_cycles, ack_edges);
+    for (int k = 0; k <= reg_cycles + 1; k++) begin
+      reg_reset_during_write(6, 100 + k, $urandom(), k, 1'b1, 1'b0, table_address(6, k % 4));
+    end
+
+    // a firing after the resets
+    write_schedule(0, 0, 1'b1, 4, 3, 1, 300);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    wait_strobes(2, 4000);
+    stop_schedule(0, 0);
+    rx_mode = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // bist
+  // --------------------------------------------------------------------------
+
+  task automatic test_bist();
+    logic [31:0] status;
+    bit          reached;
+    int          strobes;
+
+    // no fault
+    run_bist(0);
+    check_bist_results();
+
+    // one stuck-at 1
+    fault_macros[0] = 3;
+    fault_words[0]  = 77;
+    fault_bits[0]   = 45;
+    fault_values[0] = 1'b1;
+    run_bist(1);
+    check_bist_results();
+    set_faults(0);
+    model.forget_word(3, 77);
+
+    // stuck-at 0 and stuck-at 1 in two macros
+    fault_macros[0] = 1;
+    fault_words[0]  = 200;
+    fault_bits[0]   = 127;
+    fault_values[0] = 1'b0;
+    fault_macros[1] = 6;
+    fault_words[1]  = 3;
+    fault_bits[1]   = 0;
+    fault_values[1] = 1'b1;
+    run_bist(2);
+    check_bist_results();
+    set_faults(0);
+    model.forget_word(1, 200);
+    model.forget_word(6, 3);
+
+    // refused during a reload, a burst and between firings
+    for (int k = 0; k < 16; k++)
+      write_entry(0, 64 * k + k % 4, entry_word(k, 1 + k % 4, 255));
+    write_schedule(0, 0, 1'b1, 20, 4, 1, 600);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    csr_write_register(ADDR_CMD, 32'h1);
+    model.bist_refuse();
+    csr_check(ADDR_STATUS, "STATUS after a start during the reload");
+    wait_strobes(1, 4000);
+    wait_edges(8);
+    csr_write_register(ADDR_CMD, 32'h1);
+    csr_check(ADDR_STATUS, "STATUS after a start during a burst");
+    while (edge_count < strobe_edges[$] + 300)
+      @(negedge clk);
+    csr_write_register(ADDR_CMD, 32'h1);
+    csr_check(ADDR_STATUS, "STATUS after a start between firings");
+    csr_read_register(ADDR_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b0)
+      fail("BIST running after a refused start");
+    wait_strobes(2, 4000);
+    stop_schedule(0, 0);
+    wait_stopped();
+
+    // accepted while stopped; the finished run disarms
+    write_ctrl(1'b1, 0, 0);
+    run_bist(0);
+    check_bist_results();
+    csr_check(ADDR_CTRL, "CTRL after BIST");
+    strobes = strobe_edges.size();
+    pulse_trigger();
+    wait_edges(2 * RELOAD_WORDS + 600);
+    if (strobe_edges.size() != strobes)
+      fail("trig_in fired after BIST");
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after BIST");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  localparam int WORK_HALF     = 255;
+  localparam int WORK_CYCLES   = 2;
+  localparam int WORK_INTERVAL = 1100;
+  localparam int WORK_FIRINGS  = 4;
+
+  task automatic test_workload();
+    int          fire_latency;
+    int          cut_latency;
+    int          hot [];
+    logic [31:0] words;
+    logic [31:0] cycles;
+    realtime     start_time;
+
+    // element 0 has an allowance that it passes in the last firing:
+    // 3 * 2 * 255 * 2 = 3060 on-cycles stay under 12 * 256
+    write_pattern(0, 2);
+    write_entry(0, 0, entry_word(0, WORK_HALF, 12));
+    write_schedule(0, 0, 1'b1, WORK_CYCLES, WORK_HALF, 0, WORK_INTERVAL);
+    write_schedule(1, 0, 1'b1, WORK_CYCLES, WORK_HALF, 0, WORK_INTERVAL);
+    write_ctrl(1'b1, 1, 15);
+    rx_mode  = 2;
+    rx_check = 1'b1;
+    ilk_check = 1'b1;
+    start_time = $realtime;
+
+    fork
+      measure_fire_latency(0, 4000, fire_latency);
+      pulse_trigger();
+    join
+    wait_strobes(WORK_FIRINGS - 2, WORK_FIRINGS * WORK_INTERVAL);
+    wait_strobes(1, 2 * WORK_INTERVAL);
+    hot = '{0};
+    measure_crossings(hot, WORK_INTERVAL, cut_latency);
+    write_ctrl(1'b0, 1, 15);
+    wait_edges(WORK_INTERVAL);
+    rx_mode = 0;
+
+    csr_read_register(ADDR_RELOAD_WORDS, words);
+    csr_read_register(ADDR_RELOAD_CYCLES, cycles);
+    check_counters("after the workload");
+    if (fire_latency != FIRE_TO_LOAD)
+      fail($sformatf("fire latency %0d, expected %0d", fire_latency, FIRE_TO_LOAD));
+    $display("FIGURE workload_start_ns %0.0f", start_time);
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    $display("FIGURE reload_words %0d", words);
+    $display("FIGURE reload_cycles %0d", cycles);
+    $display("FIGURE fire_latency %0d", fire_latency);
+    $display("FIGURE cutoff_latency %0d", cut_latency);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection and watchdog
+  // --------------------------------------------------------------------------
+
+  initial begin
+    real watchdog_ns;
+    period_ns = 0.66667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "registers";
+    set_faults(0);
+
+    watchdog_ns = 1.5e5;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.0f ns in %s", watchdog_ns, test_name));
+        finish_run();
+      end
+    join_none
+
+    power_on();
+    case (test_name)
+      "registers":   test_registers();
+      "reload_fire": test_reload_fire();
+      "interleave":  test_interleave();
+      "longest":     test_longest();
+      "cutoff":      test_cutoff();
+      "rxbus":       test_rxbus();
+      "reset_reg":   test_reset_reg();
+      "reset_clk":   test_reset_clk();
+      "reset_both":  test_reset_both();
+      "bist":        test_bist();
+      "workload":    test_workload();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
