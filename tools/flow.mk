@@ -1,0 +1,179 @@
+# ============================================================================
+# flow.mk : synthesis rules and physical flow tool settings
+# ============================================================================
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= /usr/local/bin/laypnr
+SYNTH_THREADS ?= 8
+NUM_CORES     ?= 8
+FLOW_HOME     ?= /opt/orfs/flow
+
+json_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+TILE_RTL := $(call json_files,designs/trs_tile.json)
+TOP_RTL  := $(call json_files,design.json)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR      = build/synth
+TILE_NETLIST   = $(SYNTH_DIR)/trs_tile/trs_tile.v
+TOP_NETLIST    = $(SYNTH_DIR)/trs_top/trs_top.v
+SRAM_LIB       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+TILE_VIEWS_DIR = build/flow/trs_tile
+TILE_SLOW_LIB  = $(TILE_VIEWS_DIR)/trs_tile_slow.lib
+
+# The top reads the tile's slow view once the tile has one, else synthesis
+# takes the tile as a black box without arcs.
+TOP_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_SLOW_LIB))
+
+$(TILE_NETLIST): $(TILE_RTL) constraints/trs_tile_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=trs_tile \
+	SYNTH_OUT=$(@D) \
+	SYNTH_VT="RVT LVT" \
+	SYNTH_MACRO_LIBS="" \
+	SYNTH_BLACKBOXES="" \
+	SYNTH_PARAMETERS="" \
+	SYNTH_SOURCES="$(TILE_RTL)" \
+	SYNTH_SDC=constraints/trs_tile_func.sdc \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	FLOW_HOME=$(FLOW_HOME) \
+	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/summary.txt
+
+$(TOP_NETLIST): $(TOP_RTL) constraints/trs_top_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=trs_top \
+	SYNTH_OUT=$(@D) \
+	SYNTH_VT="RVT LVT" \
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	SYNTH_BLACKBOXES="trs_tile" \
+	SYNTH_PARAMETERS="" \
+	SYNTH_SOURCES="$(TOP_RTL)" \
+	SYNTH_SDC=constraints/trs_top_func.sdc \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	FLOW_HOME=$(FLOW_HOME) \
+	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+# The flow takes the synthesized netlist as it stands. Its own synthesis
+# results are copied in and named with -o, so make never rebuilds them.
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+# flow_level LEVEL CONFIG_DIR NETLIST FLOW_SDC
+define flow_level
+$(1)_WORK    = $(CURDIR)/build/flow/$(1)
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/$(2)/config.mk \
+               WORK_HOME=$$($(1)_WORK) \
+               OPENROAD_EXE=$(LAYPNR) \
+               NUM_CORES=$(NUM_CORES) \
+               SYNTH_NETLIST_FILES=$(CURDIR)/$(3) \
+               DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+               -o $$($(1)_RESULTS)/1_2_yosys.v \
+               -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $(4)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call flow_level,trs_tile,flow/tile,$(TILE_NETLIST),constraints/trs_tile_flow.sdc))
+$(eval $(call flow_level,trs_top,flow/top,$(TOP_NETLIST),constraints/trs_top_flow.sdc))
+
+TILE_FLOW_INPUTS = $(trs_tile_RESULTS)/1_2_yosys.v $(trs_tile_RESULTS)/1_2_yosys.sdc
+TOP_FLOW_INPUTS  = $(trs_top_RESULTS)/1_2_yosys.v $(trs_top_RESULTS)/1_2_yosys.sdc
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+
+# One session for each corner, because with several corners loaded the fast
+# view takes the slow clock-to-output. The views are written without port
+# drivers, which a timing model would count into every arc.
+TILE_VIEW_CORNERS = slow typ fast
+
+define tile_view
+	sed -i '/set_driving_cell/d' $(trs_tile_RESULTS)/6_final.sdc
+	$(trs_tile_FLOW) do-generate_abstract CORNERS=$(1) \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
+	cp $(trs_tile_RESULTS)/trs_tile_$(1).lib $(TILE_VIEWS_DIR)/trs_tile_$(1).lib
+
+endef
+
+tile_views = $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_view,$(corner)))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so
+# each job runs in the real build folder with its inputs one folder below.
+SYNTH_LIBERTY = $(foreach vt,RVT LVT,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# eqcheck_job LEVEL NETLIST RTL CLOCKS EXTRA_KEYS MACRO_LIBS REF_OPTIONS
+define eqcheck_job
+	rm -rf build/eqcheck/$(1)
+	mkdir -p build/eqcheck/$(1)/in build/eqcheck/$(1)/out
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBERTY) $(6),--lib $(lib)) $(7) \
+	  -o build/eqcheck/$(1)/in/ref.v $(3) 2> build/eqcheck/$(1)/out/ref.log
+	cp $(2) build/eqcheck/$(1)/in/net.v
+	cp -r $(SYNTH_DIR)/$(1)/stages build/eqcheck/$(1)/in/stages
+	sed -e 's|@TOP@|$(1)|g' \
+	    -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBERTY) $(6)))|' \
+	    -e 's|@CLOCKS@|$(4)|' tools/eqcheck.yaml > build/eqcheck/$(1)/job.yaml
+	printf '$(5)' >> build/eqcheck/$(1)/job.yaml
+	cd $$(realpath build/eqcheck/$(1)) && eqcheck --config job.yaml > out/stdout.txt 2>&1 \
+	  || (tail -5 out/stdout.txt; exit 1)
+	grep -h "Verdict" build/eqcheck/$(1)/out/stdout.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence targets
+# ----------------------------------------------------------------------------
+
+.PHONY: equivalence equivalence-tile equivalence-top tools-present
+
+equivalence: equivalence-tile equivalence-top
+
+equivalence-tile: $(TILE_NETLIST)
+	$(call eqcheck_job,trs_tile,$(TILE_NETLIST),$(TILE_RTL),clk)
+
+# The crossings are timed by the SDC and judged by sign-off, so the control
+# rule, which needs one clock, is off here.
+TOP_EQCHECK_KEYS = control_rule: off\n
+
+equivalence-top: $(TOP_NETLIST)
+	$(call eqcheck_job,trs_top,$(TOP_NETLIST),$(TOP_RTL),clk$(comma) reg_clk,$(TOP_EQCHECK_KEYS),$(SRAM_LIB),--blackbox trs_tile)
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+
+tools-present:
+	@for tool in signoff $(GATESYN) $(LAYPNR) eqcheck poppy verilator; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
