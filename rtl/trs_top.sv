@@ -409,10 +409,10 @@ module trs_top #(
   assign rx_data[0]  = rx_in_data;
   assign rx_valid[0] = rx_in_valid;
 
+  // The tile is hardened with its own default CHANNELS, which must equal the
+  // top's, so it is instantiated without an override.
   for (genvar t = 0; t < 8; t++) begin : u_tile
-    trs_tile #(
-      .CHANNELS (CHANNELS)
-    ) u_tile (
+    trs_tile u_tile (
       .clk              (clk),
       .rst_n            (tile_rst_n[t]),
       .rx_in_data       (rx_data[t]),
