@@ -10,7 +10,7 @@ Top ports
 
 The ports of ``trs_top`` are listed below. A budget is the share of the period outside the top,
 set as input or output delay and counted from the mean clock arrival at the top's registers.
-``CHANNELS`` is the sizing parameter of the specification (128 at the start).
+``CHANNELS`` is the sizing parameter of the specification, set to 80.
 
 ================  =============  ===  =====  =======  ========================
 Name              Width          Dir  Side   Clock    Budget

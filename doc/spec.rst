@@ -8,7 +8,7 @@ Transmit-receive sequencer specification
 Design
 ======
 
-The transmit-receive sequencer fires the 1,024 elements of a spiral-array therapy-imaging probe
+The transmit-receive sequencer fires the 640 elements (8 x ``CHANNELS``) of a spiral-array therapy-imaging probe
 and carries the receive beamformer's 256-bit sample bus across the element row. It is built in
 the ASAP7 kit for a 1.5 GHz clock, in two levels. The tile, ``trs_tile``, holds ``CHANNELS``
 element channels. It is hardened once and placed eight times in a west-east row. The top,
@@ -562,35 +562,36 @@ Sizing
 ======
 
 The sizing parameter ``CHANNELS`` is a multiple of 8 from 80 to 128, and the array is always
-8 x CHANNELS elements. It starts at 128 and is set once, after the first synthesis of the tile,
-to the value that brings the tile nearest 36,000 cells. The tile's cells are about a fixed part
-(receive stage, entry, bank share) plus a part per channel, and the value is chosen from that
-split. The sizing record is listed below.
+8 x CHANNELS elements. It started at 128 and was set once, after the first synthesis of the
+tile, to the value that brings the tile nearest 36,000 cells. The record is listed below
+(synthesis at SS with RVT and LVT cells, before scan).
 
-===============  ==========  ================================================================
-Step             CHANNELS    Tile cells
-===============  ==========  ================================================================
-plan estimate    128         36,000 (flop count below, logic from the requirement's estimate)
-first synthesis  128         The cell count of the first tile synthesis is recorded in the
-                             run records.
-chosen value     from the    The chosen value and its cell count are recorded in the run
-                 rule above  records.
-===============  ==========  ================================================================
+===============  ========  ======  ======  ==================================================
+Step             CHANNELS  Cells   Flops   Note
+===============  ========  ======  ======  ==================================================
+plan estimate    128       36,000          requirement's estimate
+first synthesis  128       62,881  15,535  113 flops a channel, about 14,000 inverters
+                                           because the kit's flops have an inverted output
+first synthesis  80        38,726  9,871   nearest to 36,000 in the range
+chosen value     80        38,726  9,871   array of 640 elements
+===============  ========  ======  ======  ==================================================
 
-The tile's flop count at CHANNELS = 128 is listed below. It sets the scan chain lengths and most
-of the tile's area.
+The tile at 80 channels stays about 8% above the estimate. It keeps its function and is neither
+padded nor cut. The chosen value is the default of ``CHANNELS`` in ``trs_tile`` and ``trs_top``.
+The tile's flops at CHANNELS = 80 are listed below. They set the scan chain lengths and most of
+the tile's area.
 
-==============  ========  ======
+==============  ========  =====
 Group           Per unit  Flops
-==============  ========  ======
-channels (128)  104       13,312
-clusters (16)   23        368
-spine entry     160       160
-leak prescaler  15        15
-drive bank      256       256
+==============  ========  =====
+channels (80)   113       9,040
+clusters (10)   23        230
+spine entry     165       165
+leak prescaler  14        14
+drive bank      160       160
 receive stage   257       257
-total                     14,368
-==============  ========  ======
+total                     9,866
+==============  ========  =====
 
 The top holds about 4,000 flops, mostly the schedule (32 x 54 bits), the BIST results
 (8 x 138 bits), the stations and the table port.
@@ -601,21 +602,23 @@ Floorplan
 Tile
 ----
 
-The tile's area is derived from its cells below, with cell areas from the ASAP7 library
-abstracts. Each flop becomes a scan flop (``SDFHx1``, 0.3645 um2, against 0.2916 um2 for
-``DFFHQNx1``), and the logic cells of the mix average about 0.11 um2.
+The tile's area is derived from the synthesized cell area below. Each flop becomes a scan flop
+(``SDFHx1``, 0.3645 um2, against 0.2916 um2 for ``DFFHQNx1``). The die's sides are whole
+numbers of sites, rows and M3 to M7 tracks.
 
-======================================  ========================
-Item                                    Area
-======================================  ========================
-14,368 scan flops at 0.3645 um2         5,237 um2
-21,632 logic cells at 0.11 um2          2,380 um2
-taps, clock tree, hold and repair (5%)  about 380 um2
-cell area after routing                 about 8,000 um2
-core at 63% utilization                 about 12,700 um2
-1:2.6, long side north-south            69.9 x 181.7 um
-chosen outline                          70 x 182 um (12,740 um2)
-======================================  ========================
+=============================================  ==============================
+Item                                           Area
+=============================================  ==============================
+synthesized cells                              5,774 um2
+scan swap, 9,871 flops at 0.073 um2            720 um2
+port buffers, scan enable tree, taps, repair   about 200 um2
+clock tree, hold buffers, repair after route   about 360 um2
+cell area after routing                        about 7,050 um2
+core at 63% utilization                        about 11,190 um2
+1:2.6, long side north-south                   65.6 x 170.6 um
+chosen core                                    66.5 x 170.6 um (11,345 um2)
+chosen die, with a pin margin on each side     67.392 x 172.8 um (1:2.56)
+=============================================  ==============================
 
 The utilization of 63% after routing counts taps and excludes fill. It is low because the tile is
 wire-bound by the receive bus. Clusters stack from north to south in channel order, the drive
@@ -629,8 +632,8 @@ Edge   Pins                                       Count  Layers
 =====  =========================================  =====  ======
 west   ``rx_in_data``, ``rx_in_valid``            257    M4, M6
 east   ``rx_out_data``, ``rx_out_valid``          257    M4, M6
-south  ``drv_out``                                256    M3, M5
-north  spine inputs, ``over_limit``, scan, clock  179    M3, M5
+south  ``drv_out``                                160    M3
+north  spine inputs, ``over_limit``, scan, clock  179    M3
 =====  =========================================  =====  ======
 
 Top
@@ -810,7 +813,7 @@ clock gates take ``scan_en`` on their test enable. The chains are listed below.
 =====  ======  =======  ===============================  =============
 Level  Chains  Clock    Flops per chain                  Limit
 =====  ======  =======  ===============================  =============
-tile   8       clk      about 1,800 (14,368 in all)      at most 2,100
+tile   8       clk      1,233 or 1,234 (9,871 in all)    at most 2,100
 top    7       clk      about 560                        none
 top    1       reg_clk  about 85                         none
 top    64      clk      tile chains passed to the ports  as the tile
