@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/flow.mk
+include checks/checks.mk
 
 SIGNOFF ?= signoff
 

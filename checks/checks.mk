@@ -1,0 +1,171 @@
+# ============================================================================
+# checks.mk : project checks beside sign-off
+# ============================================================================
+
+CHECKS_WORK = build/checks
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_FILE   = $(CHECKS_WORK)/cells/asap7_cells.v
+
+# The latest database of a level, routed or not
+layout_of = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 5_2_route.odb 4_cts.odb 3_place.odb)))
+
+TILE_LAYOUT ?= $(call layout_of,$(trs_tile_RESULTS))
+TOP_LAYOUT  ?= $(call layout_of,$(trs_top_RESULTS))
+
+TILE_LAYOUT_NETLIST = $(CHECKS_WORK)/netlists/trs_tile.v
+TOP_LAYOUT_NETLIST  = $(CHECKS_WORK)/netlists/trs_top.v
+TILE_DIE_FILE       = $(CHECKS_WORK)/floorplan/trs_tile_die.txt
+
+CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing
+
+.PHONY: check-all test-checks $(addprefix check-,$(CHECKS)) \
+        $(foreach check,$(CHECKS),check-$(check)-tile check-$(check)-top)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The kit models only RVT cells, so each model is also written under the LVT
+# and SLVT names. The copy stays in the build folder.
+$(CELL_FILE): $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+	@test -n "$^" || { echo "FAIL  no cell models in $(CELL_MODELS)"; exit 1; }
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+	  for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model; \
+	  done; \
+	done > $@
+
+# write_netlist LEVEL DATABASE NETLIST
+define write_netlist
+	@test -f "$(2)" || { echo "FAIL  $(1): no layout database"; exit 1; }
+	mkdir -p $(dir $(3))
+	LAYOUT_DB=$(abspath $(2)) NETLIST_OUT=$(abspath $(3)) $(LAYOUT_NETLIST) > $(3).log 2>&1 \
+	  || { tail -5 $(3).log; echo "FAIL  $(1): netlist not written from $(2)"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFT = python3 checks/scan_shift.py --models $(CELL_MODELS) --cell-file $(CELL_FILE) \
+             --simulate $(SIMULATE)
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+
+check-scan-shift-tile: $(CELL_FILE)
+	$(call write_netlist,trs_tile,$(TILE_LAYOUT),$(TILE_LAYOUT_NETLIST))
+	$(SCAN_SHIFT) --level trs_tile --netlist $(TILE_LAYOUT_NETLIST) \
+	  --reports $(trs_tile_RESULTS)/scan_chains.txt --work $(CHECKS_WORK)/scan_shift/trs_tile
+
+check-scan-shift-top: $(CELL_FILE)
+	$(call write_netlist,trs_top,$(TOP_LAYOUT),$(TOP_LAYOUT_NETLIST))
+	$(call write_netlist,trs_tile,$(TILE_LAYOUT),$(TILE_LAYOUT_NETLIST))
+	$(SCAN_SHIFT) --level trs_top --netlist $(TOP_LAYOUT_NETLIST) \
+	  --reports $(trs_top_RESULTS)/scan_chains_clk.txt $(trs_top_RESULTS)/scan_chains_reg_clk.txt \
+	  --tile-netlist $(TILE_LAYOUT_NETLIST) --tile-reports $(trs_tile_RESULTS)/scan_chains.txt \
+	  --work $(CHECKS_WORK)/scan_shift/trs_top
+
+# ----------------------------------------------------------------------------
+# Outputs after reset
+# ----------------------------------------------------------------------------
+
+RESET_X = python3 checks/reset_x.py --cell-file $(CELL_FILE) --simulate $(SIMULATE)
+
+check-reset-x: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
+	$(RESET_X) --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --work $(CHECKS_WORK)/reset_x
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+check-slvt-share: check-slvt-share-tile check-slvt-share-top
+
+check-slvt-share-tile:
+	$(call write_netlist,trs_tile,$(TILE_LAYOUT),$(TILE_LAYOUT_NETLIST))
+	python3 checks/slvt_share.py trs_tile=$(TILE_LAYOUT_NETLIST)
+
+check-slvt-share-top:
+	$(call write_netlist,trs_tile,$(TILE_LAYOUT),$(TILE_LAYOUT_NETLIST))
+	$(call write_netlist,trs_top,$(TOP_LAYOUT),$(TOP_LAYOUT_NETLIST))
+	python3 checks/slvt_share.py trs_tile=$(TILE_LAYOUT_NETLIST) trs_top=$(TOP_LAYOUT_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+check-floorplan-targets: check-floorplan-targets-tile check-floorplan-targets-top
+
+check-floorplan-targets-tile:
+	@test -f "$(TILE_LAYOUT)" || { echo "FAIL  floorplan_targets trs_tile: no layout database"; exit 1; }
+	LAYOUT_DB=$(abspath $(TILE_LAYOUT)) DIE_FILE=$(abspath $(TILE_DIE_FILE)) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER_RUN) checks/floorplan_targets.tcl
+
+# The top compares its tile abstract with the die that the tile's run
+# writes, whether that run passes or not.
+check-floorplan-targets-top:
+	@test -f "$(TOP_LAYOUT)" || { echo "FAIL  floorplan_targets trs_top: no layout database"; exit 1; }
+	-@LAYOUT_DB=$(abspath $(TILE_LAYOUT)) DIE_FILE=$(abspath $(TILE_DIE_FILE)) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER_RUN) checks/floorplan_targets.tcl > /dev/null 2>&1
+	LAYOUT_DB=$(abspath $(TOP_LAYOUT)) DIE_FILE=$(abspath $(TILE_DIE_FILE)) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER_RUN) checks/floorplan_targets.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree sharing
+# ----------------------------------------------------------------------------
+
+check-clock-tree-sharing:
+	checks/clock_tree_sharing.sh $(trs_top_RESULTS)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+check-all:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  check-all:$$failed"; exit 1; fi; \
+	echo "PASS  check-all"
+
+# ----------------------------------------------------------------------------
+# Checks on their bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must fail on its case, with the fault that the case holds.
+# expect_failure NAME LOG PATTERN COMMAND
+define expect_failure
+	@mkdir -p $(CHECKS_WORK)/cases
+	@if $(4) > $(CHECKS_WORK)/cases/$(2) 2>&1; then \
+	  cat $(CHECKS_WORK)/cases/$(2); echo "FAIL  test-checks: $(1) passed its bad input"; exit 1; \
+	elif ! grep -q -- "$(3)" $(CHECKS_WORK)/cases/$(2); then \
+	  cat $(CHECKS_WORK)/cases/$(2); echo "FAIL  test-checks: $(1) failed, but not on the fault of its case"; exit 1; \
+	else \
+	  grep -- "$(3)" $(CHECKS_WORK)/cases/$(2) | head -2; echo "ok    test-checks: $(1) fails on its bad input"; \
+	fi
+endef
+
+RESET_CASE = $(CHECKS_WORK)/cases/reset_x
+
+test-checks: $(CELL_FILE) $(TOP_NETLIST)
+	$(call expect_failure,scan_shift,scan_shift.log,chain 2: shift length 3,\
+	  $(SCAN_SHIFT) --level trs_tile --netlist tests/cases/scan_shift/trs_tile_swapped.v \
+	  --reports tests/cases/scan_shift/scan_chains.txt --work $(CHECKS_WORK)/cases/scan_shift)
+	rm -rf $(RESET_CASE)
+	mkdir -p $(RESET_CASE)
+	cp -r rtl $(RESET_CASE)/rtl
+	patch -s -d $(RESET_CASE) -p1 < tests/cases/reset_x/drive_bank_without_reset.patch
+	$(MAKE) --no-print-directory SYNTH_DIR=$(RESET_CASE)/synth TILE_RTL="$(addprefix $(RESET_CASE)/,$(TILE_RTL))" \
+	  $(RESET_CASE)/synth/trs_tile/trs_tile.v > $(RESET_CASE)/synth.log
+	$(call expect_failure,reset_x,reset_x.log,drv_out *FAIL unknown,\
+	  $(RESET_X) --rtl-root $(RESET_CASE) --top-netlist $(TOP_NETLIST) \
+	  --tile-netlist $(RESET_CASE)/synth/trs_tile/trs_tile.v --work $(RESET_CASE)/runs)
+	$(call expect_failure,slvt_share,slvt_share.log,30.0 % *over,\
+	  python3 checks/slvt_share.py trs_tile=tests/cases/slvt_share/trs_tile_slvt.v)
+	$(call expect_failure,floorplan_targets,floorplan_targets.log,utilization_routed *FAIL *75.0,\
+	  LAYOUT_DB=$(abspath tests/cases/floorplan_targets/trs_tile_crowded.def) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER_RUN) checks/floorplan_targets.tcl)
+	$(call expect_failure,clock_tree_sharing,clock_tree_sharing.log,not yet run,\
+	  checks/clock_tree_sharing.sh $(CHECKS_WORK)/cases/no_top_results)
+	@echo "PASS  test-checks"
