@@ -170,6 +170,14 @@ equivalence-top: $(TOP_NETLIST)
 	$(call eqcheck_job,trs_top,$(TOP_NETLIST),$(TOP_RTL),clk$(comma) reg_clk,$(TOP_EQCHECK_KEYS),$(SRAM_LIB),--blackbox trs_tile)
 
 # ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+ROUTER_RUN     = $(LAYPNR) -exit -no_init
+LAYOUT_NETLIST = $(ROUTER_RUN) $(CURDIR)/tools/write_netlist.tcl
+SIMULATE       = $(CURDIR)/tools/simulate.sh
+
+# ----------------------------------------------------------------------------
 # Installed tools
 # ----------------------------------------------------------------------------
 
