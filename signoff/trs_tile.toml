@@ -100,3 +100,7 @@ reason = "scan flops and chains are added after placement; functional mode holds
 [power]
 workload = "test=workload"
 mode     = "func"
+# Peak load is the window in which every channel bursts, a reload runs and
+# the receive bus toggles; the bench prints its bounds.
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -174,7 +174,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
 
 # Every scan_segment flops of a chain share one leaf buffer at their centre.
 # The leaves hang on the net behind the port buffer, so the repair that
-# follows builds the tree above them.
+# follows builds the tree above them. New nets never take the name of a
+# cell, which a netlist reader refuses.
 set enable_net [[$block findBTerm $::scan_enable_port] getNet]
 set loads {}
 foreach iterm [$enable_net getITerms] {
@@ -202,7 +203,7 @@ foreach k $::scan_chains chain $chains {
     set name "scan_enable_leaf_${k}_[expr {$first / $::scan_segment}]"
     set leaf [scan_new_cell $::scan_buffer $name $x $y]
     [scan_pin $leaf A] connect $enable_net
-    set leaf_net [odb::dbNet_create $block $name]
+    set leaf_net [odb::dbNet_create $block "scan_enable_${k}_[expr {$first / $::scan_segment}]"]
     [scan_pin $leaf Y] connect $leaf_net
     foreach inst $segment {
       [scan_pin $inst SE] connect $leaf_net
@@ -239,7 +240,7 @@ foreach k $::scan_chains chain $chains {
   lassign [scan_port_location $in_port] x y
   set in_buffer [scan_new_cell $::scan_buffer "scan_in_buffer_$k" $x [scan_nearest_row $y]]
   [scan_pin $in_buffer A] connect $in_net
-  set previous [odb::dbNet_create $block "scan_in_buffer_$k"]
+  set previous [odb::dbNet_create $block "scan_in_link_$k"]
   [scan_pin $in_buffer Y] connect $previous
 
   foreach inst $chain {

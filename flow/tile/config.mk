@@ -50,15 +50,18 @@ export POST_RESIZE_TCL        = $(dir $(DESIGN_CONFIG))resize.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Hold inside the tile reads a few ps worse in flat timing at the top than
-# alone, so the tile keeps 6 ps in hand.
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))cts.tcl
+
+# Hold inside the tile reads a few ps worse in flat timing at the top than
+# alone, so the tile keeps 6 ps in hand.
 export HOLD_SLACK_MARGIN      = 6
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(dir $(DESIGN_CONFIG))global_route.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
