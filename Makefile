@@ -8,7 +8,7 @@ include checks/checks.mk
 SIGNOFF ?= signoff
 
 .PHONY: all synth synth-tile synth-top bench early early-tile early-top \
-        tile-views ci signoff clean
+        tile-views ci ci-function ci-early-tile ci-early-top signoff clean
 
 all: synth
 
@@ -56,8 +56,6 @@ early-tile: $(TILE_NETLIST)
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/trs_top.toml --early $(TOP_EARLY)
 
-ci: tools-present bench early equivalence
-
 # The whole build from a clean checkout, then sign-off of every level.
 signoff: synth
 	$(MAKE) tile-views
@@ -65,6 +63,54 @@ signoff: synth
 	$(MAKE) top-finish
 	$(SIGNOFF) run signoff/trs_tile.toml
 	$(SIGNOFF) run signoff/trs_top.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+ci-function:
+	$(SIGNOFF) run signoff/trs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+
+# Early sign-off takes the placed DEF, which is written here first.
+ci-early-tile: $(trs_tile_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory early-tile
+
+ci-early-top: $(trs_top_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory early-top
+
+# Each step is a make call of its own, so that it sees the files of the
+# steps before it. Each level is placed, held to its constraints and
+# floorplan, then taken on through its last stage and gated. A failed check
+# lets the run go on, but a failed build step ends it, because every later
+# step needs its results.
+CI_BUILD_STEPS = tools-present tile-place tile-views top-place \
+                 $(filter-out top-place,top-$(TOP_GATE_THROUGH))
+
+CI_STEPS = tools-present ci-function \
+           tile-place ci-early-tile check-placed-floorplan-tile tile-views \
+           test-flow-gate check-flow-gate-tile \
+           top-place ci-early-top check-placed-floorplan-top \
+           $(filter-out top-place,top-$(TOP_GATE_THROUGH)) check-flow-gate-top \
+           equivalence equivalence-layout
+
+CI_RESULTS = build/ci/steps.txt
+
+ci:
+	@mkdir -p $(dir $(CI_RESULTS))
+	@rm -f $(CI_RESULTS)
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "---- ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$step  $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
+	  if [ $$verdict = FAIL ] && echo " $(CI_BUILD_STEPS) " | grep -q " $$step "; then \
+	    echo "ci stopped: later steps need $$step"; break; \
+	  fi; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/synth build/flow build/signoff

@@ -16,7 +16,7 @@ TILE_LAYOUT_NETLIST = $(CHECKS_WORK)/netlists/trs_tile.v
 TOP_LAYOUT_NETLIST  = $(CHECKS_WORK)/netlists/trs_top.v
 TILE_DIE_FILE       = $(CHECKS_WORK)/floorplan/trs_tile_die.txt
 
-CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing
+CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing flow-gate
 
 .PHONY: check-all test-checks $(addprefix check-,$(CHECKS)) \
         $(foreach check,$(CHECKS),check-$(check)-tile check-$(check)-top)
@@ -118,6 +118,42 @@ check-clock-tree-sharing:
 	checks/clock_tree_sharing.sh $(trs_top_RESULTS)
 
 # ----------------------------------------------------------------------------
+# Placed floorplan
+# ----------------------------------------------------------------------------
+
+.PHONY: check-placed-floorplan check-placed-floorplan-tile check-placed-floorplan-top
+
+check-placed-floorplan: check-placed-floorplan-tile check-placed-floorplan-top
+
+check-placed-floorplan-tile: $(trs_tile_RESULTS)/3_place.def
+	DEF=$(abspath $<) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_floorplan.tcl
+
+check-placed-floorplan-top: $(trs_top_RESULTS)/3_place.def
+	DEF=$(abspath $<) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+
+# Last stage of the flow that CI runs at each level. A level that has not
+# routed yet is judged as far as it goes.
+TILE_GATE_THROUGH ?= finish
+TOP_GATE_THROUGH  ?= grt
+
+FLOW_GATE = python3 checks/flow_gate.py --messages $(ROUTER_MESSAGES) --pending signoff/pending
+
+# flow_gate_of LEVEL
+flow_gate_of = --level $(1) --logs $($(1)_WORK)/logs/asap7/$(1)/base --reports $($(1)_WORK)/reports/asap7/$(1)/base
+
+check-flow-gate: check-flow-gate-tile check-flow-gate-top
+
+check-flow-gate-tile:
+	$(FLOW_GATE) $(call flow_gate_of,trs_tile) --through $(TILE_GATE_THROUGH)
+
+check-flow-gate-top:
+	$(FLOW_GATE) $(call flow_gate_of,trs_top) --through $(TOP_GATE_THROUGH)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
@@ -168,4 +204,14 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST)
 	  $(ROUTER_RUN) checks/floorplan_targets.tcl)
 	$(call expect_failure,clock_tree_sharing,clock_tree_sharing.log,not yet run,\
 	  checks/clock_tree_sharing.sh $(CHECKS_WORK)/cases/no_top_results)
+	@$(MAKE) --no-print-directory test-flow-gate
 	@echo "PASS  test-checks"
+
+# The case's own pending list holds a row of the other level only, which
+# must not excuse the tile.
+.PHONY: test-flow-gate
+
+test-flow-gate:
+	$(call expect_failure,flow_gate,flow_gate.log,flow:drc .*3 in 5_2_route.log,\
+	  $(FLOW_GATE) --level trs_tile --logs tests/cases/flow_gate/logs \
+	  --reports tests/cases/flow_gate/reports --stages grt route --pending tests/cases/flow_gate/pending)

@@ -6,121 +6,121 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN trs_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 640000 305000 ) ;
+DIEAREA ( 0 0 ) ( 619000 296000 ) ;
 REGIONS 2 ;
-    - spine_west ( 139992 187110 ) ( 179992 195110 ) ;
-    - spine_east ( 459864 187110 ) ( 499864 195110 ) ;
+    - spine_west ( 134746 177930 ) ( 174746 185930 ) ;
+    - spine_east ( 444202 177930 ) ( 484202 185930 ) ;
 END REGIONS
 COMPONENTS 16 ;
-    - u_sram\[0\].u_macro fakeram_256x128 + FIXED ( 211120 216000 ) FN ;
-    - u_sram\[1\].u_macro fakeram_256x128 + FIXED ( 239840 216000 ) N ;
-    - u_sram\[2\].u_macro fakeram_256x128 + FIXED ( 268560 216000 ) N ;
-    - u_sram\[3\].u_macro fakeram_256x128 + FIXED ( 297280 216000 ) N ;
-    - u_sram\[4\].u_macro fakeram_256x128 + FIXED ( 326000 216000 ) FN ;
-    - u_sram\[5\].u_macro fakeram_256x128 + FIXED ( 354720 216000 ) N ;
-    - u_sram\[6\].u_macro fakeram_256x128 + FIXED ( 383440 216000 ) FN ;
-    - u_sram\[7\].u_macro fakeram_256x128 + FIXED ( 412160 216000 ) N ;
-    - u_tile\[0\].u_tile trs_tile + FIXED ( 5040 5040 ) N ;
-    - u_tile\[1\].u_tile trs_tile + FIXED ( 85008 5040 ) N ;
-    - u_tile\[2\].u_tile trs_tile + FIXED ( 164976 5040 ) N ;
-    - u_tile\[3\].u_tile trs_tile + FIXED ( 244944 5040 ) N ;
-    - u_tile\[4\].u_tile trs_tile + FIXED ( 324912 5040 ) N ;
-    - u_tile\[5\].u_tile trs_tile + FIXED ( 404880 25040 ) N ;
-    - u_tile\[6\].u_tile trs_tile + FIXED ( 484848 5040 ) N ;
-    - u_tile\[7\].u_tile trs_tile + FIXED ( 564816 5040 ) N  ;
+    - u_sram\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 200620 207024 ) FN  ;
+    - u_sram\[1\].u_sram.u_macro fakeram_256x128 + FIXED ( 229340 207024 ) N  ;
+    - u_sram\[2\].u_sram.u_macro fakeram_256x128 + FIXED ( 258060 207024 ) N  ;
+    - u_sram\[3\].u_sram.u_macro fakeram_256x128 + FIXED ( 286780 207024 ) N  ;
+    - u_sram\[4\].u_sram.u_macro fakeram_256x128 + FIXED ( 315500 207024 ) FN  ;
+    - u_sram\[5\].u_sram.u_macro fakeram_256x128 + FIXED ( 344220 207024 ) N  ;
+    - u_sram\[6\].u_sram.u_macro fakeram_256x128 + FIXED ( 372940 207024 ) FN  ;
+    - u_sram\[7\].u_sram.u_macro fakeram_256x128 + FIXED ( 401660 207024 ) N  ;
+    - u_tile\[0\].u_tile trs_tile + FIXED ( 5004 4992 ) N  ;
+    - u_tile\[1\].u_tile trs_tile + FIXED ( 82368 4992 ) N  ;
+    - u_tile\[2\].u_tile trs_tile + FIXED ( 159732 4992 ) N  ;
+    - u_tile\[3\].u_tile trs_tile + FIXED ( 237096 4992 ) N  ;
+    - u_tile\[4\].u_tile trs_tile + FIXED ( 314460 4992 ) N  ;
+    - u_tile\[5\].u_tile trs_tile + FIXED ( 391824 24992 ) N  ;
+    - u_tile\[6\].u_tile trs_tile + FIXED ( 469188 4992 ) N  ;
+    - u_tile\[7\].u_tile trs_tile + FIXED ( 546552 4992 ) N  ;
 END COMPONENTS
 PINS 21 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 319740 304880 ) N ;
+        + FIXED ( 309276 295880 ) N ;
     - csr_req + NET csr_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 189852 304880 ) N ;
+        + FIXED ( 177420 295880 ) N ;
     - drv_out[0] + NET drv_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 9468 120 ) N ;
+        + FIXED ( 5676 120 ) N ;
+    - drv_out[160] + NET drv_out[160] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -120 ) ( 12 120 )
+        + FIXED ( 83004 120 ) N ;
+    - drv_out[161] + NET drv_out[161] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -120 ) ( 12 120 )
+        + FIXED ( 83436 120 ) N ;
+    - drv_out[162] + NET drv_out[162] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -120 ) ( 12 120 )
+        + FIXED ( 83868 120 ) N ;
+    - drv_out[163] + NET drv_out[163] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -120 ) ( 12 120 )
+        + FIXED ( 84252 120 ) N ;
     - drv_out[1] + NET drv_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 12708 120 ) N ;
-    - drv_out[256] + NET drv_out[256] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 89436 120 ) N ;
-    - drv_out[257] + NET drv_out[257] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 89676 120 ) N ;
-    - drv_out[258] + NET drv_out[258] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 89916 120 ) N ;
-    - drv_out[259] + NET drv_out[259] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 90156 120 ) N ;
+        + FIXED ( 9060 120 ) N ;
     - drv_out[2] + NET drv_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 9948 120 ) N ;
+        + FIXED ( 6492 120 ) N ;
     - drv_out[3] + NET drv_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 10188 120 ) N ;
+        + FIXED ( 6876 120 ) N ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 320220 304880 ) N ;
+        + FIXED ( 309756 295880 ) N ;
     - rx_in_data[0] + NET rx_in_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 8076 ) N ;
+        + FIXED ( 120 17676 ) N ;
     - rx_in_data[1] + NET rx_in_data[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 8748 ) N ;
+        + FIXED ( 120 18252 ) N ;
     - rx_in_data[2] + NET rx_in_data[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 9420 ) N ;
+        + FIXED ( 120 18828 ) N ;
     - rx_in_data[3] + NET rx_in_data[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 10092 ) N ;
+        + FIXED ( 120 19404 ) N ;
     - rx_out_data[0] + NET rx_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 639880 8076 ) N ;
+        + FIXED ( 618880 17676 ) N ;
     - rx_out_data[1] + NET rx_out_data[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 639880 8748 ) N ;
+        + FIXED ( 618880 18252 ) N ;
     - rx_out_data[2] + NET rx_out_data[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 639880 9420 ) N ;
+        + FIXED ( 618880 18828 ) N ;
     - rx_out_data[3] + NET rx_out_data[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 639880 10092 ) N ;
+        + FIXED ( 618880 19404 ) N ;
     - scan_in[64] + NET scan_in[64] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 434316 304880 ) N ;
-    - scan_out[64] + NET scan_out[64] + DIRECTION OUTPUT + USE SIGNAL
+        + FIXED ( 422844 295880 ) N ;
+    - scan_out[64] + NET scan_out_chain_64 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 438156 304880 ) N ;
+        + FIXED ( 426684 295880 ) N ;
 END PINS
 BLOCKAGES 6 ;
-    - PLACEMENT RECT ( 75040 5040 ) ( 85008 187040 ) ;
-    - PLACEMENT RECT ( 155008 5040 ) ( 164976 187040 ) ;
-    - PLACEMENT RECT ( 234976 5040 ) ( 244944 187040 ) ;
-    - PLACEMENT RECT ( 314944 5040 ) ( 324912 187040 ) ;
-    - PLACEMENT RECT ( 394912 5040 ) ( 404880 187040 ) ;
-    - PLACEMENT RECT ( 474880 5040 ) ( 484848 187040 ) ;
+    - PLACEMENT RECT ( 72396 4992 ) ( 82368 177792 ) ;
+    - PLACEMENT RECT ( 149760 4992 ) ( 159732 177792 ) ;
+    - PLACEMENT RECT ( 227124 4992 ) ( 237096 177792 ) ;
+    - PLACEMENT RECT ( 304488 4992 ) ( 314460 177792 ) ;
+    - PLACEMENT RECT ( 381852 4992 ) ( 391824 177792 ) ;
+    - PLACEMENT RECT ( 459216 4992 ) ( 469188 177792 ) ;
 END BLOCKAGES
 END DESIGN
