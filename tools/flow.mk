@@ -90,6 +90,10 @@ $$($(1)_RESULTS)/1_2_yosys.v: $(3)
 $$($(1)_RESULTS)/1_2_yosys.sdc: $(4)
 	mkdir -p $$(@D)
 	cp $$< $$@
+
+$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) 3_place.odb.def
+	mv $$($(1)_RESULTS)/3_place.odb.def $$@
 endef
 
 $(eval $(call flow_level,trs_tile,flow/tile,$(TILE_NETLIST),constraints/trs_tile_flow.sdc))
@@ -134,21 +138,21 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# eqcheck_job LEVEL NETLIST RTL CLOCKS EXTRA_KEYS MACRO_LIBS REF_OPTIONS
+# eqcheck_job LEVEL NETLIST RTL CLOCKS EXTRA_KEYS MACRO_LIBS REF_OPTIONS [JOB_SUFFIX]
 define eqcheck_job
-	rm -rf build/eqcheck/$(1)
-	mkdir -p build/eqcheck/$(1)/in build/eqcheck/$(1)/out
+	rm -rf build/eqcheck/$(1)$(8)
+	mkdir -p build/eqcheck/$(1)$(8)/in build/eqcheck/$(1)$(8)/out
 	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBERTY) $(6),--lib $(lib)) $(7) \
-	  -o build/eqcheck/$(1)/in/ref.v $(3) 2> build/eqcheck/$(1)/out/ref.log
-	cp $(2) build/eqcheck/$(1)/in/net.v
-	cp -r $(SYNTH_DIR)/$(1)/stages build/eqcheck/$(1)/in/stages
+	  -o build/eqcheck/$(1)$(8)/in/ref.v $(3) 2> build/eqcheck/$(1)$(8)/out/ref.log
+	cp $(2) build/eqcheck/$(1)$(8)/in/net.v
+	cp -r $(SYNTH_DIR)/$(1)/stages build/eqcheck/$(1)$(8)/in/stages
 	sed -e 's|@TOP@|$(1)|g' \
 	    -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBERTY) $(6)))|' \
-	    -e 's|@CLOCKS@|$(4)|' tools/eqcheck.yaml > build/eqcheck/$(1)/job.yaml
-	printf '$(5)' >> build/eqcheck/$(1)/job.yaml
-	cd $$(realpath build/eqcheck/$(1)) && eqcheck --config job.yaml > out/stdout.txt 2>&1 \
+	    -e 's|@CLOCKS@|$(4)|' tools/eqcheck.yaml > build/eqcheck/$(1)$(8)/job.yaml
+	printf '$(5)' >> build/eqcheck/$(1)$(8)/job.yaml
+	cd $$(realpath build/eqcheck/$(1)$(8)) && eqcheck --config job.yaml > out/stdout.txt 2>&1 \
 	  || (tail -5 out/stdout.txt; exit 1)
-	grep -h "Verdict" build/eqcheck/$(1)/out/stdout.txt
+	grep -h "Verdict" build/eqcheck/$(1)$(8)/out/stdout.txt
 endef
 
 # ----------------------------------------------------------------------------
@@ -170,18 +174,54 @@ equivalence-top: $(TOP_NETLIST)
 	$(call eqcheck_job,trs_top,$(TOP_NETLIST),$(TOP_RTL),clk$(comma) reg_clk,$(TOP_EQCHECK_KEYS),$(SRAM_LIB),--blackbox trs_tile)
 
 # ----------------------------------------------------------------------------
+# Equivalence of the layout netlists
+# ----------------------------------------------------------------------------
+
+# The netlist is written from the level's latest database. The chains are
+# stitched in the layout and not in the RTL, so scan_en is held at 0 and the
+# scan outputs come off both sides. Taps, fill and decap carry no logic and
+# have no Liberty, so they are dropped.
+EQCHECK_LAYOUT = build/eqcheck/layout
+
+# layout_netlist LEVEL DATABASE
+define layout_netlist
+	@test -f "$(2)" || { echo "FAIL  equivalence $(1): no layout database"; exit 1; }
+	mkdir -p $(EQCHECK_LAYOUT)
+	LAYOUT_DB=$(abspath $(2)) NETLIST_OUT=$(abspath $(EQCHECK_LAYOUT))/$(1)_written.v $(LAYOUT_NETLIST) \
+	  > $(EQCHECK_LAYOUT)/$(1)_written.log 2>&1 || (tail -5 $(EQCHECK_LAYOUT)/$(1)_written.log; exit 1)
+	grep -v -E '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* \S+ \(\);' $(EQCHECK_LAYOUT)/$(1)_written.v \
+	  | perl -0pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\)/)/; s/^(\s*)output(\s+\[[0-9:]+\])?\s+scan_out;/$$1wire$$2 scan_out;/m' \
+	  > $(EQCHECK_LAYOUT)/$(1).v
+endef
+
+.PHONY: equivalence-layout equivalence-layout-tile equivalence-layout-top
+
+equivalence-layout: equivalence-layout-tile equivalence-layout-top
+
+LAYOUT_EQCHECK_KEYS = constants: {scan_en: 0}\n
+
+equivalence-layout-tile: $(TILE_NETLIST)
+	$(call layout_netlist,trs_tile,$(TILE_LAYOUT))
+	$(call eqcheck_job,trs_tile,$(EQCHECK_LAYOUT)/trs_tile.v,$(TILE_RTL),clk,$(LAYOUT_EQCHECK_KEYS),,--remove-port scan_out,-layout)
+
+equivalence-layout-top: $(TOP_NETLIST)
+	$(call layout_netlist,trs_top,$(TOP_LAYOUT))
+	$(call eqcheck_job,trs_top,$(EQCHECK_LAYOUT)/trs_top.v,$(TOP_RTL),clk$(comma) reg_clk,$(TOP_EQCHECK_KEYS)$(LAYOUT_EQCHECK_KEYS),$(SRAM_LIB),--blackbox trs_tile --remove-port scan_out,-layout)
+
+# ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
 
 ROUTER_RUN     = $(LAYPNR) -exit -no_init
 LAYOUT_NETLIST = $(ROUTER_RUN) $(CURDIR)/tools/write_netlist.tcl
 SIMULATE       = $(CURDIR)/tools/simulate.sh
+ROUTER_MESSAGES = $(CURDIR)/tools/router_messages.txt
 
 # ----------------------------------------------------------------------------
 # Installed tools
 # ----------------------------------------------------------------------------
 
 tools-present:
-	@for tool in signoff $(GATESYN) $(LAYPNR) eqcheck poppy verilator; do \
+	@for tool in signoff $(GATESYN) $(LAYPNR) eqcheck poppy verilator openroad klayout; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
