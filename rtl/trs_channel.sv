@@ -149,7 +149,7 @@ module trs_channel (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (reset || fire || cut || cutoff) begin
+    if (reset || cut || cutoff) begin
       drive <= DRIVE_IDLE;
     end else begin
       drive <= pulse_drive;
