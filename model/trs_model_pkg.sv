@@ -29,6 +29,10 @@ package trs_model_pkg;
   localparam int CUTOFF_TO_CLUSTER = 3;
   // Channel cut register to the sequencer input register
   localparam int REPORT_TO_SEQUENCER = 4;
+  // First clk edge after the rst_n release to the edge at which the channels
+  // act on prescaler count 0: synchronizer (R = that edge + 1), prescaler
+  // counting from R + 4, then the cluster tick register
+  localparam int RELEASE_TO_LEAK = 6;
   // Receive bus, one register per tile
   localparam int RX_STAGES        = TILES;
 

@@ -23,6 +23,7 @@ module trs_model_transmit;
   logic [1:0]  bank          [ELEMENTS];
   bit          busy          [ELEMENTS];
   longint      crossing_edge [ELEMENTS];
+  int unsigned crossings     [ELEMENTS];
 
   logic [2*ELEMENTS-1:0] expected_drive;
 
@@ -48,7 +49,7 @@ module trs_model_transmit;
   bit ilk_out;
 
   int unsigned leak_rate;
-  int unsigned leak_count;
+  longint      leak_origin;
 
   // --------------------------------------------------------------------------
   // Reset of the clk domain
@@ -63,6 +64,7 @@ module trs_model_transmit;
       bank[i]          = 2'b00;
       busy[i]          = 1'b0;
       crossing_edge[i] = NEVER;
+      crossings[i]     = 0;
     end
     foreach (cutoff_pipe[k])
       cutoff_pipe[k] = 1'b0;
@@ -76,7 +78,7 @@ module trs_model_transmit;
     any_cut          = 1'b0;
     report           = 1'b0;
     ilk_out          = 1'b0;
-    leak_count       = 0;
+    leak_origin      = 0;
   endtask
 
   initial begin
@@ -117,13 +119,21 @@ module trs_model_transmit;
     return first_edge[element] != NEVER && edge_index < first_edge[element] + span;
   endfunction
 
-  function automatic bit leak_tick();
+  // The prescaler count as the channels see it at this edge
+  function automatic bit leak_tick(longint edge_index);
+    longint count;
     if (leak_rate == 0)
       return 1'b1;
     if (leak_rate >= 15)
       return 1'b0;
-    return (leak_count & ((1 << leak_rate) - 1)) == 0;
+    count = (edge_index - leak_origin) & 64'h7FFF;
+    return (count & ((64'd1 << leak_rate) - 1)) == 0;
   endfunction
+
+  // rst_n was released before edge first_edge, the first clk edge after it
+  task automatic reset_released(longint first_edge);
+    leak_origin = first_edge + RELEASE_TO_LEAK;
+  endtask
 
   // --------------------------------------------------------------------------
   // One clk edge
@@ -143,7 +153,7 @@ module trs_model_transmit;
     int unsigned sum;
 
     cutoff = cutoff_pipe[CUTOFF_TO_CLUSTER];
-    tick   = leak_tick();
+    tick   = leak_tick(edge_index);
     load   = pending && edge_index == pending_edge;
 
     ilk_out = cutoff_pipe[0] | report;
@@ -175,8 +185,10 @@ module trs_model_transmit;
         else if (accumulator[i] == 0)
           cut[i] = 1'b0;
         accumulator[i] = (sum > 16'hFFFF) ? 16'hFFFF : sum[15:0];
-        if (!over && accumulator[i] > limit)
+        if (!over && accumulator[i] > limit) begin
           crossing_edge[i] = edge_index;
+          crossings[i]++;
+        end
 
         bank[i]  = drive[i];
         drive[i] = drive_next;
@@ -208,7 +220,6 @@ module trs_model_transmit;
     end
 
     any_cut    = cut_seen;
-    leak_count = (leak_count + 1) & 16'h7FFF;
   endtask
 
   // --------------------------------------------------------------------------

@@ -224,6 +224,13 @@ module trs_tb;
       strobe_edges.push_back(edge_index);
       last_strobe = edge_index;
     end
+    else if (strobe_check && test_mode === 1'b1 && model.sequencer.running
+             && edge_index == model.sequencer.latest) begin
+      // trig_out is gated, so the strobe is taken as issued on time
+      model.fire_strobe(edge_index, in_time);
+      strobe_edges.push_back(edge_index);
+      last_strobe = edge_index;
+    end
     else if (strobe_check && model.sequencer.running && edge_index > model.sequencer.latest) begin
       fail($sformatf("fire strobe missing, expected by edge %0d", model.sequencer.latest));
       model.sequencer.stop();
@@ -390,6 +397,7 @@ module trs_tb;
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     model.reset_clk_domain();
+    model.transmit.reset_released(edge_count + 1);
     drive_check  = 1'b1;
     strobe_check = 1'b1;
     wait_edges(RESET_RELEASE_EDGES);
@@ -412,6 +420,7 @@ module trs_tb;
   task automatic pulse_clk_reset(real length_ns);
     longint      asserted;
     longint      idle_edge;
+    longint      released;
     int unsigned traffic;
     bit          receive;
     traffic      = rx_mode;
@@ -428,7 +437,8 @@ module trs_tb;
     fork
       begin
         #(length_ns);
-        rst_n = 1'b1;
+        rst_n    = 1'b1;
+        released = edge_count;
         -> clk_reset_released;
       end
       begin
@@ -463,6 +473,7 @@ module trs_tb;
       $display("drv_out idle and rx_out_valid low after edge %0d, %0d edges after the assertion",
                idle_edge, idle_edge - asserted);
     model.reset_clk_domain();
+    model.transmit.reset_released(released + 1);
     for (int s = 0; s < RX_STAGES; s++)
       model.receive.known[s] = 1'b0;
     @(negedge clk);
@@ -976,6 +987,7 @@ module trs_tb;
   task automatic test_cutoff();
     int          hot [];
     int          worst;
+    int          strobes;
     longint      sample_edge;
     longint      idle_edge;
     logic [31:0] status;
@@ -1055,6 +1067,30 @@ module trs_tb;
     drive_check = 1'b1;
     wait_edges(8);
     ilk_check = 1'b1;
+
+    // a strobe under test_mode reaches the channels but not trig_out
+    strobes = strobe_edges.size();
+    while (edge_count < model.sequencer.latest - 12)
+      @(negedge clk);
+    drive_check = 1'b0;
+    ilk_check   = 1'b0;
+    test_mode   = 1'b1;
+    repeat (40) begin
+      @(negedge clk);
+      if (trig_out !== 1'b0)
+        fail("trig_out high under test_mode");
+      if (drv_out !== '0 || ilk_out !== 1'b1)
+        fail("test_mode does not hold the outputs during a firing");
+    end
+    test_mode = 1'b0;
+    if (strobe_edges.size() != strobes + 1)
+      fail("no strobe was due under test_mode");
+    wait_edges(2);
+    drive_check = 1'b1;
+    wait_edges(8);
+    ilk_check = 1'b1;
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after a strobe under test_mode");
+
     write_ctrl(1'b0, 0, 0);
     wait_quiet(4000);
   endtask
@@ -1204,6 +1240,99 @@ module trs_tb;
     check_settled_entry(pattern, entry, old_value, new_value, acknowledged, dropped);
   endtask
 
+  // A read is acknowledged and still held when one domain's reset meets it.
+  // The master lowers the request once the acknowledge has fallen and at
+  // once raises a table write, which waits behind a BIST run if one runs, so
+  // an acknowledge left in the reg_clk synchronizer must not complete it.
+  task automatic held_acknowledge_reset(bit clk_domain, logic [15:0] held_address, int unsigned pattern,
+                                        int unsigned entry, logic [31:0] value, bit behind_bist);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] status;
+    bit          acknowledged;
+    int          waited;
+    int          rises;
+
+    @(negedge reg_clk);
+    csr_write = 1'b0;
+    csr_addr  = held_address;
+    csr_wdata = '0;
+    csr_req   = 1'b1;
+    waited    = 0;
+    while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (csr_ack !== 1'b1) begin
+      fail($sformatf("no acknowledge for the held read at %h", held_address));
+      csr_req = 1'b0;
+      return;
+    end
+    model.read_register(held_address, expected, mask);
+    if ((csr_rdata & mask) !== (expected & mask))
+      fail($sformatf("held read at %h returned %h, expected %h", held_address, csr_rdata, expected));
+    repeat (2) @(negedge reg_clk);
+
+    acknowledged = 1'b0;
+    rises        = 0;
+    fork
+      begin
+        if (clk_domain)
+          pulse_clk_reset(RESET_NS);
+        else
+          pulse_reg_reset(RESET_NS);
+      end
+      begin
+        waited = 0;
+        while (csr_ack === 1'b1 && waited < 8) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (csr_ack === 1'b1)
+          fail("csr_ack still high after the reset met it");
+        csr_req = 1'b0;
+        @(negedge reg_clk);
+        csr_write = 1'b1;
+        csr_addr  = table_address(pattern, entry);
+        csr_wdata = value;
+        csr_req   = 1'b1;
+        waited    = 0;
+        while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        acknowledged = (csr_ack === 1'b1);
+      end
+    join
+    if (!acknowledged) begin
+      fail($sformatf("no acknowledge for the write raised after %s", clk_domain ? "rst_n" : "reg_rst_n"));
+      csr_req = 1'b0;
+      return;
+    end
+
+    // exactly one acknowledge, not before the run has ended
+    csr_req = 1'b0;
+    do
+      @(negedge reg_clk);
+    while (csr_ack === 1'b1);
+    repeat (4) begin
+      @(negedge reg_clk);
+      if (csr_ack === 1'b1)
+        rises++;
+    end
+    if (rises != 0)
+      fail("second acknowledge after the write raised behind the reset");
+    if (behind_bist) begin
+      csr_read_register(ADDR_STATUS, status);
+      if (status[STATUS_BIST_BUSY] !== 1'b0 || status[STATUS_BIST_DONE] !== 1'b1)
+        fail($sformatf("table write acknowledged during BIST, STATUS %h", status));
+      model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
+    end
+    model.write_register(table_address(pattern, entry), value);
+    csr_check(table_address(pattern, entry), "write raised after a reset met an acknowledge");
+    csr_check(table_address(pattern, entry ^ 1), "neighbour of that write");
+  endtask
+
   // --------------------------------------------------------------------------
   // reset_reg
   // --------------------------------------------------------------------------
@@ -1243,6 +1372,11 @@ module trs_tb;
       model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
       csr_check(table_address(5, 100 + k), "write abandoned behind BIST");
     end
+
+    // reg_rst_n on a held acknowledge while BIST runs
+    csr_write_register(ADDR_CMD, 32'h1);
+    held_acknowledge_reset(1'b0, ADDR_CTRL, 5, 301, entry_word(301, 7, 9), 1'b1);
+    held_acknowledge_reset(1'b0, table_address(5, 301), 5, 302, entry_word(302, 8, 10), 1'b0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1323,6 +1457,16 @@ module trs_tb;
       clk_reset_during_transfer(1'b1, 40 + (k + 6) / 2, entry_word(k + 6, 0, 200), ack_edges + k);
       csr_check(table_address(3, 40 + (k + 6) / 2), "write held through rst_n");
     end
+
+    // rst_n on a held acknowledge, then a write behind a BIST run
+    held_acknowledge_reset(1'b1, table_address(3, 7), 3, 60, entry_word(60, 5, 6), 1'b0);
+    held_acknowledge_reset(1'b1, ADDR_CTRL, 3, 61, entry_word(61, 5, 6), 1'b0);
+    csr_write_register(ADDR_CMD, 32'h1);
+    write_entry(3, 62, entry_word(62, 4, 3));
+    model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
+    model.write_register(table_address(3, 62), entry_word(62, 4, 3));
+    csr_check(ADDR_STATUS, "STATUS after a write behind BIST");
+    csr_check(table_address(3, 62), "write behind BIST after rst_n");
     rx_mode = 0;
   endtask
 
@@ -1513,6 +1657,127 @@ module trs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // elements
+  // --------------------------------------------------------------------------
+
+  // Style 0 suits a half-period of 16 and style 1 one of 20. Most widths lie
+  // between 8 and the half-period, and the allowances are small enough that
+  // every element of style 0 crosses within its two firings.
+  function automatic logic [31:0] element_value(int unsigned style, int unsigned element);
+    int unsigned delay;
+    int unsigned width;
+    int unsigned allowance;
+    if (style == 0) begin
+      delay = (element * 29) % 101;
+      if (element % 8 == 3) begin
+        width     = 2 + (element / 8) % 7;
+        allowance = 0;
+      end
+      else if (element % 16 == 6) begin
+        width     = 16 + (element / 16) % 40;
+        allowance = 4 + element % 4;
+      end
+      else begin
+        width     = 9 + (element * 5) % 7;
+        allowance = element % 3;
+      end
+    end
+    else begin
+      delay = 50 - (element * 17) % 51;
+      if (element % 8 == 5) begin
+        width     = 1 + (element / 8) % 8;
+        allowance = 0;
+      end
+      else begin
+        width     = 9 + (element * 3) % 11;
+        allowance = element % 3;
+      end
+    end
+    return entry_word(delay, width, allowance);
+  endfunction
+
+  localparam int ELEMENT_LEAK = 2;
+
+  task automatic test_elements();
+    int unsigned uncrossed;
+    int unsigned first_uncrossed;
+    int unsigned restarted;
+
+    for (int e = 0; e < ELEMENTS; e++) begin
+      write_entry(0, e, element_value(0, e));
+      write_entry(1, e, element_value(1, e));
+    end
+
+    // each burst ends before the next strobe
+    write_schedule(0, 0, 1'b0, 40, 16, 1, 1400);
+    write_schedule(1, 1, 1'b0, 10, 10, 0, 1400);
+    write_ctrl(1'b1, 0, ELEMENT_LEAK);
+    ilk_check = 1'b1;
+    pulse_trigger();
+    wait_strobes(1, 4000);
+
+    // schedule and LAST written while entry 0 runs: its repeat and the gap
+    // to entry 1 keep the latched fields, and the entry change follows LAST
+    write_schedule(0, 0, 1'b0, 60, 12, 0, 1600);
+    write_schedule(1, 1, 1'b0, 50, 20, 0, 2200);
+    write_ctrl(1'b1, 1, ELEMENT_LEAK);
+    if (strobe_edges.size() != 1)
+      fail("schedule writes did not finish before the repeat");
+
+    // repeat of entry 0, entry 1, entry 0 with its new fields
+    wait_strobes(3, 6000);
+    write_ctrl(1'b0, 1, ELEMENT_LEAK);
+    wait_edges(100 + 2 * 12 * 60 + 40);
+    if (strobe_edges.size() != 4)
+      fail($sformatf("%0d fire strobes, expected 4", strobe_edges.size()));
+    else if (strobe_edges[2] - strobe_edges[1] != 1400 || strobe_edges[3] - strobe_edges[2] != 2200)
+      fail($sformatf("strobe spacing %0d and %0d, expected 1400 and 2200",
+                     strobe_edges[2] - strobe_edges[1], strobe_edges[3] - strobe_edges[2]));
+    if (model.sequencer.sent_log.size() != 4 || model.sequencer.sent_log[1] != 40
+        || model.sequencer.sent_log[2] != 50 || model.sequencer.sent_log[3] != 60)
+      fail("schedule writes did not take effect at the next latch");
+
+    // every element crossed its allowance and was cut
+    uncrossed = 0;
+    for (int e = 0; e < ELEMENTS; e++)
+      if (model.transmit.crossings[e] == 0) begin
+        if (uncrossed == 0)
+          first_uncrossed = e;
+        uncrossed++;
+      end
+    if (uncrossed != 0)
+      fail($sformatf("%0d elements never crossed their allowance, first %0d", uncrossed, first_uncrossed));
+    $display("elements crossed %0d times in all", sum_crossings());
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after the element firings");
+    csr_check(ADDR_CTRL, "CTRL after the element firings");
+    wait_stopped();
+
+    // restart: repeats 700 cycles apart while the 1,200-cycle bursts run
+    write_schedule(0, 1, 1'b0, 30, 20, 2, 700);
+    write_ctrl(1'b1, 0, ELEMENT_LEAK);
+    pulse_trigger();
+    wait_strobes(1, 4000);
+    wait_edges(700 + FIRE_TO_LOAD - 1);
+    restarted = 0;
+    for (int e = 0; e < ELEMENTS; e++)
+      if (model.transmit.drive[e] != 2'b00)
+        restarted++;
+    $display("restart with %0d elements driving at the swap", restarted);
+    wait_strobes(2, 2000);
+    write_ctrl(1'b0, 0, ELEMENT_LEAK);
+    wait_edges(1300);
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after the restarts");
+  endtask
+
+  function automatic int unsigned sum_crossings();
+    int unsigned total;
+    total = 0;
+    for (int e = 0; e < ELEMENTS; e++)
+      total += model.transmit.crossings[e];
+    return total;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
@@ -1546,6 +1811,7 @@ module trs_tb;
       "reset_both":  test_reset_both();
       "bist":        test_bist();
       "workload":    test_workload();
+      "elements":    test_elements();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
