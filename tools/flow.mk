@@ -69,7 +69,7 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/trs_top_func.sdc tools/synth.tcl
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-# flow_level LEVEL CONFIG_DIR NETLIST FLOW_SDC
+# flow_level LEVEL CONFIG_DIR NETLIST FLOW_SDC LOWER_LEVEL_VIEWS
 define flow_level
 $(1)_WORK    = $(CURDIR)/build/flow/$(1)
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
@@ -83,13 +83,29 @@ $(1)_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile \
                -o $$($(1)_RESULTS)/1_2_yosys.v \
                -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$$($(1)_RESULTS)/1_2_yosys.v: $(3)
-	mkdir -p $$(@D)
-	cp $$< $$@
+# The flow's own rules go by dates and are told never to redo synthesis, so
+# a change in the content of any input (netlist, constraints, layout
+# scripts, views of a lower level) clears the level's results here, and the
+# flow then rebuilds it from the floorplan.
+$(1)_INPUTS = $(3) $(4) $$(sort $$(wildcard $(2)/* flow/common/* constraints/$(1)_*.sdc)) $(5)
+$(1)_STAMP  = $$($(1)_WORK)/inputs.sha256
 
-$$($(1)_RESULTS)/1_2_yosys.sdc: $(4)
-	mkdir -p $$(@D)
-	cp $$< $$@
+.PHONY: $(1)-inputs
+$(1)-inputs: $(3) $(4)
+	@mkdir -p $$($(1)_RESULTS)
+	@new=$$$$(cat $$($(1)_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$$$new" != "$$$$(cat $$($(1)_STAMP) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs changed, layout rebuilt from the floorplan"; \
+	  rm -rf $$($(1)_WORK)/results $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects; \
+	  mkdir -p $$($(1)_RESULTS); \
+	  echo $$$$new > $$($(1)_STAMP); \
+	fi
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(1)-inputs
+	cp $(3) $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $(1)-inputs
+	cp $(4) $$@
 
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 	$$($(1)_FLOW) 3_place.odb.def
@@ -97,7 +113,7 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 endef
 
 $(eval $(call flow_level,trs_tile,flow/tile,$(TILE_NETLIST),constraints/trs_tile_flow.sdc))
-$(eval $(call flow_level,trs_top,flow/top,$(TOP_NETLIST),constraints/trs_top_flow.sdc))
+$(eval $(call flow_level,trs_top,flow/top,$(TOP_NETLIST),constraints/trs_top_flow.sdc,$(wildcard $(TILE_VIEWS_DIR)/trs_tile.lef $(TILE_VIEWS_DIR)/trs_tile_*.lib)))
 
 TILE_FLOW_INPUTS = $(trs_tile_RESULTS)/1_2_yosys.v $(trs_tile_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_INPUTS  = $(trs_top_RESULTS)/1_2_yosys.v $(trs_top_RESULTS)/1_2_yosys.sdc
