@@ -15,7 +15,8 @@ shown by a failing case were kept. The plan was then fixed. Two further cases (R
 plan and were fixed in the same way.
 
 The findings are listed below. A row names the testbench run (``+test=NAME``) or the sign-off
-check that covers it, and stays open until that run or check exists and passes. Any later change
+check that covers it, and stays open until that run or check exists and passes. Closed on
+RTL means that the run passes in the sign-off bench on the RTL. Any later change
 to the architecture gets the same review.
 
 .. list-table::
@@ -33,16 +34,16 @@ to the architecture gets the same review.
        on pattern 1. The next reload started during repeat 1, so repeats 2 and 3 fired pattern 1.
      - high
      - The next entry's reload starts only after the strobe of the current entry's last repeat.
-     - ``+test=interleave``
-     - open
+     - ``+test=reload_fire``, ``+test=interleave``
+     - closed on RTL
    * - R2
      - An element crossed its allowance during an imaging firing that followed a therapy burst.
        The report came while the current entry was imaging and was dropped, so the next therapy
        burst kept its full count.
      - medium
      - Any report between one therapy strobe and the next shortens the next therapy burst.
-     - ``+test=cutoff``
-     - open
+     - ``+test=interleave``
+     - closed on RTL
    * - R3
      - One 32-bit schedule word left 18 bits for repeats and interval, at most 262,143 cycles,
        while a 1,000-cycle therapy burst at 150 cycles per half lasts 300,000 cycles and the
@@ -50,15 +51,16 @@ to the architecture gets the same review.
      - medium
      - Two words per entry (0x2000 to 0x203F) with a 24-bit interval in clk cycles.
      - ``+test=registers``, ``+test=longest``
-     - open
+     - open: the interval is read back at full size, but the firing run is scaled to
+       13,750 cycles to fit the bench time
    * - R4
      - From a random start about a quarter of the drive pairs hold ``11``, and the pipelined reset
        clears the drive bank only after three clk edges, or never while clk is stopped.
      - high
      - Each drive bit passes a gate that is open only while the other bit of its pair is 0 and
        ``test_mode`` is 0.
-     - ``+test=reset_clk``, ``+test=reset_both``, on RTL and netlists
-     - open
+     - assertion in every run, ``+test=reset_clk``, ``+test=reset_both``, sign-off gatesim
+     - closed on RTL and the tile netlist; top netlist open
    * - R5
      - A table write waited behind a reload, ``reg_rst_n`` was pulsed for 4 ``reg_clk`` cycles
        and the master then read ``STATUS``. The old write executed about 28 cycles later, and
@@ -68,15 +70,15 @@ to the architecture gets the same review.
        one in fixed time and acknowledges only a level still high. The ``reg_clk`` side raises a
        new level only after seeing the acknowledge low. The minimum reset length covers this.
      - ``+test=reset_reg``
-     - open
+     - closed on RTL
    * - R6
      - The kit's model of the SRAM ORs new data into the stored word and starts unknown, so an
        entry never loses a 1 and March C- fails every bit of every macro with no fault.
      - high
      - The project's own model of the macro, in which a write replaces the word, with a stuck-at
        hook, named as the macro's model for sign-off.
-     - ``+test=registers``, ``+test=bist``
-     - open
+     - ``+test=registers``, ``+test=bist``, sign-off gatesim
+     - closed on RTL; BIST on the final top netlist open
    * - R7
      - A read that completed as ``rst_n`` asserted was acknowledged with 0x00000000, because the
        acknowledge already in the synchronizer arrived after the reset cleared the read-data
@@ -85,7 +87,7 @@ to the architecture gets the same review.
      - The specification gives the edge from which ``csr_ack`` is low after each reset. The
        read-data register has no reset and loads only when an access completes.
      - ``+test=reset_clk``
-     - open
+     - closed on RTL
    * - R8
      - A BIST run started during a running schedule took all SRAMs in mid-reload and left them
        at zero. The reload resumed and fired a partial aperture.
@@ -93,7 +95,7 @@ to the architecture gets the same review.
      - BIST starts only with the schedule stopped and the reload idle, is refused and flagged
        otherwise, and leaves the schedule disarmed.
      - ``+test=bist``
-     - open
+     - closed on RTL
    * - R9
      - Sign-off needs a buffer at each switching port. With the tiles flush against the south,
        west and east edges, no row could hold the buffers of the 2,562 ``drv_out``, ``rx_in``
@@ -124,8 +126,8 @@ to the architecture gets the same review.
      - ``test_mode`` forced ``ilk_out`` low although every drive is held off in that mode.
      - low
      - ``test_mode`` forces ``ilk_out`` high.
-     - scan shift simulation
-     - open
+     - ``+test=cutoff``
+     - closed on RTL
    * - R12
      - The pulse generator drove each phase for ``width`` cycles, so ``width`` set the carrier
        frequency of each element instead of its amplitude, and elements of one firing ran at
@@ -133,8 +135,8 @@ to the architecture gets the same review.
      - high
      - Each schedule entry carries a half-period H, sent with the strobe. All elements share
        the carrier 2H and the burst length, and ``width`` is the on-time within each half.
-     - ``+test=reload_fire``, ``+test=longest``, ``+test=workload``
-     - open
+     - ``+test=reload_fire``, ``+test=elements``, ``+test=workload``
+     - closed on RTL
    * - R13
      - After a reset of one domain alone, the ``reg_clk`` side raised a new request at once, and
        the clk side's acknowledge of an access from before the reset answered it. The new access
@@ -143,7 +145,7 @@ to the architecture gets the same review.
      - The request level stays low for at least 3 ``reg_clk`` cycles and rises only while the
        acknowledge is seen low. The clk side acknowledges only while it sees the level high.
      - ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both``
-     - open
+     - closed on RTL
 
 Notes
 =====
