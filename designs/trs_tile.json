@@ -50,7 +50,8 @@
       "+test=reset_clk",
       "+test=reset_both",
       "+test=bist",
-      "+test=workload"
+      "+test=workload",
+      "+test=elements"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,19 @@
+name,figure,value
+trs_tile,bench_cutoff_latency,3
+trs_tile,bench_fire_latency,4
+trs_tile,bench_reload_cycles,160
+trs_tile,bench_reload_words,160
+trs_tile,bench_workload_end_ns,29256
+trs_tile,bench_workload_start_ns,25971
+trs_tile,cell_area_um2,6915.53
+trs_tile,core_area_um2,11352.3
+trs_tile,die_area_um2,11645.3
+trs_tile,excepted_endpoints,0
+trs_tile,exceptions,2
+trs_tile,hold_slack_ns,0.00692
+trs_tile,period_ns,0.666667
+trs_tile,power_mw,20.1549
+trs_tile,setup_slack_ns,0.007433
+trs_tile,synth_cells,38913
+trs_tile,timed_endpoints,40272
+trs_tile,wire_length_um,207107
