@@ -16,7 +16,7 @@ TILE_LAYOUT_NETLIST = $(CHECKS_WORK)/netlists/trs_tile.v
 TOP_LAYOUT_NETLIST  = $(CHECKS_WORK)/netlists/trs_top.v
 TILE_DIE_FILE       = $(CHECKS_WORK)/floorplan/trs_tile_die.txt
 
-CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing flow-gate
+CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing flow-gate flat-timing ir-maps
 
 .PHONY: check-all test-checks $(addprefix check-,$(CHECKS)) \
         $(foreach check,$(CHECKS),check-$(check)-tile check-$(check)-top)
@@ -154,6 +154,44 @@ check-flow-gate-top:
 	$(FLOW_GATE) $(call flow_gate_of,trs_top) --through $(TOP_GATE_THROUGH)
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Both levels are read as sign-off exported and extracted them, and each
+# must be newer than the flow's layout of its level.
+SIGNOFF_WORK   = build/signoff
+TOP_SIGNOFF    = $(SIGNOFF_WORK)/trs_top
+TILE_SIGNOFF   = $(SIGNOFF_WORK)/trs_tile
+TOP_FINAL_DEF  = $(trs_top_RESULTS)/6_final.def
+TILE_FINAL_DEF = $(trs_tile_RESULTS)/6_final.def
+
+FLAT_TIMING = python3 checks/flat_timing.py --run "$(ROUTER_RUN)" --script checks/flat_timing.tcl \
+              --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 \
+              --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
+              --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+              --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'
+
+check-flat-timing:
+	$(FLAT_TIMING) --sdc 'constraints/trs_top_{mode}.sdc' \
+	  --derived $(TOP_SIGNOFF)/layout/final.v $(TOP_FINAL_DEF) \
+	  --derived $(TILE_SIGNOFF)/layout/final.v $(TILE_FINAL_DEF) \
+	  --pending signoff/pending --work $(CHECKS_WORK)/flat_timing
+
+# ----------------------------------------------------------------------------
+# IR maps
+# ----------------------------------------------------------------------------
+
+# IR_FIGURES=doc/figures/ir refreshes the committed maps.
+IR_FIGURES ?= $(CHECKS_WORK)/ir_maps/figures
+
+check-ir-maps:
+	python3 checks/ir_maps.py --top-ir $(TOP_SIGNOFF)/ir --tile-ir $(TILE_SIGNOFF)/ir \
+	  --top-def $(TOP_SIGNOFF)/layout/final.def --tile-def $(TILE_SIGNOFF)/layout/final.def \
+	  --derived $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP_FINAL_DEF) \
+	  --derived $(TILE_SIGNOFF)/ir/VDD.voltage.csv $(TILE_FINAL_DEF) \
+	  --pending signoff/pending --figures $(IR_FIGURES)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
@@ -205,6 +243,13 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST)
 	$(call expect_failure,clock_tree_sharing,clock_tree_sharing.log,not yet run,\
 	  checks/clock_tree_sharing.sh $(CHECKS_WORK)/cases/no_top_results)
 	@$(MAKE) --no-print-directory test-flow-gate
+	$(call expect_failure,flat_timing,flat_timing.log,FAIL *func *SS *setup,\
+	  $(FLAT_TIMING) --sdc tests/cases/flat_timing/trs_top_func_half_period.sdc --modes func --corners SS \
+	  --pending tests/cases/flat_timing/pending --work $(CHECKS_WORK)/cases/flat_timing)
+	$(call expect_failure,ir_maps,ir_maps.log,FAIL *VDD *tile,\
+	  python3 checks/ir_maps.py --top-ir tests/cases/ir_maps/trs_top --tile-ir tests/cases/ir_maps/trs_tile \
+	  --top-def tests/cases/ir_maps/trs_top.def --tile-def tests/cases/ir_maps/trs_tile.def \
+	  --pending tests/cases/ir_maps/pending --figures $(CHECKS_WORK)/cases/ir_maps)
 	@echo "PASS  test-checks"
 
 # The case's own pending list holds a row of the other level only, which

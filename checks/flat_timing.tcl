@@ -1,0 +1,116 @@
+# ============================================================================
+# flat_timing.tcl : flat top timing, one mode and corner
+# ============================================================================
+
+set_thread_count $env(FLAT_THREADS)
+suppress_message STA 1654
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach library $env(FLAT_LIBERTY) { read_liberty $library }
+
+# The tile is linked as its netlist, so no timing view of it is read.
+read_verilog $env(FLAT_TILE_NETLIST)
+read_verilog $env(FLAT_TOP_NETLIST)
+link_design trs_top
+
+set tiles [get_cells -filter "ref_name == trs_tile" *]
+if {[llength $tiles] != 8} { error "expected 8 tile instances, found [llength $tiles]" }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+read_spef $env(FLAT_TOP_SPEF)
+foreach tile $tiles { read_spef -path [get_full_name $tile] $env(FLAT_TILE_SPEF) }
+
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "parasitic annotation not reported"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The mode's clock ports take their budgets from the mean latency of the
+# registers, which needs the propagated tree.
+set ::clock_tree_built 1
+source $env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Variation as sign-off applies it, whatever the mode's SDC holds. The SRAM
+# has a typical view only, so it gets twice the derate.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set result [open $env(FLAT_RESULT) w]
+
+proc emit {args} { puts $::result [join $args \t] }
+
+proc worst_of {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  return $worst
+}
+
+proc emit_path {kind tile side check path} {
+  if {$path eq ""} {
+    emit $kind $tile $side $check none - -
+    return
+  }
+  emit $kind $tile $side $check [format %.1f [get_property $path slack]] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+emit annotation [llength [get_cells -hierarchical *]] $unannotated
+
+# Totals
+foreach {check delay} {setup max hold min} {
+  set failing [find_timing_paths -path_delay $delay -slack_max -0.001 \
+                 -group_path_count 10000000 -endpoint_path_count 1]
+  set endpoints [lsort -unique [lmap path $failing { get_full_name [get_property $path endpoint] }]]
+  set total 0.0
+  foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+  set worst [worst_of [find_timing_paths -path_delay $delay -group_path_count 1]]
+  emit_path summary trs_top all $check $worst
+  emit failing trs_top all $check [llength $endpoints] [format %.1f $total]
+}
+
+# Tile boundaries
+foreach tile $tiles {
+  set inputs {}
+  foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk"} { lappend inputs $pin }
+  }
+  set outputs [get_pins -of_objects $tile -filter "direction == output"]
+  foreach {side pins} [list into $inputs out_of $outputs] {
+    foreach {check delay} {setup max hold min} {
+      set path [worst_of [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]]
+      emit_path boundary [get_full_name $tile] $side $check $path
+    }
+  }
+}
+
+close $result
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew capacitance} > $env(FLAT_REPORTS)/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew capacitance} > $env(FLAT_REPORTS)/hold.rpt
+
+puts "FLAT TIMING FINISHED"
