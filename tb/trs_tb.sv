@@ -400,6 +400,9 @@ module trs_tb;
     model.transmit.reset_released(edge_count + 1);
     drive_check  = 1'b1;
     strobe_check = 1'b1;
+
+    // A random start can show trig_out high before the reset has acted
+    strobe_edges.delete();
     wait_edges(RESET_RELEASE_EDGES);
   endtask
 
