@@ -643,21 +643,21 @@ The top's size follows from the tile row and the SRAM row, because its 25,000 ce
 4,000 um2 with the port buffers) need far less than the area left between them. The derivation
 is listed below.
 
-========================================  ================================
+========================================  =====================================
 Item                                      Size
-========================================  ================================
-width                                     5 + 8 x 70 + 7 x 10 + 5 = 640 um
+========================================  =====================================
+width                                     5 + 8 x 67.392 + 7 x 9.97 + 5 = 619 um
 south port-buffer strip                   5 um
-tile row                                  182 um
-logic and spine band                      30 um
+tile row                                  172.8 um
+logic and spine band                      29 um
 SRAM row (upright macros, 16.72 x 84 um)  84 um
-north margin                              4 um
-height                                    5 + 182 + 30 + 84 + 4 = 305 um
-========================================  ================================
+north port strip                          5 um
+height                                    5 + 172.8 + 29 + 84 + 5 = 296 um
+========================================  =====================================
 
-The eight tiles sit in one row 5 um above the south edge, 10 um apart, the largest channel
-allowed. A standard-cell strip of 5 um runs between the tile row and the south, west and east
-edges. It holds the buffer that sign-off requires at each of the 2,562 ``drv_out``, ``rx_in`` and
+The eight tiles sit in one row 5 um above the south edge, 9.97 um apart, just under the
+largest channel allowed. A standard-cell strip of 5 um runs between the tile row and the south, west and east
+edges. It holds the buffer that sign-off requires at each of the 1,794 ``drv_out``, ``rx_in`` and
 ``rx_out`` ports, each below or beside the tile pin that it serves. Tile channels carry no
 standard cells, and nothing of the top but power crosses a tile. The spine runs west-east along
 the north edge of the tiles with a station at the middle of each half-row, and the table port,
@@ -665,9 +665,9 @@ reload engine, sequencer and register file sit in the band above it. Signals use
 
 The north band holds the eight SRAMs upright in a centred row, in mirrored pairs whose pin edges
 face a shared logic channel with that pair's BIST comparators and hold buffers. Each macro has
-266 signal pins on M4 along its 84 um pin edge, so a channel carries 532 nets. Escaping them on
-M3 and M5 needs about 13 um of channel width, and the channel is 20 um wide. A pair is
-2 x 16.72 + 20 = 53.44 um wide, and four pairs with 10 um gaps span 244 um, centred over the
+267 signal pins on M4 along its 84 um pin edge, so a channel carries 534 nets. At 12 um the
+channel's tracks overflowed in global routing, and it is 16 um wide. A pair is
+2 x 16.72 + 16 = 49.44 um wide, and four pairs with 12 um gaps span 233.8 um, centred over the
 middle of the row where the reload engine selects one SRAM. The north ports are placed outside
 the SRAM row's span.
 

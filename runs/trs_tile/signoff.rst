@@ -35,3 +35,55 @@ Both are listed in signoff/pending. The layout's own figures from that run
 are setup slack +12.3 ps (reload_data[90] to its entry register, SS),
 hold slack +7.8 ps (reload_data[61] to its entry register, FF), IR drop
 0.22% against 0.6%, 15.6 mW at the workload and 61.4% utilization.
+
+Final run
+=========
+
+Two more findings came before the tile passed. The project's scan shift
+check showed that the regrouping of scan links at the clock tree step cut
+chains short where placement repair had buffered a link, so a flop fed two
+scan inputs; the regrouping now follows links through buffers and inverter
+pairs and removes the buffers left without loads, and all eight chains
+shift their pattern after exactly 1,233 or 1,234 cycles. The bench's new
+elements run then failed in gate simulation from random starts, because a
+fire strobe seen before the reset was counted; the bench now ignores
+strobes before reset. The RTL changed once on the way (the drive register
+keeps the old burst at the restart edge), so the tile was synthesized and
+laid out again.
+
+The whole run on that layout, with ``--record``, gave the lines below.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS trs_tile: 26 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record
+
+==============================  ===============  ===============
+Figure                          First run        Final run
+==============================  ===============  ===============
+setup slack, func SS            +12.3 ps         +7.4 ps
+hold slack, FF                  +7.8 ps          +6.9 ps
+clock latency, SS               227 ps           219 ps
+clock skew                      19.4 ps          22.1 ps
+clock slew at TT                30.3 ps          25.3 ps
+static IR drop                  0.22%            0.32%
+power at peak load (TT)         15.6 mW (whole   20.2 mW (peak
+                                run)             window)
+mutants caught, all / control   76.7% / 65%      86.7% / 80%
+cell area                       6,914 um2        6,916 um2
+==============================  ===============  ===============
+
+The IR drop and power rose because the power window is now the workload's
+peak-load span, not the whole run. Not judged by this run: antenna rules
+(the kit has none) and the DRC deck beyond the 36 windows it sampled.

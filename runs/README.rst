@@ -1,0 +1,85 @@
+=========
+Run table
+=========
+
+Each row is a run that decided something. Slack is the worst at SS for setup
+and at FF for hold, in ps, from the sign-off timing where a sign-off run
+exists and from the flow's final report otherwise (marked flow). Overflow is
+the global router's count at the end of its iterations, DRC the detailed
+router's count. Area is the standard-cell area in um2 without fill. The
+records named in the last column give the reports, the diagnosis and the
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile
+     - synthesis, CHANNELS = 128
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 8,019
+     - ``sizing.rst``
+   * - tile
+     - synthesis, CHANNELS = 80
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 5,774
+     - ``sizing.rst``
+   * - tile
+     - first placement, scan stitched
+     - placement
+     - +23.3 (flow)
+     - 0
+     - -0.9 (ideal clocks)
+     -
+     -
+     - 6,790
+     -
+   * - tile
+     - stock tree, RVT buffers
+     - clock tree
+     - met (flow)
+     - 0
+     - +7.3 (flow)
+     - 2
+     -
+     -
+     - ``trs_tile/clock_tree.rst``
+   * - tile
+     - LVT tree from a BUFx24 root, links by leaf
+     - GDS, sign-off
+     - +12.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 6,914
+     - ``trs_tile/clock_tree.rst``, ``trs_tile/signoff.rst``
+   * - tile
+     - chains traced through repair buffers, restart fix in the RTL
+     - GDS, sign-off
+     - +7.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,916
+     - ``trs_tile/signoff.rst``
