@@ -57,12 +57,19 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/trs_top.toml --early $(TOP_EARLY)
 
 # The whole build from a clean checkout, then sign-off of every level.
+# The top is synthesized again once the tile has its views, so that its
+# boundary paths are sized against the tile's timing. Both levels are judged
+# and the project's checks run even when an earlier one fails.
 signoff: synth
 	$(MAKE) tile-views
 	$(MAKE) -B synth-top
 	$(MAKE) top-finish
-	$(SIGNOFF) run signoff/trs_tile.toml
-	$(SIGNOFF) run signoff/trs_top.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-all || status=1; \
+	$(MAKE) --no-print-directory test-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
