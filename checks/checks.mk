@@ -138,7 +138,7 @@ check-placed-floorplan-top: $(trs_top_RESULTS)/3_place.def
 # Last stage of the flow that CI runs at each level. A level that has not
 # routed yet is judged as far as it goes.
 TILE_GATE_THROUGH ?= finish
-TOP_GATE_THROUGH  ?= grt
+TOP_GATE_THROUGH  ?= finish
 
 FLOW_GATE = python3 checks/flow_gate.py --messages $(ROUTER_MESSAGES) --pending signoff/pending
 

@@ -15,6 +15,10 @@ set_clock_uncertainty -hold  8   [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold  8   [get_clocks reg_clk]
 
+# The tile clock pins get no latency here. The tile's views carry its
+# insertion delay as a clock tree path, which timing before the tree already
+# takes as each pin's lead, and which the tree builder then builds.
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
@@ -62,10 +66,12 @@ set_output_delay {*}$core_outside -max 360 $north_outputs
 set_output_delay {*}$core_outside -min 0   $north_outputs
 
 # Both signed-off modes hold scan_en and test_mode constant. They are left
-# free here, so that shift paths get hold repair, and their fan-out trees get
-# the whole period.
+# free here, so that shift paths get hold repair.
 set_input_delay  {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+# Either control changes only between shifts and settles within one 10 ns
+# shift cycle, so its fan-out into eight tiles is bounded by that.
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 
 # Chains 0 to 70 shift on clk, and their ports get a fifth of the period.
 set core_scan_inputs  {}

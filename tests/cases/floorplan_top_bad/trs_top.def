@@ -8,18 +8,18 @@ DESIGN trs_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 619000 296000 ) ;
 REGIONS 2 ;
-    - spine_west ( 134746 177930 ) ( 174746 185930 ) ;
-    - spine_east ( 444202 177930 ) ( 484202 185930 ) ;
+    - spine_west ( 130746 177930 ) ( 178746 191930 ) ;
+    - spine_east ( 440202 177930 ) ( 488202 191930 ) ;
 END REGIONS
 COMPONENTS 16 ;
-    - u_sram\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 200620 207024 ) FN  ;
-    - u_sram\[1\].u_sram.u_macro fakeram_256x128 + FIXED ( 229340 207024 ) N  ;
-    - u_sram\[2\].u_sram.u_macro fakeram_256x128 + FIXED ( 258060 207024 ) N  ;
+    - u_sram\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 192620 207024 ) FN  ;
+    - u_sram\[1\].u_sram.u_macro fakeram_256x128 + FIXED ( 225340 207024 ) N  ;
+    - u_sram\[2\].u_sram.u_macro fakeram_256x128 + FIXED ( 254060 207024 ) N  ;
     - u_sram\[3\].u_sram.u_macro fakeram_256x128 + FIXED ( 286780 207024 ) N  ;
     - u_sram\[4\].u_sram.u_macro fakeram_256x128 + FIXED ( 315500 207024 ) FN  ;
-    - u_sram\[5\].u_sram.u_macro fakeram_256x128 + FIXED ( 344220 207024 ) N  ;
-    - u_sram\[6\].u_sram.u_macro fakeram_256x128 + FIXED ( 372940 207024 ) FN  ;
-    - u_sram\[7\].u_sram.u_macro fakeram_256x128 + FIXED ( 401660 207024 ) N  ;
+    - u_sram\[5\].u_sram.u_macro fakeram_256x128 + FIXED ( 348220 207024 ) N  ;
+    - u_sram\[6\].u_sram.u_macro fakeram_256x128 + FIXED ( 376940 207024 ) FN  ;
+    - u_sram\[7\].u_sram.u_macro fakeram_256x128 + FIXED ( 409660 207024 ) N  ;
     - u_tile\[0\].u_tile trs_tile + FIXED ( 5004 4992 ) N  ;
     - u_tile\[1\].u_tile trs_tile + FIXED ( 82368 4992 ) N  ;
     - u_tile\[2\].u_tile trs_tile + FIXED ( 159732 4992 ) N  ;
@@ -37,7 +37,7 @@ PINS 21 ;
     - csr_req + NET csr_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 177420 295880 ) N ;
+        + FIXED ( 169404 295880 ) N ;
     - drv_out[0] + NET drv_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
@@ -109,11 +109,11 @@ PINS 21 ;
     - scan_in[64] + NET scan_in[64] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 422844 295880 ) N ;
+        + FIXED ( 430860 295880 ) N ;
     - scan_out[64] + NET scan_out_chain_64 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 426684 295880 ) N ;
+        + FIXED ( 434700 295880 ) N ;
 END PINS
 BLOCKAGES 6 ;
     - PLACEMENT RECT ( 72396 4992 ) ( 82368 177792 ) ;

@@ -1,0 +1,8 @@
+# ============================================================================
+# final_report.tcl : resistance of the bump straps for the drop report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report stops on them. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
