@@ -857,3 +857,10 @@ throughput figures  ``FIGURE reload_words W`` (words written to shadow entries b
 latency figures     ``FIGURE fire_latency`` (strobe to channel load, 4) and
                     ``FIGURE cutoff_latency`` (crossing to ``drv_out`` idle, 3)
 ==================  ====================================================================
+
+Design status
+=============
+
+The RTL is frozen at commit ``398ac67``. A later change of the RTL needs a reason from a
+report, a review or a failing test, and is recorded with it in the run records. The design
+review of the plan and its status are kept in the design review table.
