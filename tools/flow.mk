@@ -155,6 +155,8 @@ empty :=
 space := $(empty) $(empty)
 
 # eqcheck_job LEVEL NETLIST RTL CLOCKS EXTRA_KEYS MACRO_LIBS REF_OPTIONS [JOB_SUFFIX]
+# The synthesis stages serve as hints only where they read, so the black
+# boxes of the reference (the hardened tile at the top) are added to each.
 define eqcheck_job
 	rm -rf build/eqcheck/$(1)$(8)
 	mkdir -p build/eqcheck/$(1)$(8)/in build/eqcheck/$(1)$(8)/out
@@ -162,6 +164,11 @@ define eqcheck_job
 	  -o build/eqcheck/$(1)$(8)/in/ref.v $(3) 2> build/eqcheck/$(1)$(8)/out/ref.log
 	cp $(2) build/eqcheck/$(1)$(8)/in/net.v
 	cp -r $(SYNTH_DIR)/$(1)/stages build/eqcheck/$(1)$(8)/in/stages
+	if [ -s build/eqcheck/$(1)$(8)/in/ref.v.boxes ]; then \
+	  for stage in build/eqcheck/$(1)$(8)/in/stages/*.v; do \
+	    cat build/eqcheck/$(1)$(8)/in/ref.v.boxes >> $$stage; \
+	  done; \
+	fi
 	sed -e 's|@TOP@|$(1)|g' \
 	    -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBERTY) $(6)))|' \
 	    -e 's|@CLOCKS@|$(4)|' tools/eqcheck.yaml > build/eqcheck/$(1)$(8)/job.yaml
