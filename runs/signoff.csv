@@ -17,3 +17,23 @@ trs_tile,setup_slack_ns,0.007433
 trs_tile,synth_cells,38913
 trs_tile,timed_endpoints,40272
 trs_tile,wire_length_um,207107
+trs_top,bench_cutoff_latency,3
+trs_top,bench_fire_latency,4
+trs_top,bench_reload_cycles,160
+trs_top,bench_reload_words,160
+trs_top,bench_workload_end_ns,29256
+trs_top,bench_workload_start_ns,25971
+trs_top,cell_area_um2,4974.62
+trs_top,core_area_um2,182172
+trs_top,die_area_um2,183224
+trs_top,excepted_endpoints,380
+trs_top,exceptions,14
+trs_top,hold_slack_ns,0.008029
+trs_top,max_delays_ns,1.6
+trs_top,period_ns,0.666667
+trs_top,power_mw,240.015
+trs_top,reload_words_per_cycle,1
+trs_top,setup_slack_ns,0.024818
+trs_top,synth_cells,18868
+trs_top,timed_endpoints,40287
+trs_top,wire_length_um,624999

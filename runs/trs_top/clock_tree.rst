@@ -25,15 +25,15 @@ pin arrival plus the middle of the tile's insertion.
 ==================================  ==========  ==========  ==========  ==========
 Sinks                               SS mean     SS spread   FF mean     FF spread
 ==================================  ==========  ==========  ==========  ==========
-top registers (6,878)               443.1       24.1        277.8       25.0
-SRAM clock pins (8)                 448.3       15.5        281.2       17.3
-tile clock pins (8)                 220.7       14.8        140.7       14.9
-tile registers (pin + insertion)    429         14.8        276         14.9
+top registers (6,878)               457.9       25.1        293.7       25.8
+SRAM clock pins (8)                 466.7       5.8         304.1       6.9
+tile clock pins (8)                 227.8       13.7        149.3       18.0
+tile registers (pin + insertion)    436         13.7        285         18.0
 ==================================  ==========  ==========  ==========  ==========
 
-Sign-off read 474 ps of mean latency at SS, 34 ps of skew among the top's
-registers, 15 ps between the port registers and the mean (limit 33 ps) and
-31 ps of clock slew at TT (limit 60 ps).
+Sign-off read 461 ps of mean latency at SS, 27 ps of skew among the top's
+registers, 14 ps between the port registers and the mean (limit 33 ps) and
+32 ps of clock slew at TT (limit 60 ps).
 
 The SRAM table at the placed tree, before and after the change:
 
@@ -46,16 +46,18 @@ buffer at the pin when far      451.7           466.5
 registers for comparison        440.6           449.9
 ==============================  ==============  ==============
 
-The SRAM pins come 5 ps after the registers at SS and 3 ps at FF. The
+The SRAM pins come 9 ps after the registers at SS and 10 ps at FF. The
 hold repair at FF, with 10 ps kept beyond the 8 ps uncertainty, put about
-2.6 hold cells on each SRAM data input (2,704 in all) for the SRAMs' 50 ps
-hold, and also padded the drive and receive outputs (1,618 cells). At the
-routed top these outputs keep 25 ps or more of hold ahead of their port
-buffers, so those cells were not needed there, and they cost the drive
-outputs some 20 ps of setup at SS. The tile registers end up 14 ps ahead
-of the top's at SS and 2 ps at FF, because routing lengthened the top's
-branches more than the short ones to the tile pins.
+3.6 hold cells on each SRAM data input (3,727 in all) for the SRAMs' 50 ps
+hold, and also padded the drive and receive outputs (2,495 cells). At the
+first routed top these outputs kept 25 ps or more of hold ahead of their
+port buffers, so those cells were not needed there, and they cost the
+drive outputs some 20 ps of setup at SS. The tile registers end up 22 ps ahead
+of the top's at SS and 9 ps at FF, because routing lengthened the top's
+branches more than the short ones to the tile pins. The counts and
+arrivals moved by up to 15 ps from one layout to the next with the same
+settings.
 
-Not checked here: flat timing of the tile's registers against the top's
-(the flat script), and the skew window of the port registers, which the
-sign-off clocks check judges.
+Not checked here: flat timing of the tile's registers against the top's,
+which sign-off leaves to the project's flat timing script. That script was
+not run for this record.

@@ -56,10 +56,12 @@ layer for the detailed router and run 13 holds back 15%, so part of its
 gain is only that it counts against more tracks. The detailed router's own
 count decides.
 
-The thinner M6 grid of run 3 stayed through run 13 but was taken back
+The thinner M6 grid of run 3 stayed through run 13 and was taken back
 after sign-off read 2.10% of static drop on VSS against the limit of 1.8%.
-With the tile's pitch restored the layout routed with the same four edges
-over and no router violation, and the drop fell to 1.62%.
+The layouts that followed, with the tile's M6 pitch, a 1 um halo of the
+core grid around each tile, split M9 straps and denser M8 pairs, ended
+global routing with 4 to 9 edges one track over, all with free tracks, and
+detailed routing with no violation.
 
 Not tried: a taller band (a die of about 305 um), which the floorplan
 leaves room for.

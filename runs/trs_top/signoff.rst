@@ -1,10 +1,13 @@
-=========================================
-First whole sign-off runs of the routed top
-=========================================
+=====================================
+Whole sign-off runs of the routed top
+=====================================
 
-The routed top went through two whole sign-off runs. The first failed on
-the layout in five checks, each with its own cause, and the second ran on
-the layout that followed from the fixes.
+The routed top went through three whole sign-off runs. The first failed on
+the layout in five checks, each with its own cause. The second ran on the
+layout after the fixes and failed only in ``levels``, because the tile's
+own run was being repeated then, and in ``record``. Without the tile's
+power it also read the static drop too low. The third, on a layout with a
+denser M8 grid, gave SIGNOFF PASS with the figures recorded.
 
 A net named like a port. The top's own scan outputs were tied low in the
 netlist and shared one net, which the floorplan's buffer removal left under
@@ -20,9 +23,12 @@ take the scan output. The net is now renamed after the stitch.
    fail registers: 1 of 6970 registers' next states differ from the synthesised netlist: u_sequencer.sched_rdata_q[30]
 
 Static drop on VSS. The M6 grid had been thinned to every other tile strap
-pair during the congestion runs. The SRAM region, fed from M7 down to its
-M5 straps through M6, then read 2.10% on VSS against the top's 1.8%. The
-tile's pitch was restored.
+pair during the congestion runs. With the tiles at 20.15 mW each, the SRAM
+region then read 2.10% on VSS against the top's 1.8%. The tile's pitch was
+restored, and the M8 pairs, which carry the spread from the bumps and cost
+no signal tracks, were doubled to four for each bump pitch. An estimate of
+its own, with the tiles at their power, had shown M8 to move the drop most
+(1.99% to 1.68%, against 1.85% for a denser M7 and 1.91% for a denser M9).
 
 .. code-block:: text
 
@@ -40,24 +46,30 @@ A core M5 strap that ended on the corner of a tile left a notch next to
 the tile's obstruction, and the router's final check found one spacing
 violation. The core grid now stops 1 um short of each tile.
 
-The remaining failures of the first run were outside the layout: a seed
-of the elements test in gate simulation (passed in the second run with the
-bench as it then stood), ``levels`` (the tile's own run still said FAIL),
-and ``record`` (no row for the top in the figures file).
+The first run also failed one seed of the elements test in gate
+simulation, which the bench's later change cured, and ``levels``, since
+the tile's own run then said FAIL.
 
-The table compares the two runs.
+The table compares the three runs.
 
-===========================  ==================  ==================
-Item                         First run           Second run
-===========================  ==================  ==================
-setup slack, worst mode      +8.6 ps             see below
-hold slack, worst mode       +9.6 ps             see below
-static drop VDD / VSS        1.74% / 2.10%       1.56% / 1.71%
-DRC, rules beyond stock      M9.W.5 (46)         see below
-structure, equiv, rtl        fail                pass
-gate simulation              fail (one test)     pass
-===========================  ==================  ==================
+===========================  ==============  ==============  ==============
+Item                         First run       Second run      Third run
+===========================  ==============  ==============  ==============
+setup slack, SS              +8.6 ps         +13.7 ps        +24.8 ps
+hold slack, FF               +9.6 ps         +9.2 ps         +8.0 ps
+static drop VDD / VSS        1.74 / 2.10%    1.56 / 1.71%    1.47 / 1.78%
+tile power counted           yes             no              yes
+DRC beyond stock blocks      M9.W.5 (46)     none            none
+structure, equiv, rtl        fail            pass            pass
+levels                       fail            fail            pass
+verdict                      FAIL            FAIL            PASS
+===========================  ==============  ==============  ==============
 
-Not checked: flat timing of tile and top together, which sign-off leaves
-to the project's own script, and the DRC windows that the deck did not
-draw (it runs on a sample of the die's windows).
+The third run read 461 ps of clock latency at SS, 27 ps of skew, 14 ps of
+port skew and 240 mW of power, with no router violation.
+
+The VSS drop passes by 0.02 points, at a clock buffer in the band under
+SRAM pair 2, so the next change to the grid or the band has little room.
+The deck runs on a sample of 372 of the die's 1,860 windows, and the
+other windows were not checked. Flat timing of tile and top together is
+left to the project's own script and was not run here.
