@@ -755,6 +755,10 @@ total                        about 0.3 W
 The total is about 1.6 W/mm2 over the die and about 2.4 W/mm2 over the tiles, 3.9 uA/um2 at
 0.63 V.
 
+The first power runs of sign-off, at TT over the workload's peak-load window, gave 20.2 mW for
+one tile and 240 mW for the top with its eight tiles and 4 mW for each SRAM (65 mW for the
+macros in that figure). The case W = H = 1 has not been run yet.
+
 IR budget
 ---------
 

@@ -83,3 +83,53 @@ fix.
      - 0
      - 6,916
      - ``trs_tile/signoff.rst``
+   * - top
+     - first placement on the real tile and netlist
+     - placement
+     - -897 (flow)
+     -
+     -
+     -
+     -
+     -
+     - ``trs_top/placement.rst``
+   * - top
+     - scan controls bounded at 10 ns, tile lead counted once
+     - placement
+     - +7.8 (flow)
+     - 0
+     -
+     -
+     -
+     -
+     - ``trs_top/placement.rst``
+   * - top
+     - thirteen congestion runs (density, pin channels, regions, layer share)
+     - global route
+     - -1.1 to -186 (flow)
+     -
+     -
+     - 247 down to 4
+     -
+     -
+     - ``trs_top/global_route.rst``
+   * - top
+     - SRAM clock pins hung on the register tree
+     - GDS, sign-off
+     - +8.6
+     -
+     - +9.6
+     -
+     - 0
+     -
+     - ``trs_top/clock_tree.rst``, ``trs_top/signoff.rst``
+   * - top
+     - M6 at the tile pitch, split M9 straps, grid stopped short of the tiles
+     - GDS, sign-off
+     - +24.8
+     - 0
+     - +8.0
+     - 7
+     - 0
+     - 4,975
+     - ``trs_top/signoff.rst``
