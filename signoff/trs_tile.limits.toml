@@ -15,8 +15,12 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.45
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 11400

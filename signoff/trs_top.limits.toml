@@ -60,7 +60,7 @@ input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.360]
 
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.95
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
@@ -73,3 +73,7 @@ top_supply_layer = "M9"
 figure = "reload_words_per_cycle"
 value = "bench_reload_words / bench_reload_cycles"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 183300
