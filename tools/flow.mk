@@ -113,7 +113,7 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 endef
 
 $(eval $(call flow_level,trs_tile,flow/tile,$(TILE_NETLIST),constraints/trs_tile_flow.sdc))
-$(eval $(call flow_level,trs_top,flow/top,$(TOP_NETLIST),constraints/trs_top_flow.sdc,$(wildcard $(TILE_VIEWS_DIR)/trs_tile.lef $(TILE_VIEWS_DIR)/trs_tile_*.lib)))
+$(eval $(call flow_level,trs_top,flow/top,$(TOP_NETLIST),constraints/trs_top_flow.sdc,$(wildcard $(TILE_VIEWS_DIR)/trs_tile.lef $(TILE_VIEWS_DIR)/trs_tile_*.lib $(TILE_VIEWS_DIR)/clock_insertion.tcl)))
 
 TILE_FLOW_INPUTS = $(trs_tile_RESULTS)/1_2_yosys.v $(trs_tile_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_INPUTS  = $(trs_top_RESULTS)/1_2_yosys.v $(trs_top_RESULTS)/1_2_yosys.sdc
@@ -135,7 +135,23 @@ define tile_view
 
 endef
 
-tile_views = $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_view,$(corner)))
+# The tile's mean register latency at each corner, which the top's tree
+# aligns the tile pins to after global routing.
+TILE_INSERTION = $(TILE_VIEWS_DIR)/clock_insertion.tcl
+
+define tile_insertion
+	FLOW_HOME=$(FLOW_HOME) INSERTION_CORNER=$(1) \
+	  LAYOUT_DB=$(trs_tile_RESULTS)/6_final.odb LAYOUT_SPEF=$(trs_tile_RESULTS)/6_final.spef \
+	  INSERTION_OUT=$(TILE_INSERTION).new $(LAYPNR) -exit -no_init flow/tile_insertion.tcl
+
+endef
+
+define tile_views
+	$(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_view,$(corner)))
+	rm -f $(TILE_INSERTION).new
+	$(foreach corner,SS FF,$(call tile_insertion,$(corner)))
+	mv $(TILE_INSERTION).new $(TILE_INSERTION)
+endef
 
 # ----------------------------------------------------------------------------
 # Equivalence
