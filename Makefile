@@ -3,7 +3,10 @@
 # ============================================================================
 
 include tools/flow.mk
+include tools/bist.mk
 include checks/checks.mk
+include checks/bist.mk
+include checks/bench.mk
 
 SIGNOFF ?= signoff
 
@@ -68,6 +71,7 @@ signoff: synth
 	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
+	$(MAKE) --no-print-directory bist-netlist || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
 	exit $$status
 

@@ -312,21 +312,25 @@ because all tables then hold test data. A start at any other time is refused, ``
 is set, and nothing else changes.
 
 Observing each data bit separately is what makes the test locate faults rather than only detect
-them. Popkov ("Check and diagnostic tests for conjunctors, disjunctors and inverters", section 1)
-separates the check of whether all elements are sound from the diagnosis that names each faulty
-element and the constant (0 or 1) that it is stuck at, when only single-output circuits can be
-observed, and shows that diagnosing k faults among N elements from combined outputs needs on
-the order of k log2(N / k) observations. Yablonsky ("Some questions of reliability and control of control systems",
-section III) states the same difference as telling the sound state apart from each fault
-(checking) against telling each pair of faults apart (diagnosis), for which a test needs at
-least log2 m binary answers for m fault classes. One macro has 256 x 128 x 2 = 65,536 single
-stuck-at cell faults, so a diagnosis needs at least 17 bits of result, and a single pass/fail
-flag can only check. Here each bit is a separate output. A stuck-at-1 cell first fails in step 2
-with expected value 0, a stuck-at-0 cell first fails in step 3 with expected value 1, and only
-reads of that cell fail. The map bit, the first failing address and the expected value
-therefore name the macro, word, bit and stuck value of a single fault in one pass. Faults in
-different macros are located independently. For two faults in one macro the map still names
-both bits, but only the first failing address is kept.
+them. The fault model is the constant fault of Popkov ("Check and diagnostic tests for
+conjunctors, disjunctors and inverters", section 1), in which a faulty element gives 0 or 1
+whatever its inputs, here a memory cell stuck at 0 or 1. In that paper's terms (section 2) a check
+test tells which elements are faulty, a diagnostic test also tells the constant of each, and one
+observed output per element is always a diagnostic test. When each output combines several
+elements, both tests need at least of the order of k(log2 N - log2 k) circuits for k faults among N
+elements (section 3). Yablonsky ("Some questions of reliability and control of control systems",
+section III) states the checking problem as telling the sound state apart from each fault class
+and the diagnostic problem as telling every two classes apart, for which a test needs at least
+log2 m binary answers for m classes. One macro has 256 x 128 x 2 = 65,536 single stuck-at cell
+faults, so a diagnosis needs at least 17 bits of result, and the flag ``STATUS.BIST_FAIL`` can
+only check. Here each data bit of a macro is an output of its own, so the map bit names the
+faulty bit and the expected value at the first fail names its constant. A stuck-at-1 cell first
+fails in step 2 with expected value 0, a stuck-at-0 cell first fails in step 3 with expected
+value 1, and only reads of that cell fail. The map bit, the first failing address and the
+expected value therefore name the macro, word, bit and stuck value of a single fault in one
+pass. Faults in different macros are located independently. For two faults in one macro the map
+still names both bits, but only the first fail in March order is kept, so a stuck-at-1 cell is
+reported ahead of a stuck-at-0 cell at a lower address.
 
 The kit's behavioural model of ``fakeram_256x128`` ORs new data into the stored word, so the
 project keeps a model of the macro, named as the macro's model for sign-off. In it a write

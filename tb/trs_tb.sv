@@ -905,11 +905,30 @@ module trs_tb;
   localparam int LONG_HALF     = 255;
   localparam int LONG_INTERVAL = 15000;
 
+  // +full_size runs the longest firing, 65,535 + 2 x 255 x 1,023 = 587,265
+  // cycles, outside the sign-off bench. Its interval is the shortest that
+  // still ends the burst before the imaging swap.
+  localparam int FULL_DELAY    = 65535;
+  localparam int FULL_CYCLES   = 1023;
+  localparam int FULL_INTERVAL = 587267;
+
   task automatic test_longest();
     longint therapy_strobe;
     longint imaging_strobe;
     longint last_pulse;
     longint expected_last;
+    int     delay;
+    int     cycles;
+    int     interval;
+
+    delay    = LONG_DELAY;
+    cycles   = LONG_CYCLES;
+    interval = LONG_INTERVAL;
+    if ($test$plusargs("full_size")) begin
+      delay    = FULL_DELAY;
+      cycles   = FULL_CYCLES;
+      interval = FULL_INTERVAL;
+    end
 
     run_bist(0);
 
@@ -919,33 +938,37 @@ module trs_tb;
     for (int k = 4; k < 8; k++)
       csr_check(ADDR_SCHEDULE + 16'(k), $sformatf("schedule word %0d", k));
 
-    write_entry(0, 0, entry_word(LONG_DELAY, LONG_HALF, 255));
+    write_entry(0, 0, entry_word(delay, LONG_HALF, 255));
     write_entry(0, ELEMENTS / 2 + 3, entry_word(0, LONG_HALF, 255));
     write_entry(0, ELEMENTS - 1, entry_word(40, 100, 255));
     write_entry(1, 0, entry_word(0, 1, 255));
     write_entry(1, ELEMENTS / 2 + 3, entry_word(3, 2, 255));
     write_entry(1, ELEMENTS - 1, entry_word(0, 2, 255));
-    write_schedule(0, 0, 1'b1, LONG_CYCLES, LONG_HALF, 0, LONG_INTERVAL);
+    write_schedule(0, 0, 1'b1, cycles, LONG_HALF, 0, interval);
     write_schedule(1, 1, 1'b0, 1, 2, 0, 300);
     write_ctrl(1'b1, 1, 0);
     pulse_trigger();
     wait_strobes(1, 4000);
     therapy_strobe = strobe_edges[$];
-    wait_strobes(1, LONG_INTERVAL + 4000);
+    wait_strobes(1, interval + 4000);
     imaging_strobe = strobe_edges[$];
-    last_pulse     = last_active_edge;
+
+    // The old burst can show on drv_out until edge F + 5 of the imaging
+    // strobe, and the imaging burst from edge F + 6 on
+    wait (edge_count >= imaging_strobe + FIRE_TO_LOAD + 2);
+    last_pulse = last_active_edge;
     stop_schedule(1, 0);
 
-    expected_last = therapy_strobe + FIRE_TO_LOAD + 1 + LONG_DELAY + 2*LONG_HALF*LONG_CYCLES;
-    if (imaging_strobe - therapy_strobe != LONG_INTERVAL)
+    expected_last = therapy_strobe + FIRE_TO_LOAD + 1 + delay + 2*LONG_HALF*cycles;
+    if (imaging_strobe - therapy_strobe != interval)
       fail($sformatf("imaging strobe %0d edges after the therapy strobe, expected %0d",
-                     imaging_strobe - therapy_strobe, LONG_INTERVAL));
+                     imaging_strobe - therapy_strobe, interval));
     if (last_pulse != expected_last)
       fail($sformatf("last therapy pulse at edge %0d, expected %0d", last_pulse, expected_last));
     if (last_pulse >= imaging_strobe + FIRE_TO_LOAD)
       fail("imaging swap before the last therapy pulse");
     $display("longest firing %0d cycles, interval %0d, imaging swap %0d edges after the last pulse",
-             expected_last - therapy_strobe - FIRE_TO_LOAD - 1, LONG_INTERVAL,
+             expected_last - therapy_strobe - FIRE_TO_LOAD - 1, interval,
              imaging_strobe + FIRE_TO_LOAD - last_pulse);
   endtask
 
@@ -1793,6 +1816,8 @@ module trs_tb;
     set_faults(0);
 
     watchdog_ns = 1.5e5;
+    if ($test$plusargs("full_size"))
+      watchdog_ns = 5.0e5;
     fork
       begin
         #(watchdog_ns);

@@ -1,0 +1,62 @@
+# ============================================================================
+# bench.mk : bench runs outside continuous integration
+# ============================================================================
+
+BENCH_WORK  = build/bench
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+# ----------------------------------------------------------------------------
+# Longest firing at full size
+# ----------------------------------------------------------------------------
+
+# The sign-off bench runs the longest firing scaled down. This runs it at
+# full size on the RTL, 587,265 cycles, which takes minutes.
+LONGEST_WORK = $(BENCH_WORK)/longest_firing
+
+.PHONY: longest-firing
+
+longest-firing: $(CELL_FILE)
+	mkdir -p $(LONGEST_WORK)
+	printf '%s\n' $(abspath $(CELL_FILE) $(BENCH_FILES)) $(SIMULATE_OPTIONS) \
+	  +test=longest +full_size +period_ns=0.66667 > $(LONGEST_WORK)/run.f
+	@start=$$(date +%s); \
+	if (cd $(LONGEST_WORK) && $(SIMULATE) trs_tb run.f rtl > run.log 2>&1) \
+	   && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(LONGEST_WORK)/run.log | tail -1)" = "BENCH PASS" ]; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; \
+	fi; \
+	grep -E '^(ERROR|longest firing)' $(LONGEST_WORK)/run.log; \
+	echo "$$verdict  longest_firing: $$(( $$(date +%s) - start )) s, log in $(LONGEST_WORK)/run.log"; \
+	[ $$verdict = PASS ]
+
+# ----------------------------------------------------------------------------
+# Accumulator bound
+# ----------------------------------------------------------------------------
+
+# The bench of the sign-off runs must not reach inside the design, so the
+# bound on every channel's accumulator is bound in here, in runs of its
+# own on the RTL. The cut stops the count at 65,283, so the saturation at
+# 0xFFFF that one mutant removes is never reached.
+BOUND_WORK  ?= $(BENCH_WORK)/accumulator_bound
+BOUND_TESTS ?= workload cutoff longest
+BOUND_FILE  ?= tb/trs_accumulator_bound.sv
+
+.PHONY: accumulator-bound
+
+accumulator-bound: $(CELL_FILE)
+	mkdir -p $(BOUND_WORK)
+	@failed=""; \
+	for test in $(BOUND_TESTS); do \
+	  printf '%s\n' $(abspath $(CELL_FILE) $(BENCH_FILES) $(BOUND_FILE)) $(SIMULATE_OPTIONS) \
+	    +test=$$test +period_ns=0.66667 > $(BOUND_WORK)/$$test.f; \
+	  if (cd $(BOUND_WORK) && $(SIMULATE) trs_tb $$test.f rtl > $$test.log 2>&1) \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BOUND_WORK)/$$test.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "ok    accumulator_bound: +test=$$test"; \
+	  else \
+	    grep -E '^(ERROR|%Error)' $(BOUND_WORK)/$$test.log | head -3; \
+	    echo "FAIL  accumulator_bound: +test=$$test, log in $(BOUND_WORK)/$$test.log"; \
+	    failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ]
