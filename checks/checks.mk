@@ -114,8 +114,20 @@ check-floorplan-targets-top:
 # Clock tree sharing
 # ----------------------------------------------------------------------------
 
+CLOCK_TREE_SHARING = python3 checks/clock_tree_sharing.py --run "$(ROUTER_RUN)" \
+                     --script checks/clock_tree_sharing.tcl \
+                     --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 \
+                     --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
+                     --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+                     --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'
+
 check-clock-tree-sharing:
-	checks/clock_tree_sharing.sh $(trs_top_RESULTS)
+	$(CLOCK_TREE_SHARING) --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+	  --derived $(TOP_SIGNOFF)/layout/final.v $(TOP_FINAL_DEF) \
+	  --derived $(TILE_SIGNOFF)/layout/final.v $(TILE_FINAL_DEF) \
+	  --derived '$(TOP_SIGNOFF)/parasitics/{corner}.spef' $(TOP_FINAL_DEF) \
+	  --derived '$(TILE_SIGNOFF)/parasitics/{corner}.spef' $(TILE_FINAL_DEF) \
+	  --pending signoff/pending --work $(CHECKS_WORK)/clock_tree_sharing
 
 # ----------------------------------------------------------------------------
 # Placed floorplan
@@ -220,9 +232,10 @@ define expect_failure
 	fi
 endef
 
-RESET_CASE = $(CHECKS_WORK)/cases/reset_x
+RESET_CASE      = $(CHECKS_WORK)/cases/reset_x
+CLOCK_TREE_CASE = $(CHECKS_WORK)/cases/clock_tree_sharing
 
-test-checks: $(CELL_FILE) $(TOP_NETLIST)
+test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	$(call expect_failure,scan_shift,scan_shift.log,chain 2: shift length 3,\
 	  $(SCAN_SHIFT) --level trs_tile --netlist tests/cases/scan_shift/trs_tile_swapped.v \
 	  --reports tests/cases/scan_shift/scan_chains.txt --work $(CHECKS_WORK)/cases/scan_shift)
@@ -240,8 +253,23 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST)
 	$(call expect_failure,floorplan_targets,floorplan_targets.log,utilization_routed *FAIL *75.0,\
 	  LAYOUT_DB=$(abspath tests/cases/floorplan_targets/trs_tile_crowded.def) FLOW_HOME=$(FLOW_HOME) \
 	  $(ROUTER_RUN) checks/floorplan_targets.tcl)
-	$(call expect_failure,clock_tree_sharing,clock_tree_sharing.log,not yet run,\
-	  checks/clock_tree_sharing.sh $(CHECKS_WORK)/cases/no_top_results)
+	rm -rf $(CLOCK_TREE_CASE)
+	mkdir -p $(CLOCK_TREE_CASE)
+	sed -f tests/cases/clock_tree_sharing/sram_on_reg_clk.sed $(TOP_SIGNOFF)/layout/final.v > $(CLOCK_TREE_CASE)/trs_top.v
+	$(call expect_failure,clock_tree_sharing,clock_tree_sharing.log,u_sram.3..u_sram.u_macro/clk: clocked from port reg_clk,\
+	  $(CLOCK_TREE_SHARING) --top-netlist $(CLOCK_TREE_CASE)/trs_top.v --corners SS \
+	  --pending tests/cases/clock_tree_sharing/pending --work $(CLOCK_TREE_CASE)/sram)
+	$(call expect_failure,clock_tree_sharing window,clock_tree_sharing_window.log,FAIL *SS *tile_alignment,\
+	  $(CLOCK_TREE_SHARING) --top-netlist $(TOP_SIGNOFF)/layout/final.v --corners SS --tile-window 0.05 \
+	  --pending tests/cases/clock_tree_sharing/pending --work $(CLOCK_TREE_CASE)/window)
+	$(call expect_failure,bist_netlist,bist_netlist.log,macro 5 result word 0 is 00080000,\
+	  $(BIST_NETLIST) --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --runs stuck_at_1 \
+	  --plusargs-file tests/cases/bist_netlist/told_elsewhere.args --work $(CHECKS_WORK)/cases/bist_netlist)
+	mkdir -p $(CHECKS_WORK)/cases/accumulator_bound
+	sed "s/16'd65283/16'd3000/" tb/trs_accumulator_bound.sv > $(CHECKS_WORK)/cases/accumulator_bound/bound_3000.sv
+	$(call expect_failure,accumulator_bound,accumulator_bound.log,accumulator 3001 above 3000,\
+	  $(MAKE) --no-print-directory accumulator-bound BOUND_TESTS=workload \
+	  BOUND_FILE=$(CHECKS_WORK)/cases/accumulator_bound/bound_3000.sv BOUND_WORK=$(CHECKS_WORK)/cases/accumulator_bound)
 	@$(MAKE) --no-print-directory test-flow-gate
 	$(call expect_failure,flat_timing,flat_timing.log,FAIL *func *SS *setup,\
 	  $(FLAT_TIMING) --sdc tests/cases/flat_timing/trs_top_func_half_period.sdc --modes func --corners SS \
