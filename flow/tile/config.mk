@@ -23,15 +23,14 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
 # ----------------------------------------------------------------------------
 
 # Synthesis gives 5,774 um2 of cells. Scan adds 0.073 um2 to each of 9,871
-# flops, and port buffers, scan_en leaves, taps and setup repair about 3%,
-# so some 6,690 um2 are placed. The clock tree, hold repair and the repair
-# after routing add about 5%, some 7,050 um2 when routed, which at 63%
-# needs 11,190 um2 of core, 65.6 x 170.6 um at 1:2.6. The core is rounded
-# up to 66.5 x 170.6 um (62% when routed), and the die adds 8 sites and 4
-# rows on each side for the pins. Its sides are whole numbers of sites,
-# rows and M3 to M7 tracks.
-export DIE_AREA               = 0 0 67.392 172.8
-export CORE_AREA              = 0.432 1.08 66.96 171.72
+# flops, and the port buffers, scan_en leaves, taps, clock tree and every
+# repair bring the routed cells to about 6,970 um2, which at 63% needs
+# 11,060 um2 of core. The core keeps the full 66.5 um width of the drive
+# bank and is 166.3 um high (1:2.5), and the die adds 8 sites and 4 rows
+# on each side for the pins. Its sides are whole numbers of sites, rows
+# and M3 to M7 tracks.
+export DIE_AREA               = 0 0 67.392 168.48
+export CORE_AREA              = 0.432 1.08 66.96 167.4
 
 export FOOTPRINT_TCL          = $(dir $(DESIGN_CONFIG))pins.tcl
 export POST_FLOORPLAN_TCL     = $(dir $(DESIGN_CONFIG))floorplan.tcl
