@@ -35,16 +35,22 @@ export GDS_ALLOW_EMPTY         = fakeram.*
 # Floorplan
 # ---------------------------------------------------------------------------
 # Width: eight 67.392 um tiles, seven channels just under 10 um and a 5 um
-# strip at each end. Height: a 5 um strip, the 172.8 um tile row, 29 um for
-# the spine and table logic, the 84 um SRAM row and a 5 um strip for the
-# north ports.
+# strip at each end. Height: a 5 um strip, the 168.48 um tile row, 33.5 um
+# for the spine and table logic, the 84 um SRAM row and a 5 um strip for
+# the north ports. The band kept 29 um when the tile row shrank, and its
+# M2 and M4 tracks then overflowed just above the tile row, where the
+# tiles' north pins meet the spine.
 export DIE_AREA                = 0 0 619 296
 export CORE_AREA               = 0.54 0.54 618.46 295.46
 
 export POST_FLOORPLAN_TCL      = $(TOP_DIR)floorplan.tcl
 export IO_CONSTRAINTS          = $(TOP_DIR)pins.tcl
 export MACRO_ROWS_HALO_X       = 1.0
-export MACRO_ROWS_HALO_Y       = 1.0
+# The tiles' north pins meet the spine along the top edge of the tile row,
+# and the SRAM pin edges meet the band at the foot of each pin channel.
+# With rows 1 um from the macros, global routing overflowed by a track on
+# a few gcell edges at both, so the rows stop 2.5 um short of them.
+export MACRO_ROWS_HALO_Y       = 2.5
 export TAPCELL_TCL             = $(TOP_DIR)tapcell.tcl
 export PDN_TCL                 = $(TOP_DIR)pdn.tcl
 
@@ -80,6 +86,9 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export MIN_CLK_ROUTING_LAYER   = M4
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)release_ports.tcl
+export POST_DETAIL_ROUTE_TCL   = $(TOP_DIR)clock_align.tcl
+export TILE_INSERTION          = $(TILE_VIEWS)/clock_insertion.tcl
 
 # ---------------------------------------------------------------------------
 # Reports

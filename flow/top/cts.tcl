@@ -58,14 +58,55 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# Each SRAM clock pin gets a buffer beside the nearest leaf buffer, driven
-# from that leaf's own input, so that it is clocked with the registers of
-# the leaf: the SRAM's 25 fF on the leaf itself would slow those registers.
-# Most leaves are BUFx8. The SRAM's buffer is twice that, for the pin and
-# the wire to it. Where the nearest leaf is far, the buffer goes to the pin
-# and the long wire to its input, which the stronger tree buffer drives.
-set sram_buffer BUFx16f_ASAP7_75t_L
-set far_leaf    20.0
+# The SRAMs are clocked early on purpose. Their inputs need 55 ps of hold
+# with the derate, which took three to four hold cells on each of the 1,112
+# inputs when the SRAMs were clocked with the registers, and crowded the pin
+# channels. The read data has some 300 ps of setup slack and the inputs
+# over 100 ps, so each SRAM pin is hung on the tree at the point whose
+# arrival, plus a buffer at the pin, lies sram_advance ahead of the mean
+# register arrival at the fast corner.
+set sram_buffer  BUFx16f_ASAP7_75t_L
+set sram_advance 50.0
+set fast_scene   [lindex [lmap scene [sta::scenes] {$scene name}] end]
+
+proc arrival_at {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 41 "no clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Input nets of a leaf and of each buffer above it, nearest the leaf first
+proc tree_nets_above {leaf} {
+  set nets {}
+  set inst $leaf
+  for {set depth 0} {$depth < 5} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  return $nets
+}
+
+estimate_parasitics -placement
+
+set register_total 0.0
+set register_count 0
+foreach clock_pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $clock_pin] is_macro]} {
+    continue
+  }
+  set register_total [expr {$register_total + [arrival_at $clock_pin $fast_scene]}]
+  incr register_count
+}
+set target [expr {$register_total / $register_count - $sram_advance}]
+puts [format "clock tree: registers at %.1f ps at %s, SRAM pins aimed at %.1f ps" \
+  [expr {$target + $sram_advance}] $fast_scene $target]
+
 set index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -89,19 +130,39 @@ foreach inst [$block getInsts] {
   }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] "sram_clock_buffer_$index"]
-  if {$best > $far_leaf * $dbu} {
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  } else {
-    $buffer setLocation {*}[$nearest getLocation]
-  }
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   set clock_net [odb::dbNet_create $block "sram_clock_$index"]
   $clock_net setSigType CLOCK
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
-  puts [format "clock tree: %s clocked from the input of leaf %s, %.1f um away" \
-    [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
+
+  # The buffer delay is taken from the first tap and used to pick the last.
+  set candidates [tree_nets_above $nearest]
+  set input [$buffer findITerm A]
+  set buffer_delay 25.0
+  foreach pass {first second} {
+    set chosen ""
+    set gap 0
+    foreach net $candidates {
+      set source [get_pins [[[driver_of $net] findITerm Y] getName]]
+      set at [expr {[arrival_at $source $fast_scene] + $buffer_delay}]
+      if {$chosen eq "" || abs($at - $target) < $gap} {
+        set chosen $net
+        set gap [expr {abs($at - $target)}]
+        set source_arrival [expr {$at - $buffer_delay}]
+      }
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $chosen
+    estimate_parasitics -placement
+    set pin_arrival  [arrival_at [get_pins [$pin getName]] $fast_scene]
+    set buffer_delay [expr {$pin_arrival - $source_arrival}]
+  }
+  puts [format "clock tree: %s clocked from %s, %.1f ps against %.1f aimed, leaf %.1f um away" \
+    [$inst getName] [$chosen getName] $pin_arrival $target [expr {$best / double($dbu)}]]
   incr index
 }
 global_connect
@@ -124,6 +185,25 @@ source $::env(RESULTS_DIR)/1_2_yosys.sdc
 # SRAM inputs need 55 ps of hold with the derate, and one hold cell there
 # takes the place of two or three of the smallest buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# The drive and receive outputs leave a tile's register through the tile's
+# own output buffer and the top's port buffer. At the routed top they keep
+# over 25 ps of hold at the fast corner, but the repairs on estimated wires
+# turned the port buffers into delay cells and padded some 800 outputs,
+# which cost the drive outputs 100 ps of setup. The port buffers and their
+# nets are held here and freed after global routing.
+set held_port_cells {}
+foreach port [get_ports {drv_out[*] rx_out_data[*] rx_out_valid}] {
+  set net [get_nets -of_objects $port]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    lappend held_port_cells $cell
+    set_dont_touch $cell
+    set_dont_touch $net
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+puts "repair: [llength $held_port_cells] output port buffers held"
 
 estimate_parasitics -placement
 repair_timing_helper

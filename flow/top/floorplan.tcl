@@ -6,13 +6,14 @@
 # Targets
 # ---------------------------------------------------------------------------
 # The pin channel of an SRAM pair takes the 534 signal pins of both macros,
-# their input registers, about five hold buffers for each of the 139 inputs
-# and the pair's BIST comparators. At 12 um its tracks overflowed in global
-# routing beside the pin edges.
+# their input and read-data registers and the pair's BIST comparators. At
+# 12 um its tracks overflowed in global routing beside the pin edges, and
+# at 16 um the two middle pairs, nearest the reload engine, still went a
+# track over on a few gcell edges along the pins.
 set strip_width     5.0
 set max_tile_gap    10.0
 set north_strip     5.0
-set pin_channel     16.0
+set pin_channel     20.0
 set pair_gap        12.0
 
 set block [ord::get_db_block]
