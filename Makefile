@@ -68,8 +68,8 @@ signoff: synth
 	$(MAKE) -B synth-top
 	$(MAKE) top-finish
 	@status=0; \
-	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
@@ -80,6 +80,9 @@ signoff: synth
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS ?= 8
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
 
 ci-function:
 	$(SIGNOFF) run signoff/trs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
