@@ -1,0 +1,206 @@
+# ============================================================================
+# handoff.mk : hand-off views from the routed levels
+# ============================================================================
+
+HANDOFF         = build/handoff
+HANDOFF_WORK    = build/handoff-work
+HANDOFF_TOP     = $(HANDOFF)/trs_top
+HANDOFF_TILE    = $(HANDOFF)/trs_tile
+HANDOFF_THREADS ?= 4
+
+KIT_LIBERTY      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift
+view_of         = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typ,fast))
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
+# Every view is built from a copy of the closing layouts, taken together at
+# the start, so that a flow run that starts meanwhile cannot mix two
+# layouts of a level. A copy keeps the date of the run that made it.
+LAYOUTS       = $(HANDOFF_WORK)/layouts
+TOP_LAYOUTS   = $(LAYOUTS)/trs_top
+TILE_LAYOUTS  = $(LAYOUTS)/trs_tile
+TOP_DATABASE  = $(TOP_LAYOUTS)/6_final.odb
+TILE_DATABASE = $(TILE_LAYOUTS)/6_final.odb
+
+LAYOUT_SOURCES = $(trs_top_RESULTS)/6_final.odb:$(TOP_LAYOUTS) \
+                 $(trs_top_RESULTS)/6_final.gds:$(TOP_LAYOUTS) \
+                 $(trs_tile_RESULTS)/6_final.odb:$(TILE_LAYOUTS) \
+                 $(trs_tile_RESULTS)/6_final.gds:$(TILE_LAYOUTS) \
+                 $(trs_tile_RESULTS)/6_final.def:$(TILE_LAYOUTS) \
+                 $(TILE_VIEWS_DIR)/trs_tile.lef:$(TILE_LAYOUTS) \
+                 $(foreach view,slow typ fast,$(TILE_VIEWS_DIR)/trs_tile_$(view).lib:$(TILE_LAYOUTS))
+
+SNAPSHOT = $(foreach pair,$(LAYOUT_SOURCES),$(lastword $(subst :, ,$(pair)))/$(notdir $(firstword $(subst :, ,$(pair)))))
+
+.PHONY: handoff handoff-layouts handoff-sources
+
+handoff-layouts: $(SNAPSHOT)
+
+handoff-sources:
+	@for pair in $(LAYOUT_SOURCES); do \
+	  source=$${pair%%:*}; \
+	  test -f $$source || { echo "FAIL  handoff: missing $$source; route both levels and write the tile views first"; exit 1; }; \
+	done
+
+# The copy is renewed on every call where the flow holds a newer file.
+$(SNAPSHOT) &: handoff-sources
+	@mkdir -p $(TOP_LAYOUTS) $(TILE_LAYOUTS)
+	@for pair in $(LAYOUT_SOURCES); do \
+	  source=$${pair%%:*}; copy=$${pair##*:}/$$(basename $$source); \
+	  if [ ! -f $$copy ] || [ $$source -nt $$copy ]; then cp -p $$source $$copy.part && mv $$copy.part $$copy || exit 1; echo "copied $$source"; fi; \
+	done
+	@for copy in $(filter-out %.odb,$(SNAPSHOT)); do \
+	  if [ $$copy -ot $$(dirname $$copy)/6_final.odb ]; then \
+	    echo "FAIL  handoff: $$copy is older than its database"; exit 1; \
+	  fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The kit's clock gates carry a condition on their clock arc that the timer
+# reads as never true once an enable is held high, which leaves gated
+# registers untimed. Run-time copies of the sequential libraries go without
+# it, as in the flat timing check.
+$(HANDOFF_WORK)/liberty/asap7sc7p5t_SEQ_%.lib: $(KIT_LIBERTY)/asap7sc7p5t_SEQ_%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# corner_liberty CORNER : the cells in RVT, LVT and SLVT, then the SRAM
+corner_liberty = $(foreach vt,RVT LVT SLVT,\
+  $(KIT_LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(HANDOFF_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(KIT_LIBERTY)/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+# handoff_extract LEVEL DATABASE FOLDER
+define handoff_extract
+$(3)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef) &: $(2) flow/handoff/extract.tcl
+	mkdir -p $(3)
+	HANDOFF_LAYOUT=$$(abspath $(2)) \
+	HANDOFF_RULES=$(EXTRACTION_RULES) \
+	HANDOFF_SPEF="$$(abspath $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef))" \
+	HANDOFF_NETLIST=$$(abspath $(3)/$(1).v) \
+	$(ROUTER_RUN) -threads $(HANDOFF_THREADS) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract_$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/extract_$(1).log; exit 1; }
+endef
+
+$(eval $(call handoff_extract,trs_tile,$(TILE_DATABASE),$(HANDOFF_TILE)))
+$(eval $(call handoff_extract,trs_top,$(TOP_DATABASE),$(HANDOFF_TOP)))
+
+# ----------------------------------------------------------------------------
+# Tile database and views
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_TILE)/trs_tile.%: $(TILE_LAYOUTS)/6_final.%
+	mkdir -p $(@D)
+	cp -p $< $@
+
+$(addprefix $(HANDOFF_TILE)/trs_tile,.lef _slow.lib _typ.lib _fast.lib): $(HANDOFF_TILE)/%: $(TILE_LAYOUTS)/%
+	mkdir -p $(@D)
+	cp -p $< $@
+
+TILE_HANDOFF = $(addprefix $(HANDOFF_TILE)/trs_tile,.odb .def .gds .lef .v \
+                 $(foreach view,slow typ fast,_$(view).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
+
+# ----------------------------------------------------------------------------
+# Top layout and abstract
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_TOP)/trs_top.gds: $(TOP_LAYOUTS)/6_final.gds $(TILE_LAYOUTS)/6_final.gds flow/handoff/gds_blocks.py
+	mkdir -p $(@D)
+	python3 flow/handoff/gds_blocks.py --gds $< --top trs_top --block trs_tile \
+	  --block-gds $(TILE_LAYOUTS)/6_final.gds --instances 8
+	cp -p $< $@
+
+# The bumps land on the M8 and M9 straps, which the abstract offers as the
+# supply pins.
+$(HANDOFF_TOP)/trs_top.lef: $(TOP_DATABASE) flow/handoff/abstract.tcl
+	mkdir -p $(@D)
+	HANDOFF_LAYOUT=$(abspath $(TOP_DATABASE)) \
+	HANDOFF_SUPPLY_LAYERS="M8 M9" \
+	HANDOFF_LEF=$(abspath $@) \
+	$(ROUTER_RUN) -threads $(HANDOFF_THREADS) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	grep -h "^pins\|^supply pins" $(HANDOFF_WORK)/abstract.log
+
+# ----------------------------------------------------------------------------
+# Top timing models
+# ----------------------------------------------------------------------------
+
+# The model counts no driving cell into its input arcs.
+$(HANDOFF_WORK)/trs_top_func_model.sdc: constraints/trs_top_func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+# One session for each corner, because with several corners loaded the
+# fast model takes the slow clock-to-output.
+# handoff_model CORNER
+define handoff_model
+$(HANDOFF_TOP)/trs_top_$(call view_of,$(1)).lib: $(HANDOFF_TOP)/trs_top.v $(HANDOFF_TILE)/trs_tile.v \
+    $(HANDOFF_TOP)/trs_top_$(1).spef $(HANDOFF_TILE)/trs_tile_$(1).spef \
+    $(HANDOFF_WORK)/trs_top_func_model.sdc flow/handoff/timing_model.tcl $(call corner_liberty,$(1))
+	HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_LIBERTY="$(abspath $(call corner_liberty,$(1)))" \
+	HANDOFF_TOP_NETLIST=$$(abspath $(HANDOFF_TOP)/trs_top.v) \
+	HANDOFF_TILE_NETLIST=$$(abspath $(HANDOFF_TILE)/trs_tile.v) \
+	HANDOFF_TOP_SPEF=$$(abspath $(HANDOFF_TOP)/trs_top_$(1).spef) \
+	HANDOFF_TILE_SPEF=$$(abspath $(HANDOFF_TILE)/trs_tile_$(1).spef) \
+	HANDOFF_SDC=$$(abspath $(HANDOFF_WORK)/trs_top_func_model.sdc) \
+	HANDOFF_LIBRARY=trs_top_$(call view_of,$(1)) \
+	HANDOFF_MODEL=$$(abspath $$@) \
+	$(ROUTER_RUN) flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Top constraints
+# ----------------------------------------------------------------------------
+
+# Every corner is loaded, with the tile's own view at each, so that the
+# reference pin of the port budgets suits them all.
+HANDOFF_CORNER_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),\
+  $(corner) {$(abspath $(call corner_liberty,$(corner)) $(HANDOFF_TILE)/trs_tile_$(call view_of,$(corner)).lib)})
+
+$(HANDOFF_TOP)/trs_top_%.sdc: constraints/trs_top_%.sdc $(HANDOFF_TOP)/trs_top.v $(HANDOFF_TOP)/trs_top_SS.spef \
+    flow/handoff/constraints.tcl $(foreach corner,$(HANDOFF_CORNERS),$(call corner_liberty,$(corner))) \
+    $(foreach view,slow typ fast,$(HANDOFF_TILE)/trs_tile_$(view).lib)
+	HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_CORNER_LIBERTY="$(HANDOFF_CORNER_LIBERTY)" \
+	HANDOFF_TOP_NETLIST=$(abspath $(HANDOFF_TOP)/trs_top.v) \
+	HANDOFF_TOP_SPEF=$(abspath $(HANDOFF_TOP)/trs_top_SS.spef) \
+	HANDOFF_SDC=$(abspath $<) \
+	HANDOFF_SDC_OUT=$(abspath $@) \
+	$(ROUTER_RUN) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
+
+TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/trs_top,.gds .lef .v \
+                $(foreach view,slow typ fast,_$(view).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The manifest is written afresh each time. It fails on any view older than
+# its layout, and names the flow's database that the copy was taken from.
+handoff: handoff-layouts $(TILE_HANDOFF) $(TOP_HANDOFF)
+	python3 flow/handoff/manifest.py --root $(HANDOFF) \
+	  --level trs_top $(TOP_DATABASE) $(trs_top_RESULTS)/6_final.odb \
+	  --level trs_tile $(TILE_DATABASE) $(trs_tile_RESULTS)/6_final.odb \
+	  --output $(HANDOFF)/MANIFEST.txt
