@@ -4,9 +4,11 @@
 
 include tools/flow.mk
 include tools/bist.mk
+include tools/handoff.mk
 include checks/checks.mk
 include checks/bist.mk
 include checks/bench.mk
+include checks/handoff.mk
 
 SIGNOFF ?= signoff
 
@@ -40,6 +42,18 @@ tile-views: tile-finish
 	$(tile_views)
 	cp $(trs_tile_RESULTS)/trs_tile.lef $(TILE_VIEWS_DIR)/trs_tile.lef
 
+# Pictures of the routed levels for the documents
+.PHONY: pictures
+
+pictures:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LEFS="" PICTURE_WIDTH=400 \
+	  PICTURE_DEF=$(trs_tile_RESULTS)/6_final.def PICTURE=$(CURDIR)/doc/figures/trs_tile.png \
+	  openroad -exit -no_init flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_WIDTH=900 \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS_DIR)/trs_tile.lef" \
+	  PICTURE_DEF=$(trs_top_RESULTS)/6_final.def PICTURE=$(CURDIR)/doc/figures/trs_top.png \
+	  openroad -exit -no_init flow/picture.tcl
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -70,6 +84,7 @@ signoff: synth
 	@status=0; \
 	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \

@@ -16,7 +16,8 @@ TILE_LAYOUT_NETLIST = $(CHECKS_WORK)/netlists/trs_tile.v
 TOP_LAYOUT_NETLIST  = $(CHECKS_WORK)/netlists/trs_top.v
 TILE_DIE_FILE       = $(CHECKS_WORK)/floorplan/trs_tile_die.txt
 
-CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing flow-gate flat-timing ir-maps
+CHECKS = scan-shift reset-x slvt-share floorplan-targets clock-tree-sharing flow-gate flat-timing ir-maps \
+         liberty-model
 
 .PHONY: check-all test-checks $(addprefix check-,$(CHECKS)) \
         $(foreach check,$(CHECKS),check-$(check)-tile check-$(check)-top)
@@ -270,6 +271,9 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	$(call expect_failure,accumulator_bound,accumulator_bound.log,accumulator 3001 above 3000,\
 	  $(MAKE) --no-print-directory accumulator-bound BOUND_TESTS=workload \
 	  BOUND_FILE=$(CHECKS_WORK)/cases/accumulator_bound/bound_3000.sv BOUND_WORK=$(CHECKS_WORK)/cases/accumulator_bound)
+	$(call expect_failure,liberty_model,liberty_model.log,beyond +30.00 ps  rx_in_valid clk setup rise,\
+	  $(LIBERTY_MODEL) --model 'tests/cases/liberty_model/trs_top_{view}.lib' --corners SS \
+	  --reference 'tests/cases/liberty_model/flat_{corner}.tsv' --work $(CHECKS_WORK)/cases/liberty_model)
 	@$(MAKE) --no-print-directory test-flow-gate
 	$(call expect_failure,flat_timing,flat_timing.log,FAIL *func *SS *setup,\
 	  $(FLAT_TIMING) --sdc tests/cases/flat_timing/trs_top_func_half_period.sdc --modes func --corners SS \
