@@ -18,11 +18,14 @@ RAILS = ["VDD", "VSS"]
 TILE_COUNT = 8
 
 # Budgets in percent of the supply at peak power. Static drop scales with
-# the load, so 3% at 1.25 times peak is 2.4% at peak.
+# the load, so 3% at 1.25 times peak is 2.4% at peak, shared as 1.95% for
+# the top and 0.45% inside a tile. The design keeps a tenth of each share
+# in hand.
 PEAK_SCALE = 1.25
 TOTAL_LIMIT = 3.0
-TOP_LIMIT = 1.8
-TILE_LIMIT = 0.6
+TOP_LIMIT = 1.95
+TILE_LIMIT = 0.45
+MARGIN = 0.10
 
 BIN_UM = 1.0
 PIXELS_PER_BIN = 2
@@ -315,11 +318,13 @@ def judge(rail, item, figure, limit, text):
 print(f"{CHECK} {LEVEL}: static drop at peak power, supply {supply:.3f} V as in the IR runs")
 for rail in RAILS:
     top_worst, tile_worst, positions = results[rail]
-    judge(rail, "top", percent(top_worst[3]), TOP_LIMIT,
-          f"{1000 * top_worst[3]:6.2f} mV  {percent(top_worst[3]):5.2f} % at peak, limit {TOP_LIMIT} %"
+    judge(rail, "top", percent(top_worst[3]), TOP_LIMIT * (1 - MARGIN),
+          f"{1000 * top_worst[3]:6.2f} mV  {percent(top_worst[3]):5.2f} % at peak, limit {TOP_LIMIT} % held to"
+          f" {TOP_LIMIT * (1 - MARGIN):.2f} %, {100 * percent(top_worst[3]) / TOP_LIMIT:.0f} % of it used"
           f" (worst at {top_worst[0]}, {top_worst[1]:.1f} {top_worst[2]:.1f} um)")
-    judge(rail, "tile", percent(tile_worst), TILE_LIMIT,
-          f"{1000 * tile_worst:6.2f} mV  {percent(tile_worst):5.2f} % at peak, limit {TILE_LIMIT} %")
+    judge(rail, "tile", percent(tile_worst), TILE_LIMIT * (1 - MARGIN),
+          f"{1000 * tile_worst:6.2f} mV  {percent(tile_worst):5.2f} % at peak, limit {TILE_LIMIT} % held to"
+          f" {TILE_LIMIT * (1 - MARGIN):.2f} %, {100 * percent(tile_worst) / TILE_LIMIT:.0f} % of it used")
     print(f"        {'position':<17} {'top mV':>7} {'tile mV':>7} {'total mV':>8} {'% peak':>7} {'% x1.25':>7}")
     worst_total = 0.0
     for name, (index, share) in sorted(positions.items(), key=lambda item: item[1][0]):
