@@ -36,8 +36,8 @@ Name              Width          Dir  Side   Clock    Budget
 ``reg_rst_n``     1              in   north           asynchronous, active low
 ``scan_en``       1              in   north           constant in each mode
 ``test_mode``     1              in   north           constant in each mode
-``scan_in``       72             in   north  shift    4.0 ns
-``scan_out``      72             out  north  shift    4.0 ns
+``scan_in``       72             in   north  shift    3.0 ns
+``scan_out``      72             out  north  shift    3.0 ns
 ================  =============  ===  =====  =======  ========================
 
 Tile t drives ``drv_out[2*CHANNELS*t +: 2*CHANNELS]``, and element e drives

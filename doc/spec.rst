@@ -407,14 +407,37 @@ Clock        Port     Period      Setup / hold unc.  Domain
 shift        both     10 ns       as above           every scan chain
 ===========  =======  ==========  =================  ===============================
 
-The clock plan gives all registers of the design one arrival. The tile's tree is built to an
-insertion delay target of about 250 ps at SS, and its port registers, including the receive
-registers behind their clock gates, must lie within the sign-off window of 30 ps around the
-mean. The top's tree delivers the clock to each tile's ``clk`` pin early by that insertion, so
-the top's registers, the SRAM clock pins and the tile registers share one arrival. Without
+The clock plan gives the registers of both levels one arrival. The tile's own tree has a mean
+insertion of about 210 ps at SS and 133 ps at FF from its ``clk`` pin, and its port registers,
+including the receive registers behind their clock gates, lie within the sign-off window of
+30 ps around the mean. The top's tree delivers the clock to each tile's ``clk`` pin early by
+that insertion, so that the tile registers and the top's registers arrive together. Without
 this the tile's insertion would fall into every top port path, because the top's port budgets
-count from the mean arrival at the top's registers. The tile's timing model carries its
-insertion delay for the top's tree to balance against.
+count from the mean arrival at the top's registers.
+
+The alignment that the design holds to is listed below. Each figure is the mean of the early
+and late arrival, taken in the flat view of the routed top linked with the tile's netlist and
+each level's extraction, and is checked at SS and at FF by the clock-tree-sharing check.
+
+=====================================  ============================  ============================
+Sinks                                  SS, against the top's mean    FF, against the top's mean
+=====================================  ============================  ============================
+registers of each tile (mean)          within +-10 ps                within +-10 ps
+SRAM clock pins                        50 to 150 ps early            25 to 90 ps early
+=====================================  ============================  ============================
+
+The SRAM clock pins are clocked early on purpose. The macro needs 50 ps of hold on its 139
+inputs (55 ps with the derate), which took about 3,400 hold cells when the SRAMs were clocked
+with the registers, while its read data keeps about 300 ps of setup slack into the read
+registers. Each SRAM is therefore tapped from a higher branch of the register tree. Its inputs
+keep over 100 ps of setup slack with the advance at SS.
+
+The tree builder places each tile pin ahead by the latest register latency of the tile's timing
+view, about 20 ps more than the mean, and the estimates before routing price the trunks about
+30% slower than extraction. The tile pins are therefore aligned on the routed top. Delay buffers
+are added and sized at each tile pin until the tile's mean insertion (from the tile's own
+routed layout, at the slew at the pin) plus the pin's arrival meets the mean of the top's
+registers at both corners.
 
 Modes and test inputs
 ---------------------
@@ -581,7 +604,17 @@ chosen value     80        38,726  9,871   array of 640 elements
 ===============  ========  ======  ======  ==================================================
 
 The tile at 80 channels stays about 8% above the estimate. It keeps its function and is neither
-padded nor cut. The chosen value is the default of ``CHANNELS`` in ``trs_tile`` and ``trs_top``.
+padded nor cut. The planned sizes that sign-off holds each level to are ceilings at twice the
+requirement's estimates, listed below, because synthesis settings alone move a count by half.
+
+=======  =========  ===============  ==========================
+Level    Estimate   Planned ceiling  Synthesized (RVT and LVT)
+=======  =========  ===============  ==========================
+tile     36,000     72,000           38,726
+top      25,000     50,000           about 19,000
+=======  =========  ===============  ==========================
+
+The chosen value is the default of ``CHANNELS`` in ``trs_tile`` and ``trs_top``.
 The tile's flops at CHANNELS = 80 are listed below. They set the scan chain lengths and most of
 the tile's area.
 
@@ -616,13 +649,16 @@ Item                                           Area
 synthesized cells                              5,774 um2
 scan swap, 9,871 flops at 0.073 um2            720 um2
 port buffers, scan enable tree, taps, repair   about 200 um2
-clock tree, hold buffers, repair after route   about 360 um2
-cell area after routing                        about 7,050 um2
-core at 63% utilization                        about 11,190 um2
-1:2.6, long side north-south                   65.6 x 170.6 um
-chosen core                                    66.5 x 170.6 um (11,345 um2)
-chosen die, with a pin margin on each side     67.392 x 172.8 um (1:2.56)
+clock tree, hold buffers, repair after route   about 280 um2
+cell area after routing (first layout)         6,970 um2
+core at 63% utilization                        11,060 um2
+chosen core, drive bank width kept             66.528 x 166.32 um (11,065 um2)
+chosen die, with a pin margin on each side     67.392 x 168.48 um (11,354 um2, 1:2.5)
 =============================================  ==============================
+
+A first layout at 67.392 x 172.8 um routed at 61.4%. The core keeps the width that gives each
+of the 160 drive pins its own bank register below it and loses 4.3 um of height, which brings
+the routed tile to 63% and the die under the outline goal of 11,400 um2.
 
 The utilization of 63% after routing counts taps and excludes fill. It is low because the tile is
 wire-bound by the receive bus. Clusters stack from north to south in channel order, the drive
@@ -652,11 +688,11 @@ Item                                      Size
 ========================================  =====================================
 width                                     5 + 8 x 67.392 + 7 x 9.97 + 5 = 619 um
 south port-buffer strip                   5 um
-tile row                                  172.8 um
-logic and spine band                      29 um
+tile row                                  168.48 um
+logic and spine band                      33.5 um
 SRAM row (upright macros, 16.72 x 84 um)  84 um
 north port strip                          5 um
-height                                    5 + 172.8 + 29 + 84 + 5 = 296 um
+height                                    5 + 168.48 + 33.5 + 84 + 5 = 296 um
 ========================================  =====================================
 
 The eight tiles sit in one row 5 um above the south edge, 9.97 um apart, just under the
@@ -667,22 +703,26 @@ standard cells, and nothing of the top but power crosses a tile. The spine runs 
 the north edge of the tiles with a station at the middle of each half-row, and the table port,
 reload engine, sequencer and register file sit in the band above it. Signals use M1 to M7.
 
+The band kept 29 um when the tile row shrank, and global routing then overflowed just above the
+tile row, where the tiles' north pins meet the spine, so it is 33.5 um high. The top's rows stop
+2.5 um short of every macro for the same reason.
+
 The north band holds the eight SRAMs upright in a centred row, in mirrored pairs whose pin edges
-face a shared logic channel with that pair's BIST comparators and hold buffers. Each macro has
-267 signal pins on M4 along its 84 um pin edge, so a channel carries 534 nets. At 12 um the
-channel's tracks overflowed in global routing, and it is 16 um wide. A pair is
-2 x 16.72 + 16 = 49.44 um wide, and four pairs with 12 um gaps span 233.8 um, centred over the
-middle of the row where the reload engine selects one SRAM. The north ports are placed outside
-the SRAM row's span.
+face a shared logic channel with that pair's BIST comparators and read registers. Each macro has
+267 signal pins on M4 along its 84 um pin edge, so a channel carries 534 nets. At 12 and 16 um
+the channel's tracks overflowed in global routing beside the pins, and it is 20 um wide. A pair
+is 2 x 16.72 + 20 = 53.44 um wide, and four pairs with 12 um gaps span 249.8 um, centred over
+the middle of the row where the reload engine selects one SRAM. The north ports are placed
+outside the SRAM row's span.
 
 SRAM timing
 -----------
 
 The macro has only a typical timing view. It is timed at all corners with a 10% derate, and
-all figures that rest on it are estimates. Its 50 ps hold time needs a hold buffer on most of
-its 138 inputs at FF, about 1,100 in all (about 65 um2), placed in the logic channel beside each
-pin edge. Its clock-to-output of 218 ps (240 ps derated) leaves about 370 ps for the SRAM
-select and the wire to the reload register.
+all figures that rest on it are estimates. Its 50 ps hold time is met by clocking the macro
+early (section Clocks), so its inputs need no more than a few hold cells. Its clock-to-output
+of 218 ps (240 ps derated) is followed by a read register in the pin channel, which the advance
+leaves with about 300 ps of slack at SS.
 
 Port and partition budgets
 ==========================
@@ -703,7 +743,7 @@ Ports                      Budget  Inside    Inside path
 ``trig_in``, ``ilk_in``    360 ps  286.7 ps  buffer and wire to the input register
 ``trig_out``, ``ilk_out``  360 ps  286.7 ps  register, ``test_mode`` gate, wire, buffer
 ``csr_*``                  2.5 ns  2.35 ns   register bridge, ``reg_clk``
-``scan_in``, ``scan_out``  4.0 ns  5.98 ns   shift mode, to and from the chain ends
+``scan_in``, ``scan_out``  3.0 ns  6.98 ns   shift mode, to and from the chain ends
 =========================  ======  ========  ===============================================
 
 The paths to ``trig_out`` and ``ilk_out`` cross about 100 um from the sequencer's band to the
@@ -767,9 +807,11 @@ IR budget
 ---------
 
 Static drop is linear in load current. The requirement of 3% per rail at 1.25 times peak power is
-therefore 2.4% at peak. It is shared out as 1.8% for the top (bumps to tile pins and the top's
-own cells) and 0.6% inside a tile, because the drops of the two levels add. IR maps are drawn at
-each of the eight tile positions.
+therefore 2.4% at peak. It is shared out as 1.95% for the top (bumps to tile pins and the top's
+own cells) and 0.45% inside a tile, because the drops of the two levels add. The split follows
+the first measured drops (top 1.78%, tile 0.32%). The design keeps a tenth of each share in hand
+at peak, at 1.76% for the top and 0.41% for a tile, at every one of the eight tile positions, and
+the IR-map check holds it there. IR maps are drawn at each position.
 
 Grid
 ----
@@ -780,18 +822,18 @@ therefore has a VDD and a VSS strap side by side under each bump column on M9 an
 row on M8, and each bump pad touches only its own net's strap. Sign-off's feed points for a bump
 lie on that strap under its pad. The layers are listed below.
 
-=====  ======  ==========  ========================  ===============================
-Level  Layer   Direction   Pitch (VDD and VSS pair)  Role
-=====  ======  ==========  ========================  ===============================
-top    M9      vertical    50 um                     under each bump column
-top    M8      horizontal  50 um                     under each bump row
-top    M7      vertical    12.5 um                   whole die, crosses tile M6 pins
-top    M5, M6  both        5.4 um, 10.8 um           north band only
-top    M1, M2  rails       0.54 um                   top rows
-tile   M6      horizontal  10.8 um, 0.288 um wide    supply pins
-tile   M5      vertical    5.4 um, 0.12 um wide      feeds the rails
-tile   M1, M2  rails       0.54 um                   cell rows
-=====  ======  ==========  ========================  ===============================
+=====  ======  ==========  ===========================  ===================================
+Level  Layer   Direction   Pitch (VDD and VSS pair)     Role
+=====  ======  ==========  ===========================  ===================================
+top    M9      vertical    25 um                        under each bump column and halfway
+top    M8      horizontal  12.5 um                      under each bump row and between
+top    M7      vertical    5.4 um, 2.7 um over tiles    whole die, crosses tile M6 pins
+top    M5, M6  both        5.4 um, 10.8 um              north band only
+top    M1, M2  rails       0.54 um                      top rows
+tile   M6      horizontal  10.8 um, 0.288 um wide       supply pins
+tile   M5      vertical    5.4 um, 0.12 um wide         feeds the rails
+tile   M1, M2  rails       0.54 um                      cell rows
+=====  ======  ==========  ===========================  ===================================
 
 The top's M7 straps cross the tile's M6 straps at each M7 pitch. The M6 pitch of the tile leaves
 at least half of the M6 tracks to the receive bus and routing. A pair of 0.288 um straps with its
@@ -807,7 +849,7 @@ M1 and M2 rails between M5 straps  0.2 mV
 M5 straps between M6 straps        1.2 mV
 M6 straps between M7 crossings     1.1 mV
 total                              2.5 mV (0.4%)
-budget                             3.8 mV (0.6%)
+budget                             2.8 mV (0.45%)
 =================================  =============
 
 The rest of the budget is left for vias and local peaks.
@@ -822,8 +864,8 @@ clock gates take ``scan_en`` on their test enable. The chains are listed below.
 Level  Chains  Clock    Flops per chain                  Limit
 =====  ======  =======  ===============================  =============
 tile   8       clk      1,233 or 1,234 (9,871 in all)    at most 2,100
-top    7       clk      about 560                        none
-top    1       reg_clk  about 85                         none
+top    7       clk      up to 982 (routed top)           none
+top    1       reg_clk  86 (routed top)                  none
 top    64      clk      tile chains passed to the ports  as the tile
 =====  ======  =======  ===============================  =============
 
@@ -858,7 +900,7 @@ clocks, resets      ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
 corners             ASAP7 SS, TT and FF, OCV 5%, 10% on the typical-only SRAM view
 threshold voltages  LVT and RVT free, SLVT at most 25% of cells at each level
 routing layers      tile M1 to M6, top M1 to M7 with M8 and M9 for power only
-IR limit            tile 0.6%, top 1.8%
+IR limit            tile 0.45%, top 1.95%
 throughput figures  ``FIGURE reload_words W`` (words written to shadow entries by one
                     reload) and ``FIGURE reload_cycles C`` (cycles from its first to its
                     last shadow write, inclusive), goal W / C >= 1.0
