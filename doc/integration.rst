@@ -1,0 +1,386 @@
+============================================
+Transmit-receive sequencer integration notes
+============================================
+
+.. sectnum::
+   :depth: 2
+
+Block
+=====
+
+The transmit-receive sequencer is delivered as one hard block, ``trs_top``, in the ASAP7 kit. It
+fires the 640 elements of the probe through ``drv_out`` (two bits an element), carries the
+receive beamformer's 256-bit sample bus from its west edge to its east edge in exactly eight
+``clk`` cycles, and is loaded through a 32-bit register port on its own clock. Its function is
+given in the specification and its ports and registers in the interface specification.
+
+The die is 619 x 296 um (183,224 um2), north up. Its content is listed below, with the cell
+counts of the routed layouts of section 2.2 (taps, fill and decap left aside).
+
+==============  ===================  =====  ==================  =====================================
+Content         Cell                 Count  Size                Placement
+==============  ===================  =====  ==================  =====================================
+tile            ``trs_tile``         8      67.392 x 168.48 um  one row 5 um above the south edge,
+                                                                R0, 9.97 um apart, tile 0 at the west
+pattern SRAM    ``fakeram_256x128``  8      16.72 x 84 um       north band, four mirrored pairs from
+                                                                x = 184.6 to 434.4 um
+==============  ===================  =====  ==================  =====================================
+
+The top holds 28,575 standard cells (6,970 flops) in the logic band between the rows and in a 5 um
+strip along the south, west and east edges. Each tile holds 43,163 (9,871 flops), so the block
+holds 373,879 in all. Signals are routed on M1 to M7, and M8 and M9 carry only the supply straps
+on which the bumps land. The tiles use M1 to M6, and the top's M7 over the tiles is supply only.
+The abstract obstructs M1 to M9 over the whole die, so no chip wiring may cross the block.
+
+Clocks
+======
+
+Clocks and modes
+----------------
+
+The block has two asynchronous clocks. Their targets are listed below.
+
+===========  ==========================  ==============  ==========================
+Clock        Functional mode             Shift mode      Setup / hold uncertainty
+===========  ==========================  ==============  ==========================
+``clk``      666.667 ps (1.5 GHz)        10 ns           20 / 8 ps
+``reg_clk``  5 ns (200 MHz)              10 ns           150 / 8 ps
+===========  ==========================  ==============  ==========================
+
+Every crossing between the clocks passes two-flop synchronizers inside the block, and its data
+paths are bounded to 600 ps, so the chip needs no phase relation between the clocks. No scan
+chain mixes the two clocks.
+
+Insertion delay
+---------------
+
+The insertion delays below were measured in the router's timing engine on the routed top of
+2026-12-25 17:34 UTC with the flow's extraction, the tiles linked as their routed netlist of
+16:43 UTC with their own extraction. Each figure is the mean, over the sinks named, of the early
+and late arrival of the rising edge, in functional mode with the 5% variation of the constraints.
+Like sign-off, it counts the delay of the constraints' driver ahead of the pin (about 20 ps at
+SS). Counted from the pin itself with a 20 ps ramp, the mean of the top's registers is 480.8 ps at
+SS and 318.0 ps at FF, and it grows by 0.1 to 0.2 ps for each picosecond of slew at the pin.
+
+=========================================  ===============  ===============  ===============
+Sinks                                      SS               TT               FF
+=========================================  ===============  ===============  ===============
+``clk`` to the top's registers (6,878)     505.7 ps         392.3 ps         326.3 ps
+the same, earliest to latest               483.2 to 528.6   377.4 to 407.2   314.8 to 340.6
+``clk`` to the tiles' registers (78,968)   509.3 ps         390.7 ps         322.1 ps
+``clk`` to the SRAM clock pins (8)         411.3 ps         323.5 ps         272.2 ps
+``reg_clk`` to its registers (92)          96.4 ps          70.7 ps          56.8 ps
+=========================================  ===============  ===============  ===============
+
+The port budgets of section 3 count from the mean arrival at the top's registers, not from the
+``clk`` pin. The chip's clock must therefore reach the block's ``clk`` pin earlier, by the
+insertion delay, than it reaches the chip registers that exchange data with the block, so that
+both sides are clocked at the same time. The chip's clock tree should treat the pin as a sink
+with that insertion, which the timing models of section 8 carry in their clock tree path arcs.
+Any skew between a chip register and the block's mean arrival comes out of that port's budget.
+The same holds for ``reg_clk``, whose insertion is small against the 2.5 ns budgets of the
+register port.
+
+Alignment inside the block
+--------------------------
+
+The block's tree clocks each tile's ``clk`` pin early by the tile's own insertion, so that the
+tile registers arrive with the top's within the 10 ps window of the specification (section
+Clocks). On the layout above the tile means lay 1.8 to 6.0 ps after the top's mean at SS and
+between 7.1 ps before and 1.7 ps after it at FF. The SRAM clock pins are clocked early on purpose,
+for the macros' 50 ps hold time, and lay 94.4 ps ahead at SS and 54.1 ps ahead at FF. Neither
+needs anything from the chip, and no port budget counts from them.
+
+Port timing
+===========
+
+Each budget is the share of the period outside the block, set as the maximum input or output
+delay against the mean arrival of section 2.2. The minimum delay is 0 at every port. The budgets
+of both modes are listed below.
+
+=======================================================  =====  =====  =======  =============  ============
+Ports                                                    Side   Layer  Clock    Functional     Shift
+=======================================================  =====  =====  =======  =============  ============
+``rx_in_data``, ``rx_in_valid``                          west   M4     clk      input 270 ps   3.0 ns
+``rx_out_data``, ``rx_out_valid``                        east   M4     clk      output 270 ps  3.0 ns
+``drv_out``                                              south  M5     clk      output 300 ps  3.0 ns
+``trig_in``, ``ilk_in``                                  north  M5     clk      input 360 ps   3.0 ns
+``trig_out``, ``ilk_out``                                north  M5     clk      output 360 ps  3.0 ns
+``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``  north  M5     reg_clk  input 2.5 ns   3.0 ns
+``csr_ack``, ``csr_rdata``                               north  M5     reg_clk  output 2.5 ns  3.0 ns
+``scan_in[70:0]``, ``scan_out[70:0]``                    north  M5     clk      130 ps         3.0 ns
+``scan_in[71]``, ``scan_out[71]``                        north  M5     reg_clk  1.0 ns         3.0 ns
+``scan_en``, ``test_mode``                               north  M5     clk      held at 0      held at 1
+``rst_n``, ``reg_rst_n``                                 north  M5              asynchronous   asynchronous
+=======================================================  =====  =====  =======  =============  ============
+
+The rest of the period, less the block's setup uncertainty, is used inside the block (the
+specification, section Port and partition budgets). The outside share must therefore hold the
+chip's own path, the setup time of its capturing register and any skew between that register
+and the block's mean arrival.
+
+Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF, in both
+modes. A weaker driver or a heavier load must be buffered on the chip side close to the pin.
+Every signal port has a buffer of its own inside the block. ``trig_in`` and ``ilk_in`` are timed
+as synchronous to ``clk`` and the register port as synchronous to ``reg_clk``, so each must be
+driven from its clock. The register port is a four-phase request and acknowledge port. An
+access that does not wait for an SRAM takes 8 to 10 ``reg_clk`` cycles when the master lowers
+``csr_req`` in the cycle after ``csr_ack`` (the interface specification, section Register port).
+
+The resets assert asynchronously and are released through synchronizers inside the block, so
+they need no timing relation to either clock. Their paths from the pin are bounded to 1 ns inside
+the block and have no hold check. ``scan_en`` and ``test_mode`` are constants in each timed mode,
+so their switching is not timed.
+
+Pins, bumps and supply
+======================
+
+Pin placement
+-------------
+
+The signal pins lie on the die edges as listed below. Each is 0.024 um wide and 0.24 um deep, on
+a routing track of its layer. Positions are pin centres from the die's south-west corner on the
+layout of section 2.2. The pins follow the tile pins that they serve, so the abstract of the
+hand-off is the reference.
+
+=====  =====  ===========================================  ==================================
+Side   Layer  Ports                                        Position
+=====  =====  ===========================================  ==================================
+west   M4     ``rx_in_data``, ``rx_in_valid`` (257)        y = 15.5 to 163.0 um, each at the
+                                                           height of its tile 0 pin
+east   M4     ``rx_out_data``, ``rx_out_valid`` (257)      bit i at the height of
+                                                           ``rx_in_data[i]``
+south  M5     ``drv_out`` (1,280)                          x = 5.7 to 613.3 um, each under its
+                                                           tile pin, element 0 at the west
+north  M5     register port, ``reg_clk``, ``reg_rst_n``,   x = 137.9 to 180.2 um, west of the
+              trigger and interlock (89)                   SRAM row
+north  M5     ``clk``, ``rst_n``                           x = 309.3 and 309.8 um, over the
+                                                           middle of the SRAM row
+north  M5     ``scan_in[63:0]``, ``scan_out[63:0]``        x = 19.5 to 599.5 um, above their
+                                                           tiles
+north  M5     ``scan_en``, ``test_mode``,                  x = 438.4 to 446.6 um, east of the
+              ``scan_in[71:64]``, ``scan_out[71:64]``      SRAM row
+=====  =====  ===========================================  ==================================
+
+Bumps and grid
+--------------
+
+The block expects supply bumps at 50 um pitch over its whole area, VDD and VSS in a checkerboard,
+in 13 columns and 6 rows (78 bumps, 39 of each net). The first bump, a VDD bump, is centred at
+(9.5, 18.0) um and the last at (609.5, 268.0) um. A bump carries VDD where the sum of its column
+and row index, counted from 0, is even.
+
+Because every bump row and column alternates nets, each column has its own VDD and VSS straps
+side by side on M9 and each row its own pair on M8. A pad must connect only to the straps of its
+own net. Sign-off feeds each bump at three points along 12 um of each of its two M9 straps. The
+straps are listed below, and the abstract offers the M8 and M9 straps as the supply pins.
+
+=====  ==========  ===============================  ========  =======  ======================================
+Layer  Direction   Straps                           Width     Pitch    Position
+=====  ==========  ===============================  ========  =======  ======================================
+M9     vertical    two VDD and two VSS, 1.2 um      1.8 um    25 um    VDD at -4.5 and -1.5 um, VSS at +1.5
+                   apart, 50 of each net                               and +4.5 um from each bump column,
+                                                                       and a like group between columns
+M8     horizontal  a VDD and VSS pair, 1.2 um       1.6 um    12.5 um  VDD 1.4 um south and VSS 1.4 um
+                   apart, 24 of each net                               north of each bump row, three more
+                                                                       pairs between rows
+M7     vertical    VDD and VSS pairs                0.544 um  5.4 um   whole die, at 2.7 um over the tiles
+=====  ==========  ===============================  ========  =======  ======================================
+
+Supply and power
+----------------
+
+The block has one supply domain (VDD and VSS) without switches or level shifters. It is
+characterized at the kit's three corners, listed below.
+
+======  ==============  =======================  ==============================
+Corner  Conditions      Liberty operating point  Use in sign-off
+======  ==============  =======================  ==============================
+SS      0.63 V, 100 C   ``PVT_0P63V_100C``       setup and hold
+TT      0.70 V, 25 C    ``PVT_0P7V_25C``         power and static IR drop
+FF      0.77 V, 0 C     ``PVT_0P77V_0C``         setup and hold
+======  ==============  =======================  ==============================
+
+Peak load is every channel bursting at full width with a reload running, the receive bus
+toggling each cycle and every SRAM read in every cycle. The last recorded figure is 240 mW at TT
+for the block with its eight tiles, over the peak-load window of the testbench, from the third
+whole sign-off run of the routed top (run record Whole sign-off runs of the routed top). A tile
+alone took 20.2 mW in its own run. The figure is an estimate, because each SRAM is counted as
+4 mW. At 0.7 V it draws about 0.34 A.
+
+The static IR drop on each rail must stay within 3% of the supply at 1.25 times peak power,
+which is 2.4% at peak. The drops of the two levels add, so the budget is split as listed
+below, in percent of the 0.7 V supply. The recorded figures come from the last whole sign-off
+runs of both levels and the IR-map check, and they are estimates for the same reason.
+
+=====  ===================================  =============  ========================
+Level  Drop                                 Budget         Last recorded
+=====  ===================================  =============  ========================
+top    bumps to tile pins and top cells     1.95% at peak  1.78% (VSS), 1.47% (VDD)
+tile   inside a tile                        0.45% at peak  0.32%
+total  top and tile, worst tile position    3% at 1.25 x   1.65% (VSS)
+                                            peak
+=====  ===================================  =============  ========================
+
+Resets
+======
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``reg_rst_n`` for
+``reg_clk``. A reset asserts asynchronously, is released through a two-flop reset synchronizer
+in its domain and then travels as a pipelined synchronous reset, so both clocks must run while
+it is held. Each reset must be held for at least 20 ns (4 ``reg_clk`` cycles, 30 ``clk``
+cycles). What each does alone is listed below.
+
+===================  =======================================================================
+Reset                Effect
+===================  =======================================================================
+``rst_n`` alone      The ``clk`` domain is reset. Firings, reloads and BIST runs stop, and
+                     ``CTRL``, status and results return to 0. Every ``drv_out`` pair is idle
+                     from the fifth ``clk`` edge. Tables, schedule and element entries are kept.
+``reg_rst_n`` alone  The ``reg_clk`` side is reset and the ``clk`` domain runs on. An access
+                     not yet granted is dropped, and a granted one completes unacknowledged.
+both together        The whole block is reset. A request held through both is served once after both end.
+===================  =======================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The register port takes no
+request while either reset is in effect, and after the later release it takes a request at the
+sixth or seventh rising ``reg_clk`` edge. ``rx_out_valid`` is 0
+from the fourth ``clk`` edge of a ``rst_n`` reset, and the receive bus carries only the words
+that tile 0 samples from the fourth ``clk`` edge after the release of its reset synchronizer. After
+``rst_n``, ``trig_in`` starts nothing until ``CTRL.ARM`` is set again. No ``drv_out`` pair ever shows
+``11``, even before a reset has reached the drive bank or with ``clk`` stopped. The edges are
+defined in the specification, section Resets, and the outcome of a register access met by a
+reset in each phase of its transfer in the interface specification, section Resets.
+
+Test
+====
+
+The block has 72 scan chains, each on one clock and on ports of its own, as listed below. The
+lengths are those of the layouts of section 2.2.
+
+=======================================  ===========================================  =======  ===============
+Ports                                    Chain                                        Clock    Flops
+=======================================  ===========================================  =======  ===============
+``scan_in[8t+k]``, ``scan_out[8t+k]``    chain k of tile t (t and k from 0 to 7),     clk      1,233 (chain 0)
+                                         passed straight to the ports                          or 1,234
+``scan_in[70:64]``, ``scan_out[70:64]``  the top's own                                clk      982
+``scan_in[71]``, ``scan_out[71]``        the top's own                                reg_clk  86
+=======================================  ===========================================  =======  ===============
+
+A load of the longest chain takes 1,234 shift cycles (12.34 us at 10 ns). Every flop is scanned
+but the ten flops of the top's five synchronizers (the specification, section Scan).
+
+The two timed modes are set by the test inputs below, each with its own constraints file.
+
+=====  ===========  =============  ==============================  ===========================
+Mode   ``scan_en``  ``test_mode``  Clocks                          Constraints
+=====  ===========  =============  ==============================  ===========================
+func   0            0              666.667 ps and 5 ns             ``trs_top_func.sdc``
+shift  1            1              both 10 ns                      ``trs_top_shift.sdc``
+=====  ===========  =============  ==============================  ===========================
+
+``scan_en`` selects the scan path of every flop and is the test enable of every clock gate. While
+``test_mode`` is 1, ``drv_out`` and ``trig_out`` are held low, so a shift cannot fire an element,
+and ``ilk_out`` is held high. The reset synchronizers are then bypassed, so ``rst_n`` and
+``reg_rst_n`` act directly on the flops and must be held high while the chains shift. Capture
+(``scan_en`` at 0 with ``test_mode`` at 1) is not a timed mode of its own.
+
+Memory BIST
+===========
+
+The BIST runs March C- on all eight SRAMs at once and locates every stuck-at cell by macro, word,
+data bit and stuck value. It is run through the register port as follows:
+
+#. Clear ``CTRL.ARM`` (0x3000, bit 0) and wait until ``STATUS`` (0x3002) shows ``RUNNING``
+   (bit 0) and ``RELOAD_BUSY`` (bit 1) low.
+#. Write 1 to ``CMD.BIST_START`` (0x3001, bit 0).
+#. Read ``STATUS``. ``BIST_BUSY`` (bit 2) is set, or ``BIST_REFUSED`` (bit 4) if the sequencer,
+   a reload or a run was still busy, in which case nothing else changed.
+#. Poll ``STATUS`` until ``BIST_BUSY`` falls and ``BIST_DONE`` (bit 3) is set. A run takes
+   2,560 SRAM cycles, about 1.7 us.
+#. ``BIST_FAIL`` (bit 5) is set when any macro failed. Read the result words of each macro m at
+   0x3100 + 16m + j.
+
+The result words of one macro are listed below.
+
+====  ====================================================================
+j     Contents
+====  ====================================================================
+0..3  fail map bits [32j+31:32j], bit b set when data bit b failed any read
+4     [31] first fail valid, [7:0] first failing word address
+5     expected value at the first fail, 0x00000000 or 0xFFFFFFFF
+====  ====================================================================
+
+A single stuck-at cell of macro m lies in the first failing word w, at the data bit b of the one
+map bit that is set. An expected value of 0x00000000 means that the cell is stuck at 1, and
+0xFFFFFFFF that it is stuck at 0. Data bit b of word w holds bit b % 32 of entry 4w + b / 32 of
+pattern m. Faults in different macros are located independently. With two faults in one macro
+the map shows both bits, but only the first fail in March order is kept.
+
+A run leaves test data in every table and clears ``CTRL.ARM``, so the tables must be written
+again before the schedule is armed. A table access during a run waits for its end, while other
+addresses, ``STATUS`` among them, are served at once. ``rst_n`` abandons a run and clears its
+results, and ``reg_rst_n`` leaves it running.
+
+The procedure was simulated on the gate netlists written from the routed layouts of both levels
+(tile 16:43 UTC, top 17:20 UTC, 2026-12-25), without delays, with no fault, one fault and two
+faults, and every injected fault was located (run record Memory BIST on the final netlist).
+``make bist-netlist`` repeats it on the latest layouts.
+
+Views
+=====
+
+The make targets that build the block and its views are listed below. The tools of each step are
+listed in ``tools/README.rst``.
+
+============================  ==================================================================
+Target                        Result
+============================  ==================================================================
+``make signoff``              every level from a clean checkout to GDS, then sign-off of both
+                              levels, the hand-off views, the project's own checks and the BIST
+                              on the netlists
+``make tile-views``           the tile's layout, abstract and one timing view for each corner
+``make top-finish``           the top's layout to GDS, merged with the tile's
+``make handoff``              the views below in ``build/handoff/`` and their manifest
+``make check-liberty-model``  the top's timing models held to flat timing of the routed top
+============================  ==================================================================
+
+The views of the top are listed below. Those of the tile (its database, DEF, GDS, abstract,
+timing views, netlist and parasitics) sit beside them in ``build/handoff/trs_tile``.
+
+============  ===============================================================  ======================================
+View          Files in ``build/handoff/trs_top``                               Note
+============  ===============================================================  ======================================
+layout        ``trs_top.gds``                                                  eight tiles merged
+abstract      ``trs_top.lef``                                                  M8 and M9 straps as supply pins
+timing model  ``trs_top_slow.lib``, ``trs_top_typ.lib``, ``trs_top_fast.lib``  functional mode only
+netlist       ``trs_top.v``                                                    the tile as a module of ``trs_tile.v``
+parasitics    ``trs_top_SS.spef``, ``trs_top_TT.spef``, ``trs_top_FF.spef``    the top's own nets
+constraints   ``trs_top_func.sdc``, ``trs_top_shift.sdc``                      reference pins resolved
+============  ===============================================================  ======================================
+
+The committed constraints take the reference pin of each budget from a procedure of the sign-off
+command. The hand-off constraints name that pin (the register clock pin nearest the mean
+arrival) and source nothing. The clock-to-output arcs of the timing models carry no derate, so
+the chip's own derate applies to them. How each view is made is given in Hand-off views, section
+Views.
+
+Estimates and open points
+=========================
+
+The figures below rest on estimates or were not measured on the layouts of section 2.2:
+
+* The SRAM has a typical timing view only. It is timed at every corner with a 10% derate in place
+  of 5%, so every figure of a path through an SRAM is an estimate. The macro has an abstract and
+  no layout, and the GDS holds an empty ``fakeram_256x128`` cell where the real macro goes.
+* The SRAMs have no power model. Power and static IR drop count 4 mW for each SRAM, read in every
+  cycle, so the figures of section 4.3 are estimates. The case of width 1, where the drives toggle
+  fastest, has not been run.
+* The kit's extraction rules hold one typical model. The parasitics of SS, TT and FF come from one
+  extraction and are equal.
+* Power and IR drop were recorded on the layouts of the sign-off runs named in section 4.3, with
+  the earlier tile of 67.392 x 172.8 um, and have not been repeated since.
+* The rule deck of the last recorded sign-off run of the top checked a sample of 372 of the die's
+  1,860 windows.
+* Capture in scan test, the switching of ``scan_en`` and ``test_mode``, and the timing of the BIST
+  netlist runs are not checked.
