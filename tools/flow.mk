@@ -261,6 +261,6 @@ ROUTER_MESSAGES = $(CURDIR)/tools/router_messages.txt
 # ----------------------------------------------------------------------------
 
 tools-present:
-	@for tool in signoff $(GATESYN) $(LAYPNR) eqcheck poppy verilator openroad klayout; do \
+	@for tool in signoff $(GATESYN) $(LAYPNR) eqcheck poppy verilator openroad sta klayout; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
