@@ -2,8 +2,13 @@
 # flat_timing.tcl : flat top timing, one mode and corner
 # ============================================================================
 
-set_thread_count $env(FLAT_THREADS)
-suppress_message STA 1654
+# OpenSTA takes its threads on the command line.
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count $env(FLAT_THREADS)
+}
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1654
+}
 
 # ----------------------------------------------------------------------------
 # Design
