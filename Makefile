@@ -9,6 +9,7 @@ include checks/checks.mk
 include checks/bist.mk
 include checks/bench.mk
 include checks/handoff.mk
+include checks/power.mk
 
 SIGNOFF ?= signoff
 

@@ -110,8 +110,12 @@ reason = "scan flops and chains are added after placement; functional mode holds
 # Power
 # ----------------------------------------------------------------------------
 
+# The burst at width 1 runs with -D power_workload="test=workload +workload_width=1".
+[vars]
+power_workload = "test=workload"
+
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 mode     = "func"
 # Peak load is the window in which every channel bursts, a reload runs and
 # the receive bus toggles; the bench prints its bounds.

@@ -1637,7 +1637,12 @@ module trs_tb;
   localparam int WORK_INTERVAL = 1100;
   localparam int WORK_FIRINGS  = 4;
 
+  // +workload_width=W sets W = H for every element. The cycle count is
+  // scaled by 255 / W so that each burst keeps its 1,020 driven cycles,
+  // because element 0 must still cross its allowance in the last firing.
   task automatic test_workload();
+    int          width;
+    int          burst_cycles;
     int          fire_latency;
     int          cut_latency;
     int          hot [];
@@ -1645,12 +1650,22 @@ module trs_tb;
     logic [31:0] cycles;
     realtime     start_time;
 
+    width = WORK_HALF;
+    void'($value$plusargs("workload_width=%d", width));
+    if (width < 1 || width > WORK_HALF || (WORK_CYCLES * WORK_HALF) % width != 0) begin
+      fail($sformatf("workload width %0d must divide %0d and be at most %0d",
+                     width, WORK_CYCLES * WORK_HALF, WORK_HALF));
+      return;
+    end
+    burst_cycles = WORK_CYCLES * WORK_HALF / width;
+
     // element 0 has an allowance that it passes in the last firing:
     // 3 * 2 * 255 * 2 = 3060 on-cycles stay under 12 * 256
-    write_pattern(0, 2);
-    write_entry(0, 0, entry_word(0, WORK_HALF, 12));
-    write_schedule(0, 0, 1'b1, WORK_CYCLES, WORK_HALF, 0, WORK_INTERVAL);
-    write_schedule(1, 0, 1'b1, WORK_CYCLES, WORK_HALF, 0, WORK_INTERVAL);
+    for (int e = 0; e < ELEMENTS; e++)
+      write_entry(0, e, entry_word(e % 16, width, 255));
+    write_entry(0, 0, entry_word(0, width, 12));
+    write_schedule(0, 0, 1'b1, burst_cycles, width, 0, WORK_INTERVAL);
+    write_schedule(1, 0, 1'b1, burst_cycles, width, 0, WORK_INTERVAL);
     write_ctrl(1'b1, 1, 15);
     rx_mode  = 2;
     rx_check = 1'b1;

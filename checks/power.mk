@@ -1,0 +1,45 @@
+# ============================================================================
+# power.mk : power and IR drop of the burst at width 1
+# ============================================================================
+
+POWER_JOBS            ?= 4
+POWER_TILE_CONFIG     ?= signoff/trs_tile.toml
+POWER_WIDTH1_OUT       = build/power-width1
+POWER_WIDTH1_TILE_OUT  = build/power-width1-tile
+POWER_WIDTH1_WORKLOAD  = test=workload +workload_width=1
+
+.PHONY: power-width1
+
+# ----------------------------------------------------------------------------
+# Width 1
+# ----------------------------------------------------------------------------
+
+# The top counts each tile at the power of the newest tile run beside it
+# that names the same GDS, and a power run alone does not read the GDS. The
+# tile therefore runs first with lvs, and the figure below fails unless the
+# top counted exactly that run.
+define POWER_FIGURES
+import json, sys
+
+tile, top = (json.load(open(path)) for path in sys.argv[1:3])
+parts = ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro")
+for run in (tile, top):
+    figures = run["figures"]
+    shares = "  ".join(f"{part} {figures[part + '_power_mw']:.2f}" for part in parts)
+    print(f"{run['top']:9s} {figures['power_mw']:8.2f} mW   {shares}")
+for run in (tile, top):
+    print(f"{run['top']:9s} static drop {run['figures']['ir_drop_pct']:.3f} % at this workload")
+notes = top["checks"]["power"]["notes"]
+print("\n".join(notes))
+counted = f"each trs_tile counts with the {tile['figures']['power_mw']:.4g} mW of its own run"
+if counted not in notes:
+    sys.exit("FAIL  the top did not count the tile at this tile run's power")
+endef
+export POWER_FIGURES
+
+power-width1:
+	$(SIGNOFF) run $(POWER_TILE_CONFIG) --only power,ir,lvs -j $(POWER_JOBS) --out $(POWER_WIDTH1_TILE_OUT) \
+	  -D power_workload="$(POWER_WIDTH1_WORKLOAD)"
+	$(SIGNOFF) run signoff/trs_top.toml --only power,ir -j $(POWER_JOBS) --out $(POWER_WIDTH1_OUT) \
+	  -D power_workload="$(POWER_WIDTH1_WORKLOAD)"
+	@python3 -c "$$POWER_FIGURES" $(POWER_WIDTH1_TILE_OUT)/report.json $(POWER_WIDTH1_OUT)/report.json
