@@ -118,7 +118,7 @@ ci-early-top: $(trs_top_RESULTS)/3_place.def
 CI_BUILD_STEPS = tools-present tile-place tile-views top-place \
                  $(filter-out top-place,top-$(TOP_GATE_THROUGH))
 
-CI_STEPS = tools-present ci-function \
+CI_STEPS = tools-present ci-function accumulator-bound \
            tile-place ci-early-tile check-placed-floorplan-tile tile-views \
            test-flow-gate check-flow-gate-tile \
            top-place ci-early-top check-placed-floorplan-top \
