@@ -54,22 +54,18 @@ chain mixes the two clocks.
 Insertion delay
 ---------------
 
-The insertion delays below were measured in the router's timing engine on the routed top of
-2026-12-25 17:34 UTC with the flow's extraction, the tiles linked as their routed netlist of
-16:43 UTC with their own extraction. Each figure is the mean, over the sinks named, of the early
-and late arrival of the rising edge, in functional mode with the 5% variation of the constraints.
-Like sign-off, it counts the delay of the constraints' driver ahead of the pin (about 20 ps at
-SS). Counted from the pin itself with a 20 ps ramp, the mean of the top's registers is 480.8 ps at
-SS and 318.0 ps at FF, and it grows by 0.1 to 0.2 ps for each picosecond of slew at the pin.
+The insertion delays below are the mean clock arrival at the top's own registers that sign-off
+measured on the closing layouts, the mean of the early and late arrival of the rising edge in
+functional mode with the 5% variation of the constraints. Like the constraints, it counts the
+delay of their driver ahead of the pin (about 20 ps at SS). The tile registers arrive within
+10 ps of the same mean at SS and FF, and the SRAM clock pins 74 to 111 ps ahead of it at SS and
+42 to 64 ps at FF, on purpose (the specification, section Clocks).
 
 =========================================  ===============  ===============  ===============
 Sinks                                      SS               TT               FF
 =========================================  ===============  ===============  ===============
-``clk`` to the top's registers (6,878)     505.7 ps         392.3 ps         326.3 ps
-the same, earliest to latest               483.2 to 528.6   377.4 to 407.2   314.8 to 340.6
-``clk`` to the tiles' registers (78,968)   509.3 ps         390.7 ps         322.1 ps
-``clk`` to the SRAM clock pins (8)         411.3 ps         323.5 ps         272.2 ps
-``reg_clk`` to its registers (92)          96.4 ps          70.7 ps          56.8 ps
+``clk`` to the top's registers (6,878)     508.6 ps         395.7 ps         329.8 ps
+``reg_clk`` to its registers (92)          96.5 ps          70.7 ps          56.9 ps
 =========================================  ===============  ===============  ===============
 
 The port budgets of section 3 count from the mean arrival at the top's registers, not from the
@@ -202,23 +198,23 @@ FF      0.77 V, 0 C     ``PVT_0P77V_0C``         setup and hold
 ======  ==============  =======================  ==============================
 
 Peak load is every channel bursting at full width with a reload running, the receive bus
-toggling each cycle and every SRAM read in every cycle. The last recorded figure is 240 mW at TT
-for the block with its eight tiles, over the peak-load window of the testbench, from the third
-whole sign-off run of the routed top (run record Whole sign-off runs of the routed top). A tile
-alone took 20.2 mW in its own run. The figure is an estimate, because each SRAM is counted as
-4 mW. At 0.7 V it draws about 0.34 A.
+toggling each cycle and every SRAM read in every cycle. Sign-off measured 239.1 mW at TT for the
+block with its eight tiles over the peak-load window of the testbench, and 19.9 mW for a tile
+alone. A burst at width 1, where every drive bit toggles in every cycle, draws more: 260.9 mW
+and 22.4 mW (run record Power of the burst at width 1). The figures are estimates, because
+each SRAM is counted as 4 mW. At 0.7 V the block draws about 0.37 A at width 1.
 
 The static IR drop on each rail must stay within 3% of the supply at 1.25 times peak power,
 which is 2.4% at peak. The drops of the two levels add, so the budget is split as listed
-below, in percent of the 0.7 V supply. The recorded figures come from the last whole sign-off
-runs of both levels and the IR-map check, and they are estimates for the same reason.
+below, in percent of the 0.7 V supply, with the figures of the closing run and the IR-map
+check. They are estimates for the same reason.
 
 =====  ===================================  =============  ========================
-Level  Drop                                 Budget         Last recorded
+Level  Drop                                 Budget         Closing run
 =====  ===================================  =============  ========================
-top    bumps to tile pins and top cells     1.95% at peak  1.78% (VSS), 1.47% (VDD)
-tile   inside a tile                        0.45% at peak  0.32%
-total  top and tile, worst tile position    3% at 1.25 x   1.65% (VSS)
+top    bumps to tile pins and top cells     1.95% at peak  1.50% (VSS), 1.35% (VDD)
+tile   inside a tile                        0.45% at peak  0.23%
+total  top and tile, worst tile position    3% at 1.25 x   1.54% (VSS)
                                             peak
 =====  ===================================  =============  ========================
 
@@ -322,8 +318,8 @@ again before the schedule is armed. A table access during a run waits for its en
 addresses, ``STATUS`` among them, are served at once. ``rst_n`` abandons a run and clears its
 results, and ``reg_rst_n`` leaves it running.
 
-The procedure was simulated on the gate netlists written from the routed layouts of both levels
-(tile 16:43 UTC, top 17:20 UTC, 2026-12-25), without delays, with no fault, one fault and two
+The procedure was simulated on the gate netlists written from the routed layouts of both levels,
+in the closing run and before it, without delays, with no fault, one fault and two
 faults, and every injected fault was located (run record Memory BIST on the final netlist).
 ``make bist-netlist`` repeats it on the latest layouts.
 
@@ -374,13 +370,10 @@ The figures below rest on estimates or were not measured on the layouts of secti
   of 5%, so every figure of a path through an SRAM is an estimate. The macro has an abstract and
   no layout, and the GDS holds an empty ``fakeram_256x128`` cell where the real macro goes.
 * The SRAMs have no power model. Power and static IR drop count 4 mW for each SRAM, read in every
-  cycle, so the figures of section 4.3 are estimates. The case of width 1, where the drives toggle
-  fastest, has not been run.
+  cycle, so the figures of section 4.3 are estimates.
 * The kit's extraction rules hold one typical model. The parasitics of SS, TT and FF come from one
   extraction and are equal.
-* Power and IR drop were recorded on the layouts of the sign-off runs named in section 4.3, with
-  the earlier tile of 67.392 x 172.8 um, and have not been repeated since.
-* The rule deck of the last recorded sign-off run of the top checked a sample of 372 of the die's
+* The rule deck of the closing sign-off run checked a sample of 372 of the top die's
   1,860 windows.
 * Capture in scan test, the switching of ``scan_en`` and ``test_mode``, and the timing of the BIST
   netlist runs are not checked.
