@@ -47,7 +47,7 @@ tile-views: tile-finish
 .PHONY: pictures
 
 pictures:
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LEFS="" PICTURE_WIDTH=400 \
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_LEFS="" PICTURE_WIDTH=300 \
 	  PICTURE_DEF=$(trs_tile_RESULTS)/6_final.def PICTURE=$(CURDIR)/doc/figures/trs_tile.png \
 	  openroad -exit -no_init flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_WIDTH=900 \

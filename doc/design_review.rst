@@ -50,9 +50,10 @@ to the architecture gets the same review.
        longest firing 587,265.
      - medium
      - Two words per entry (0x2000 to 0x203F) with a 24-bit interval in clk cycles.
-     - ``+test=registers``, ``+test=longest``
-     - open: the interval is read back at full size, but the firing run is scaled to
-       13,750 cycles to fit the bench time
+     - ``+test=registers``, ``+test=longest``, ``make longest-firing``
+     - closed on RTL: the sign-off bench runs the firing scaled to 13,750 cycles, and
+       ``make longest-firing`` runs the 587,265 cycles at full size
+       (``runs/trs_top/longest_firing.rst``)
    * - R4
      - From a random start about a quarter of the drive pairs hold ``11``, and the pipelined reset
        clears the drive bank only after three clk edges, or never while clk is stopped.
@@ -60,7 +61,7 @@ to the architecture gets the same review.
      - Each drive bit passes a gate that is open only while the other bit of its pair is 0 and
        ``test_mode`` is 0.
      - assertion in every run, ``+test=reset_clk``, ``+test=reset_both``, sign-off gatesim
-     - closed on RTL and the tile netlist; top netlist open
+     - closed on RTL and on the final netlists of both levels (gatesim of the closing run)
    * - R5
      - A table write waited behind a reload, ``reg_rst_n`` was pulsed for 4 ``reg_clk`` cycles
        and the master then read ``STATUS``. The old write executed about 28 cycles later, and
@@ -77,8 +78,9 @@ to the architecture gets the same review.
      - high
      - The project's own model of the macro, in which a write replaces the word, with a stuck-at
        hook, named as the macro's model for sign-off.
-     - ``+test=registers``, ``+test=bist``, sign-off gatesim
-     - closed on RTL; BIST on the final top netlist open
+     - ``+test=registers``, ``+test=bist``, sign-off gatesim, ``make bist-netlist``
+     - closed on RTL and on the final netlist: seven injected cases located on the routed
+       top and tile netlists (``runs/trs_top/bist_netlist.rst``)
    * - R7
      - A read that completed as ``rst_n`` asserted was acknowledged with 0x00000000, because the
        acknowledge already in the synchronizer arrived after the reset cleared the read-data
@@ -104,7 +106,7 @@ to the architecture gets the same review.
      - A 5 um standard-cell strip between the tile row and those edges. The top grows to about
        640 x 305 um.
      - electrical on ``trs_top``, floorplan check
-     - open
+     - closed by the closing run (electrical passes with a buffer at every port)
    * - R10
      - With a tile insertion delay of about 250 ps at SS inside each top port path, ``rx_out``
        needs 1.05 x (250 + 150) = 420 ps against 377 ps, and tile north inputs miss hold at FF
@@ -112,8 +114,9 @@ to the architecture gets the same review.
      - high
      - A tile insertion target, and a top tree that clocks each tile pin early by it, so that
        top registers, SRAM clock pins and tile registers share one arrival.
-     - timing on ``trs_top``, flat timing script
-     - open
+     - timing on ``trs_top``, flat timing and clock-tree-sharing checks
+     - closed by the closing run: the tile registers meet the top's mean within the
+       specification's 10 ps at SS and FF, and flat timing passes in both modes
    * - R11
      - Bump rows and columns alternate VDD and VSS, so one M8 or M9 strap under a row or column
        touches both nets.
@@ -121,7 +124,7 @@ to the architecture gets the same review.
      - A VDD and a VSS strap side by side under each bump column (M9) and row (M8). Each pad
        touches only its own net's strap, and the feed points lie on that strap.
      - grid, ir and lvs on ``trs_top``
-     - open
+     - closed by the closing run
    * - Minor
      - ``test_mode`` forced ``ilk_out`` low although every drive is held off in that mode.
      - low
@@ -146,10 +149,34 @@ to the architecture gets the same review.
        acknowledge is seen low. The clk side acknowledges only while it sees the level high.
      - ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both``
      - closed on RTL
+   * - R14
+     - Change of the clock plan. With the SRAM clock pins on the register tree (4 to 14 ps
+       after the registers), the macro's 55 ps hold took 3,358 hold cells on its 1,112
+       inputs and crowded the pin channels. The cases worked through the early clock: SRAM
+       inputs at SS with the largest advance (132 ps) keep setup, read data into the read
+       registers at SS loses the advance from about 300 ps of slack, and the read registers'
+       hold at FF gains it.
+     - medium
+     - Each SRAM clock pin is tapped from a higher branch of the register tree, 25 to 90 ps
+       ahead of the registers at FF. The specification states the window.
+     - slack on ``trs_top``, clock-tree-sharing check (``sram_offset``)
+     - closed by the closing run
+   * - R15
+     - Change of the clock plan. The tree builder places each tile pin by the tile view's
+       latest register latency, 20 ps above the mean, and its estimates price the trunks 30%
+       slow, so the tile registers arrived 1 to 26 ps before the top's and flat timing missed
+       at 80 drive outputs. A pin aligned on global-route estimates landed 8 to 30 ps late.
+     - high
+     - After detailed routing, delay buffers are added and sized at each tile pin on the
+       extracted top, from the tile's own mean latency at the pin's slew, and setup and hold
+       are repaired once more on the routed wires.
+     - flat timing and clock-tree-sharing checks (``tile_alignment``)
+     - closed by the closing run
 
 Notes
 =====
 
 Two points were checked and showed no fault. The SRAMs' 50 ps hold time needs about 1,100 hold
-buffers at FF, which fit beside the SRAM pin edges where room is kept for them. Peak power is taken
-at full width, and the case of width 1, where the drives toggle fastest, is recorded as well.
+buffers at FF, which fit beside the SRAM pin edges where room is kept for them (the routed top
+needed three times as many, and R14 replaced them). Peak power is taken at full width, and the
+case of width 1, where the drives toggle fastest, is recorded as well.

@@ -133,3 +133,93 @@ fix.
      - 0
      - 4,975
      - ``trs_top/signoff.rst``
+   * - tile
+     - 67.392 x 168.48 um outline, 63% after routing
+     - GDS, sign-off
+     - +13.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,911
+     - ``trs_top/closure.rst``, ``trs_tile/signoff.rst``
+   * - top
+     - first rebuild on the shorter tile, band 29 um
+     - GDS (flow)
+     - +4.2 (flow)
+     - 0
+     -
+     - 15
+     - 0
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - SRAMs tapped early, port buffers held, tiles aligned on global routes
+     - GDS (flow)
+     - +24.3 (flow)
+     - 0
+     -
+     - 17
+     - 0
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - tiles aligned after detailed routing, at the pin slew
+     - GDS (flow)
+     - +24.9 (flow)
+     - 0
+     -
+     - 38
+     - 0
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - band 33.5 um, die 296 um high
+     - GDS (flow)
+     -
+     -
+     -
+     - 11
+     - 0
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - partial and soft blockages over the hot spots
+     - placement, GDS (flow)
+     -
+     -
+     -
+     - failed, 15
+     -
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - rows 2.5 um from the macros
+     - GDS (flow)
+     -
+     -
+     -
+     - 13
+     - 0
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - SRAM pin channels 20 um, repair after the alignment
+     - GDS (flow)
+     - +5.3 (flow)
+     - 0
+     - +8.4 (flow)
+     - 5
+     - 0
+     -
+     - ``trs_top/closure.rst``
+   * - top
+     - closing make signoff
+     - GDS, sign-off
+     - +5.1
+     - 0
+     - +8.5
+     - 5
+     - 0
+     - 4,655
+     - ``trs_top/signoff.rst``, ``trs_top/closure.rst``

@@ -87,3 +87,29 @@ cell area                       6,914 um2        6,916 um2
 The IR drop and power rose because the power window is now the workload's
 peak-load span, not the whole run. Not judged by this run: antenna rules
 (the kit has none) and the DRC deck beyond the 36 windows it sampled.
+
+Closing run
+===========
+
+The tile was rebuilt on a 67.392 x 168.48 um die, 4.32 um shorter, to meet
+the 63% utilization after routing and the outline goal of 11,400 um2. The
+closing ``make signoff`` gave SIGNOFF PASS with 26 checks passed.
+
+==============================  ===============  ===============
+Figure                          Final run above  Closing run
+==============================  ===============  ===============
+die                             67.4 x 172.8 um  67.4 x 168.5 um
+utilization after routing       61.4%            62.95%
+setup slack, func SS            +7.4 ps          +13.5 ps
+hold slack, FF                  +6.9 ps          +11.6 ps
+clock latency, SS               219 ps           221 ps
+port skew                       12.1 ps          10.6 ps
+clock slew at TT                25.3 ps          31.6 ps
+static IR drop                  0.32%            0.23%
+power at peak load (TT)         20.2 mW          19.9 mW
+cell area                       6,916 um2        6,911 um2
+==============================  ===============  ===============
+
+The drop is 0.23% of the 0.45% share. The worst setup paths are the
+input registers of the spine entry and the accumulator's adder in the
+channels, at +13.5 to +20 ps.

@@ -73,3 +73,62 @@ SRAM pair 2, so the next change to the grid or the band has little room.
 The deck runs on a sample of 372 of the die's 1,860 windows, and the
 other windows were not checked. Flat timing of tile and top together is
 left to the project's own script and was not run here.
+
+Closing run
+===========
+
+The closing run is one ``make signoff`` from a clean checkout, which
+rebuilt both levels from synthesis to GDS on the 67.392 x 168.48 um tile,
+with the SRAMs clocked early and the tile clock pins aligned after
+routing (``runs/trs_top/closure.rst``). It gave SIGNOFF PASS on the top
+with 28 checks passed, ``levels`` included. The top's worst setup path is
+``over_limit`` from tile 0 into its spine station (+5.1 ps), and the worst
+hold is on ``csr_wdata`` into the register bridge (+8.5 ps at FF).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS trs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The table compares it with the third run above.
+
+===========================  ==============  ==============
+Item                         Third run       Closing run
+===========================  ==============  ==============
+die                          619 x 296 um    619 x 296 um
+tile                         67.4 x 172.8    67.4 x 168.5
+setup slack, SS              +24.8 ps        +5.1 ps
+hold slack, FF               +8.0 ps         +8.5 ps
+shift setup, SS              +213 ps         +201 ps
+static drop VDD / VSS        1.47 / 1.78%    1.35 / 1.50%
+clock latency, SS            461 ps          509 ps
+port skew                    14 ps           21.2 ps
+power at peak load (TT)      240 mW          239.1 mW
+standard cells placed        about 30,000    28,575
+===========================  ==============  ==============
+
+The clock latency grew by the delay buffers at the tile pins, which now
+bring the tile registers level with the top's. The VSS drop is worst at
+the clock root buffer near the north edge (``clkbuf_0_clk``), VDD at
+filler rows of the band; 1.50% leaves 23% of the top's 1.95% share. The
+drop at each tile position, top and tile added, is listed below (IR map
+check, ``doc/figures/ir/``).
+
+=========  ==============  ==============  ==============  ==============
+Position   VDD at peak     VDD at 1.25 x   VSS at peak     VSS at 1.25 x
+=========  ==============  ==============  ==============  ==============
+tile 0     1.17%           1.46%           1.20%           1.51%
+tile 1     1.03%           1.29%           0.87%           1.09%
+tile 2     1.16%           1.45%           1.23%           1.54%
+tile 3     1.21%           1.51%           1.06%           1.32%
+tile 4     1.08%           1.35%           1.21%           1.51%
+tile 5     1.20%           1.50%           1.19%           1.49%
+tile 6     0.80%           1.00%           1.10%           1.38%
+tile 7     1.18%           1.48%           1.17%           1.46%
+=========  ==============  ==============  ==============  ==============
+
+The burst at width 1 draws 260.9 mW against 239.1 mW; its drop is given
+in ``runs/trs_top/power_width1.rst``. The deck still runs on a sample of
+the die's windows, and the other windows were not checked.
