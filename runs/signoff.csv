@@ -5,35 +5,35 @@ trs_tile,bench_reload_cycles,160
 trs_tile,bench_reload_words,160
 trs_tile,bench_workload_end_ns,29256
 trs_tile,bench_workload_start_ns,25971
-trs_tile,cell_area_um2,6915.53
-trs_tile,core_area_um2,11352.3
-trs_tile,die_area_um2,11645.3
+trs_tile,cell_area_um2,6911.49
+trs_tile,core_area_um2,11064.9
+trs_tile,die_area_um2,11354.2
 trs_tile,excepted_endpoints,0
 trs_tile,exceptions,2
-trs_tile,hold_slack_ns,0.00692
+trs_tile,hold_slack_ns,0.011637
 trs_tile,period_ns,0.666667
-trs_tile,power_mw,20.1549
-trs_tile,setup_slack_ns,0.007433
+trs_tile,power_mw,19.937
+trs_tile,setup_slack_ns,0.013453
 trs_tile,synth_cells,38913
 trs_tile,timed_endpoints,40272
-trs_tile,wire_length_um,207107
+trs_tile,wire_length_um,199876
 trs_top,bench_cutoff_latency,3
 trs_top,bench_fire_latency,4
 trs_top,bench_reload_cycles,160
 trs_top,bench_reload_words,160
 trs_top,bench_workload_end_ns,29256
 trs_top,bench_workload_start_ns,25971
-trs_top,cell_area_um2,4974.62
+trs_top,cell_area_um2,4655.41
 trs_top,core_area_um2,182172
 trs_top,die_area_um2,183224
 trs_top,excepted_endpoints,380
 trs_top,exceptions,14
-trs_top,hold_slack_ns,0.008029
+trs_top,hold_slack_ns,0.00852
 trs_top,max_delays_ns,1.6
 trs_top,period_ns,0.666667
-trs_top,power_mw,240.015
+trs_top,power_mw,239.079
 trs_top,reload_words_per_cycle,1
-trs_top,setup_slack_ns,0.024818
-trs_top,synth_cells,18868
+trs_top,setup_slack_ns,0.005134
+trs_top,synth_cells,18546
 trs_top,timed_endpoints,40287
-trs_top,wire_length_um,624999
+trs_top,wire_length_um,617394

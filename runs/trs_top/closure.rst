@@ -115,7 +115,7 @@ output port buffers as delay cells   1,579            0
 ===================================  ===============  ===============
 
 The flat timing check of the closing run passes in both modes at SS and
-FF, with +6.3 ps setup at SS (``ilk_in`` to its register) and +8.3 ps hold
+FF, with +6.3 ps setup at SS (``ilk_in`` to its register) and +8.5 ps hold
 at FF. The worst output of each tile at SS lies between +10.3 ps (tile 0's
 ``over_limit`` into its station) and +98 ps, and where a drive output is a
 tile's worst (tiles 2, 5 and 6) it keeps +68 to +73 ps. Its first reading, in the router's own timer, failed by 7.8 ps at
