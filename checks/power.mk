@@ -7,6 +7,7 @@ POWER_TILE_CONFIG     ?= signoff/trs_tile.toml
 POWER_WIDTH1_OUT       = build/power-width1
 POWER_WIDTH1_TILE_OUT  = build/power-width1-tile
 POWER_WIDTH1_WORKLOAD  = test=workload +workload_width=1
+POWER_ASIDE            = build/power-width1-aside
 
 .PHONY: power-width1
 
@@ -15,9 +16,10 @@ POWER_WIDTH1_WORKLOAD  = test=workload +workload_width=1
 # ----------------------------------------------------------------------------
 
 # The top counts each tile at the power of the newest tile run beside it
-# that names the same GDS, and a power run alone does not read the GDS. The
-# tile therefore runs first with lvs, and the figure below fails unless the
-# top counted exactly that run.
+# that names the same GDS, a whole run before any other, and a power run
+# alone does not read the GDS. The tile therefore runs first with lvs, the
+# tile's other runs are set aside while the top runs and put back after
+# it, and the figure below fails unless the top counted exactly that run.
 define POWER_FIGURES
 import json, sys
 
@@ -40,6 +42,19 @@ export POWER_FIGURES
 power-width1:
 	$(SIGNOFF) run $(POWER_TILE_CONFIG) --only power,ir,lvs -j $(POWER_JOBS) --out $(POWER_WIDTH1_TILE_OUT) \
 	  -D power_workload="$(POWER_WIDTH1_WORKLOAD)"
+	@rm -rf $(POWER_ASIDE); mkdir -p $(POWER_ASIDE)
+	@for report in build/*/report.json build/signoff/*/report.json; do \
+	  run=$$(dirname $$report); \
+	  if [ "$$run" != "$(POWER_WIDTH1_TILE_OUT)" ] && grep -q '"top": "trs_tile"' $$report; then \
+	    echo "set aside while the top runs at width 1: $$run"; \
+	    mkdir -p $(POWER_ASIDE)/$$(dirname $$run); mv $$run $(POWER_ASIDE)/$$run; \
+	  fi; \
+	done
+	@status=0; \
 	$(SIGNOFF) run signoff/trs_top.toml --only power,ir -j $(POWER_JOBS) --out $(POWER_WIDTH1_OUT) \
-	  -D power_workload="$(POWER_WIDTH1_WORKLOAD)"
+	  -D power_workload="$(POWER_WIDTH1_WORKLOAD)" || status=1; \
+	for run in $$(cd $(POWER_ASIDE) && find . -name report.json -printf '%h\n'); do \
+	  mv $(POWER_ASIDE)/$$run $$run; \
+	done; \
+	exit $$status
 	@python3 -c "$$POWER_FIGURES" $(POWER_WIDTH1_TILE_OUT)/report.json $(POWER_WIDTH1_OUT)/report.json

@@ -71,8 +71,10 @@ SRAM's typical-only view.
 ## Release 1.0
 
 Release 1.0 is the design of commit `c1ff5cc`, with its closing run and
-the release sign-off of both levels (`runs/release.rst`); the commits after
-it add only run records and documents. It closes the tile at its
+the release sign-off of both levels (`runs/release.rst`). The commits after
+it change no design, flow or sign-off input: they add run records,
+documents, the drawing width of a picture and a fix to `make
+power-width1`. It closes the tile at its
 63% outline, one clock arrival across the levels held at SS and FF, flat
 timing in both modes, the hand-off views with the top's timing model held
 to flat timing, the BIST shown to locate faults on the final netlist, and
