@@ -223,3 +223,13 @@ fix.
      - 0
      - 4,655
      - ``trs_top/signoff.rst``, ``trs_top/closure.rst``
+   * - both
+     - release sign-off, ``--release``
+     - sign-off
+     - +13.5, +5.1
+     - 0
+     - +11.6, +8.5
+     - 5
+     - 0
+     - 6,911, 4,655
+     - ``release.rst``
