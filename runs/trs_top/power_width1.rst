@@ -94,12 +94,36 @@ combinational power. Clock power and the top's registers do not change.
 The full-width figure is 1 mW below the 240 mW recorded at the first power
 run because this tile layout reads 19.94 mW against 20.2 mW.
 
-3 Not run
+3 IR drop at width 1
+--------------------
+
+After commit ``c1ff5cc`` had signed off, the static drop was run at width 1
+on its closing layouts, the tile with ``--only power,ir,lvs`` and the top
+with ``--only power,ir`` while the tile's whole runs were set aside, so
+that the top counted each tile at 22.37 mW. The drop barely moves, because
+its worst points are clock buffers, whose power does not change with the
+width.
+
+=========================  ==============  ==============  ==============
+Drop at peak (0.7 V)       Full width      Width 1         Limit
+=========================  ==============  ==============  ==============
+top, VDD                   1.350%          1.355%          1.95%
+top, VSS                   1.499%          1.504%          1.95%
+tile, VDD                  0.225%          0.226%          0.45%
+tile, VSS                  0.214%          0.214%          0.45%
+=========================  ==============  ==============  ==============
+
+.. code-block:: text
+
+   drop/VDD  1.3549 % (at most 1.95), 9.48 mV at clkbuf_9_13__f_clk (217.836, 270.81)
+   drop/VSS  1.5037 % (at most 1.95), 10.5 mV at clkbuf_0_clk (284.742, 287.28)
+
+4 Not run
 ---------
 
-The static IR drop at width 1 was not run. Glitch power is not counted,
-because the activity comes from a simulation without cell delays. The SRAM
-power rests on the 4 mW estimate and the macro's Liberty, so both top
-figures are estimates. Each tile is counted at the activity of tile 0,
-whose element 0 is cut in the last firing. Only TT was run, and no width
-other than 1 and 255 was measured at gate level.
+Glitch power is not counted, because the activity comes from a simulation
+without cell delays. The SRAM power rests on the 4 mW estimate and the
+macro's Liberty, so both top figures are estimates. Each tile is counted
+at the activity of tile 0, whose element 0 is cut in the last firing. Only
+TT was run, and no width other than 1 and 255 was measured at gate level.
+The IR maps of the positions were not drawn for width 1.

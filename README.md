@@ -102,7 +102,8 @@ listed below.
   are copied from the flow and not held to flat timing.
 - The burst at width 1 draws more than the full-width peak (9% at the top);
   it stays within the 1.25 times peak that the IR limit covers, and its
-  drop is recorded in `runs/trs_top/power_width1.rst`.
+  drop, 1.50% at the top and 0.23% in a tile, is recorded in
+  `runs/trs_top/power_width1.rst`.
 - The tile is 8% above its 36,000-cell estimate at `CHANNELS` = 80, the
   value in the range nearest to it. It keeps its function and is neither
   padded nor cut.
