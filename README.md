@@ -71,18 +71,17 @@ SRAM's typical-only view.
 ## Release 1.0
 
 Release 1.0 is the design of commit `c1ff5cc`, with its closing run and
-the release sign-off of both levels (`runs/release.rst`). The commits after
-it change no design, flow or sign-off input: they add run records,
-documents, the drawing width of a picture and a fix to `make
-power-width1`. It closes the tile at its
-63% outline, one clock arrival across the levels held at SS and FF, flat
-timing in both modes, the hand-off views with the top's timing model held
-to flat timing, the BIST shown to locate faults on the final netlist, and
-the width-1 power and drop. What stays open and the known weaknesses are
-listed below.
+the release sign-off of both levels, which passed with nothing open
+(`runs/release.rst`). The commits after it change no design, flow or
+sign-off input: they add run records, documents, the drawing width of a
+picture and a fix to `make power-width1`. The release closes the tile at
+its 63% outline, one clock arrival across the levels held at SS and FF,
+flat timing in both modes, the hand-off views with the top's timing model
+held to flat timing, the BIST shown to locate faults on the final netlist,
+and the width-1 power and drop. What stays open and the known weaknesses
+are listed below.
 
 ## Open items and known weaknesses
-
 
 - Global routing of the top ends with 5 gcell edges one track over the
   capacity that it holds back for the detailed router, all on the pin
@@ -94,8 +93,8 @@ listed below.
   accumulator's saturation can never act, because the cut stops the count
   at 65,283, below 0xFFFF; `make accumulator-bound` asserts that ceiling in
   every channel. A BIST write enable stuck at 1 writes, during each read,
-  the value that the next write of that step writes anyway, and the SRAM
-  returns the old word on a write, so nothing observable changes.
+  the value that is stored there or that the step writes next, and the
+  SRAM returns the old word on a write, so nothing observable changes.
 - The hand-off Liberty model of the top covers the `func` mode only, and
   it is built and checked in the router's timer, which read some paths
   inside a tile up to 28 ps slower than sign-off; the tile's timing views
