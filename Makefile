@@ -54,6 +54,15 @@ pictures:
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS_DIR)/trs_tile.lef" \
 	  PICTURE_DEF=$(trs_top_RESULTS)/6_final.def PICTURE=$(CURDIR)/doc/figures/trs_top.png \
 	  openroad -exit -no_init flow/picture.tcl
+	$(MAKE) --no-print-directory floorplan-picture
+
+# Floorplan of the top, drawn from its DEF without the wires
+.PHONY: floorplan-picture
+
+floorplan-picture:
+	python3 flow/floorplan_picture.py --def $(trs_top_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(TILE_VIEWS_DIR)/trs_tile.lef \
+	  --width 900 --out doc/figures/trs_top_floorplan.png
 
 # ----------------------------------------------------------------------------
 # Checks
