@@ -10,6 +10,8 @@ include checks/bist.mk
 include checks/bench.mk
 include checks/handoff.mk
 include checks/power.mk
+include eco/eco.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 
@@ -83,9 +85,10 @@ early-tile: $(TILE_NETLIST)
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/trs_top.toml --early $(TOP_EARLY)
 
-# The whole build from a clean checkout, then sign-off of every level.
+# The whole build from a clean checkout, then sign-off of every level:
+# release 1.0 first, then its ECO, release 1.1, on the routed top of 1.0.
 # The top is synthesized again once the tile has its views, so that its
-# boundary paths are sized against the tile's timing. Both levels are judged
+# boundary paths are sized against the tile's timing. Every level is judged
 # and the project's checks run even when an earlier one fails.
 signoff: synth
 	$(MAKE) tile-views
@@ -94,10 +97,12 @@ signoff: synth
 	@status=0; \
 	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -112,6 +117,10 @@ SIGNOFF_FLAGS ?=
 ci-function:
 	$(SIGNOFF) run signoff/trs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 
+# The patched bench on the patched RTL of release 1.1
+eco-bench: eco-sources
+	$(SIGNOFF) run signoff/trs_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco-bench
+
 # Early sign-off takes the placed DEF, which is written here first.
 ci-early-tile: $(trs_tile_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory early-tile
@@ -125,14 +134,15 @@ ci-early-top: $(trs_top_RESULTS)/3_place.def
 # lets the run go on, but a failed build step ends it, because every later
 # step needs its results.
 CI_BUILD_STEPS = tools-present tile-place tile-views top-place \
-                 $(filter-out top-place,top-$(TOP_GATE_THROUGH))
+                 $(filter-out top-place,top-$(TOP_GATE_THROUGH)) eco-build
 
 CI_STEPS = tools-present ci-function accumulator-bound \
            tile-place ci-early-tile check-placed-floorplan-tile tile-views \
            test-flow-gate check-flow-gate-tile \
            top-place ci-early-top check-placed-floorplan-top \
            $(filter-out top-place,top-$(TOP_GATE_THROUGH)) check-flow-gate-top \
-           equivalence equivalence-layout
+           equivalence equivalence-layout \
+           eco-build eco-bench equivalence-eco
 
 CI_RESULTS = build/ci/steps.txt
 
