@@ -135,8 +135,19 @@ Bits    Field          Meaning
 [11:8]  ``LEAK_RATE``  leak tick every 2^r cycles for r up to 14, 15 is no leak
 ======  =============  ===================================================================
 
-``CMD`` bit [0] is ``BIST_START``. Writing 1 requests a BIST run, and the register reads 0. The
-fields of ``STATUS`` are listed below. Its other bits read 0.
+The bits of ``CMD`` are listed below. The register reads 0, and the two bits act independently,
+so a write of 0x3 requests a BIST run and clears the interlock flag, each by its own rules.
+
+===  ===============  =======  ===========================================================
+Bit  Field            Release  Action of a write of 1
+===  ===============  =======  ===========================================================
+[0]  ``BIST_START``   1.0      requests a BIST run
+[1]  ``ILK_CLEAR``    1.1      clears ``STATUS.ILK_LATCHED`` while ``ilk_in`` is low (see
+                               the interlock section)
+===  ===============  =======  ===========================================================
+
+The fields of ``STATUS`` are listed below. Its other bits read 0. ``STATUS`` is read as it stood
+in the cycle in which the access was granted.
 
 ===  ================  =============================================================
 Bit  Field             Meaning
@@ -149,6 +160,7 @@ Bit  Field             Meaning
 [5]  ``BIST_FAIL``     any fail map bit of any macro is set
 [6]  ``OVER_LIMIT``    the over-limit report at the sequencer in the current cycle
 [7]  ``ILK_IN``        ``ilk_in`` as registered at the input
+[8]  ``ILK_LATCHED``   from release 1.1: the interlock flag, set one edge after bit [7]
 ===  ================  =============================================================
 
 The six result words of each macro are listed below. Words j = 6 to 15 read 0.
@@ -160,6 +172,76 @@ j     Contents
 4     [31] first fail valid, [7:0] first failing word address
 5     expected value at the first fail, 0x00000000 or 0xFFFFFFFF
 ====  =====================================================================
+
+Interlock
+=========
+
+Release 1.0 cuts every drive while ``ilk_in`` is high, and the drives resume by themselves once
+it falls. From release 1.1 the interlock is latched: a flag, ``ILK_LATCHED``, is set whenever
+the registered ``ilk_in`` is 1 and stays set after ``ilk_in`` falls, until the master clears it
+by writing 1 to ``CMD.ILK_CLEAR`` or the core reset (``rst_n``) clears it. The tiles are cut by
+the registered ``ilk_in`` OR the flag, and ``ilk_out`` is high while either is, as well as
+during an over-limit cut and while ``test_mode`` is 1. Strobes, ``FIRE_COUNT``, the firing's
+counters and the schedule run on under the cut as in 1.0, so drives resume at the firing's
+current position.
+
+``ilk_in`` is sampled at rising ``clk`` edges and must meet the setup and hold of its input
+budget. The edges below are rising ``clk`` edges. I is the first edge that samples ``ilk_in``
+high and J the first later edge that samples it low. W is the edge at which a ``CMD`` write is
+executed, the same edge at which a ``CTRL`` write would load ``CTRL``. The outcome at the ports
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Event
+     - Outcome (release 1.1)
+   * - ``ilk_in`` sampled high at I
+     - ``STATUS.ILK_IN`` from I, ``ILK_LATCHED`` from I + 1, ``ilk_out`` high from I + 1,
+       every ``drv_out`` pair ``00`` from I + 5, as in 1.0. A pulse seen by one edge is latched.
+       A pulse that no edge samples is not seen.
+   * - ``ilk_in`` falls (sampled low at J), no clear
+     - Nothing changes: the flag holds the cut and ``ilk_out``.
+   * - ``ILK_CLEAR`` at W, with edges W - 1 and W sampling ``ilk_in`` low
+     - ``ILK_LATCHED`` is 0 from W, ``ilk_out`` falls at W + 1 unless an over-limit cut holds
+       it, and drives resume from W + 5, five edges after the cut's source falls as after J
+       in 1.0.
+   * - ``ILK_CLEAR`` at W, with edge W - 1 sampling ``ilk_in`` high
+     - No effect. The write is acknowledged.
+   * - ``ILK_CLEAR`` at W, with edge W sampling ``ilk_in`` high for the first time
+     - The set wins at the ports: the cut and ``ilk_out`` have no gap. ``ILK_LATCHED`` reads 0
+       for the one cycle from W, and is 1 again from W + 1.
+   * - ``ILK_CLEAR`` at W, with edge W + 1 sampling ``ilk_in`` high
+     - The clear acts. Drives are live for the one cycle from W + 5 and ``ilk_out`` is low for
+       the one cycle from W + 1, as a one-cycle low ``ilk_in`` gives in 1.0.
+   * - ``ILK_CLEAR`` with the flag already 0
+     - No effect. The write is acknowledged.
+   * - ``rst_n``
+     - The flag is 0 from E2 with ``STATUS.ILK_IN`` and ``ilk_out``. After the reset a high
+       ``ilk_in`` sets it again.
+   * - ``reg_rst_n`` alone
+     - The flag is not affected.
+   * - Scan shift
+     - The flag is a scan flop of the top's ``clk`` chain at scan port bit 66, right after the
+       ``ilk_in`` input register, and takes shifted data.
+       ``ilk_out`` is 1 and every pair ``00`` while ``test_mode`` is 1. ``rst_n`` must be
+       applied after a shift, as for every other register, since a shifted 1 holds every
+       drive off until a clear.
+
+The master clears the flag only once a ``STATUS`` read shows ``ILK_LATCHED`` at 1 and
+``ILK_IN`` at 0. A pulse of ``ilk_in`` that ends between that read and edge W - 1 is latched
+and cleared by the same write without being read. The flag therefore records that an interlock
+was seen since the last clear, and not each interlock. An ``ilk_in`` edge that misses setup or
+hold at the input register can leave the register's copies disagreeing for one cycle: a tile
+may be cut for one cycle and ``ilk_out`` pulse without the flag being set. This is outside the
+port's timing rules.
+
+A ``CMD`` write that a reset meets after its grant is executed again after the reset (see the
+resets section). If ``ilk_in`` was sampled high in between, the repeated ``ILK_CLEAR`` clears
+that new latch too, and only ``ilk_out`` showed it. A master that must not lose such an event
+lowers ``csr_req`` as soon as either reset asserts, which ends the access without a repeat
+(rule 6 of the register port), and reads ``STATUS`` before it writes ``ILK_CLEAR`` again.
 
 Register port
 =============
@@ -225,7 +307,8 @@ free, both outcomes are allowed and a testbench must accept either.
        addresses are served at once, so ``STATUS`` can be polled.
    * - ``BIST_START`` while the sequencer runs, a reload is busy or a BIST run is in progress
      - Refused. ``STATUS.BIST_REFUSED`` is set and the write is acknowledged. Nothing else
-       changes: maps, tables, schedule, firings and a running test go on as before.
+       changes: maps, tables, schedule, firings and a running test go on as before. An
+       ``ILK_CLEAR`` in the same write still acts by its own rules.
    * - ``trig_in`` rising edge while ``CTRL.ARM`` is 1 during a BIST run
      - Ignored, because a start is taken only while no BIST run is in progress. The run then
        clears ``ARM``. ``trig_out`` stays low and all drives stay idle.
@@ -252,10 +335,17 @@ free, both outcomes are allowed and a testbench must accept either.
    * - ``CTRL.LEAK_RATE`` write during a firing
      - The tiles use the new rate within 4 clk cycles of the write's completion.
    * - ``ilk_in`` high during or before a firing
-     - The interlock wins. All ``drv_out`` pairs are idle from edge I + 5 to edge J + 5, where I
-       and J are the edges that sample ``ilk_in`` high and low again. Strobes are still issued
-       (``trig_out`` pulses, ``FIRE_COUNT`` counts) and each firing's time runs on, so drives
-       resume at the firing's current position. ``ilk_out`` is high from edge I + 1.
+     - The interlock wins. All ``drv_out`` pairs are idle from edge I + 5, where I is the edge
+       that samples ``ilk_in`` high. In release 1.0 they resume at edge J + 5, where J samples
+       it low again. From release 1.1 they resume at W + 5 after an ``ILK_CLEAR`` at W (see the
+       interlock section). Strobes are still issued (``trig_out`` pulses, ``FIRE_COUNT``
+       counts) and each firing's time runs on, so drives resume at the firing's current
+       position. ``ilk_out`` is high from edge I + 1.
+   * - ``ILK_CLEAR`` during a firing
+     - From release 1.1. Drives resume at the firing's current position from W + 5, as after a
+       falling ``ilk_in`` in 1.0.
+   * - ``ILK_CLEAR`` and a rising ``ilk_in`` in the same cycle
+     - The set wins, as the interlock section gives edge by edge.
    * - Over-limit cut and a fire strobe
      - The cut holds across strobes until the accumulator has leaked to 0. The new firing's time
        runs on while the element is idle, and it resumes at the current position. The report
@@ -286,6 +376,7 @@ Output            ``rst_n``                                          ``reg_rst_n
 ``rx_out_data``   holds its value                                    not affected
 ``trig_out``      0 from E2 until a new start                        not affected
 ``ilk_out``       0 from E2 until R + 3, 1 while ``test_mode`` is 1  not affected
+``ILK_LATCHED``   0 from E2 (release 1.1)                            not affected
 ``csr_ack``       0 from A1 (A3 at the latest)                       0 from A1 (A3 at the
                                                                      latest)
 ``csr_rdata``     holds its value                                    holds its value
@@ -322,7 +413,8 @@ at least one cycle.
      - Abandoned. The SRAM word holds either the old or the new value, never a mix. Executed
        again after the reset, acknowledged once.
      - Completes (a write lands) without an acknowledge. Executed again after the reset, with
-       the same effect, acknowledged once. A different access issued after the reset gets the
+       the same effect, acknowledged once. A repeated ``ILK_CLEAR`` also clears a latch set in
+       between (see the interlock section). A different access issued after the reset gets the
        only acknowledge.
      - As for ``rst_n`` alone, served after both resets have ended.
    * - Acknowledged, ``csr_req`` still high

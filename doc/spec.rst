@@ -124,8 +124,9 @@ abandoned. On ``drv_out`` the old burst is seen until edge F + 6, the pair is ``
 F + 6 for D cycles, and the new burst starts at edge F + 6 + D. The accumulator and the cut are
 not changed by a strobe.
 
-While the cluster's cutoff register is high (``ilk_in`` through the spine), the drive register
-loads ``00``. The delay, phase and cycle counters run on, so the firing's time is not stopped.
+While the cluster's cutoff register is high (the interlock through the spine), the drive
+register loads ``00``. The delay, phase and cycle counters run on, so the firing's time is not
+stopped.
 
 Accumulator and cut
 -------------------
@@ -239,8 +240,20 @@ crossing at X. With N = 1,000 and a report before each therapy strobe, the burst
 the full N again. ``BURST_CYCLES`` shows the count of the last therapy strobe.
 
 ``trig_out`` is the strobe register gated by ``test_mode``, a one-cycle pulse per strobe, and
-``FIRE_COUNT`` counts strobes. ``ilk_out`` is a register of the registered ``ilk_in`` OR the
-over-limit report, so it is high while the interlock or a cut holds any element off.
+``FIRE_COUNT`` counts strobes. ``ilk_out`` is a register of the interlock OR the over-limit
+report, so it is high while the interlock or a cut holds any element off.
+
+Interlock
+---------
+
+In release 1.0 the interlock is the registered ``ilk_in``. From release 1.1 it is the registered
+``ilk_in`` OR the flag ``ILK_LATCHED``, a register beside the input register in the same reset
+branch. The flag is set at every edge at which the registered ``ilk_in`` is 1, and is cleared by
+a register write of ``CMD`` with ``ILK_CLEAR`` at an edge at which the registered ``ilk_in`` is 0,
+so a set wins over a clear in the same cycle. The interlock feeds the spine's cutoff stations in
+place of the registered ``ilk_in``, so every stage count and latency below is the same in both
+releases. The clear is decoded like ``BIST_START``, from the register write of the register
+file. The interface document gives the edges at the ports.
 
 Reload engine and table port
 ----------------------------
@@ -386,8 +399,10 @@ crossing to sequencer report          cut, cluster OR, tile output, station OR, 
 ====================================  ===========================================  ========  ============
 
 The first ``drv_out`` edge of an element is edge F + 6 + D. For ``ilk_in``, if edge I is the
-first edge that samples it high, all ``drv_out`` pairs are idle from edge I + 5, and drives resume
-from edge J + 5 after the first edge J that samples it low. ``ilk_out`` rises after edge I + 1,
+first edge that samples it high, all ``drv_out`` pairs are idle from edge I + 5. In release 1.0
+drives resume from edge J + 5 after the first edge J that samples it low. From release 1.1 they
+resume from edge W + 5 after an ``ILK_CLEAR`` executed at edge W, the interlock's source then
+falling at W as the registered ``ilk_in`` falls at J. ``ilk_out`` rises after edge I + 1,
 and after edge X + 6 for a crossing at X.
 
 Clocks and modes
@@ -872,7 +887,7 @@ clock gates take ``scan_en`` on their test enable. The chains are listed below.
 Level  Chains  Clock    Flops per chain                  Limit
 =====  ======  =======  ===============================  =============
 tile   8       clk      1,233 or 1,234 (9,871 in all)    at most 2,100
-top    7       clk      up to 982 (routed top)           none
+top    7       clk      up to 982 (983 in release 1.1)   none
 top    1       reg_clk  86 (routed top)                  none
 top    64      clk      tile chains passed to the ports  as the tile
 =====  ======  =======  ===============================  =============
