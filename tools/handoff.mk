@@ -2,11 +2,17 @@
 # handoff.mk : hand-off views from the routed levels
 # ============================================================================
 
-HANDOFF         = build/handoff
-HANDOFF_WORK    = build/handoff-work
-HANDOFF_TOP     = $(HANDOFF)/trs_top
-HANDOFF_TILE    = $(HANDOFF)/trs_tile
-HANDOFF_THREADS ?= 4
+# Source of the top's layout and the folders written. Release 1.0 is
+# handed off from the flow's results, an ECO from its own database.
+HANDOFF_TOP_SOURCE   ?= $(trs_top_RESULTS)
+HANDOFF_TOP_DATABASE ?= $(HANDOFF_TOP_SOURCE)/6_final.odb
+HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP_SOURCE)/6_final.gds
+HANDOFF              ?= build/handoff
+HANDOFF_WORK         ?= build/handoff-work
+HANDOFF_THREADS      ?= 4
+
+HANDOFF_TOP  = $(HANDOFF)/trs_top
+HANDOFF_TILE = $(HANDOFF)/trs_tile
 
 KIT_LIBERTY      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -28,31 +34,40 @@ TILE_LAYOUTS  = $(LAYOUTS)/trs_tile
 TOP_DATABASE  = $(TOP_LAYOUTS)/6_final.odb
 TILE_DATABASE = $(TILE_LAYOUTS)/6_final.odb
 
-LAYOUT_SOURCES = $(trs_top_RESULTS)/6_final.odb:$(TOP_LAYOUTS) \
-                 $(trs_top_RESULTS)/6_final.gds:$(TOP_LAYOUTS) \
-                 $(trs_tile_RESULTS)/6_final.odb:$(TILE_LAYOUTS) \
-                 $(trs_tile_RESULTS)/6_final.gds:$(TILE_LAYOUTS) \
-                 $(trs_tile_RESULTS)/6_final.def:$(TILE_LAYOUTS) \
-                 $(TILE_VIEWS_DIR)/trs_tile.lef:$(TILE_LAYOUTS) \
-                 $(foreach view,slow typ fast,$(TILE_VIEWS_DIR)/trs_tile_$(view).lib:$(TILE_LAYOUTS))
+# Each pair is a source and its copy.
+LAYOUT_SOURCES = $(HANDOFF_TOP_DATABASE):$(TOP_DATABASE) \
+                 $(HANDOFF_TOP_GDS):$(TOP_LAYOUTS)/6_final.gds \
+                 $(trs_tile_RESULTS)/6_final.odb:$(TILE_DATABASE) \
+                 $(trs_tile_RESULTS)/6_final.gds:$(TILE_LAYOUTS)/6_final.gds \
+                 $(trs_tile_RESULTS)/6_final.def:$(TILE_LAYOUTS)/6_final.def \
+                 $(TILE_VIEWS_DIR)/trs_tile.lef:$(TILE_LAYOUTS)/trs_tile.lef \
+                 $(foreach view,slow typ fast,$(TILE_VIEWS_DIR)/trs_tile_$(view).lib:$(TILE_LAYOUTS)/trs_tile_$(view).lib)
 
-SNAPSHOT = $(foreach pair,$(LAYOUT_SOURCES),$(lastword $(subst :, ,$(pair)))/$(notdir $(firstword $(subst :, ,$(pair)))))
+SNAPSHOT        = $(foreach pair,$(LAYOUT_SOURCES),$(lastword $(subst :, ,$(pair))))
+SNAPSHOT_ORIGIN = $(LAYOUTS)/sources.txt
 
 .PHONY: handoff handoff-layouts handoff-sources
 
 handoff-layouts: $(SNAPSHOT)
 
+# A copy renewed from another source could be older than the views made
+# from the first one, which make would then keep. The sources of a work
+# folder are recorded, and a change of source needs new folders.
 handoff-sources:
 	@for pair in $(LAYOUT_SOURCES); do \
 	  source=$${pair%%:*}; \
 	  test -f $$source || { echo "FAIL  handoff: missing $$source; route both levels and write the tile views first"; exit 1; }; \
 	done
+	@if [ -f $(SNAPSHOT_ORIGIN) ] && [ "$$(cat $(SNAPSHOT_ORIGIN))" != "$(abspath $(HANDOFF_TOP_DATABASE))" ]; then \
+	  echo "FAIL  handoff: $(HANDOFF_WORK) holds the layout of $$(cat $(SNAPSHOT_ORIGIN)); give HANDOFF and HANDOFF_WORK new folders"; exit 1; \
+	fi
 
-# The copy is renewed on every call where the flow holds a newer file.
+# The copy is renewed on every call where the source holds a newer file.
 $(SNAPSHOT) &: handoff-sources
 	@mkdir -p $(TOP_LAYOUTS) $(TILE_LAYOUTS)
+	@echo "$(abspath $(HANDOFF_TOP_DATABASE))" > $(SNAPSHOT_ORIGIN)
 	@for pair in $(LAYOUT_SOURCES); do \
-	  source=$${pair%%:*}; copy=$${pair##*:}/$$(basename $$source); \
+	  source=$${pair%%:*}; copy=$${pair##*:}; \
 	  if [ ! -f $$copy ] || [ $$source -nt $$copy ]; then cp -p $$source $$copy.part && mv $$copy.part $$copy || exit 1; echo "copied $$source"; fi; \
 	done
 	@for copy in $(filter-out %.odb,$(SNAPSHOT)); do \
@@ -142,31 +157,34 @@ $(HANDOFF_TOP)/trs_top.lef: $(TOP_DATABASE) flow/handoff/abstract.tcl
 # ----------------------------------------------------------------------------
 
 # The model counts no driving cell into its input arcs.
-$(HANDOFF_WORK)/trs_top_func_model.sdc: constraints/trs_top_func.sdc
+$(HANDOFF_WORK)/trs_top_%_model.sdc: constraints/trs_top_%.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-# One session for each corner, because with several corners loaded the
-# fast model takes the slow clock-to-output.
-# handoff_model CORNER
+# One model for each mode and corner, named trs_top_MODE_VIEW. Each corner
+# has a session of its own, because with several corners loaded the fast
+# model takes the slow clock-to-output.
+model_of = trs_top_$(1)_$(call view_of,$(2))
+
+# handoff_model MODE CORNER
 define handoff_model
-$(HANDOFF_TOP)/trs_top_$(call view_of,$(1)).lib: $(HANDOFF_TOP)/trs_top.v $(HANDOFF_TILE)/trs_tile.v \
-    $(HANDOFF_TOP)/trs_top_$(1).spef $(HANDOFF_TILE)/trs_tile_$(1).spef \
-    $(HANDOFF_WORK)/trs_top_func_model.sdc flow/handoff/timing_model.tcl $(call corner_liberty,$(1))
+$(HANDOFF_TOP)/$(call model_of,$(1),$(2)).lib: $(HANDOFF_TOP)/trs_top.v $(HANDOFF_TILE)/trs_tile.v \
+    $(HANDOFF_TOP)/trs_top_$(2).spef $(HANDOFF_TILE)/trs_tile_$(2).spef \
+    $(HANDOFF_WORK)/trs_top_$(1)_model.sdc flow/handoff/timing_model.tcl $(call corner_liberty,$(2))
 	HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	HANDOFF_LIBERTY="$(abspath $(call corner_liberty,$(1)))" \
+	HANDOFF_LIBERTY="$(abspath $(call corner_liberty,$(2)))" \
 	HANDOFF_TOP_NETLIST=$$(abspath $(HANDOFF_TOP)/trs_top.v) \
 	HANDOFF_TILE_NETLIST=$$(abspath $(HANDOFF_TILE)/trs_tile.v) \
-	HANDOFF_TOP_SPEF=$$(abspath $(HANDOFF_TOP)/trs_top_$(1).spef) \
-	HANDOFF_TILE_SPEF=$$(abspath $(HANDOFF_TILE)/trs_tile_$(1).spef) \
-	HANDOFF_SDC=$$(abspath $(HANDOFF_WORK)/trs_top_func_model.sdc) \
-	HANDOFF_LIBRARY=trs_top_$(call view_of,$(1)) \
+	HANDOFF_TOP_SPEF=$$(abspath $(HANDOFF_TOP)/trs_top_$(2).spef) \
+	HANDOFF_TILE_SPEF=$$(abspath $(HANDOFF_TILE)/trs_tile_$(2).spef) \
+	HANDOFF_SDC=$$(abspath $(HANDOFF_WORK)/trs_top_$(1)_model.sdc) \
+	HANDOFF_LIBRARY=$(call model_of,$(1),$(2)) \
 	HANDOFF_MODEL=$$(abspath $$@) \
-	$(ROUTER_RUN) flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
+	$(ROUTER_RUN) flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Top constraints
@@ -190,17 +208,18 @@ $(HANDOFF_TOP)/trs_top_%.sdc: constraints/trs_top_%.sdc $(HANDOFF_TOP)/trs_top.v
 	  || { tail -5 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 
 TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/trs_top,.gds .lef .v \
-                $(foreach view,slow typ fast,_$(view).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
-                $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+              $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(call model_of,$(mode),$(corner)).lib))
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
 # The manifest is written afresh each time. It fails on any view older than
-# its layout, and names the flow's database that the copy was taken from.
+# its layout and on a file that the hand-off does not build, and names the
+# database that the copy was taken from.
 handoff: handoff-layouts $(TILE_HANDOFF) $(TOP_HANDOFF)
-	python3 flow/handoff/manifest.py --root $(HANDOFF) \
-	  --level trs_top $(TOP_DATABASE) $(trs_top_RESULTS)/6_final.odb \
+	python3 flow/handoff/manifest.py --root $(HANDOFF) --views $(TOP_HANDOFF) $(TILE_HANDOFF) \
+	  --level trs_top $(TOP_DATABASE) $(HANDOFF_TOP_DATABASE) \
 	  --level trs_tile $(TILE_DATABASE) $(trs_tile_RESULTS)/6_final.odb \
 	  --output $(HANDOFF)/MANIFEST.txt
