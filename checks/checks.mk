@@ -276,12 +276,22 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	  $(MAKE) --no-print-directory accumulator-bound BOUND_TESTS=workload \
 	  BOUND_FILE=$(CHECKS_WORK)/cases/accumulator_bound/bound_3000.sv BOUND_WORK=$(CHECKS_WORK)/cases/accumulator_bound)
 	$(call expect_failure,liberty_model,liberty_model.log,beyond +30.00 ps  rx_in_valid clk setup rise,\
-	  $(LIBERTY_MODEL) --model 'tests/cases/liberty_model/trs_top_{view}.lib' --corners SS \
-	  --reference 'tests/cases/liberty_model/flat_{corner}.tsv' --work $(CHECKS_WORK)/cases/liberty_model)
+	  $(LIBERTY_MODEL) --model 'tests/cases/liberty_model/trs_top_{mode}_{view}.lib' --modes func --corners SS \
+	  --reference 'tests/cases/liberty_model/flat_{mode}_{corner}.tsv' --work $(CHECKS_WORK)/cases/liberty_model)
+	$(call expect_failure,liberty_model shift,liberty_model_shift.log,not in flat timing    trig_out clk output_max rise,\
+	  $(LIBERTY_MODEL) --model 'tests/cases/liberty_model/trs_top_{mode}_{view}.lib' --modes shift --corners SS \
+	  --reference 'tests/cases/liberty_model/flat_{mode}_{corner}.tsv' --work $(CHECKS_WORK)/cases/liberty_model)
 	@$(MAKE) --no-print-directory test-flow-gate
 	$(call expect_failure,flat_timing,flat_timing.log,FAIL *func *SS *setup,\
 	  $(FLAT_TIMING) --sdc tests/cases/flat_timing/trs_top_func_half_period.sdc --modes func --corners SS \
 	  --pending tests/cases/flat_timing/pending --work $(CHECKS_WORK)/cases/flat_timing)
+	mkdir -p $(CHECKS_WORK)/cases/flat_timing_net
+	awk -f tests/cases/flat_timing/without_net.awk $(TOP_SIGNOFF)/parasitics/SS.spef \
+	  > $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef
+	$(call expect_failure,flat_timing parasitics,flat_timing_net.log,partly annotated: rebuffer3174/Y,\
+	  $(FLAT_TIMING) --top-spef $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef \
+	  --sdc 'constraints/trs_top_{mode}.sdc' --modes func --corners SS \
+	  --pending signoff/pending --work $(CHECKS_WORK)/cases/flat_timing_net)
 	$(call expect_failure,ir_maps,ir_maps.log,FAIL *VDD *tile,\
 	  python3 checks/ir_maps.py --top-ir tests/cases/ir_maps/trs_top --tile-ir tests/cases/ir_maps/trs_tile \
 	  --top-def tests/cases/ir_maps/trs_top.def --tile-def tests/cases/ir_maps/trs_tile.def \

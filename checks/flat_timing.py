@@ -16,6 +16,7 @@ LEVEL = "trs_top"
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 LIBRARY_DATES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 THRESHOLDS = ["RVT", "LVT", "SLVT"]
+UNEXPLAINED_SHOWN = 50
 
 parser = argparse.ArgumentParser(description="Flat setup and hold of the top, linked with the tile's netlist.")
 parser.add_argument("--run", required=True, help="command that runs a Tcl script in the router")
@@ -168,6 +169,38 @@ def run_session(mode, corner):
     return rows
 
 
+# A driver without parasitics is explained when its net reaches no load
+# and no port: it has no wire, and no path ends there. Every other one,
+# and every driver with only part of its parasitics, is named and fails.
+def judge_annotation(mode, corner, drivers):
+    listing = os.path.join(work, f"{mode}_{corner}", "unannotated.tsv")
+    with open(listing, "w") as stream:
+        for driver in drivers:
+            stream.write("\t".join(driver) + "\n")
+    explained, unexplained = [], []
+    for driver in drivers:
+        (explained if driver[0] == "unannotated" and driver[1] == "no_load" else unexplained).append(driver)
+    tiles = {}
+    for driver in explained:
+        tiles[driver[2]] = tiles.get(driver[2], 0) + 1
+    top = tiles.pop(LEVEL, 0)
+    if len(set(tiles.values())) == 1:
+        shares = f"{next(iter(tiles.values()))} in each of {len(tiles)} tiles"
+    else:
+        shares = ", ".join(f"{count} in {tile}" for tile, count in sorted(tiles.items())) or "none in a tile"
+    verdict = "FAIL" if unexplained else "ok"
+    print(f"  {verdict:<5} {mode:<6} {corner}  drivers without parasitics {len(drivers)}, "
+          f"{len(explained)} of them without load ({shares}, {top} at the top)")
+    for section, group, level, pin, load in unexplained[:UNEXPLAINED_SHOWN]:
+        if section == "partial":
+            print(f"        partly annotated: {pin}, no parasitics to {load}")
+        else:
+            print(f"        unannotated, {'no load' if group == 'no_load' else 'loaded'}: {pin}")
+    if len(unexplained) > UNEXPLAINED_SHOWN:
+        print(f"        {len(unexplained) - UNEXPLAINED_SHOWN} more, all in {listing}")
+    return unexplained
+
+
 def slack_of(field):
     return None if field == "none" else float(field)
 
@@ -185,12 +218,15 @@ for mode in arguments.modes:
         annotation = [row for row in rows if row[0] == "annotation"]
         summary = {row[3]: row for row in rows if row[0] == "summary"}
         failing = {row[3]: row for row in rows if row[0] == "failing"}
+        drivers = [row[1:] for row in rows if row[0] == "driver"]
         if len(annotation) != 1 or set(summary) != {"setup", "hold"} or set(failing) != {"setup", "hold"}:
             fail_now(f"{mode} {corner}: result file incomplete")
-        cells, unannotated = int(annotation[0][1]), int(annotation[0][2])
-        # A tile whose parasitics were not attached leaves tens of thousands.
-        if unannotated > 0.02 * cells:
-            fail_now(f"{mode} {corner}: {unannotated} of {cells} drivers without parasitics")
+        unannotated, partial = int(annotation[0][1]), int(annotation[0][2])
+        if len(drivers) != unannotated + partial or any(len(driver) != 5 for driver in drivers):
+            fail_now(f"{mode} {corner}: {len(drivers)} drivers listed of {unannotated} unannotated "
+                     f"and {partial} partially annotated")
+        if judge_annotation(mode, corner, drivers):
+            failed.append(f"{mode} {corner} parasitics")
         for check in ("setup", "hold"):
             slack = slack_of(summary[check][4])
             count, total = int(failing[check][4]), float(failing[check][5])
@@ -213,7 +249,6 @@ for mode in arguments.modes:
             print(f"  {verdict:<5} {mode:<6} {corner}  {check:<5} {figure}")
             if slack is not None and slack < 0:
                 print(f"        worst {summary[check][5]} -> {summary[check][6]}")
-        print(f"        {unannotated} of {cells} drivers without parasitics")
         boundary = {(row[1], row[2], row[3]): row for row in rows if row[0] == "boundary"}
         print(f"        {'tile boundary':<17} {'into setup':>10} {'into hold':>10} {'out setup':>10} {'out hold':>10}")
         for tile in sorted({key[0] for key in boundary}):
@@ -233,6 +268,7 @@ for pattern, reason, line in pending:
         print(f"  note  pending row excuses nothing: {line}")
 
 if failed:
-    print(f"FAIL  {CHECK} {LEVEL}: negative or missing slack in {', '.join(failed)}")
+    print(f"FAIL  {CHECK} {LEVEL}: negative or missing slack, or unexplained drivers without parasitics, "
+          f"in {', '.join(failed)}")
     sys.exit(1)
 print(f"PASS  {CHECK} {LEVEL}" + (f", open as pending: {len(open_rows)} rows" if open_rows else ""))

@@ -31,9 +31,55 @@ if {[llength $tiles] != 8} { error "expected 8 tile instances, found [llength $t
 read_spef $env(FLAT_TOP_SPEF)
 foreach tile $tiles { read_spef -path [get_full_name $tile] $env(FLAT_TILE_SPEF) }
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Drivers without parasitics, or with some only, each with its group. A
+# driver whose net reaches no load pin and no port has no wire to time
+# (unused adder carries). Every other is named for the check to judge.
+# The loads are followed through the tile pins, which the nets of
+# get_pins do not cross.
+proc has_load {driver} {
+  set iterator [$driver connected_pin_iterator]
+  set found 0
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {$pin ne $driver && [$pin is_load]} { set found 1 }
+  }
+  $iterator finish
+  return $found
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "parasitic annotation not reported"
+}
+
+# A driver stands on a line of its own, indented by one space. The loads
+# that a partly annotated driver leaves without parasitics follow it,
+# indented further.
+set drivers {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[string match "Found * partially unannotated drivers*" $line]} {
+    set section partial
+  } elseif {[string match "Found * unannotated drivers*" $line]} {
+    set section unannotated
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    if {$section eq ""} { error "unannotated driver outside a section: $name" }
+    set pin [get_pins -quiet $name]
+    set group [expr {$pin ne "" && ![has_load $pin] ? "no_load" : "loaded"}]
+    set path [expr {$pin ne "" ? [get_full_name $pin] : $name}]
+    set level [expr {[regexp {^(u_tile\[\d+\]\.u_tile)/} $path -> tile] ? $tile : "trs_top"}]
+    lappend drivers [list $section $group $level $path -]
+  } elseif {[regexp {^  +(\S+)$} $line -> name]} {
+    if {![llength $drivers]} { error "unannotated load before any driver: $name" }
+    set driver [lindex $drivers end]
+    if {[lindex $driver 4] eq "-"} {
+      set load [get_pins -quiet $name]
+      lset drivers end 4 [expr {$load ne "" ? [get_full_name $load] : $name}]
+    }
+  } elseif {[string trim $line] ne ""} {
+    error "annotation line not understood: $line"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -80,7 +126,8 @@ proc emit_path {kind tile side check path} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
 
-emit annotation [llength [get_cells -hierarchical *]] $unannotated
+emit annotation $unannotated $partial
+foreach driver $drivers { emit driver {*}$driver }
 
 # Totals
 foreach {check delay} {setup max hold min} {

@@ -23,15 +23,16 @@ PORT_COMMANDS = ("set_input_delay", "set_output_delay", "set_driving_cell", "set
 parser = argparse.ArgumentParser(description="Port arcs of the top's Liberty model against flat timing of the routed top.")
 parser.add_argument("--run", required=True, help="command that runs a Tcl script in the router")
 parser.add_argument("--script", required=True, help="checks/liberty_model.tcl")
-parser.add_argument("--model", required=True, help="model file, {view} stands for slow, typ or fast")
+parser.add_argument("--model", required=True, help="model file, {mode} stands for the mode, {view} for slow, typ or fast")
 parser.add_argument("--top-netlist")
 parser.add_argument("--tile-netlist")
 parser.add_argument("--top-spef", help="top parasitics, {corner} stands for SS, TT or FF")
 parser.add_argument("--tile-spef", help="tile parasitics, {corner} stands for SS, TT or FF")
-parser.add_argument("--sdc", required=True, help="the mode's constraints of the top")
-parser.add_argument("--reference", help="flat arcs saved before, {corner} stands for the corner; no flat session is run")
+parser.add_argument("--sdc", required=True, help="the top's constraints, {mode} stands for the mode")
+parser.add_argument("--reference", help="flat arcs saved before, {mode} and {corner} as above; no flat session is run")
 parser.add_argument("--derived", nargs=2, action="append", default=[], metavar=("FILE", "SOURCE"),
                     help="a file and the file that it must not predate")
+parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], choices=list(CORNER_VIEWS))
 parser.add_argument("--libraries", required=True, help="the kit's NLDM folder")
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
@@ -151,24 +152,24 @@ def parse_liberty(text):
 # Model
 # ----------------------------------------------------------------------------
 
-def read_model(path, corner):
+def read_model(path, corner, label):
     try:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as stream:
             library = parse_liberty(stream.read())
     except (OSError, ValueError, UnicodeDecodeError) as error:
-        fail_now(f"{corner}: model {path} not read: {error}")
+        fail_now(f"{label}: model {path} not read: {error}")
     cells = [cell for cell in library.children("cell") if cell.names == [LEVEL]]
     if len(cells) != 1:
-        fail_now(f"{corner}: model {path} has no cell {LEVEL}")
+        fail_now(f"{label}: model {path} has no cell {LEVEL}")
     if library.value("time_unit") != "1ps" or library.value("capacitive_load_unit") != ["1", "fF"]:
-        fail_now(f"{corner}: model {path} is not in ps and fF")
+        fail_now(f"{label}: model {path} is not in ps and fF")
     try:
         voltage, temperature = float(library.value("nom_voltage")), float(library.value("nom_temperature"))
     except (TypeError, ValueError):
-        fail_now(f"{corner}: model {path} gives no nominal voltage and temperature")
+        fail_now(f"{label}: model {path} gives no nominal voltage and temperature")
     if (voltage, temperature) != CORNER_CONDITIONS[corner]:
-        fail_now(f"{corner}: model {path} is made at {voltage} V, {temperature} C, not at the corner's "
+        fail_now(f"{label}: model {path} is made at {voltage} V, {temperature} C, not at the corner's "
                  f"{CORNER_CONDITIONS[corner][0]} V, {CORNER_CONDITIONS[corner][1]} C")
     ports = []
     try:
@@ -180,12 +181,12 @@ def read_model(path, corner):
         for bus in cells[0].children("bus"):
             ports.append((bus.names[0], bus.value("direction"), widths[bus.value("bus_type")]))
     except (IndexError, KeyError, TypeError, ValueError) as error:
-        fail_now(f"{corner}: model {path} has a pin, bus or bus type that is not understood: {error!r}")
+        fail_now(f"{label}: model {path} has a pin, bus or bus type that is not understood: {error!r}")
     if not ports:
-        fail_now(f"{corner}: model {path} has no pins")
+        fail_now(f"{label}: model {path} has no pins")
     for name, direction, _ in ports:
         if direction not in ("input", "output"):
-            fail_now(f"{corner}: model {path} port {name} has direction {direction}")
+            fail_now(f"{label}: model {path} port {name} has direction {direction}")
     return ports
 
 
@@ -208,10 +209,11 @@ def write_wrapper(ports, path):
 work = os.path.abspath(arguments.work)
 os.makedirs(os.path.join(work, "liberty"), exist_ok=True)
 
-models = {corner: arguments.model.format(view=CORNER_VIEWS[corner]) for corner in arguments.corners}
-inputs = [arguments.sdc] + list(models.values())
+models = {(mode, corner): arguments.model.format(mode=mode, view=CORNER_VIEWS[corner])
+          for mode in arguments.modes for corner in arguments.corners}
+inputs = [arguments.sdc.format(mode=mode) for mode in arguments.modes] + list(models.values())
 if arguments.reference:
-    inputs += [arguments.reference.format(corner=corner) for corner in arguments.corners]
+    inputs += [arguments.reference.format(mode=mode, corner=corner) for mode, corner in models]
 else:
     for option in ("top_netlist", "tile_netlist", "top_spef", "tile_spef"):
         if getattr(arguments, option) is None:
@@ -227,23 +229,27 @@ for path, source in arguments.derived:
     if os.path.getmtime(path) < os.path.getmtime(source):
         fail_now(f"{path} is older than {source}; build the hand-off again")
 
+
 # The mode's constraints without port delays, drivers, loads and
 # uncertainty, which the sessions set for themselves. A delay bound from a
 # port (the asynchronous resets) is no clocked arc, and the model carries
 # an ordinary recovery arc there, so the flat session goes without it too.
-reference_sdc = os.path.join(work, "reference.sdc")
-port_bounds = []
-with open(arguments.sdc) as source, open(reference_sdc, "w") as target:
-    continued = False
-    for line in source:
-        words = line.split()
-        bound = words[:1] == ["set_max_delay"] and "-from [get_ports" in line
-        dropped = continued or bound or (words[:1] and words[0] in PORT_COMMANDS)
-        continued = bool(dropped) and line.rstrip().endswith("\\")
-        if bound:
-            port_bounds.append(line.strip())
-        if not dropped:
-            target.write(line)
+def reference_constraints(mode):
+    path = os.path.join(work, mode, "reference.sdc")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    bounds = []
+    with open(arguments.sdc.format(mode=mode)) as source, open(path, "w") as target:
+        continued = False
+        for line in source:
+            words = line.split()
+            bound = words[:1] == ["set_max_delay"] and "-from [get_ports" in line
+            dropped = continued or bound or (words[:1] and words[0] in PORT_COMMANDS)
+            continued = bool(dropped) and line.rstrip().endswith("\\")
+            if bound:
+                bounds.append(line.strip())
+            if not dropped:
+                target.write(line)
+    return path, bounds
 
 
 # The kit's clock gates carry a condition on their clock arc that the timer
@@ -291,8 +297,8 @@ def clock_periods(path):
     return periods
 
 
-def run_session(corner, design, environment):
-    folder = os.path.join(work, corner)
+def run_session(mode, corner, design, environment):
+    folder = os.path.join(work, mode, corner)
     os.makedirs(folder, exist_ok=True)
     result = os.path.join(folder, f"{design}.tsv")
     if os.path.exists(result):
@@ -308,18 +314,19 @@ def run_session(corner, design, environment):
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                                     cwd=folder, timeout=arguments.timeout).returncode
     except subprocess.TimeoutExpired:
-        fail_now(f"{corner} {design}: no result within {arguments.timeout} s, see {log}")
+        fail_now(f"{mode} {corner} {design}: no result within {arguments.timeout} s, see {log}")
     except OSError as error:
-        fail_now(f"{corner} {design}: router not run: {error}")
+        fail_now(f"{mode} {corner} {design}: router not run: {error}")
     with open(log, errors="replace") as stream:
         text = stream.read()
     if status != 0 or "LIBERTY MODEL ARCS FINISHED" not in text or not os.path.isfile(result):
         errors = [line for line in text.splitlines() if "Error" in line or "ERROR" in line]
-        fail_now(f"{corner} {design}: session failed ({'; '.join(errors[-2:]) or 'exit ' + str(status)}), see {log}")
+        fail_now(f"{mode} {corner} {design}: session failed ({'; '.join(errors[-2:]) or 'exit ' + str(status)}), "
+                 f"see {log}")
     return result
 
 
-def read_arcs(path, corner, design):
+def read_arcs(path, label, design):
     arcs = {}
     annotation = None
     try:
@@ -333,11 +340,11 @@ def read_arcs(path, corner, design):
                 else:
                     raise ValueError(f"line {number} not understood: {line.strip()}")
     except (OSError, ValueError) as error:
-        fail_now(f"{corner} {design}: arcs not read from {path}: {error}")
+        fail_now(f"{label} {design}: arcs not read from {path}: {error}")
     if annotation is None:
-        fail_now(f"{corner} {design}: {path} has no annotation line")
+        fail_now(f"{label} {design}: {path} has no annotation line")
     if not arcs:
-        fail_now(f"{corner} {design}: {path} holds no arc")
+        fail_now(f"{label} {design}: {path} holds no arc")
     return annotation, arcs
 
 
@@ -345,72 +352,77 @@ def read_arcs(path, corner, design):
 # Verdict
 # ----------------------------------------------------------------------------
 
-clocks = clock_periods(arguments.sdc)
 failed = []
 print(f"{CHECK} {LEVEL}: model arcs against flat timing, tolerance {arguments.tolerance:.1f} ps, "
       f"slew {arguments.data_slew:g} ps (clocks {arguments.clock_slew:g} ps), load {arguments.load:g} fF")
-for line in port_bounds:
-    print(f"  note  compared as a recovery arc, the bound stays with the SDC: {line}")
-for corner in arguments.corners:
-    ports = read_model(models[corner], corner)
-    wrapper = os.path.join(work, corner, f"{LEVEL}_wrapper.v")
-    os.makedirs(os.path.dirname(wrapper), exist_ok=True)
-    write_wrapper(ports, wrapper)
-    model_result = run_session(corner, "model", {
-        "ARCS_LIBERTY": os.path.abspath(models[corner]),
-        "ARCS_WRAPPER": wrapper,
-        "ARCS_CLOCKS": " ".join(clocks)})
-    if arguments.reference:
-        flat_result = arguments.reference.format(corner=corner)
-    else:
-        flat_result = run_session(corner, "flat", {
-            "ARCS_LIBERTY": " ".join(liberty_files(corner)),
-            "ARCS_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
-            "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
-            "ARCS_TOP_SPEF": os.path.abspath(arguments.top_spef.format(corner=corner)),
-            "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
-            "ARCS_SDC": reference_sdc})
-    _, model_arcs = read_arcs(model_result, corner, "model")
-    (cells, unannotated, example), flat_arcs = read_arcs(flat_result, corner, "flat")
+for mode in arguments.modes:
+    clocks = clock_periods(arguments.sdc.format(mode=mode))
+    reference_sdc, port_bounds = reference_constraints(mode)
+    for line in port_bounds:
+        print(f"  note  {mode}: compared as a recovery arc, the bound stays with the SDC: {line}")
+    for corner in arguments.corners:
+        label = f"{mode} {corner}"
+        model = models[(mode, corner)]
+        ports = read_model(model, corner, label)
+        wrapper = os.path.join(work, mode, corner, f"{LEVEL}_wrapper.v")
+        os.makedirs(os.path.dirname(wrapper), exist_ok=True)
+        write_wrapper(ports, wrapper)
+        model_result = run_session(mode, corner, "model", {
+            "ARCS_LIBERTY": os.path.abspath(model),
+            "ARCS_WRAPPER": wrapper,
+            "ARCS_CLOCKS": " ".join(clocks)})
+        if arguments.reference:
+            flat_result = arguments.reference.format(mode=mode, corner=corner)
+        else:
+            flat_result = run_session(mode, corner, "flat", {
+                "ARCS_LIBERTY": " ".join(liberty_files(corner)),
+                "ARCS_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
+                "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
+                "ARCS_TOP_SPEF": os.path.abspath(arguments.top_spef.format(corner=corner)),
+                "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
+                "ARCS_SDC": reference_sdc})
+        _, model_arcs = read_arcs(model_result, label, "model")
+        (cells, unannotated, example), flat_arcs = read_arcs(flat_result, label, "flat")
 
-    # A driver with loads but no parasitics means a level's extraction was
-    # not attached.
-    if unannotated:
-        failed.append(f"{corner} parasitics")
-        print(f"  FAIL  {corner}  {unannotated} of {cells} loaded drivers without parasitics, first {example}")
+        # A driver with loads but no parasitics means a level's extraction
+        # was not attached.
+        if unannotated:
+            failed.append(f"{label} parasitics")
+            print(f"  FAIL  {label:<8}  {unannotated} of {cells} loaded drivers without parasitics, first {example}")
 
-    only_flat = sorted(set(flat_arcs) - set(model_arcs))
-    only_model = sorted(set(model_arcs) - set(flat_arcs))
-    differences = []
-    for key in sorted(set(flat_arcs) & set(model_arcs)):
-        differences.append((model_arcs[key][0] - flat_arcs[key][0], key))
-    beyond = [(difference, key) for difference, key in differences if abs(difference) > arguments.tolerance]
-    worst = max(differences, key=lambda item: abs(item[0]), default=None)
+        only_flat = sorted(set(flat_arcs) - set(model_arcs))
+        only_model = sorted(set(model_arcs) - set(flat_arcs))
+        differences = []
+        for key in sorted(set(flat_arcs) & set(model_arcs)):
+            differences.append((model_arcs[key][0] - flat_arcs[key][0], key))
+        beyond = [(difference, key) for difference, key in differences if abs(difference) > arguments.tolerance]
+        worst = max(differences, key=lambda item: abs(item[0]), default=None)
 
-    verdict = "ok" if not (only_flat or only_model or beyond) else "FAIL"
-    if verdict == "FAIL":
-        failed.append(corner)
-    counts = {}
-    for key in flat_arcs:
-        counts[key[2]] = counts.get(key[2], 0) + 1
-    summary = ", ".join(f"{counts[check]} {check}" for check in ("setup", "hold", "output_max", "output_min")
-                        if check in counts)
-    print(f"  {verdict:<5} {corner}  {len(differences)} arcs compared ({summary})")
-    if worst:
-        difference, key = worst
-        print(f"        worst {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
-              f"flat {flat_arcs[key][0]:.2f} through {flat_arcs[key][1]}")
-    for difference, key in sorted(beyond, key=lambda item: -abs(item[0]))[:10]:
-        print(f"        beyond {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
-              f"flat {flat_arcs[key][0]:.2f}")
-    for key in only_flat[:10]:
-        print(f"        missing in the model  {' '.join(key)}  flat {flat_arcs[key][0]:.2f}")
-    for key in only_model[:10]:
-        print(f"        not in flat timing    {' '.join(key)}  model {model_arcs[key][0]:.2f}")
-    if len(beyond) > 10 or len(only_flat) > 10 or len(only_model) > 10:
-        print(f"        ({len(beyond)} beyond, {len(only_flat)} missing, {len(only_model)} extra in all)")
+        verdict = "ok" if not (only_flat or only_model or beyond) else "FAIL"
+        if verdict == "FAIL":
+            failed.append(label)
+        counts = {}
+        for key in flat_arcs:
+            counts[key[2]] = counts.get(key[2], 0) + 1
+        summary = ", ".join(f"{counts[check]} {check}" for check in ("setup", "hold", "output_max", "output_min")
+                            if check in counts)
+        print(f"  {verdict:<5} {label:<8}  {len(differences)} arcs compared ({summary})")
+        if worst:
+            difference, key = worst
+            print(f"        worst {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
+                  f"flat {flat_arcs[key][0]:.2f} through {flat_arcs[key][1]}")
+        for difference, key in sorted(beyond, key=lambda item: -abs(item[0]))[:10]:
+            print(f"        beyond {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
+                  f"flat {flat_arcs[key][0]:.2f}")
+        for key in only_flat[:10]:
+            print(f"        missing in the model  {' '.join(key)}  flat {flat_arcs[key][0]:.2f}")
+        for key in only_model[:10]:
+            print(f"        not in flat timing    {' '.join(key)}  model {model_arcs[key][0]:.2f}")
+        if len(beyond) > 10 or len(only_flat) > 10 or len(only_model) > 10:
+            print(f"        ({len(beyond)} beyond, {len(only_flat)} missing, {len(only_model)} extra in all)")
 
 if failed:
     print(f"FAIL  {CHECK} {LEVEL}: {', '.join(failed)}")
     sys.exit(1)
-print(f"PASS  {CHECK} {LEVEL}: {', '.join(arguments.corners)} within {arguments.tolerance:.1f} ps")
+print(f"PASS  {CHECK} {LEVEL}: {', '.join(arguments.modes)} at {', '.join(arguments.corners)} "
+      f"within {arguments.tolerance:.1f} ps")

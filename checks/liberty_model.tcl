@@ -11,6 +11,17 @@ foreach library $env(ARCS_LIBERTY) { read_liberty $library }
 # Flat top with its tiles
 # ----------------------------------------------------------------------------
 
+proc has_load {driver} {
+  set iterator [$driver connected_pin_iterator]
+  set found 0
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {$pin ne $driver && [$pin is_load]} { set found 1 }
+  }
+  $iterator finish
+  return $found
+}
+
 proc link_flat {} {
   read_verilog $::env(ARCS_TILE_NETLIST)
   read_verilog $::env(ARCS_TOP_NETLIST)
@@ -22,17 +33,25 @@ proc link_flat {} {
   read_spef $::env(ARCS_TOP_SPEF)
   foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(ARCS_TILE_SPEF) }
 
-  # Dangling outputs (unused adder carries) have no wire and count for nothing.
+  # Dangling outputs (unused adder carries) have no wire and count for
+  # nothing. The loads are followed through the tile pins, which the nets
+  # of get_pins do not cross. A driver stands on a line indented by one
+  # space, the loads that a partly annotated one leaves bare by more.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "parasitic annotation not reported"
+  }
+  set listed 0
   set loaded {}
   foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins $name]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
-      lappend loaded $name
-    }
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [has_load $pin]} { lappend loaded $name }
+  }
+  if {$listed != $unannotated + $partial} {
+    error "$listed drivers listed of $unannotated unannotated and $partial partially annotated"
   }
   emit annotation [llength [get_cells -hierarchical *]] [llength $loaded] [lindex $loaded 0]
 

@@ -14,10 +14,12 @@ parser = argparse.ArgumentParser(description="List the hand-off views with the r
 parser.add_argument("--root", required=True, help="hand-off folder, one subfolder a level")
 parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DATABASE", "ORIGIN"),
                     help="a level, the copy of the layout database that its views come from, and the original")
+parser.add_argument("--views", nargs="+", required=True, help="every file that the hand-off builds")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
 CORNERS = {"slow": "SS", "typ": "TT", "fast": "FF", "SS": "SS", "TT": "TT", "FF": "FF"}
+MODES = ["func", "shift"]
 VIEWS = {".gds": "layout", ".odb": "database", ".def": "layout", ".lef": "abstract", ".lib": "liberty",
          ".v": "netlist", ".spef": "parasitics", ".sdc": "constraints"}
 
@@ -58,6 +60,11 @@ if changed:
 # Views
 # ----------------------------------------------------------------------------
 
+expected = {os.path.abspath(path) for path in arguments.views}
+for path in sorted(expected):
+    if not os.path.isfile(path):
+        fail(f"missing view {path}")
+
 rows = []
 for level, database, origin in arguments.level:
     if not os.path.isfile(database):
@@ -73,13 +80,16 @@ for level, database, origin in arguments.level:
     for name in names:
         path = os.path.join(folder, name)
         stem, extension = os.path.splitext(name)
-        if extension not in VIEWS:
-            fail(f"{path} is no view that the hand-off names")
+        if extension not in VIEWS or os.path.abspath(path) not in expected:
+            fail(f"{path} is no view that the hand-off builds; remove it")
         # A view older than its database was made from an earlier layout.
         if os.path.getmtime(path) < os.path.getmtime(database):
             fail(f"{path} is older than {database}")
-        suffix = stem.rsplit("_", 1)[-1] if "_" in stem else ""
-        condition = CORNERS.get(suffix, suffix if extension == ".sdc" else "")
+        # Names end in the corner or the mode, or in the mode and the
+        # corner, as trs_top_shift_slow.lib.
+        words = stem[len(level):].split("_")[1:]
+        condition = " ".join([CORNERS[word] for word in words if word in CORNERS] +
+                             [word for word in words if word in MODES])
         rows.append([os.path.relpath(path, arguments.root), level, VIEWS[extension], condition or "-",
                      sha256_of(path), os.path.relpath(origin), database_sha, commit, date_of(path)])
 

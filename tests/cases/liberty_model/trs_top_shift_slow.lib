@@ -1,8 +1,8 @@
 /* ========================================================================== */
-/* trs_top_slow.lib : three-port top model, one setup arc 30 ps high          */
+/* trs_top_shift_slow.lib : three-port shift model with functional outputs    */
 /* ========================================================================== */
 
-library (trs_top_slow) {
+library (trs_top_shift_slow) {
   delay_model : table_lookup;
   time_unit : "1ps";
   voltage_unit : "1V";
@@ -52,7 +52,7 @@ library (trs_top_slow) {
       capacitance : 4.9;
     }
 
-    /* The setup rise table stands 30 ps above the arcs in flat_SS.tsv. */
+    /* Setup and hold as in flat_shift_SS.tsv, flat over slew. */
     pin (rx_in_valid) {
       direction : input;
       capacitance : 0.66;
@@ -60,40 +60,42 @@ library (trs_top_slow) {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint (check_by_slews) {
-          values ("-142.0, -133.0", "-147.0, -138.0");
+          values ("-228.0, -228.0", "-228.0, -228.0");
         }
         fall_constraint (check_by_slews) {
-          values ("-183.0, -175.0", "-188.0, -180.0");
+          values ("-228.1, -228.1", "-228.1, -228.1");
         }
       }
       timing () {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint (check_by_slews) {
-          values ("288.0, 280.0", "293.0, 285.0");
+          values ("352.1, 352.1", "352.1, 352.1");
         }
         fall_constraint (check_by_slews) {
-          values ("310.0, 303.0", "315.0, 308.0");
+          values ("371.8, 371.8", "371.8, 371.8");
         }
       }
     }
 
-    pin (rx_out_valid) {
+    /* The functional model's clock-to-output arcs. In shift the trigger
+       output is held by test mode, and flat timing has no arc there. */
+    pin (trig_out) {
       direction : output;
-      capacitance : 0.37;
+      capacitance : 0.12;
       max_capacitance : 23.04;
       timing () {
         related_pin : "clk";
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise (delay_by_load) {
-          values ("629.0, 650.0", "639.0, 660.0");
+          values ("612.0, 622.0", "617.0, 627.0");
         }
         rise_transition (slew_by_load) {
           values ("15.0, 40.0");
         }
         cell_fall (delay_by_load) {
-          values ("621.0, 632.0", "631.0, 642.0");
+          values ("608.0, 617.0", "613.0, 622.0");
         }
         fall_transition (slew_by_load) {
           values ("13.0, 30.0");
@@ -103,13 +105,13 @@ library (trs_top_slow) {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise (delay_by_load) {
-          values ("653.0, 674.0", "663.0, 684.0");
+          values ("707.0, 718.0", "712.0, 723.0");
         }
         rise_transition (slew_by_load) {
           values ("15.0, 40.0");
         }
         cell_fall (delay_by_load) {
-          values ("645.0, 656.0", "655.0, 666.0");
+          values ("702.0, 712.0", "707.0, 717.0");
         }
         fall_transition (slew_by_load) {
           values ("13.0, 30.0");
