@@ -2,6 +2,18 @@
 # Makefile : build, flow and sign-off targets
 # ============================================================================
 
+# Release whose views make handoff builds: 1.1, the ECO, by default, or
+# 1.0 into folders of its own
+HANDOFF_RELEASE ?= 1.1
+
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_SOURCE = $(trs_top_RESULTS)
+HANDOFF            = build/handoff-1.0
+HANDOFF_WORK       = build/handoff-1.0-work
+else
+HANDOFF_TOP_SOURCE = $(ECO_RESULTS)
+endif
+
 include tools/flow.mk
 include tools/bist.mk
 include tools/handoff.mk
@@ -98,11 +110,10 @@ signoff: synth
 	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 || status=1; \
-	$(MAKE) --no-print-directory check-all || status=1; \
+	$(MAKE) --no-print-directory check-all HANDOFF_RELEASE=1.0 || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -89,7 +89,7 @@ ECO_CHECK_VARS = trs_top_RESULTS=$(ECO_RESULTS) TOP_LAYOUT=$(ECO_TOP_LAYOUT) \
                  TOP_FINAL_DEF=$(ECO_RESULTS)/6_final.def CHECKS_WORK=$(ECO_CHECKS_WORK) \
                  IR_FIGURES=$(ECO_IR_FIGURES)
 
-ECO_CHECKS = scan-shift-top flat-timing clock-tree-sharing ir-maps
+ECO_CHECKS = scan-shift-top flat-timing clock-tree-sharing ir-maps liberty-model
 
 .PHONY: eco eco-build eco-signoff eco-check-all eco-check-reset-x $(addprefix eco-check-,$(ECO_CHECKS))
 
@@ -122,9 +122,11 @@ eco-signoff:
 	$(SIGNOFF) run signoff/trs_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.1 from a checkout in which release 1.0 is built: the ECO, its
-# sign-off and the project's checks on it. Both are run even when one fails.
+# sign-off, its hand-off views and the project's checks on it, each run
+# even when one before it fails.
 eco: eco-build
 	@status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1 || status=1; \
 	$(MAKE) --no-print-directory eco-check-all || status=1; \
 	exit $$status
