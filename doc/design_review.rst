@@ -173,6 +173,102 @@ to the architecture gets the same review.
      - flat timing and clock-tree-sharing checks (``tile_alignment``)
      - closed by the closing run
 
+Release 1.1
+===========
+
+The latched interlock of release 1.1 was reviewed before its patch was written, against the
+requirements, the specification and the interface document, by working the cases of the
+change through it edge by edge: one-cycle ``ilk_in`` pulses, a clear in the same cycle as an
+``ilk_in`` edge and one cycle either side, a clear during a running firing, a reset of either
+domain in the middle of each and in each phase of the register-port transfer that carries the
+clear, scan shift and ``test_mode``, and the crossing of the clear from ``reg_clk``. The
+findings are listed below. The runs named are those of the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The flag is set and ``ilk_in`` low. The master writes ``CMD`` = 0x2 and holds
+       ``csr_req``. The write executes at W1, and ``reg_rst_n`` asserts before the
+       acknowledge. ``ilk_in`` is then high for a few cycles and sets the flag again. After
+       the reset the held request is served a second time, clears the new latch and drives
+       resume, so ``STATUS`` never shows the second interlock. ``rst_n`` alone does the same
+       for a pulse after its release.
+     - high
+     - None in the logic, because the clear rule is the one the change request gives and a
+       replay-safe clear changes the register interface. The interface document states the
+       outcome, and the rule that avoids it: the master lowers ``csr_req`` when either reset
+       asserts and reads ``STATUS`` before it clears again. An interlock event count that the
+       clear must quote is proposed for a later release.
+     - ``+test=reset_reg``, ``+test=reset_clk`` (clear held through each reset in every
+       cycle of its transfer, and the master that lowers its request)
+     - open, outcome documented
+   * - E2
+     - An ``ilk_in`` edge that misses setup or hold at the input register can let the flag,
+       ``ilk_out_q`` and the eight cutoff registers resolve differently: a tile is cut for one
+       cycle and ``ilk_out`` pulses, and nothing is latched.
+     - low
+     - None in the logic, since a synchronizer would break the I + 5 latency. The interface
+       document states that ``ilk_in`` must meet its input budget and gives this outcome.
+     - ``+test=cutoff`` (a one-cycle pulse inside the budget latches)
+     - closed on RTL
+   * - E3
+     - ``CMD`` = 0x3 while a BIST start is refused: the interface said that nothing else
+       changes on a refused start, but the clear acts and drives resume at W + 5.
+     - low
+     - The interface states that the two ``CMD`` bits act independently, and the row of the
+       refused start says so.
+     - ``+test=bist`` (0x3 refused during a firing and accepted while idle)
+     - closed on RTL
+   * - E4
+     - ``ilk_in`` first sampled high at W + 1 after a clear at W: drives are live for one
+       cycle from W + 5 and ``ilk_out`` is low for one cycle. First sampled at W, the flag
+       reads 0 for one cycle with ``ILK_IN`` at 1. Neither was stated.
+     - low
+     - The interface's interlock table gives both edge by edge, as a one-cycle low
+       ``ilk_in`` gives in 1.0.
+     - ``+test=cutoff`` (``ilk_in`` first high at W - 1, W and W + 1)
+     - closed on RTL
+   * - E5
+     - A pulse of ``ilk_in`` that ends between the master's ``STATUS`` read and W - 1 is
+       latched and cleared by the same write without being read.
+     - low
+     - The interface states that the flag records an interlock since the last clear, not
+       each interlock.
+     - ``+test=cutoff`` (pulse sampled at W - 3 and W - 2)
+     - closed on RTL
+   * - E6
+     - ``STATUS`` is the value of the grant cycle, so in the cycle after I it reads
+       ``ILK_IN`` 1 and ``ILK_LATCHED`` 0. A master reading both could take it for a
+       cleared latch.
+     - low
+     - The interface states that bit 8 follows bit 7 by one edge and that ``STATUS`` is read
+       as it stood in the grant cycle.
+     - ``+test=cutoff`` (sweep of the ``ilk_in`` edge against a ``STATUS`` read)
+     - closed on RTL
+   * - E7
+     - After a scan shift a 1 left in the flag holds every drive off and ``ilk_out`` high
+       until a clear, and no document asked for ``rst_n`` after a shift.
+     - low
+     - The interface states that ``rst_n`` must follow a shift.
+     - ``+test=cutoff`` (flag outlasts ``test_mode`` until a clear), scan-shift check on the
+       ECO netlist
+     - closed
+   * - E8
+     - The OR of the flag lies on the path from ``ilk_in_q`` to the east station's cutoff
+       registers, which had +77.7 ps at SS in 1.0, and the flag's output adds load.
+     - medium
+     - The ECO sizes the flag and the interlock gate, and the ECO's sign-off times the path.
+     - slack on ``trs_top_eco``, flat timing on the ECO
+     - closed by the ECO's runs
+
 Notes
 =====
 

@@ -14,6 +14,13 @@ receive beamformer's 256-bit sample bus from its west edge to its east edge in e
 ``clk`` cycles, and is loaded through a 32-bit register port on its own clock. Its function is
 given in the specification and its ports and registers in the interface specification.
 
+Two releases exist on one tile. Release 1.0 (commit c1ff5cc) cuts the drives while ``ilk_in``
+is high. Release 1.1 is an ECO of the routed top of 1.0 that latches the interlock until the
+master clears it (interface specification, section Interlock). It adds nine cells to the top's
+band and one flop to a scan chain, and keeps the ports, pins, outline, placement and clock tree
+of 1.0, so the abstract and the pin positions of both releases are the same. The figures of
+this document are those of 1.0 where 1.1 does not change them.
+
 The die is 619 x 296 um (183,224 um2), north up. Its content is listed below, with the cell
 counts of the routed layouts of section 2.2 (taps, fill and decap left aside).
 
@@ -259,7 +266,8 @@ Ports                                    Chain                                  
 =======================================  ===========================================  =======  ===============
 ``scan_in[8t+k]``, ``scan_out[8t+k]``    chain k of tile t (t and k from 0 to 7),     clk      1,233 (chain 0)
                                          passed straight to the ports                          or 1,234
-``scan_in[70:64]``, ``scan_out[70:64]``  the top's own                                clk      982
+``scan_in[70:64]``, ``scan_out[70:64]``  the top's own                                clk      982 (983 in
+                                                                                               chain 66 of 1.1)
 ``scan_in[71]``, ``scan_out[71]``        the top's own                                reg_clk  86
 =======================================  ===========================================  =======  ===============
 
@@ -281,6 +289,24 @@ and ``ilk_out`` is held high. The reset synchronizers are then bypassed, so ``rs
 ``reg_rst_n`` act directly on the flops and must be held high while the chains shift. Capture
 (``scan_en`` at 0 with ``test_mode`` at 1) is not a timed mode of its own.
 
+Interlock
+=========
+
+From release 1.1 an interlock is latched. After ``ilk_in`` has been high, every drive stays
+off and ``ilk_out`` high until the master clears the latch, as follows:
+
+#. Read ``STATUS`` (0x3002). ``ILK_LATCHED`` (bit 8) is 1, and ``ILK_IN`` (bit 7) shows
+   whether ``ilk_in`` is still high.
+#. Once ``ILK_IN`` reads 0, write 1 to ``CMD.ILK_CLEAR`` (0x3001, bit 1). A clear while
+   ``ilk_in`` is high is acknowledged and does nothing.
+#. Read ``STATUS`` again. ``ILK_LATCHED`` is 0 unless ``ilk_in`` rose meanwhile. Drives resume
+   five ``clk`` edges after the write, at the firing's current position.
+
+A master must lower ``csr_req`` as soon as either reset asserts. Otherwise a ``CMD`` write met
+by the reset after its grant is executed again after the reset, and a repeated ``ILK_CLEAR``
+clears an interlock that came in between (interface specification, section Interlock).
+``rst_n`` clears the latch, and must be applied after every scan shift.
+
 Memory BIST
 ===========
 
@@ -291,7 +317,9 @@ data bit and stuck value. It is run through the register port as follows:
    (bit 0) and ``RELOAD_BUSY`` (bit 1) low.
 #. Write 1 to ``CMD.BIST_START`` (0x3001, bit 0).
 #. Read ``STATUS``. ``BIST_BUSY`` (bit 2) is set, or ``BIST_REFUSED`` (bit 4) if the sequencer,
-   a reload or a run was still busy, in which case nothing else changed.
+   a reload or a run was still busy, in which case nothing else changed. Both are set when a
+   start met by ``reg_rst_n`` after its grant was repeated after the reset: the first start
+   runs and the repeat is refused.
 #. Poll ``STATUS`` until ``BIST_BUSY`` falls and ``BIST_DONE`` (bit 3) is set. A run takes
    2,560 SRAM cycles, about 1.7 us.
 #. ``BIST_FAIL`` (bit 5) is set when any macro failed. Read the result words of each macro m at
@@ -337,8 +365,13 @@ Target                        Result
                               on the netlists
 ``make tile-views``           the tile's layout, abstract and one timing view for each corner
 ``make top-finish``           the top's layout to GDS, merged with the tile's
-``make handoff``              the views below in ``build/handoff/`` and their manifest
-``make check-liberty-model``  the top's timing models held to flat timing of the routed top
+``make handoff``              the views below in ``build/handoff/`` and their manifest, from the
+                              top of release 1.1; ``HANDOFF_RELEASE=1.0`` builds those of 1.0
+                              into ``build/handoff-1.0/``
+``make eco``                  release 1.1 from a build of 1.0: the ECO, its sign-off, views and
+                              checks
+``make check-liberty-model``  the top's timing models of both modes held to flat timing of the
+                              routed top
 ============================  ==================================================================
 
 The views of the top are listed below. Those of the tile (its database, DEF, GDS, abstract,
@@ -349,7 +382,8 @@ View          Files in ``build/handoff/trs_top``                               N
 ============  ===============================================================  ======================================
 layout        ``trs_top.gds``                                                  eight tiles merged
 abstract      ``trs_top.lef``                                                  M8 and M9 straps as supply pins
-timing model  ``trs_top_slow.lib``, ``trs_top_typ.lib``, ``trs_top_fast.lib``  functional mode only
+timing model  ``trs_top_func_slow.lib``, ``trs_top_func_typ.lib``,             functional mode, and shift mode
+              ``trs_top_func_fast.lib``, ``trs_top_shift_*.lib``               (``scan_en`` and ``test_mode`` at 1)
 netlist       ``trs_top.v``                                                    the tile as a module of ``trs_tile.v``
 parasitics    ``trs_top_SS.spef``, ``trs_top_TT.spef``, ``trs_top_FF.spef``    the top's own nets
 constraints   ``trs_top_func.sdc``, ``trs_top_shift.sdc``                      reference pins resolved
