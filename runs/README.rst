@@ -233,3 +233,43 @@ fix.
      - 0
      - 6,911, 4,655
      - ``release.rst``
+   * - top 1.1
+     - ECO, 16-cell decode from the address registers
+     - ECO route
+     - -64.1 (flow)
+     -
+     - +8.5 (flow)
+     -
+     - 0
+     -
+     - ``trs_top/eco_latched_interlock.rst``
+   * - top 1.1
+     - ECO, write terms and STATUS select reused, 9 cells
+     - ECO route
+     - -14.9 (flow)
+     -
+     - +8.5 (flow)
+     -
+     - 0
+     -
+     - ``trs_top/eco_latched_interlock.rst``
+   * - top 1.1
+     - ECO, flag and interlock gate sized; first frozen check, 23 nets rerouted
+     - ECO route, sign-off frozen
+     - +5.3 (flow)
+     - 0
+     - +8.5 (flow)
+     -
+     - 0
+     -
+     - ``trs_top/eco_latched_interlock.rst``
+   * - top 1.1
+     - ECO, fill under the fewest M1 and M2 shapes, 19 nets
+     - ECO route, sign-off
+     - +5.1
+     - 0
+     - +8.5
+     -
+     - 0
+     -
+     - ``trs_top/eco_latched_interlock.rst``
