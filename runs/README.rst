@@ -264,12 +264,12 @@ fix.
      -
      - ``trs_top/eco_latched_interlock.rst``
    * - top 1.1
-     - ECO, fill under the fewest M1 and M2 shapes, 19 nets
+     - ECO, fill under the fewest M1 and M2 shapes, 19 nets; make signoff of 68a9078
      - ECO route, sign-off
      - +5.1
      - 0
      - +8.5
      -
      - 0
-     -
-     - ``trs_top/eco_latched_interlock.rst``
+     - 4,657
+     - ``trs_top/eco_latched_interlock.rst``, ``trs_top/eco_signoff.rst``

@@ -16,15 +16,28 @@ the notes for chip integration are `doc/integration.rst`.
 
 <img src="doc/figures/trs_tile.png" width="110" alt="Routed tile, 67 x 168 um">
 <img src="doc/figures/trs_top.png" width="420" alt="Routed top, 619 x 296 um">
+<img src="doc/figures/trs_top_floorplan.png" width="420" alt="Floorplan of the top: tiles, SRAM pairs and pin channels">
+
+**Releases.** Release 1.0 is the design of commit `c1ff5cc`. Release 1.1
+is the latched-interlock ECO of 1.0 on the same tile: nine cells added to
+the routed top of 1.0 by `flow/eco/latched_interlock.tcl`, with the RTL,
+model and bench changes as patches in `eco/`, and its own sign-off
+configuration, `signoff/trs_top_eco.toml`. The interlock then stays set
+after `ilk_in` falls until the master writes `CMD.ILK_CLEAR`, and
+`STATUS.ILK_LATCHED` reads it (`doc/interface.rst`, section Interlock).
+Release 1.1's design, flow and sign-off inputs are those of commit
+`68a9078`; later commits add run records and documents only.
 
 **Signed off.** One `make signoff` from a clean checkout of commit
-`c1ff5cc` rebuilt both levels to GDS and gave `SIGNOFF PASS` on `trs_tile`
-(26 checks) and on `trs_top` (28 checks, `levels` included), and every
-project check of `make check-all` passed in the same run, as did the BIST
-runs on the final netlist and each check on its bad input. The RTL is
-frozen at `398ac67`. The figures below come from that run
+`68a9078` rebuilt both levels of 1.0 to GDS and the ECO on its top, and
+gave `SIGNOFF PASS` on `trs_tile` (26 checks), on `trs_top` (28) and on
+`trs_top_eco` (29, with `frozen`, `equiv` and its goals), and
+every project check passed on both releases in the same run, as did the
+BIST runs on the final netlist of 1.0 and each check on its bad input. The
+RTL of 1.0 is frozen at `398ac67`. The figures below come from that run
 (`runs/trs_tile/signoff.rst`, `runs/trs_top/signoff.rst`,
-`runs/signoff.csv`) unless the last column names another source.
+`runs/trs_top/eco_signoff.rst`, `runs/signoff.csv`) unless the last column
+names another source; the 1.0 figures equal those of its closing run.
 
 ## Targets and results
 
@@ -68,13 +81,41 @@ The drop at each tile position, top and tile added, is listed in
 and IR figures rest on the estimate of 4 mW per SRAM read and on the
 SRAM's typical-only view.
 
+## Release 1.1
+
+The ECO's sign-off includes the top's locked limits unchanged and passes
+them as 1.0 does. The rows below are those whose figures differ from 1.0's
+or that only the ECO has; every other row of the table above holds for 1.1
+as it stands.
+
+| Target | Limit or goal | Top 1.0 | Top 1.1 | Source |
+|---|---|---|---|---|
+| clk at SS | 666.67 ps | +5.1 ps setup | +5.1 ps setup | sign-off slack |
+| hold at FF | 8 ps uncertainty | +8.5 ps | +8.5 ps | sign-off slack |
+| flat timing, top with tile netlists | met | +6.3 ps setup SS, +8.5 ps hold FF | +9.8 ps setup SS, +8.5 ps hold FF | flat timing check |
+| static IR drop at peak, top | 1.95% | 1.35% (VDD), 1.50% (VSS) | 1.35% (VDD), 1.50% (VSS) | sign-off ir |
+| power at peak load (TT, estimate) | estimate 300 mW | 239.1 mW | 239.1 mW | sign-off power |
+| top cells | 25,000 estimate | 18,546 synthesized | 18,532 synthesized, 9 added by the ECO | synthesis, sign-off frozen |
+| top clk scan chains | none | up to 982 flops | 983 in chain 66 | scan-shift check |
+| mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% | sign-off mutants |
+| line and branch coverage | 90% | 98.9% / 98.0% | 98.9% / 98.1% | sign-off coverage |
+| ports, pins, outline, placement, clock tree of 1.0 | kept | | kept (the flag a new clock sink) | sign-off frozen |
+| cells added / removed / resized / moved | at most 9 / 0 / 0 / 0 | | 9 / 0 / 0 / 0 | sign-off goals |
+| nets rerouted | at most 19 | | 19 | sign-off goals |
+| ECO netlist equal to the patched RTL | proved | | proved | sign-off equiv and rtl, `make equivalence-eco` |
+
+The ECO's runs, the cells and nets that it changed and the figures before
+and after are in `runs/trs_top/eco_latched_interlock.rst`; the review of
+the change is section Release 1.1 of `doc/design_review.rst`.
+
 ## Release 1.0
 
 Release 1.0 is the design of commit `c1ff5cc`, with its closing run and
 the release sign-off of both levels, which passed with nothing open
-(`runs/release.rst`). The commits after it change no design, flow or
-sign-off input: they add run records, documents, the drawing width of a
-picture and a fix to `make power-width1`. The release closes the tile at
+(`runs/release.rst`). The files that make 1.0 (RTL, bench, models, design
+description, constraints, both levels' layout scripts and sign-off
+configurations) are unchanged since, and `make signoff` still rebuilds and
+signs it off before the ECO. The release closes the tile at
 its 63% outline, one clock arrival across the levels held at SS and FF,
 flat timing in both modes, the hand-off views with the top's timing model
 held to flat timing, the BIST shown to locate faults on the final netlist,
@@ -95,10 +136,24 @@ are listed below.
   every channel. A BIST write enable stuck at 1 writes, during each read,
   the value that is stored there or that the step writes next, and the
   SRAM returns the old word on a write, so nothing observable changes.
-- The hand-off Liberty model of the top covers the `func` mode only, and
-  it is built and checked in the router's timer, which read some paths
-  inside a tile up to 28 ps slower than sign-off; the tile's timing views
-  are copied from the flow and not held to flat timing.
+- A `CMD` write that a reset meets after its grant is executed again after
+  the reset, so a repeated `ILK_CLEAR` clears an interlock that came in
+  between (review row E1, high). The clear rule is the one the change
+  request gives; the interface states the outcome and the master's rule
+  that avoids it (lower `csr_req` when a reset asserts), and a clear that
+  must quote an interlock count is proposed for a later release.
+- The hand-off Liberty models of the top (both modes now) are built and
+  checked in the router's timer, which read some paths inside a tile up to
+  28 ps slower than sign-off, and which counts a driver as annotated when
+  either level's parasitics hold part of its net, so the model check would
+  not see one top net missing from the SPEF (flat timing, in OpenSTA,
+  does). The tile's timing views are copied from the flow and not held to
+  flat timing.
+- Each tile holds an inverter left by timing repair that drives nothing
+  (`remap3028`), found by the flat-timing parasitics rule; the tile is
+  frozen, so it stays.
+- The memory BIST was run on the final netlists of 1.0; the ECO does not
+  touch the BIST or table port, and it was not run again on 1.1's netlist.
 - The burst at width 1 draws more than the full-width peak (9% at the top);
   it stays within the 1.25 times peak that the IR limit covers, and its
   drop, 1.50% at the top and 0.23% in a tile, is recorded in
@@ -126,7 +181,10 @@ scan targets, gates each flow's reports, and proves the synthesized and
 layout netlists equal to the RTL. `make signoff` rebuilds every level to GDS
 and runs the whole sign-off at both levels, builds the hand-off views and
 runs the project's own checks (`make check-all`), the BIST on the final
-netlist and each check on its bad input.
+netlist and each check on its bad input, then builds release 1.1 as the
+ECO of the routed top and runs its sign-off, views and checks. CI also
+builds the ECO on the top that it routes, runs the patched bench and proves
+the ECO's netlist equal to the patched RTL.
 
 | Target | What it does |
 |---|---|
@@ -136,7 +194,8 @@ netlist and each check on its bad input.
 | `make bench` | the testbench's twelve runs in the sign-off bench check |
 | `make check-all`, `make test-checks` | the project's own checks, and each one on its bad input |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each and the checks |
-| `make handoff` | into `build/handoff/`: the top's merged GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF per corner and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
+| `make eco` | release 1.1 on a built 1.0: the patched sources, the ECO on the routed top, its sign-off, hand-off views and checks |
+| `make handoff` | into `build/handoff/`, from the top of 1.1 (`HANDOFF_RELEASE=1.0` for 1.0, into `build/handoff-1.0/`): the top's merged GDS, abstract LEF, Liberty per mode at SS, TT and FF, netlists, SPEF per corner and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
 | `make bist-netlist` | memory BIST on the routed netlists with injected stuck-at faults, seven runs |
 | `make accumulator-bound`, `make longest-firing` | the accumulator ceiling asserted in every channel, and review row R3's firing at full size |
 | `make power-width1` | power and IR drop of the burst at width 1 |
@@ -159,7 +218,8 @@ The IR maps in `doc/figures/ir/` are generated by `checks/ir_maps.py`
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and for the flow |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree and routing scripts |
-| `signoff/` | sign-off configuration of each level, locked limits, pending misses |
+| `signoff/` | sign-off configuration of each level and of the 1.1 ECO, locked limits, pending misses |
+| `eco/` | the patches of release 1.1 to the RTL, model and bench, and their make rules |
 | `checks/` | the project's own checks, with their bad inputs in `tests/cases/` |
 | `runs/` | run table and records of the runs that decided something |
 | `doc/` | specification, interface, integration notes, design review, figures |
