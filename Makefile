@@ -2,18 +2,6 @@
 # Makefile : build, flow and sign-off targets
 # ============================================================================
 
-# Release whose views make handoff builds: 1.1, the ECO, by default, or
-# 1.0 into folders of its own
-HANDOFF_RELEASE ?= 1.1
-
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_TOP_SOURCE = $(trs_top_RESULTS)
-HANDOFF            = build/handoff-1.0
-HANDOFF_WORK       = build/handoff-1.0-work
-else
-HANDOFF_TOP_SOURCE = $(ECO_RESULTS)
-endif
-
 include tools/flow.mk
 include tools/bist.mk
 include tools/handoff.mk
@@ -22,8 +10,6 @@ include checks/bist.mk
 include checks/bench.mk
 include checks/handoff.mk
 include checks/power.mk
-include eco/eco.mk
-include tools/eco.mk
 
 SIGNOFF ?= signoff
 
@@ -97,8 +83,7 @@ early-tile: $(TILE_NETLIST)
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/trs_top.toml --early $(TOP_EARLY)
 
-# The whole build from a clean checkout, then sign-off of every level:
-# release 1.0 first, then its ECO, release 1.1, on the routed top of 1.0.
+# The whole build from a clean checkout, then sign-off of every level.
 # The top is synthesized again once the tile has its views, so that its
 # boundary paths are sized against the tile's timing. Every level is judged
 # and the project's checks run even when an earlier one fails.
@@ -109,11 +94,10 @@ signoff: synth
 	@status=0; \
 	$(SIGNOFF) run signoff/trs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/trs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 || status=1; \
-	$(MAKE) --no-print-directory check-all HANDOFF_RELEASE=1.0 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-all || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -128,10 +112,6 @@ SIGNOFF_FLAGS ?=
 ci-function:
 	$(SIGNOFF) run signoff/trs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 
-# The patched bench on the patched RTL of release 1.1
-eco-bench: eco-sources
-	$(SIGNOFF) run signoff/trs_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco-bench
-
 # Early sign-off takes the placed DEF, which is written here first.
 ci-early-tile: $(trs_tile_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory early-tile
@@ -145,15 +125,14 @@ ci-early-top: $(trs_top_RESULTS)/3_place.def
 # lets the run go on, but a failed build step ends it, because every later
 # step needs its results.
 CI_BUILD_STEPS = tools-present tile-place tile-views top-place \
-                 $(filter-out top-place,top-$(TOP_GATE_THROUGH)) eco-build
+                 $(filter-out top-place,top-$(TOP_GATE_THROUGH))
 
 CI_STEPS = tools-present ci-function accumulator-bound \
            tile-place ci-early-tile check-placed-floorplan-tile tile-views \
            test-flow-gate check-flow-gate-tile \
            top-place ci-early-top check-placed-floorplan-top \
            $(filter-out top-place,top-$(TOP_GATE_THROUGH)) check-flow-gate-top \
-           equivalence equivalence-layout \
-           eco-build eco-bench equivalence-eco
+           equivalence equivalence-layout
 
 CI_RESULTS = build/ci/steps.txt
 

@@ -6,7 +6,7 @@
 
 module reset_x_tb;
 
-  localparam int    CHANNELS   = 80;
+  localparam int    CHANNELS   = 128;
   localparam real   ASSERT_NS  = 0.1;
   localparam real   RESET_NS   = 20.0;
   localparam real   RUN_NS     = 150.0;

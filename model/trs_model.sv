@@ -79,6 +79,13 @@ module trs_model;
     end
   endtask
 
+  // CMD write executed at edge W. BIST starts are given by the bench, which
+  // sees whether they were accepted.
+  task automatic command(longint edge_index, logic [31:0] data);
+    if (data[CMD_ILK_CLEAR])
+      transmit.clear_interlock(edge_index);
+  endtask
+
   task automatic schedule_written();
     schedule_known = 1'b1;
   endtask
@@ -109,12 +116,15 @@ module trs_model;
       value[STATUS_BIST_DONE]    = bist_done;
       value[STATUS_BIST_REFUSED] = bist_refused;
       value[STATUS_BIST_FAIL]    = bist_fail();
+      value[STATUS_ILK_IN]       = transmit.cutoff_pipe[0];
+      value[STATUS_ILK_LATCHED]  = transmit.ilk_latched;
       // busy flags, report and interlock move with traffic
       mask[STATUS_RUNNING]     = 1'b0;
       mask[STATUS_RELOAD_BUSY] = 1'b0;
       mask[STATUS_BIST_BUSY]   = 1'b0;
       mask[STATUS_OVER_LIMIT]  = 1'b0;
       mask[STATUS_ILK_IN]      = 1'b0;
+      mask[STATUS_ILK_LATCHED] = 1'b0;
     end
     else if (address == ADDR_RELOAD_WORDS)
       value = reload_seen ? RELOAD_WORDS : 0;
@@ -134,6 +144,33 @@ module trs_model;
         default:    value = '0;
       endcase
     end
+  endtask
+
+  // The interlock bits of a STATUS read granted after one of the edges
+  // first to last are fixed when they stood still over all of them
+  task automatic interlock_status(longint first_edge, longint last_edge, inout logic [31:0] value,
+                                  inout logic [31:0] mask);
+    bit known;
+    bit registered;
+    bit latched;
+    bit steady;
+    bit first_registered;
+    bit first_latched;
+    steady = 1'b1;
+    for (longint e = first_edge; e <= last_edge && steady; e++) begin
+      transmit.interlock_after(e, known, registered, latched);
+      if (e == first_edge) begin
+        first_registered = registered;
+        first_latched    = latched;
+      end
+      steady = known && registered == first_registered && latched == first_latched;
+    end
+    if (!steady)
+      return;
+    value[STATUS_ILK_IN]      = first_registered;
+    value[STATUS_ILK_LATCHED] = first_latched;
+    mask[STATUS_ILK_IN]       = 1'b1;
+    mask[STATUS_ILK_LATCHED]  = 1'b1;
   endtask
 
   function automatic bit bist_fail();

@@ -8,7 +8,7 @@ package trs_model_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int CHANNELS         = 80;
+  localparam int CHANNELS         = 128;
   localparam int TILES            = 8;
   localparam int ELEMENTS         = TILES * CHANNELS;
   localparam int PATTERNS         = 8;
@@ -27,6 +27,8 @@ package trs_model_pkg;
   localparam int FIRE_TO_LOAD     = 4;
   // Registered ilk_in (edge I) to cluster cutoff register (edge I + 3)
   localparam int CUTOFF_TO_CLUSTER = 3;
+  // Edges of interlock history kept for STATUS snapshots
+  localparam int INTERLOCK_HISTORY = 4096;
   // Channel cut register to the sequencer input register
   localparam int REPORT_TO_SEQUENCER = 4;
   // First clk edge after the rst_n release to the edge at which the channels
@@ -64,6 +66,10 @@ package trs_model_pkg;
   localparam int STATUS_BIST_FAIL    = 5;
   localparam int STATUS_OVER_LIMIT   = 6;
   localparam int STATUS_ILK_IN       = 7;
+  localparam int STATUS_ILK_LATCHED  = 8;
+
+  // CMD bits
+  localparam int CMD_ILK_CLEAR       = 1;
 
   // --------------------------------------------------------------------------
   // Pattern entry and schedule fields

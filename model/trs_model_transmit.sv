@@ -37,8 +37,20 @@ module trs_model_transmit;
   int unsigned pending_cycles;
   int unsigned pending_half;
 
-  // Cutoff pipeline: input register, station, tile entry, cluster
+  // Cutoff pipeline: input register, station, tile entry, cluster. The
+  // stations take the input register OR the latched flag.
   bit cutoff_pipe [CUTOFF_TO_CLUSTER + 1];
+
+  // Latched interlock and the edges W of clears still to come
+  bit     ilk_latched;
+  longint clear_edges [$];
+  longint last_edge;
+  bit     last_report;
+
+  // Input register and flag after each recent edge
+  longint history_edge       [INTERLOCK_HISTORY];
+  bit     history_registered [INTERLOCK_HISTORY];
+  bit     history_latched    [INTERLOCK_HISTORY];
 
   // Report pipeline: cluster OR, tile output, station, then the sequencer
   // input register as report
@@ -68,6 +80,9 @@ module trs_model_transmit;
     end
     foreach (cutoff_pipe[k])
       cutoff_pipe[k] = 1'b0;
+    ilk_latched = 1'b0;
+    last_report = 1'b0;
+    clear_edges.delete();
     foreach (report_pipe[k])
       report_pipe[k] = 1'b0;
     expected_drive   = '0;
@@ -87,7 +102,10 @@ module trs_model_transmit;
       width[i]     = '0;
       allowance[i] = '0;
     end
+    foreach (history_edge[k])
+      history_edge[k] = NEVER;
     leak_rate = 0;
+    last_edge = 0;
     reset_state();
   end
 
@@ -143,6 +161,8 @@ module trs_model_transmit;
   // values before the edge, as the hardware does.
   task automatic step(longint edge_index, bit ilk_sample);
     bit          cutoff;
+    bit          interlock;
+    bit          clear;
     bit          tick;
     bit          load;
     bit          cut_seen;
@@ -152,19 +172,36 @@ module trs_model_transmit;
     logic [15:0] limit;
     int unsigned sum;
 
-    cutoff = cutoff_pipe[CUTOFF_TO_CLUSTER];
-    tick   = leak_tick(edge_index);
-    load   = pending && edge_index == pending_edge;
+    cutoff    = cutoff_pipe[CUTOFF_TO_CLUSTER];
+    tick      = leak_tick(edge_index);
+    load      = pending && edge_index == pending_edge;
+    interlock = cutoff_pipe[0] | ilk_latched;
 
-    ilk_out = cutoff_pipe[0] | report;
-    report  = report_pipe[REPORT_TO_SEQUENCER - 2];
+    clear = 1'b0;
+    while (clear_edges.size() != 0 && clear_edges[0] <= edge_index) begin
+      if (clear_edges[0] == edge_index)
+        clear = 1'b1;
+      void'(clear_edges.pop_front());
+    end
+
+    ilk_out     = interlock | report;
+    last_report = report;
+    report      = report_pipe[REPORT_TO_SEQUENCER - 2];
     for (int k = REPORT_TO_SEQUENCER - 2; k > 0; k--)
       report_pipe[k] = report_pipe[k - 1];
     report_pipe[0] = any_cut;
 
-    for (int k = CUTOFF_TO_CLUSTER; k > 0; k--)
+    for (int k = CUTOFF_TO_CLUSTER; k > 1; k--)
       cutoff_pipe[k] = cutoff_pipe[k - 1];
+    cutoff_pipe[1] = interlock;
+
+    // a set wins over a clear in the same cycle
+    if (cutoff_pipe[0])
+      ilk_latched = 1'b1;
+    else if (clear)
+      ilk_latched = 1'b0;
     cutoff_pipe[0] = ilk_sample;
+    record_interlock(edge_index);
 
     cut_seen = 1'b0;
     for (int i = 0; i < ELEMENTS; i++) begin
@@ -220,6 +257,56 @@ module trs_model_transmit;
     end
 
     any_cut    = cut_seen;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Latched interlock
+  // --------------------------------------------------------------------------
+
+  // CMD write with ILK_CLEAR executed at edge W. It acts when the input
+  // register was low before W.
+  task automatic clear_interlock(longint edge_index);
+    clear_edges.push_back(edge_index);
+  endtask
+
+  // A clear that the bench saw only as ilk_out falling after this edge,
+  // W + 1, where the register port leaves a choice of edges. The flag, the
+  // station register and ilk_out are taken back to what the clear at W gives.
+  task automatic clear_seen(longint edge_index, output bit valid);
+    bit registered_w;
+    bit registered_before;
+    bit latched;
+    bit known_w;
+    bit known_before;
+    interlock_after(edge_index - 1, known_w, registered_w, latched);
+    interlock_after(edge_index - 2, known_before, registered_before, latched);
+    valid = edge_index == last_edge && known_w && known_before && !registered_w && !registered_before;
+    if (!valid)
+      return;
+    ilk_latched    = 1'b0;
+    cutoff_pipe[1] = 1'b0;
+    ilk_out        = last_report;
+    for (longint e = edge_index - 1; e <= edge_index; e++)
+      history_latched[e % INTERLOCK_HISTORY] = 1'b0;
+  endtask
+
+  task automatic record_interlock(longint edge_index);
+    int slot;
+    slot = int'(edge_index % INTERLOCK_HISTORY);
+    history_edge[slot]       = edge_index;
+    history_registered[slot] = cutoff_pipe[0];
+    history_latched[slot]    = ilk_latched;
+    last_edge                = edge_index;
+  endtask
+
+  // STATUS bits 7 and 8 as they stood after an edge
+  task automatic interlock_after(longint edge_index, output bit known, output bit registered,
+                                 output bit latched);
+    int slot;
+    slot       = int'(edge_index % INTERLOCK_HISTORY);
+    known      = edge_index >= 0 && history_edge[slot] == edge_index;
+    registered = history_registered[slot];
+    latched    = history_latched[slot];
   endtask
 
   // --------------------------------------------------------------------------

@@ -28,6 +28,8 @@ module trs_csr (
   input  logic        reload_busy,
   input  logic        over_limit,
   input  logic        ilk_in,
+  input  logic        ilk_latched,
+  output logic        ilk_clear,
   input  logic [31:0] fire_count,
   input  logic [9:0]  burst_cycles,
   input  logic [8:0]  reload_words,
@@ -124,13 +126,14 @@ module trs_csr (
 
   assign sched_write = register_write && is_sched;
   assign bist_start  = register_write && is_control && (control_word == CMD) && control_wdata[0];
+  assign ilk_clear   = register_write && is_control && (control_word == CMD) && control_wdata[1];
 
   // ---------------------------------------------------------------------------
   // Reads
   // ---------------------------------------------------------------------------
 
   assign ctrl_value   = {20'd0, leak_rate_q, 2'd0, last_entry_q, arm_q};
-  assign status_value = {24'd0, ilk_in, over_limit, bist_fail, bist_refused, bist_done, bist_busy, reload_busy, running};
+  assign status_value = {23'd0, ilk_latched, ilk_in, over_limit, bist_fail, bist_refused, bist_done, bist_busy, reload_busy, running};
 
   always_ff @(posedge clk) begin
     case (control_word)

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module trs_tile #(
-  parameter int CHANNELS = 80
+  parameter int CHANNELS = 128
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module trs_top #(
-  parameter int CHANNELS = 80
+  parameter int CHANNELS = 128
 ) (
   input  logic [255:0]            rx_in_data,
   input  logic                    rx_in_valid,
@@ -46,6 +46,9 @@ module trs_top #(
   logic [3:0]        unit_rst_n_q;
 
   logic              ilk_in_q;
+  logic              ilk_latched_q;
+  logic              ilk_clear;
+  logic              interlock;
   logic              ilk_out_q;
 
   logic              access_request;
@@ -164,15 +167,25 @@ module trs_top #(
   // Trigger and interlock
   // ---------------------------------------------------------------------------
 
+  // The latched interlock holds the cut after ilk_in falls, until a clear
+  // while the registered ilk_in is low. A set wins over a clear.
   always_ff @(posedge clk) begin
     if (!unit_rst_n_q[CONTROL]) begin
-      ilk_in_q  <= 1'b0;
-      ilk_out_q <= 1'b0;
+      ilk_in_q      <= 1'b0;
+      ilk_latched_q <= 1'b0;
+      ilk_out_q     <= 1'b0;
     end else begin
-      ilk_in_q  <= ilk_in;
-      ilk_out_q <= ilk_in_q || over_limit;
+      ilk_in_q <= ilk_in;
+      if (ilk_in_q) begin
+        ilk_latched_q <= 1'b1;
+      end else if (ilk_clear) begin
+        ilk_latched_q <= 1'b0;
+      end
+      ilk_out_q <= interlock || over_limit;
     end
   end
+
+  assign interlock = ilk_in_q || ilk_latched_q;
 
   assign trig_out = fire_strobe && !test_mode;
   assign ilk_out  = ilk_out_q || test_mode;
@@ -224,6 +237,8 @@ module trs_top #(
     .reload_busy    (reload_busy),
     .over_limit     (over_limit),
     .ilk_in         (ilk_in_q),
+    .ilk_latched    (ilk_latched_q),
+    .ilk_clear      (ilk_clear),
     .fire_count     (fire_count),
     .burst_cycles   (burst_cycles),
     .reload_words   (reload_words),
@@ -379,7 +394,7 @@ module trs_top #(
       .fire_cycles_in      (fire_cycles),
       .fire_half_period_in (fire_half_period),
       .leak_rate_in        (leak_rate),
-      .cutoff_in           (ilk_in_q),
+      .cutoff_in           (interlock),
       .over_limit_in       (tile_over_limit[4*s +: 4]),
       .reload_data         (station_reload_data),
       .reload_valid        (tile_reload_valid[4*s +: 4]),

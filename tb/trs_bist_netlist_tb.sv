@@ -6,7 +6,7 @@
 
 module trs_bist_netlist_tb;
 
-  localparam int  CHANNELS      = 80;
+  localparam int  CHANNELS      = 128;
   localparam int  MACROS        = 8;
   localparam int  WORDS         = 256;
   localparam int  BITS          = 128;
