@@ -22,15 +22,14 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Synthesis gives 5,774 um2 of cells. Scan adds 0.073 um2 to each of 9,871
-# flops, and the port buffers, scan_en leaves, taps, clock tree and every
-# repair bring the routed cells to about 6,970 um2, which at 63% needs
-# 11,060 um2 of core. The core keeps the full 66.5 um width of the drive
-# bank and is 166.3 um high (1:2.5), and the die adds 8 sites and 4 rows
-# on each side for the pins. Its sides are whole numbers of sites, rows
-# and M3 to M7 tracks.
-export DIE_AREA               = 0 0 67.392 168.48
-export CORE_AREA              = 0.432 1.08 66.96 167.4
+# Synthesis gives 9,186 um2 of cells at 128 channels. Scan, port buffers,
+# taps, the clock tree and repair brought the routed cells of the 80-channel
+# tile to 1.195 times its synthesized area, so about 10,980 um2 is expected
+# here, which at 63% needs 17,430 um2 of core. The die is 82.944 x 216 um
+# (1:2.60), its sides whole numbers of sites, rows and M3 to M7 tracks, and
+# the core leaves 8 sites and 4 rows on each side for the pins.
+export DIE_AREA               = 0 0 82.944 216
+export CORE_AREA              = 0.432 1.08 82.512 214.92
 
 export FOOTPRINT_TCL          = $(dir $(DESIGN_CONFIG))pins.tcl
 export POST_FLOORPLAN_TCL     = $(dir $(DESIGN_CONFIG))floorplan.tcl
