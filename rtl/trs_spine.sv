@@ -37,6 +37,7 @@ module trs_spine #(
   logic [3:0]       leak_rate_q;
   logic [TILES-1:0] cutoff_q;
   logic [TILES-1:0] tile_rst_n_q;
+  logic [TILES-1:0] tile_over_limit_q;
   logic             over_limit_q;
 
   // ---------------------------------------------------------------------------
@@ -62,17 +63,33 @@ module trs_spine #(
       reload_valid_q <= '0;
       fire_strobe_q  <= '0;
       cutoff_q       <= '0;
-      over_limit_q   <= 1'b0;
     end else begin
       reload_valid_q <= reload_valid_in;
       fire_strobe_q  <= {TILES{fire_strobe_in}};
       cutoff_q       <= {TILES{cutoff_in}};
-      over_limit_q   <= |over_limit_in;
     end
   end
 
   always_ff @(posedge clk) begin
     tile_rst_n_q <= {TILES{rst_n}};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Over-limit collection
+  // ---------------------------------------------------------------------------
+
+  // The run from the farthest tile's spine entry to the station is about
+  // 173 um, too long for one cycle with the OR behind it, so each tile's
+  // report is registered on the way, near its own pin. The report only has
+  // to arrive before the next therapy fire strobe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_over_limit_q <= '0;
+      over_limit_q      <= 1'b0;
+    end else begin
+      tile_over_limit_q <= over_limit_in;
+      over_limit_q      <= |tile_over_limit_q;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -61,9 +61,32 @@ proc tiles_near {inst tiles} {
 # Station members
 # ---------------------------------------------------------------------------
 # A spine cell belongs to the station of the half-row whose tiles it reaches.
+# The over-limit collection registers, which a tile output drives, stay
+# out of the stations, so that each settles between its tile and the
+# station and splits that run in two.
+proc driven_by_tile {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "trs_tile"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set members {west {} east {}}
+set collection 0
 foreach inst [$block getInsts] {
   if {![string match *u_spine* [$inst getName]]} {
+    continue
+  }
+  if {[driven_by_tile $inst]} {
+    incr collection
     continue
   }
   set reached [tiles_near $inst $tiles]
@@ -105,3 +128,4 @@ foreach side {west east} first [list 0 $half_count] {
   puts [format "spine %s station: %d cells in %.1f um wide at x %.1f um" \
     $side [llength [dict get $members $side]] $station_width $middle]
 }
+puts "$collection over-limit collection registers left free between the tiles and the stations"
