@@ -8,13 +8,13 @@ namespace eval bumps {
   # Bump array
   # -------------------------------------------------------------------------
   # VDD and VSS alternate along every row and column, VDD at the first bump.
-  # The 13 columns are centred on the 619 um die. The first row sits low
+  # The 15 columns are centred on the 743.4 um die. The first row sits low
   # enough for the M8 pair beyond the last row to lie inside the core.
   variable pitch          50.0
-  variable first_x        9.5
-  variable first_y        18.0
-  variable columns        13
-  variable rows           6
+  variable first_x        21.7
+  variable first_y        15.5
+  variable columns        15
+  variable rows           7
   variable pad            16.0
 
   # -------------------------------------------------------------------------

@@ -34,14 +34,14 @@ export GDS_ALLOW_EMPTY         = fakeram.*
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Width: eight 67.392 um tiles, seven channels just under 10 um and a 5 um
-# strip at each end. Height: a 5 um strip, the 168.48 um tile row, 33.5 um
+# Width: eight 82.944 um tiles, seven channels just under 10 um and a 5 um
+# strip at each end. Height: a 5 um strip, the 216 um tile row, 33.5 um
 # for the spine and table logic, the 84 um SRAM row and a 5 um strip for
-# the north ports. The band kept 29 um when the tile row shrank, and its
-# M2 and M4 tracks then overflowed just above the tile row, where the
-# tiles' north pins meet the spine.
-export DIE_AREA                = 0 0 619 296
-export CORE_AREA               = 0.54 0.54 618.46 295.46
+# the north ports. The band kept 29 um when the tile row shrank in an
+# earlier layout, and its M2 and M4 tracks then overflowed just above the
+# tile row, where the tiles' north pins meet the spine.
+export DIE_AREA                = 0 0 743.4 343.5
+export CORE_AREA               = 0.54 0.54 742.86 342.96
 
 export POST_FLOORPLAN_TCL      = $(TOP_DIR)floorplan.tcl
 export IO_CONSTRAINTS          = $(TOP_DIR)pins.tcl
