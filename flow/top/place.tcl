@@ -61,17 +61,24 @@ proc tiles_near {inst tiles} {
 # Station members
 # ---------------------------------------------------------------------------
 # A spine cell belongs to the station of the half-row whose tiles it reaches.
-# The over-limit collection registers, which a tile output drives, stay
-# out of the stations, so that each settles between its tile and the
-# station and splits that run in two.
-proc driven_by_tile {inst} {
+# The over-limit collection registers, which a tile output drives through
+# at most one gate (the reset), stay out of the stations, so that each
+# settles between its tile and the station and splits that run in two.
+proc driven_by_tile {inst {depth 1}} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 64} {
       continue
     }
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "trs_tile"} {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] getName] eq "trs_tile"} {
+        return 1
+      }
+      if {$depth > 0 && [[$source getMaster] getType] eq "CORE" && [driven_by_tile $source 0]} {
         return 1
       }
     }
