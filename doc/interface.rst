@@ -95,7 +95,7 @@ Address           Name               Access  Reset      Contents
 0x2000 to 0x203F  ``SCHED``          RW      not reset  entry k = addr[5:1], word addr[0]
 0x3000            ``CTRL``           RW      0          control
 0x3001            ``CMD``            WO      reads 0    commands
-0x3002            ``STATUS``         RO      0          status
+0x3002            ``STATUS``         RO      see bits   status
 0x3003            ``RELOAD_WORDS``   RO      0          words sent by the last reload
 0x3004            ``RELOAD_CYCLES``  RO      0          cycles from first to last word of
                                                         the last reload, inclusive
@@ -135,33 +135,43 @@ Bits    Field          Meaning
 [11:8]  ``LEAK_RATE``  leak tick every 2^r cycles for r up to 14, 15 is no leak
 ======  =============  ===================================================================
 
-The bits of ``CMD`` are listed below. The register reads 0, and the two bits act independently,
-so a write of 0x3 requests a BIST run and clears the interlock flag, each by its own rules.
+The fields of ``CMD`` are listed below. The register reads 0 and its other bits are ignored.
+The two command bits act independently, so a write with both set requests a BIST run and clears
+the interlock flag, each by its own rules.
 
-===  ===============  =======  ===========================================================
-Bit  Field            Release  Action of a write of 1
-===  ===============  =======  ===========================================================
-[0]  ``BIST_START``   1.0      requests a BIST run
-[1]  ``ILK_CLEAR``    1.1      clears ``STATUS.ILK_LATCHED`` while ``ilk_in`` is low (see
-                               the interlock section)
-===  ===============  =======  ===========================================================
+=======  ===============  ====================================================================
+Bits     Field            Action of a write
+=======  ===============  ====================================================================
+[0]      ``BIST_START``   1 requests a BIST run
+[1]      ``ILK_CLEAR``    1 clears ``STATUS.ILK_LATCHED`` if ``ILK_QUOTE`` equals
+                          ``STATUS.ILK_COUNT`` and ``ilk_in`` is low (see the interlock section)
+[31:16]  ``ILK_QUOTE``    the ``ILK_COUNT`` that the master read before the clear, used only
+                          with ``ILK_CLEAR``
+=======  ===============  ====================================================================
+
+A master written for release 1.1 clears the interlock by writing ``CMD`` = 0x2. That write now
+quotes a count of 0 and clears the flag only while ``ILK_COUNT`` is 0, so such a master must be
+changed to quote the count.
 
 The fields of ``STATUS`` are listed below. Its other bits read 0. ``STATUS`` is read as it stood
-in the cycle in which the access was granted.
+in the cycle in which the access was granted, so the three interlock fields of one read belong to
+one cycle. ``ILK_COUNT`` is not reset and powers up at any value. All other fields are 0 after
+``rst_n``.
 
-===  ================  =============================================================
-Bit  Field             Meaning
-===  ================  =============================================================
-[0]  ``RUNNING``       the sequencer has started and is not back in its idle state
-[1]  ``RELOAD_BUSY``   the reload engine is reading an SRAM or waiting for its grant
-[2]  ``BIST_BUSY``     a BIST run is in progress
-[3]  ``BIST_DONE``     a run has finished, cleared by the next accepted start
-[4]  ``BIST_REFUSED``  a start was refused, cleared by the next accepted start
-[5]  ``BIST_FAIL``     any fail map bit of any macro is set
-[6]  ``OVER_LIMIT``    the over-limit report at the sequencer in the current cycle
-[7]  ``ILK_IN``        ``ilk_in`` as registered at the input
-[8]  ``ILK_LATCHED``   from release 1.1: the interlock flag, set one edge after bit [7]
-===  ================  =============================================================
+=======  ================  =============================================================
+Bits     Field             Meaning
+=======  ================  =============================================================
+[0]      ``RUNNING``       the sequencer has started and is not back in its idle state
+[1]      ``RELOAD_BUSY``   the reload engine is reading an SRAM or waiting for its grant
+[2]      ``BIST_BUSY``     a BIST run is in progress
+[3]      ``BIST_DONE``     a run has finished, cleared by the next accepted start
+[4]      ``BIST_REFUSED``  a start was refused, cleared by the next accepted start
+[5]      ``BIST_FAIL``     any fail map bit of any macro is set
+[6]      ``OVER_LIMIT``    the over-limit report at the sequencer in the current cycle
+[7]      ``ILK_IN``        ``ilk_in`` as registered at the input
+[8]      ``ILK_LATCHED``   the interlock flag, set one edge after bit [7]
+[31:16]  ``ILK_COUNT``     interlock count, rising edges of bit [7] modulo 65,536
+=======  ================  =============================================================
 
 The six result words of each macro are listed below. Words j = 6 to 15 read 0.
 
@@ -176,85 +186,105 @@ j     Contents
 Interlock
 =========
 
-Release 1.0 cuts every drive while ``ilk_in`` is high, and the drives resume by themselves once
-it falls. From release 1.1 the interlock is latched: a flag, ``ILK_LATCHED``, is set whenever
-the registered ``ilk_in`` is 1 and stays set after ``ilk_in`` falls, until the master clears it
-by writing 1 to ``CMD.ILK_CLEAR`` or the core reset (``rst_n``) clears it. The tiles are cut by
-the registered ``ilk_in`` OR the flag, and ``ilk_out`` is high while either is, as well as
-during an over-limit cut and while ``test_mode`` is 1. Strobes, ``FIRE_COUNT``, the firing's
-counters and the schedule run on under the cut as in 1.0, so drives resume at the firing's
+An interlock is latched and counted. The flag ``ILK_LATCHED`` is set whenever the registered
+``ilk_in`` is 1 and stays set after ``ilk_in`` falls, until a clear or ``rst_n``. The count
+``ILK_COUNT`` adds one for each rising edge of the registered ``ilk_in``, also while the flag is
+already set, and wraps from 65,535 to 0. No reset acts on the count, so it never returns to a
+value that it held before a reset, and it powers up and leaves a scan shift at any value. The
+tiles are cut by the registered ``ilk_in`` OR the flag, and ``ilk_out`` is high while either is,
+as well as during an over-limit cut and while ``test_mode`` is 1. Strobes, ``FIRE_COUNT``, the
+firing's counters and the schedule run on under the cut, so drives resume at the firing's
 current position.
+
+A clear is a ``CMD`` write with ``ILK_CLEAR`` at 1 and ``ILK_QUOTE`` at the ``ILK_COUNT`` that
+the master read from ``STATUS``. It is executed at edge W, the edge at which a ``CTRL`` write
+would load ``CTRL`` (see the register port section), and its conditions are compared in the one
+clk cycle that ends at W. The flag is cleared at W when, in that cycle, ``ILK_QUOTE`` equals
+``ILK_COUNT`` and the registered ``ilk_in`` is 0. The registered ``ilk_in`` at 1 is also the set
+of that cycle, so a set wins over a clear. Every interlock that the flag holds in that cycle is
+already in the count, and one that arrives in that cycle is the set that wins.
 
 ``ilk_in`` is sampled at rising ``clk`` edges and must meet the setup and hold of its input
 budget. The edges below are rising ``clk`` edges. I is the first edge that samples ``ilk_in``
-high and J the first later edge that samples it low. W is the edge at which a ``CMD`` write is
-executed, the same edge at which a ``CTRL`` write would load ``CTRL``. The outcome at the ports
-is listed below.
+high and J the first later edge that samples it low. The outcome at the ports is listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 38 62
 
    * - Event
-     - Outcome (release 1.1)
+     - Outcome
    * - ``ilk_in`` sampled high at I
-     - ``STATUS.ILK_IN`` from I, ``ILK_LATCHED`` from I + 1, ``ilk_out`` high from I + 1,
-       every ``drv_out`` pair ``00`` from I + 5, as in 1.0. A pulse seen by one edge is latched.
-       A pulse that no edge samples is not seen.
+     - ``STATUS.ILK_IN`` from I. ``ILK_LATCHED`` and ``ilk_out`` high from I + 1, and
+       ``ILK_COUNT`` one higher from I + 1. Every ``drv_out`` pair ``00`` from I + 5. A pulse
+       seen by one edge is latched and counted. A pulse that no edge samples is not seen.
    * - ``ilk_in`` falls (sampled low at J), no clear
-     - Nothing changes: the flag holds the cut and ``ilk_out``.
-   * - ``ILK_CLEAR`` at W, with edges W - 1 and W sampling ``ilk_in`` low
+     - Nothing changes. The flag holds the cut and ``ilk_out``.
+   * - Clear at W quoting the current count, with edges W - 1 and W sampling ``ilk_in`` low
      - ``ILK_LATCHED`` is 0 from W, ``ilk_out`` falls at W + 1 unless an over-limit cut holds
-       it, and drives resume from W + 5, five edges after the cut's source falls as after J
-       in 1.0.
-   * - ``ILK_CLEAR`` at W, with edge W - 1 sampling ``ilk_in`` high
+       it, and drives resume from W + 5, five edges after the cut's source falls.
+   * - Clear at W quoting another count
+     - No effect. The write is acknowledged. This is the outcome whenever an interlock has its
+       edge I between K - 1 of the ``STATUS`` read that gave the quote and W - 2, for example a
+       pulse that arrives while the write crosses into ``clk``.
+   * - Clear at W, with edge W - 1 sampling ``ilk_in`` high
      - No effect. The write is acknowledged.
-   * - ``ILK_CLEAR`` at W, with edge W sampling ``ilk_in`` high for the first time
-     - The set wins at the ports: the cut and ``ilk_out`` have no gap. ``ILK_LATCHED`` reads 0
-       for the one cycle from W, and is 1 again from W + 1.
-   * - ``ILK_CLEAR`` at W, with edge W + 1 sampling ``ilk_in`` high
+   * - Clear at W, with edge W sampling ``ilk_in`` high for the first time
+     - The clear acts, and the set wins at the ports, so the cut and ``ilk_out`` have no gap.
+       ``ILK_LATCHED`` reads 0 for the one cycle from W, and from W + 1 it is 1 again and
+       ``ILK_COUNT`` is one higher.
+   * - Clear at W, with edge W + 1 sampling ``ilk_in`` high for the first time
      - The clear acts. Drives are live for the one cycle from W + 5 and ``ilk_out`` is low for
-       the one cycle from W + 1, as a one-cycle low ``ilk_in`` gives in 1.0.
-   * - ``ILK_CLEAR`` with the flag already 0
-     - No effect. The write is acknowledged.
+       the one cycle from W + 1, as after a one-cycle low ``ilk_in`` without the latch. The flag
+       is set and the count one higher from W + 2.
+   * - Clear with the flag already 0
+     - No effect on the flag. The write is acknowledged.
    * - ``rst_n``
-     - The flag is 0 from E2 with ``STATUS.ILK_IN`` and ``ilk_out``. After the reset a high
-       ``ilk_in`` sets it again.
+     - The flag and ``STATUS.ILK_IN`` are 0 from E2, and ``ilk_out`` is 0 from E2 until R + 3.
+       ``ILK_COUNT`` holds its value. After the reset a high ``ilk_in`` is a new rising edge,
+       which sets the flag and adds one to the count, also when ``ilk_in`` stayed high through
+       the reset.
    * - ``reg_rst_n`` alone
-     - The flag is not affected.
+     - Neither the flag nor the count is affected.
    * - Scan shift
-     - The flag is a scan flop of the top's ``clk`` chain at scan port bit 66, right after the
-       ``ilk_in`` input register, and takes shifted data.
+     - The flag and the count are scan flops of the top's ``clk`` chains and take shifted data.
        ``ilk_out`` is 1 and every pair ``00`` while ``test_mode`` is 1. ``rst_n`` must be
-       applied after a shift, as for every other register, since a shifted 1 holds every
-       drive off until a clear.
+       applied after a shift, as for every other register, since a shifted 1 in the flag holds
+       every drive off until a clear. The count keeps its shifted value.
 
-The master clears the flag only once a ``STATUS`` read shows ``ILK_LATCHED`` at 1 and
-``ILK_IN`` at 0. A pulse of ``ilk_in`` that ends between that read and edge W - 1 is latched
-and cleared by the same write without being read. The flag therefore records that an interlock
-was seen since the last clear, and not each interlock. An ``ilk_in`` edge that misses setup or
-hold at the input register can leave the register's copies disagreeing for one cycle: a tile
-may be cut for one cycle and ``ilk_out`` pulse without the flag being set. This is outside the
-port's timing rules.
+The master reads ``STATUS``, and once it shows ``ILK_LATCHED`` at 1 and ``ILK_IN`` at 0 it
+writes ``CMD`` with ``ILK_CLEAR`` at 1 and ``ILK_QUOTE`` at the ``ILK_COUNT`` of that read. The
+read shows the cycle that ends at its grant edge K (see the register port section). The clear
+then takes effect only if no interlock has its edge I between K - 1 of that read and W - 1. An
+interlock that arrives while the write crosses into ``clk`` leaves the flag set, and one first
+sampled at W or W + 1 sets it again after the clear.
+A clear therefore never erases an interlock that the ``STATUS`` read did not show. When a later
+read still shows the flag set, the master clears again with the new count.
 
-A ``CMD`` write that a reset meets after its grant is executed again after the reset (see the
-resets section). If ``ilk_in`` was sampled high in between, the repeated ``ILK_CLEAR`` clears
-that new latch too, and only ``ilk_out`` showed it. A master that must not lose such an event
-lowers ``csr_req`` as soon as either reset asserts, which ends the access without a repeat
-(rule 6 of the register port), and reads ``STATUS`` before it writes ``ILK_CLEAR`` again.
+The count wraps, and this is the one case that it cannot tell apart. A clear that quotes a count
+read exactly 65,536 interlocks earlier, or a multiple of that, takes effect as if nothing had
+happened since. Each interlock needs one edge that samples ``ilk_in`` high and one that samples
+it low, so this takes at least 131,072 ``clk`` cycles (87.4 us) between the read and W.
+
+An ``ilk_in`` edge that misses setup or hold at the input register can leave the register's
+copies disagreeing for one cycle. A tile may then be cut for one cycle and ``ilk_out`` pulse
+without the flag being set, or the flag and the count may disagree about that edge. This is
+outside the port's timing rules.
 
 Register port
 =============
 
 The register port is a four-phase request and acknowledge port on ``reg_clk``. All its inputs
-are sampled and all its outputs are driven at rising ``reg_clk`` edges. Its rules at the pins are
-these:
+are sampled and all its outputs are driven at rising ``reg_clk`` edges. Every access that it
+takes is executed at most once, also when a reset meets it. Its rules at the pins are these:
 
 #. The master drives ``csr_write``, ``csr_addr`` and ``csr_wdata``, raises ``csr_req`` and holds
    all four until it sees ``csr_ack`` high. It then lowers ``csr_req``.
-#. The port takes a request at an edge Q0 that samples ``csr_req`` high when neither reset is in
-   effect, the previous request was released at least 3 edges before and the clk domain has
-   lowered the acknowledge of the previous access. It captures the inputs at Q0.
+#. The port takes a request at an edge Q0 that samples ``csr_req`` high when it is out of reset
+   (from B1 + 2 after a reset, see the resets section), no request is held, the previous
+   request was released at least 3 edges before and the clk domain has lowered the acknowledge
+   of the previous access. It captures the inputs at Q0 and passes the request to the clk
+   domain.
 #. ``csr_ack`` rises after edge Q0 + 3 at the earliest. An access that does not wait for an SRAM
    is acknowledged by edge Q0 + 6. A table access waits for the end of a reload or BIST run that
    holds its SRAM.
@@ -265,6 +295,11 @@ these:
 #. If ``csr_req`` falls before ``csr_ack``, the access may or may not be executed, and no
    acknowledge is given for it. A later request is taken by the same rules and is acknowledged
    only for itself.
+#. A request that the port has taken, and that ``csr_req`` still holds at the edge A1 at which a
+   reset reaches the port, is held. The port passes it to the clk domain no further and
+   acknowledges it from edge B1 while ``csr_req`` stays high, with ``csr_rdata`` unchanged.
+   ``csr_ack`` then falls at P0 as after any access. The access has been executed once or not
+   at all, and the acknowledge does not tell which.
 
 A single access is shown below, edge by edge.
 
@@ -275,12 +310,28 @@ Q0                1            request taken, inputs captured          0
 Q0 + 1, Q0 + 2    1            access in the clk domain                0
 Q0 + 3 to Q0 + 6  1            acknowledge seen, ``csr_rdata`` loaded  1
 P0                0            request released                        0
-P0 + 1, P0 + 2    any          request held low                        0
+P0 + 1, P0 + 2    any          no request taken                        0
 P0 + 3 or later   1            next request taken                      0
 ================  ===========  ======================================  ===========
 
 With a master that lowers ``csr_req`` in the cycle after it sees ``csr_ack``, one access that
 does not wait takes 8 to 10 ``reg_clk`` cycles (40 to 50 ns).
+
+The clk domain handles the access at the rising ``clk`` edges below. The resets section uses
+the same names.
+
+=====  =====================================================  ==================================
+Edge   Position                                               Event in the clk domain
+=====  =====================================================  ==================================
+S      third ``clk`` edge after Q0 (fourth when the request   request seen, inputs copied
+       level's change falls within the first's setup window)
+K      S + 1, later for a table access whose SRAM is busy     access granted, ``STATUS`` sampled
+W      K + 1 for a register, K + 5 for a table entry          access executed (a write lands),
+                                                              acknowledge level raised
+=====  =====================================================  ==================================
+
+``csr_ack`` rises at the third ``reg_clk`` edge after W, or the fourth when the acknowledge
+level's change falls within the setup window of the first.
 
 Concurrent requests
 ===================
@@ -336,58 +387,106 @@ free, both outcomes are allowed and a testbench must accept either.
      - The tiles use the new rate within 4 clk cycles of the write's completion.
    * - ``ilk_in`` high during or before a firing
      - The interlock wins. All ``drv_out`` pairs are idle from edge I + 5, where I is the edge
-       that samples ``ilk_in`` high. In release 1.0 they resume at edge J + 5, where J samples
-       it low again. From release 1.1 they resume at W + 5 after an ``ILK_CLEAR`` at W (see the
-       interlock section). Strobes are still issued (``trig_out`` pulses, ``FIRE_COUNT``
-       counts) and each firing's time runs on, so drives resume at the firing's current
-       position. ``ilk_out`` is high from edge I + 1.
+       that samples ``ilk_in`` high, and resume at W + 5 after a clear that takes effect at W
+       (see the interlock section). Strobes are still issued (``trig_out`` pulses,
+       ``FIRE_COUNT`` counts) and each firing's time runs on, so drives resume at the firing's
+       current position. ``ilk_out`` is high from edge I + 1.
    * - ``ILK_CLEAR`` during a firing
-     - From release 1.1. Drives resume at the firing's current position from W + 5, as after a
-       falling ``ilk_in`` in 1.0.
+     - Drives resume at the firing's current position from W + 5.
    * - ``ILK_CLEAR`` and a rising ``ilk_in`` in the same cycle
      - The set wins, as the interlock section gives edge by edge.
+   * - ``ILK_CLEAR`` and an interlock that arrives after the ``STATUS`` read that gave its
+       quote
+     - No effect if its edge I comes before W. The flag stays set and the count shows the new
+       interlock. An interlock whose edge I is W or later sets the flag again after the
+       clear.
    * - Over-limit cut and a fire strobe
      - The cut holds across strobes until the accumulator has leaked to 0. The new firing's time
        runs on while the element is idle, and it resumes at the current position. The report
        also shortens the next therapy burst.
    * - Over-limit report in the cycle of a therapy strobe
      - The report counts for the first therapy strobe issued after the edge at which it stands
-       in the sequencer's report register (X + 5 for a crossing at X).
+       in the sequencer's report register (X + 6 for a crossing at X).
    * - ``ilk_in`` and an over-limit cut together
      - Both hold their drives idle. ``ilk_out`` is high while either holds.
+   * - Register access and a reset of either domain
+     - Executed at most once and acknowledged once, as the resets section gives for each phase
+       of the transfer.
    * - Two register accesses
-     - They cannot meet, because the port takes one request at a time.
+     - They cannot meet, because the port takes one request at a time and acknowledges a held
+       request before it takes the next.
 
 Resets
 ======
 
-Each reset must be held for at least 20 ns (4 ``reg_clk`` cycles), as derived in the
-specification. Edges E1 to E5 and R are the edges of the clk reset pipeline given there. A1 is
-the ``reg_clk`` edge at which the bridge takes a reset, the second edge after its assertion
-(the third when the assertion falls within the setup window of the first). The
-states of the outputs under each reset are listed below.
+Each reset must be asserted for at least 20 ns (4 ``reg_clk`` cycles), as derived in the
+specification. Edges E1 to E5 and R are the edges of the clk reset pipeline given there. The
+register port has two edges of its own. A1 is the rising ``reg_clk`` edge at which the port
+takes a reset, the second after the assertion of ``rst_n`` or ``reg_rst_n`` (the third when the
+assertion falls within the setup window of the first). B1 is the first edge at which it runs
+again, the fourth rising ``reg_clk`` edge after the later deassertion of the two (the fifth when
+that deassertion falls within the recovery window of the first). The states of the outputs and
+registers under each reset are listed below.
 
-================  =================================================  ====================
-Output            ``rst_n``                                          ``reg_rst_n``
-================  =================================================  ====================
-``drv_out``       idle from E5, never ``11`` at any time             not affected
-``rx_out_valid``  0 from E4, words sampled by tile 0 from R + 4 on   not affected
-                  are carried
-``rx_out_data``   holds its value                                    not affected
-``trig_out``      0 from E2 until a new start                        not affected
-``ilk_out``       0 from E2 until R + 3, 1 while ``test_mode`` is 1  not affected
-``ILK_LATCHED``   0 from E2 (release 1.1)                            not affected
-``csr_ack``       0 from A1 (A3 at the latest)                       0 from A1 (A3 at the
-                                                                     latest)
-``csr_rdata``     holds its value                                    holds its value
-================  =================================================  ====================
+=================  =================================================  =====================
+Output or field    ``rst_n``                                          ``reg_rst_n``
+=================  =================================================  =====================
+``drv_out``        idle from E5, never ``11`` at any time             not affected
+``rx_out_valid``   0 from E4, words sampled by tile 0 from R + 4 on   not affected
+                   are carried
+``rx_out_data``    holds its value                                    not affected
+``trig_out``       0 from E2 until a new start                        not affected
+``ilk_out``        0 from E2 until R + 3, 1 while ``test_mode`` is 1  not affected
+``ILK_LATCHED``    0 from E2                                          not affected
+``ILK_COUNT``      holds its value                                    holds its value
+``csr_ack``        0 from A1 until B1                                 0 from A1 until B1
+``csr_rdata``      holds its value                                    holds its value
+=================  =================================================  =====================
 
-After the later of the two resets ends, the port takes a request at the sixth or seventh rising
-``reg_clk`` edge, so a request raised in the first cycle after the reset is taken then. A
-request held through a reset is served once after both resets have ended. The outcome of a
-register access met by a reset in each phase of its transfer is listed below. The master is
-taken to hold ``csr_req`` until it sees ``csr_ack``, and every acknowledge that rises is high for
-at least one cycle.
+From B1, ``csr_ack`` is high only for a held request (rule 7 of the register port). Between the
+assertion and A1 an acknowledge already on its way can still rise, and it then carries the read
+data of its own access. After the later deassertion the port takes a new request at B1 + 2 at the
+earliest, the sixth or seventh rising ``reg_clk`` edge. A request raised in the first
+``reg_clk`` cycle after the reset is therefore taken at B1 + 2 and executed once as a normal
+access. The clk domain runs again from R + 2, long before B1, so the port accepts no transfer
+while the logic behind it is in reset. A request that the port takes between the assertion of
+``rst_n`` and A1 is held and not executed, as the table below gives.
+
+No write of the register port takes effect twice. A request that a reset meets in any phase of
+its transfer is executed once or not at all, and a request that ``csr_req`` holds through the
+reset is acknowledged once. The acknowledge of a held request does not tell whether the access
+was executed, so the master reads back what it needs to know: the ``TABLE`` or ``SCHED`` word,
+``CTRL``, ``STATUS.BIST_BUSY`` and ``BIST_DONE`` after a BIST start, or ``ILK_LATCHED`` and
+``ILK_COUNT`` after a clear. A read met by a reset must be repeated unless it was acknowledged
+before A1, because ``csr_rdata`` keeps its value across the reset and the acknowledge of a held
+request does not load it. ``BIST_START`` and table writes need no rule beyond this one. A clear
+needs none either. One that a reset delays until after a new interlock has no effect, because
+its quote is then stale, and a master that finds the flag still set reads ``STATUS`` and clears
+again with the current count.
+
+The held request at the port is shown below, edge by edge. Only a request that the port took
+before A1 and whose ``csr_req`` is high at A1 is held. A request first sampled high at A1 or
+later, or one that was still waiting on rule 2 at A1, is taken after the reset as a new one.
+
+=========================  ================================================================
+Edge                       Port
+=========================  ================================================================
+A1                         request level and ``csr_ack`` cleared, request held if
+                           ``csr_req`` and the request level are both high
+A1 + 1 to B1 - 1           hold released at any edge that samples ``csr_req`` low
+B1                         ``csr_ack`` high while the request is held and ``csr_req`` is high
+P0                         ``csr_ack`` low and hold released
+P0 + 3, not before B1 + 2  next request taken at the earliest
+=========================  ================================================================
+
+The clk domain acts on ``rst_n`` from E2, where it drops any access in progress. Under
+``reg_rst_n`` alone it acts on the request level that the port cleared at A1, from edge Y, the
+third ``clk`` edge after A1 (the fourth when the level's change falls within the setup window of
+the first). Edges Q0, S, K and W are those of the register port section. The outcome of a
+transfer met by a reset in each phase is listed below. The phase is the state of the transfer
+at the edge at which the clk domain acts on the reset (E2 or Y), and at A1 for the first and the
+last row. The master is taken to hold ``csr_req`` until it sees ``csr_ack``. With both resets the column of ``rst_n`` alone holds whichever
+asserts first, because an access that ``reg_rst_n`` lets run on is still cut at E2.
 
 .. list-table::
    :header-rows: 1
@@ -397,33 +496,38 @@ at least one cycle.
      - ``rst_n`` alone
      - ``reg_rst_n`` alone
      - Both together
-   * - Request not yet seen by the clk domain
-     - Not executed before the reset. Taken after the clk domain leaves reset, executed once,
-       acknowledged once.
-     - Nothing reaches the clk domain, or a level that it saw briefly is handled as in the next
-       two rows. Taken again after the reset, executed, acknowledged once.
-     - Not executed before the resets. Taken after both end, executed once, acknowledged once.
-   * - Seen but not granted (waiting for its SRAM)
-     - Dropped, and the reload or BIST run that held the SRAM is abandoned. Executed once after
-       the reset, acknowledged once.
-     - Dropped when the clk side sees the level fall. Executed once after the reset,
-       acknowledged once. A different access issued after the reset is the only one executed.
-     - Dropped. Executed once after both resets, acknowledged once.
-   * - Granted, not yet acknowledged
-     - Abandoned. The SRAM word holds either the old or the new value, never a mix. Executed
-       again after the reset, acknowledged once.
-     - Completes (a write lands) without an acknowledge. Executed again after the reset, with
-       the same effect, acknowledged once. A repeated ``ILK_CLEAR`` also clears a latch set in
-       between (see the interlock section). A different access issued after the reset gets the
-       only acknowledge.
-     - As for ``rst_n`` alone, served after both resets have ended.
-   * - Acknowledged, ``csr_req`` still high
-     - ``csr_ack`` falls from A1 (A3 at the latest). The master has seen it and lowers
-       ``csr_req``, and nothing is repeated.
+   * - Not taken by A1 (waiting on rule 2, or first sampled high at A1 or later)
+     - Not held. Taken at B1 + 2 or later, executed once and acknowledged once as a normal
+       access.
+     - As for ``rst_n`` alone.
+     - As for ``rst_n`` alone.
+   * - Taken, not seen by the clk domain (S not before E2)
+     - Not executed, because the clk domain is in reset from E2 and sees the level low before
+       it leaves reset. Held, ``csr_ack`` from B1.
+     - Does not occur. A level taken before A1 stays high for a ``reg_clk`` cycle, and the clk
+       domain sees it within four ``clk`` edges.
+     - As for ``rst_n`` alone.
+   * - Seen, not granted (waiting for its SRAM)
+     - Dropped at E2 and not executed. A reload or BIST run that had the SRAM is abandoned.
+       Held, ``csr_ack`` from B1.
+     - Dropped at Y and not executed. Held, ``csr_ack`` from B1.
+     - As for ``rst_n`` alone.
+   * - Granted, not acknowledged at the port
+     - Executed at W if W is E2 or earlier, else abandoned at E2. An abandoned table write
+       leaves its SRAM word either old or new, never a mix. A ``CTRL`` or ``CMD`` write
+       executed at E2 is overridden by the reset. Held, ``csr_ack`` from B1.
+     - Executed at W, at most 8 ``clk`` edges after K, whether W comes before or after A1. The
+       acknowledge level rises only if W comes before Y, and falls at Y. Held, ``csr_ack``
+       from B1.
+     - As for ``rst_n`` alone.
+   * - Acknowledged at the port, ``csr_req`` still high at A1
+     - Executed once. ``csr_ack`` falls at A1. If ``csr_req`` is still high at B1, ``csr_ack``
+       is high again from B1 for the same access with ``csr_rdata`` unchanged, and nothing is
+       executed again.
      - As for ``rst_n`` alone.
      - As for ``rst_n`` alone.
 
-In all cases a read's acknowledge carries the value read by the access that it acknowledges,
-because the read-data register is not reset and loads only when an access completes. Beyond the
-register port, ``rst_n`` abandons any firing, reload or BIST run (the SRAMs then hold partly
-test data and the results are cleared), while ``reg_rst_n`` leaves all of them running.
+When ``csr_ack`` rises at B1 for a held request, the clk domain has finished with that access and
+is idle, so a read-back taken after it sees the outcome. Beyond the register port, ``rst_n``
+abandons any firing, reload or BIST run (the SRAMs then hold partly test data and the results
+are cleared), while ``reg_rst_n`` leaves all of them running.

@@ -234,7 +234,7 @@ sequencer starts. At each therapy strobe s becomes min(s + 1, 10) if a report wa
 previous therapy strobe (or since the start), and 0 otherwise. The strobe then carries
 max(N >> s, 1) cycles, or 0 when N is 0. Imaging strobes carry N unchanged and neither change s
 nor close the report window. A report counts for the first therapy strobe that is issued after
-the edge at which the report stands in the sequencer's report register, which is edge X + 5 for a
+the edge at which the report stands in the sequencer's report register, which is edge X + 6 for a
 crossing at X. With N = 1,000 and a report before each therapy strobe, the bursts carry 500,
 250, 125 and so on down to 1 cycle. The first therapy burst whose window holds no report carries
 the full N again. ``BURST_CYCLES`` shows the count of the last therapy strobe.
@@ -246,14 +246,45 @@ report, so it is high while the interlock or a cut holds any element off.
 Interlock
 ---------
 
-In release 1.0 the interlock is the registered ``ilk_in``. From release 1.1 it is the registered
-``ilk_in`` OR the flag ``ILK_LATCHED``, a register beside the input register in the same reset
-branch. The flag is set at every edge at which the registered ``ilk_in`` is 1, and is cleared by
-a register write of ``CMD`` with ``ILK_CLEAR`` at an edge at which the registered ``ilk_in`` is 0,
-so a set wins over a clear in the same cycle. The interlock feeds the spine's cutoff stations in
-place of the registered ``ilk_in``, so every stage count and latency below is the same in both
-releases. The clear is decoded like ``BIST_START``, from the register write of the register
-file. The interface document gives the edges at the ports.
+The interlock is the registered ``ilk_in`` OR the flag ``ILK_LATCHED``. It feeds the spine's
+cutoff stations, so every stage count and latency below holds for it as for the registered
+``ilk_in``. The input register, the flag and the interlock count sit together in the top, and
+their rules at each clk edge are listed below.
+
+==================  ====  =========  ===============================================================
+Register            Bits  Reset      Next value
+==================  ====  =========  ===============================================================
+input register      1     0          ``ilk_in``
+previous input      1     none       the input register
+``ILK_LATCHED``     1     0          1 if the input register is 1, else 0 if a clear is applied,
+                                     else unchanged
+``ILK_COUNT``       16    none       count + 1 modulo 65,536 if the input register is 1 and the
+                                     previous input is 0, else unchanged
+==================  ====  =========  ===============================================================
+
+The reset of the input register and the flag is the ``CONTROL`` branch of ``rst_n``, in reset
+from E2. A clear is applied in the cycle in which the register file executes a ``CMD`` write
+(the cycle that ends at W) when its ``ILK_CLEAR`` bit is 1 and its ``ILK_QUOTE`` field (write
+data bits [31:16]) equals ``ILK_COUNT``. The input register at 1 is the set of that cycle and
+wins. The quote comes from the bridge's access registers and the count from its own register,
+so the comparison is a 16-bit equality between register outputs, ANDed with the decode that
+already gives ``BIST_START``.
+
+The flag, the previous input and the count all load from the one input register, so they agree
+on every edge of ``ilk_in`` that meets the input budget. The previous input needs no reset,
+because the input register is held at 0 through ``rst_n``. The count has none on purpose, since
+no reset may bring it back to a value that a master read before the reset. It counts no edge
+while ``rst_n`` holds the input register at 0, and after the reset a high ``ilk_in`` counts as a
+new interlock. In a four-state simulation the count stays unknown until a scan load sets it,
+because nothing else gives it a value.
+
+``rst_n`` clears the flag, as it clears every other control register. It must, because a scan
+shift leaves the flag at any value and ``rst_n`` follows every shift. Nothing is lost by it.
+After ``rst_n`` nothing fires until ``CTRL.ARM`` is set again, and the count, which ``rst_n``
+leaves alone, shows the master any interlock since its last read.
+
+The previous input and the count's enable add two loads to the input register, whose path to
+the east station's cutoff registers is the tightest of the interlock. They are placed beside it.
 
 Reload engine and table port
 ----------------------------
@@ -279,24 +310,72 @@ Register bridge
 
 The register bridge (``trs_csr_bridge``) joins the ``reg_clk`` port to the clk-domain register file
 (``trs_csr``) by a level handshake through two-flop synchronizers in each direction. Its
-behaviour at the pins is given in the interface specification. Inside, the rules are these:
+behaviour at the pins and the edges Q0, S, K, W, A1 and B1 are given in the interface
+specification. The ``reg_clk`` side is reset by either reset, through the combined reset of
+section Resets, and the clk side by the ``CONTROL`` branch of ``rst_n``. The registers are
+listed below.
 
-* The ``reg_clk`` side raises its request level only when ``csr_req`` is 1, its synchronized
-  acknowledge is 0, the level has been 0 for at least 3 ``reg_clk`` cycles and the clk domain is
-  out of reset as seen through a reset synchronizer in ``reg_clk``. It captures ``csr_write``,
-  ``csr_addr`` and ``csr_wdata`` in hold registers on the same edge.
-* The clk side requests the table port or the register file on a rising level. If the level falls
-  before the grant, the access is dropped. Once granted, it completes after G cycles and loads the
-  read-data register, which has no reset and loads only on completion. It raises its acknowledge
-  level only if the request level is still high, and lowers it when the level is low.
-* ``csr_ack`` is a register that is 1 only while the request level and the synchronized
-  acknowledge are both 1. ``csr_rdata`` loads from the read-data register when the synchronized
-  acknowledge rises.
+=================  =======  ========  ==============================================================
+Register           Clock    Reset     Function
+=================  =======  ========  ==============================================================
+request level      reg_clk  0         access passed to the clk side
+rest count         reg_clk  0         2 bits, cycles with neither the level nor the held flag
+                                      high, saturating at 2
+held flag          reg_clk  by rule   request taken before a reset and still held by ``csr_req``
+``csr_ack``        reg_clk  0         acknowledge at the pin
+hold registers     reg_clk  none      ``csr_write``, ``csr_addr`` and ``csr_wdata`` captured at Q0
+``csr_rdata``      reg_clk  none      read data at the pin
+state              clk      IDLE      IDLE, WAIT, RUN or ACK
+acknowledge level  clk      0         access finished while the level was high
+access registers   clk      none      copy of the hold registers, loaded at S
+read-data          clk      none      loaded at W
+=================  =======  ========  ==============================================================
+
+The ``reg_clk`` side follows these rules:
+
+* While the bridge is in reset (edges A1 to B1 - 1), the level, the rest count and ``csr_ack``
+  are 0, and the held flag loads ``csr_req`` AND (held flag OR level). At A1 it therefore takes a
+  request that the port has passed on and that ``csr_req`` still holds, and at later reset edges
+  it can only clear.
+* Out of reset, the held flag loads held flag AND ``csr_req``. While it is set, ``csr_ack`` loads
+  ``csr_req``, the level stays 0 and the rest count stays 0. A held request is acknowledged from
+  B1 without being passed to the clk side again, and the flag clears at P0.
+* The level rises when ``csr_req`` is 1, the held flag and the synchronized acknowledge are 0 and
+  the rest count has reached 2, so that neither the level nor the held flag has been high for 3
+  cycles. The hold registers capture the inputs on that edge. The level falls at the first edge
+  that samples ``csr_req`` low.
+* For a request that is not held, ``csr_ack`` loads the synchronized acknowledge while the level
+  and ``csr_req`` are 1, and 0 otherwise. ``csr_rdata`` loads from the read-data register on the
+  edge at which ``csr_ack`` rises for such a request, and never for a held one.
+
+The clk side follows these rules:
+
+* In IDLE, a level seen high (edge S) copies the hold registers into the access registers and
+  enters WAIT.
+* In WAIT the clk side requests the table port or the register file. If the level is seen low
+  before the grant, the access is dropped and the state returns to IDLE. At the grant (edge K) it
+  enters RUN.
+* In RUN the access completes G cycles after the grant, at W, and loads the read-data register,
+  which has no reset and loads only on completion. The state enters ACK and raises the
+  acknowledge level if the level is still seen high, and returns to IDLE otherwise.
+* In ACK the acknowledge level falls, and the state returns to IDLE, when the level is seen low.
+
+A request is passed to the clk side only by a rising level, and a held request never raises it,
+so a reset cannot make the bridge pass one access twice. The clk side cannot repeat an access by
+itself either. After ``rst_n`` it leaves reset only once its synchronizer shows the level low
+(section Resets), and under ``reg_rst_n`` alone it sees the level fall and drops or finishes the
+access. An access met by a reset is therefore executed once or not at all.
 
 The 3-cycle rule keeps the level low for 15 ns, which covers the clk side seeing the fall
 (3 clk cycles, 2 ns), finishing a granted access (G = 8 cycles, 5.3 ns) and lowering its
 acknowledge (1 cycle). A granted access abandoned by the ``reg_clk`` side therefore always sees
-the level low at its completion and is not acknowledged to a later request.
+the level low at its completion and is not acknowledged to a later request. The rest count
+starts again when a held flag clears, so the next request after a held one is also taken at
+P0 + 3 at the earliest.
+
+The held flag has no reset value of its own, because every reset edge loads it. At power-up the
+level and the flag hold any value, so a request that ``csr_req`` raises before the first reset
+has ended may be held and acknowledged without being executed.
 
 Memory BIST
 -----------
@@ -374,15 +453,19 @@ reset synchronizer  ``trs_reset_sync``  two flops, asynchronous assertion, synch
 
 The west station serves tiles 0 to 3 and the east station tiles 4 to 7. Each sits at the middle
 of its half-row and adds one register stage to the reload data (one copy per station), the
-per-tile ``reload_valid`` and local index, the strobe with N and H, ``leak_rate``, ``cutoff``,
-the per-tile reset and the OR of its four tiles' ``over_limit``. Tiles do not know their
+per-tile ``reload_valid`` and local index, the strobe with N and H, ``leak_rate``, ``cutoff`` and
+the per-tile reset. Each tile's ``over_limit`` takes a collection register of its own on the way
+to the station, placed between the tile and the station, and the station registers the OR of its
+four collection registers. The run from the farthest tile's spine entry to its station, about
+173 um, is then split in two, and the report arrives one cycle later, which the sequencer
+allows, since a report only has to stand before the next therapy strobe. Tiles do not know their
 position, because the top decodes each tile's ``reload_valid``.
 
 Pipelines and latencies
 =======================
 
 The stage counts below are the same in all tiles, because the tiles share one layout and
-both stations have one stage.
+both stations have the same stages.
 
 ====================================  ===========================================  ========  ============
 Path                                  Stages                                       Latency   Requirement
@@ -393,17 +476,17 @@ reload address to shadow write        SRAM, reload register, station, entry,    
 crossing to ``drv_out`` idle          cut, drive register, drive bank              3 cycles  at most 4
 ``ilk_in`` to every ``drv_out`` idle  input register, station, entry, cluster,     6 stages  none
                                       drive register, drive bank
-crossing to sequencer report          cut, cluster OR, tile output, station OR,    5 cycles  none
-                                      sequencer input register
+crossing to sequencer report          cut, cluster OR, tile output, collection     6 cycles  none
+                                      register, station OR, sequencer input
+                                      register
 ``rx_in_*`` to ``rx_out_*``           one register per tile                        8 cycles  exactly 8
 ====================================  ===========================================  ========  ============
 
 The first ``drv_out`` edge of an element is edge F + 6 + D. For ``ilk_in``, if edge I is the
-first edge that samples it high, all ``drv_out`` pairs are idle from edge I + 5. In release 1.0
-drives resume from edge J + 5 after the first edge J that samples it low. From release 1.1 they
-resume from edge W + 5 after an ``ILK_CLEAR`` executed at edge W, the interlock's source then
-falling at W as the registered ``ilk_in`` falls at J. ``ilk_out`` rises after edge I + 1,
-and after edge X + 6 for a crossing at X.
+first edge that samples it high, all ``drv_out`` pairs are idle from edge I + 5. Drives resume
+from edge W + 5 after a clear that takes effect at edge W, because the flag then falls at W as
+the registered ``ilk_in`` falls at the first edge that samples ``ilk_in`` low. ``ilk_out`` rises
+after edge I + 1, and after edge X + 7 for a crossing at X.
 
 Clocks and modes
 ================
@@ -522,11 +605,22 @@ also from a random start with clk stopped, because of the pair gate. ``rx_out_va
 E4, and ``trig_out`` and ``ilk_out`` are 0 from E2 (``ilk_out`` is 1 while ``test_mode`` is 1).
 On the ``reg_clk`` side both reset synchronizer outputs are combined and registered once more
 before they reach the bridge, because they fall asynchronously and the bridge uses them as
-synchronous resets. A1 is the edge at which the bridge takes the reset. It is the second rising
-``reg_clk`` edge after the assertion of ``rst_n`` or ``reg_rst_n``, or the third when the
-assertion falls within the setup window of the first. The request level and ``csr_ack`` are
-cleared at A1, so ``csr_ack`` is low from A1. The ``reg_clk`` side leaves reset after the third
-or fourth ``reg_clk`` edge after the later deassertion of the two resets it watches.
+synchronous resets. The bridge's edges are listed below.
+
+======  ========================================================  ===========================
+Edge    Position                                                  Bridge
+======  ========================================================  ===========================
+A1      second rising ``reg_clk`` edge after the assertion of     level and ``csr_ack``
+        ``rst_n`` or ``reg_rst_n``, third when the assertion      cleared, held flag loaded
+        falls within the combining register's setup window
+B1      fourth rising ``reg_clk`` edge after the later            first edge out of reset,
+        deassertion of the two, fifth when that deassertion       acknowledge of a held
+        falls within the synchronizer's recovery window           request
+B1 + 2  sixth or seventh edge after the later deassertion         first new request taken
+======  ========================================================  ===========================
+
+B1 counts two edges for the synchronizer, one for the combining register and the bridge's own
+edge. The new request waits two more for the rest count, which the reset cleared.
 
 Effect of each reset
 --------------------
@@ -538,17 +632,22 @@ transfer are given in the interface specification.
 Reset                Effect
 ===================  ==========================================================================
 ``rst_n`` alone      The clk domain is reset. The sequencer stops, ``CTRL`` and all status,
-                     statistics and BIST results return to 0, a reload or BIST run is
-                     abandoned, and all drives are idle. Table SRAMs, the schedule, the shadow
-                     and active entries and the read-data register keep their contents. The
-                     ``reg_clk`` side sees the reset through its synchronizer, holds the level
-                     and ``csr_ack`` at 0 and accepts no transfer until the clk domain is out
-                     of reset.
+                     statistics, BIST results and the interlock flag return to 0, a reload or
+                     BIST run is abandoned, and all drives are idle. Table SRAMs, the schedule,
+                     the shadow and active entries, ``ILK_COUNT`` and the read-data register
+                     keep their contents. The ``reg_clk`` side sees the reset through its
+                     synchronizer, holds the level and ``csr_ack`` at 0 and accepts no transfer
+                     until the clk domain is out of reset. An access in progress is executed
+                     only if it completed by E2, and a request held through the reset is
+                     acknowledged once from B1.
 ``reg_rst_n`` alone  The ``reg_clk`` side is reset. The clk domain runs on, with the schedule,
                      firings, reloads and BIST unaffected. An access that is not yet granted is
-                     dropped, and one already granted completes without an acknowledge.
-both together        The whole design is reset as above. A request held through both is served
-                     once after both resets have ended, whichever ends last.
+                     dropped, and one already granted completes without an acknowledge. A
+                     request held through the reset is acknowledged once from B1 and not passed
+                     on again.
+both together        The whole design is reset as above. A request held through both is
+                     acknowledged once from B1 after the later deassertion and is executed at
+                     most once, before the reset.
 ===================  ==========================================================================
 
 Minimum length
@@ -556,8 +655,10 @@ Minimum length
 
 Each reset must be held long enough for the synchronizers, the pipeline and the register
 bridge's handshake that it clears. The items are derived below with the clk period of 0.667 ns,
-the ``reg_clk`` period of 5 ns and the bridge's fixed granted-access length of at most 8 clk
-cycles.
+the ``reg_clk`` period of 5 ns and the bridge's granted-access length of at most 8 clk cycles.
+The rule that no access is executed twice asks two things of the reset. The clk side must see
+the level of a held request low before it can act on it again, and it must have finished with
+that access before B1 acknowledges it.
 
 For ``rst_n``, the clk pipeline and the ``reg_clk`` side's view of the reset must both be
 complete before the release. The chain is listed below.
@@ -569,14 +670,13 @@ clk synchronizer takes the reset (E1) and the pipeline reaches the         6 clk
 farthest channel (E5)
 ``reg_clk`` side takes the reset (A1, at most the third edge) and drops    3 reg_clk  15.0 ns
 its level
-clk-side level synchronizer shows the level low, so the clk side does not  3 clk      2.0 ns
-take the pre-reset level as a new request on release
+clk-side level synchronizer shows the level low, so the clk side cannot    3 clk      2.0 ns
+take a held request again when it leaves reset
 longest chain (second and third rows)                                                 17.0 ns
 =========================================================================  =========  =======
 
-For ``reg_rst_n``, the clk domain keeps running, and an access that it has granted must be
-finished without an acknowledge before the ``reg_clk`` side can take a new request. The chain is
-listed below.
+For ``reg_rst_n``, the clk domain keeps running and sees the level fall while the ``reg_clk``
+side is still in reset. The chain is listed below.
 
 ========================================================================  =========  =======
 Item                                                                      Cycles     Time
@@ -587,18 +687,24 @@ clk-side level synchronizer shows the level low                           3 clk 
 total                                                                                17.0 ns
 ========================================================================  =========  =======
 
-A granted access then completes in at most 8 clk cycles (5.3 ns) without an acknowledge, and an
-acknowledge already high is lowered one clk cycle later. This does not add to the reset length,
-because the level-low count of three ``reg_clk`` cycles (15 ns) starts again when the
-``reg_clk`` side leaves reset, and the level cannot rise before it ends.
+The clk side then acts on the fall at edge Y, the third or fourth clk edge after A1, so at most
+4 clk cycles after it. An access granted before Y completes within 8 clk cycles without an
+acknowledge, and an acknowledge already high falls at Y. The clk side is therefore idle at most
+13 clk cycles (8.7 ns) after A1, which is at most 23.7 ns after the assertion. This does not add
+to the reset length, because B1 comes at least 15 ns after the deassertion (four edges) and so
+at least 35 ns after the assertion of a reset of the minimum length. The acknowledge of a held
+request at B1 therefore always follows the end of its access, and the level of a later request
+rises later still. Under ``rst_n`` the clk side is idle from E2, about 2 ns after the
+assertion.
 
 Rounded up to whole ``reg_clk`` cycles, each chain needs 4 cycles. The minimum length of
-``rst_n`` and of ``reg_rst_n`` is 4 ``reg_clk`` cycles, 20 ns, which is also 30 clk cycles. A
-request held through a reset is taken at the sixth or seventh rising ``reg_clk`` edge after the
-later deassertion (three or four edges for the synchronizer and its register, and three for the
-count). The return of the clk side's acknowledge through the ``reg_clk`` synchronizer is covered
-by the rule that the level rises only while the synchronized acknowledge is 0, and does not add
-to the reset length.
+``rst_n`` and of ``reg_rst_n`` is 4 ``reg_clk`` cycles, 20 ns, which is also 30 clk cycles. The
+held flag adds no item, because it is loaded at A1 and needs nothing of the clk side but the
+two conditions above. A held request is acknowledged at B1, the fourth or fifth rising
+``reg_clk`` edge after the later deassertion, and a new request is taken at B1 + 2, the sixth or
+seventh. The return of the clk side's acknowledge through the ``reg_clk`` synchronizer is
+covered by the rule that the level rises only while the synchronized acknowledge is 0, and does
+not add to the reset length.
 
 Sizing
 ======
@@ -776,7 +882,7 @@ Tile ports                  Tile budget            Tile inside  Top's share
 ==========================  =====================  ===========  =========================================
 north inputs                input 250 ps           396.7 ps     station clock-to-q and up to about 130 um
                                                                 of buffered wire
-``over_limit``              output 250 ps          396.7 ps     wire to the station and its 4-input OR
+``over_limit``              output 250 ps          396.7 ps     wire to the tile's collection register
 ``rx_in_*``                 input 360 ps           286.7 ps     90 ps for the port buffer and wire
                                                                 (tile 0), or the neighbour's ``rx_out``
 ``rx_out_*``                output 360 ps          286.7 ps     90 ps for the wire and port buffer
