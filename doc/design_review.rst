@@ -269,6 +269,175 @@ findings are listed below. The runs named are those of the patched bench.
      - slack on ``trs_top_eco``, flat timing on the ECO
      - closed by the ECO's runs
 
+Release 2.0
+===========
+
+The plan of the 128-channel derivative was reviewed before design work against the requirements
+and the plan alone (rows D1 to D3). The register-port change that D1 calls for was then reviewed
+against the requirements, the plan, the specification and the interface document, by working
+cases through it edge by edge (rows F1 to F6). Each reset alone and both together were applied at
+their minimum length in every phase of a write's transfer, with ``ILK_CLEAR``, a table write and
+a BIST start. ``ILK_CLEAR`` was raced against ``ilk_in`` edges and pulses of one to three cycles,
+the wrap of the count and quotes read before each reset, and scan shift, ``test_mode`` and the
+four-state start were worked as well. The runs named are those of the release 2.0 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Either change of the register port alone lets a clear erase an interlock. With the bridge
+       change alone, the master reads ``ILK_LATCHED`` at 1 and writes ``ILK_CLEAR``, and an
+       ``ilk_in`` pulse of 3 cycles sets the flag again about 5 ns later, while the clear still
+       crosses into clk. The clear then lands and erases the new interlock without any reset.
+       With the quoted count alone, a held request is still served again after a reset.
+       ``rst_n`` asserts after a clear's grant and returns the count to 0, a new interlock
+       brings it to 1, and the repeated clear, quoting 1, clears the new latch. A held BIST
+       start or table write is repeated in the same way.
+     - high
+     - Both changes. No write takes effect twice under any reset in any phase of its transfer,
+       and a request held through a reset is still acknowledged once. A clear quotes
+       ``ILK_COUNT`` and acts only while that count is current, and no reset acts on the count.
+     - ``+test=cutoff`` (3-cycle pulse swept over the crossing of a clear), ``+test=reset_clk``
+       (``rst_n`` after a clear's grant, then a new interlock), and ``+test=reset_reg``,
+       ``+test=reset_clk``, ``+test=reset_both`` (each reset at its minimum length in every
+       phase of a write's transfer, with ``ILK_CLEAR``, a table write and a BIST start)
+     - open
+   * - D2
+     - The northern channels of a tile missed setup on the run to the south drive bank and took
+       an extra register. Every earlier rule still held, with the fire latency equal up to the
+       counter load and the cutoff within 4 cycles, yet with every delay at 100 the first
+       ``01`` of elements 0 to 31 of each tile left one cycle (667 ps) after that of the others.
+     - medium
+     - The drive path has the same number of stages in every channel, and the fire latency is
+       measured at the ``drv_out`` pins of the first and the last element of every tile.
+     - ``+test=workload`` (every delay equal, first ``01`` of elements 0 and 127 of each tile
+       on one edge)
+     - open
+   * - D3
+     - A make target rebuilt releases 1.0 and 1.1 from the main line's history. It fails in a
+       shallow checkout, and it makes the main line build two further 80-channel designs,
+       against the rule of one design that builds from its own checkout.
+     - low
+     - No such target. Each release is rebuilt by checking out its own commit and running its
+       own ``make signoff``, and the repository names both commits.
+     - none on the main line, which has no target that builds release 1.0 or 1.1. Each is
+       rebuilt from its own commit.
+     - closed
+   * - F1
+     - A ``TABLE`` read of SRAM p waits behind a reload of p when ``reg_rst_n`` alone asserts
+       for 20 ns. The access is dropped at Y and held, and ``csr_ack`` rises at B1 with
+       ``csr_rdata`` still holding the value of the access before it, for example a ``STATUS``
+       word. Nothing at the pins marks a held acknowledge, so a master that does not watch the
+       reset pins takes that value as the entry. The rule of R7, that an acknowledge carries
+       the value of its own access, no longer holds.
+     - medium
+     - Only a write is held. A read that ``csr_req`` holds through a reset is taken again at
+       B1 + 2 as a new request and acknowledged with its own data, which is safe because no
+       read has a side effect. The held flag loads only for a request whose captured
+       ``csr_write`` is 1 (interface specification, sections Register port and Resets).
+     - ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both`` (a ``TABLE`` and a
+       ``STATUS`` read met by each reset in every phase, data checked against the model)
+     - open
+   * - F2
+     - An ``ilk_in`` pulse of 3 cycles latches the flag and raises ``ILK_COUNT`` from C to
+       C + 1 while the master is not polling. ``rst_n`` alone then asserts for 20 ns and clears
+       the flag at E2. After the reset the master writes ``CTRL.ARM`` and raises ``trig_in``,
+       and every element fires, although no ``STATUS`` read showed the interlock and no clear
+       was written. The specification relies on the master comparing the count with its last
+       read, but the interface document gives the master no such step. A pulse that only edges
+       E2 to R + 1 sample leaves neither the flag nor a count.
+     - medium
+     - The interface specification (section Interlock) states that after ``rst_n`` the master
+       reads ``STATUS`` and compares ``ILK_COUNT`` with the count of its last read before it
+       sets ``ARM``, and that a pulse sampled only at edges E2 to R + 1 is not recorded. The
+       integration notes give the same step.
+     - ``+test=reset_clk`` (interlock latched, then ``rst_n``, with ``STATUS`` after the reset
+       showing the flag at 0 and the count one higher)
+     - open
+   * - F3
+     - The integration notes still give the clear of release 1.1. A master written from them
+       reads ``ILK_LATCHED`` at 1 and ``ILK_IN`` at 0 and writes ``CMD`` = 0x2, which quotes a
+       count of 0. With ``ILK_COUNT`` at any other value, and it powers up at any value, the
+       clear has no effect and the drives stay off, while the notes' next step reads the set
+       flag as a new interlock. The notes also tell the master to lower ``csr_req`` when either
+       reset asserts, which gives up the held acknowledge, and say that a request held through
+       both resets is served once after both end.
+     - medium
+     - The integration notes follow the interface document. A clear quotes the ``ILK_COUNT``
+       of the same ``STATUS`` read and is repeated with the new count while the flag stays set.
+       The master keeps ``csr_req`` high through a reset and reads back after a held
+       acknowledge, and the reset table gives the held acknowledge.
+     - ``+test=cutoff`` (a clear quoting 0 while the count is not 0 leaves the flag set)
+     - open
+   * - F4
+     - ``rst_n`` asserts 3 ns before a ``reg_clk`` edge at which ``csr_req`` is first high.
+       The clk domain is in reset from E2, at most 2 ns after the assertion, yet the port takes
+       the request at that edge, because the bridge takes the reset only at A1, the next edge.
+       The request is held and acknowledged at B1 without being executed. The interface
+       document states both this outcome and that the port accepts no transfer while the logic
+       behind it is in reset, and the integration notes say that the port takes no request
+       while either reset is in effect.
+     - low
+     - The documents now say that the port acts on a reset from A1 and can take a request
+       between the assertion and A1, which reaches no logic in reset: a write is held and
+       acknowledged at B1 without being executed, and a read is taken again. The proposed gate
+       on the synchronizer output was not taken, because that output falls asynchronously and
+       would reach the level register's data input without the combining register that keeps
+       every bridge reset synchronous, and the window would still not close for an assertion
+       inside the setup window.
+     - ``+test=reset_clk``, ``+test=reset_both`` (``csr_req`` first high at each ``reg_clk``
+       edge from the assertion to A1)
+     - open
+   * - F5
+     - A ``CMD`` write with ``BIST_START`` executes at W, and ``rst_n`` asserts four clk cycles
+       later, before the acknowledge reaches the port. The run writes the first words of every
+       SRAM and is abandoned at E2, which clears ``BIST_BUSY``, ``BIST_DONE`` and
+       ``BIST_REFUSED``. The held acknowledge follows at B1, and the read-back that the
+       interface document names shows the same zeros as a start that never ran, so a master
+       can take the tables as intact.
+     - low
+     - The interface specification (section Resets) states that after a BIST start met by
+       ``rst_n`` the master takes every table as overwritten and loads it again, whatever the
+       read-back shows.
+     - ``+test=reset_clk`` (BIST start met by ``rst_n`` at each edge from W to the
+       acknowledge, ``BIST_BUSY`` and ``BIST_DONE`` at 0 after the held acknowledge)
+     - open
+   * - F6
+     - A scan shift loads ``ILK_COUNT`` and the schedule with shifted data, and the SRAM
+       wrapper's chip-enable and write-enable registers are scan flops, so the macros are
+       written while the chains shift. ``rst_n`` after the shift keeps all three, and the
+       documents ask for nothing more. A master that read a count of 0x0005 before a shift that
+       left 0x0004 meets 0x0005 again after one interlock, and a clear prepared from the old
+       read then erases it. A master that arms after the test without reloading fires from
+       shifted tables and schedule.
+     - low
+     - The interface specification (section Interlock) states that a shift leaves the count,
+       the schedule and the tables at any value, so after ``rst_n`` the master loads the
+       tables and the schedule again and reads ``STATUS`` before a clear or ``ARM``.
+     - none in the bench, because the chains are stitched in the layout and the RTL cannot
+       shift; the outcome is a rule for the master, stated in the interface specification
+     - open
+
+The other cases worked showed no fault. In every phase of a transfer under each reset at 20 ns,
+no write executes twice and a held request is acknowledged once, the clk side is idle at most
+23.7 ns after the assertion while B1 comes 35 ns or more after it, and a request raised in the
+first ``reg_clk`` cycle after the reset is taken at B1 + 2 and executed. A master that holds
+``csr_req`` through a whole reset after its acknowledge sees a second acknowledge of the same
+access at B1, as the interface document states. ``ILK_CLEAR`` and a BIST start never wait for an
+SRAM, so they have no phase of waiting for a grant. A clear has no effect whenever an interlock
+has its edge I from K - 1 of its ``STATUS`` read to W - 1, a set at W leaves no gap in the cut, a
+held ``ilk_in`` is counted once, the wrap needs at least 131,072 cycles between the read and W,
+and no quote read before a reset of either domain matches a later interlock. ``test_mode`` holds
+every drive and ``trig_out`` low, and in a four-state simulation the unknown count reaches no
+control output unless a clear is issued, which the four-state reset run does not do.
+
 Notes
 =====
 

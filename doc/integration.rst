@@ -242,12 +242,18 @@ Reset                Effect
                      from the fifth ``clk`` edge. Tables, schedule and element entries are kept.
 ``reg_rst_n`` alone  The ``reg_clk`` side is reset and the ``clk`` domain runs on. An access
                      not yet granted is dropped, and a granted one completes unacknowledged.
-both together        The whole block is reset. A request held through both is served once after both end.
+both together        The whole block is reset as by ``rst_n``.
 ===================  =======================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The register port takes no
-request while either reset is in effect, and after the later release it takes a request at the
-sixth or seventh rising ``reg_clk`` edge. ``rx_out_valid`` is 0
+No write of the register port takes effect twice. A master keeps ``csr_req`` high through a
+reset until it sees ``csr_ack``. A write that the port took before the reset reached it is then
+acknowledged once after the reset without being passed on again, so it has been executed once
+or not at all, and the master reads back what it needs to know (the word written, ``CTRL``, the
+BIST status, or ``ILK_LATCHED`` and ``ILK_COUNT``). A read met by a reset is executed again after
+it, and its acknowledge carries its own data. The port takes no request from the second
+``reg_clk`` edge after either reset asserts, and after the later release it takes a new request
+at the sixth or seventh rising ``reg_clk`` edge, so a request raised in the first cycle after a
+reset is taken then. ``rx_out_valid`` is 0
 from the fourth ``clk`` edge of a ``rst_n`` reset, and the receive bus carries only the words
 that tile 0 samples from the fourth ``clk`` edge after the release of its reset synchronizer. After
 ``rst_n``, ``trig_in`` starts nothing until ``CTRL.ARM`` is set again. No ``drv_out`` pair ever shows
@@ -292,20 +298,27 @@ and ``ilk_out`` is held high. The reset synchronizers are then bypassed, so ``rs
 Interlock
 =========
 
-From release 1.1 an interlock is latched. After ``ilk_in`` has been high, every drive stays
-off and ``ilk_out`` high until the master clears the latch, as follows:
+An interlock is latched and counted. After ``ilk_in`` has been high, every drive stays off and
+``ilk_out`` high until the master clears the latch, and ``ILK_COUNT`` (``STATUS[31:16]``) counts
+every rising edge of the registered ``ilk_in``. No reset acts on the count, which powers up at any
+value. The master clears the latch as follows:
 
-#. Read ``STATUS`` (0x3002). ``ILK_LATCHED`` (bit 8) is 1, and ``ILK_IN`` (bit 7) shows
-   whether ``ilk_in`` is still high.
-#. Once ``ILK_IN`` reads 0, write 1 to ``CMD.ILK_CLEAR`` (0x3001, bit 1). A clear while
-   ``ilk_in`` is high is acknowledged and does nothing.
-#. Read ``STATUS`` again. ``ILK_LATCHED`` is 0 unless ``ilk_in`` rose meanwhile. Drives resume
-   five ``clk`` edges after the write, at the firing's current position.
+#. Read ``STATUS`` (0x3002). ``ILK_LATCHED`` (bit 8) is 1, ``ILK_IN`` (bit 7) shows whether
+   ``ilk_in`` is still high, and ``ILK_COUNT`` gives the count.
+#. Once ``ILK_IN`` reads 0, write ``CMD`` (0x3001) with ``ILK_CLEAR`` (bit 1) at 1 and
+   ``ILK_QUOTE`` (bits [31:16]) at the ``ILK_COUNT`` of that read. The clear acts only while
+   the quote equals the count and ``ilk_in`` is low, so an interlock that arrives after the
+   read is never cleared by it. A write of 0x2 alone quotes a count of 0.
+#. Read ``STATUS`` again. If ``ILK_LATCHED`` is still 1, a new interlock came in; repeat from
+   step 2 with the new count. Drives resume five ``clk`` edges after the clear, at the firing's
+   current position.
 
-A master must lower ``csr_req`` as soon as either reset asserts. Otherwise a ``CMD`` write met
-by the reset after its grant is executed again after the reset, and a repeated ``ILK_CLEAR``
-clears an interlock that came in between (interface specification, section Interlock).
-``rst_n`` clears the latch, and must be applied after every scan shift.
+``rst_n`` clears the latch but not the count. After a ``rst_n`` the master reads ``STATUS``
+before it sets ``CTRL.ARM`` and compares ``ILK_COUNT`` with its last read, because a moved count
+shows an interlock that the reset cleared. ``rst_n`` must be applied after every scan shift, and
+the tables, the schedule and the count are then taken as unknown: the master loads the tables
+and the schedule again and reads ``STATUS`` before any clear (interface specification, section
+Interlock).
 
 Memory BIST
 ===========
@@ -317,9 +330,9 @@ data bit and stuck value. It is run through the register port as follows:
    (bit 0) and ``RELOAD_BUSY`` (bit 1) low.
 #. Write 1 to ``CMD.BIST_START`` (0x3001, bit 0).
 #. Read ``STATUS``. ``BIST_BUSY`` (bit 2) is set, or ``BIST_REFUSED`` (bit 4) if the sequencer,
-   a reload or a run was still busy, in which case nothing else changed. Both are set when a
-   start met by ``reg_rst_n`` after its grant was repeated after the reset: the first start
-   runs and the repeat is refused.
+   a reload or a run was still busy, in which case nothing else changed. A start is never
+   executed twice. After a start met by ``rst_n`` the run may have written test data before the
+   reset abandoned it and cleared the status, so every table is then loaded again.
 #. Poll ``STATUS`` until ``BIST_BUSY`` falls and ``BIST_DONE`` (bit 3) is set. A run takes
    2,560 SRAM cycles, about 1.7 us.
 #. ``BIST_FAIL`` (bit 5) is set when any macro failed. Read the result words of each macro m at

@@ -10,7 +10,7 @@ Top ports
 
 The ports of ``trs_top`` are listed below. A budget is the share of the period outside the top,
 set as input or output delay and counted from the mean clock arrival at the top's registers.
-``CHANNELS`` is the sizing parameter of the specification, set to 80.
+``CHANNELS`` is the sizing parameter of the specification, set to 128.
 
 ================  =============  ===  =====  =======  ========================
 Name              Width          Dir  Side   Clock    Budget
@@ -252,6 +252,18 @@ high and J the first later edge that samples it low. The outcome at the ports is
        applied after a shift, as for every other register, since a shifted 1 in the flag holds
        every drive off until a clear. The count keeps its shifted value.
 
+``rst_n`` clears the flag but not the count, and ``ilk_in`` is not sampled from E2 until the
+reset ends (edges E2 to R + 1), so a pulse within that window is neither latched nor counted.
+After a ``rst_n`` the master therefore reads ``STATUS`` before it sets ``CTRL.ARM`` and compares
+``ILK_COUNT`` with the count of its last read. A count that has moved shows an interlock that the
+reset cleared, which the master handles as a latched one before it arms the schedule.
+
+After a scan shift every register of the top holds shifted data, and the SRAM wrappers' enable
+registers are scan flops too, so the macros may be written during the shift. The master then
+applies ``rst_n``, loads the tables and the schedule again and reads ``STATUS`` before any clear
+or ``CTRL.ARM``, since a count read before the shift may match the shifted count after a later
+interlock.
+
 The master reads ``STATUS``, and once it shows ``ILK_LATCHED`` at 1 and ``ILK_IN`` at 0 it
 writes ``CMD`` with ``ILK_CLEAR`` at 1 and ``ILK_QUOTE`` at the ``ILK_COUNT`` of that read. The
 read shows the cycle that ends at its grant edge K (see the register port section). The clear
@@ -295,11 +307,13 @@ takes is executed at most once, also when a reset meets it. Its rules at the pin
 #. If ``csr_req`` falls before ``csr_ack``, the access may or may not be executed, and no
    acknowledge is given for it. A later request is taken by the same rules and is acknowledged
    only for itself.
-#. A request that the port has taken, and that ``csr_req`` still holds at the edge A1 at which a
+#. A write that the port has taken, and that ``csr_req`` still holds at the edge A1 at which a
    reset reaches the port, is held. The port passes it to the clk domain no further and
    acknowledges it from edge B1 while ``csr_req`` stays high, with ``csr_rdata`` unchanged.
-   ``csr_ack`` then falls at P0 as after any access. The access has been executed once or not
-   at all, and the acknowledge does not tell which.
+   ``csr_ack`` then falls at P0 as after any access. The write has been executed once or not
+   at all, and the acknowledge does not tell which. A read is never held. A read that
+   ``csr_req`` still holds at A1 is taken again after the reset as a new request, so every
+   read's acknowledge carries the data of its own access.
 
 A single access is shown below, edge by edge.
 
@@ -443,36 +457,43 @@ Output or field    ``rst_n``                                          ``reg_rst_
 ``csr_rdata``      holds its value                                    holds its value
 =================  =================================================  =====================
 
-From B1, ``csr_ack`` is high only for a held request (rule 7 of the register port). Between the
+From B1, ``csr_ack`` is high only for a held write (rule 7 of the register port). Between the
 assertion and A1 an acknowledge already on its way can still rise, and it then carries the read
 data of its own access. After the later deassertion the port takes a new request at B1 + 2 at the
 earliest, the sixth or seventh rising ``reg_clk`` edge. A request raised in the first
 ``reg_clk`` cycle after the reset is therefore taken at B1 + 2 and executed once as a normal
-access. The clk domain runs again from R + 2, long before B1, so the port accepts no transfer
-while the logic behind it is in reset. A request that the port takes between the assertion of
-``rst_n`` and A1 is held and not executed, as the table below gives.
+access. The clk domain runs again from R + 2, long before B1. The port itself acts on a reset
+from A1, because the reset reaches it through its synchronizer, so it can still take a request
+between the assertion of ``rst_n`` and A1. Such a request reaches no logic in reset. The clk
+domain, which is in reset from E2, never sees it, a write is held and acknowledged from B1
+without being executed, and a read is taken again after the reset, as the table below gives.
+From A1 until B1 + 2 the port takes no request.
 
-No write of the register port takes effect twice. A request that a reset meets in any phase of
+No write of the register port takes effect twice. A write that a reset meets in any phase of
 its transfer is executed once or not at all, and a request that ``csr_req`` holds through the
-reset is acknowledged once. The acknowledge of a held request does not tell whether the access
-was executed, so the master reads back what it needs to know: the ``TABLE`` or ``SCHED`` word,
+reset is acknowledged once. The acknowledge of a held write does not tell whether it was
+executed, so the master reads back what it needs to know: the ``TABLE`` or ``SCHED`` word,
 ``CTRL``, ``STATUS.BIST_BUSY`` and ``BIST_DONE`` after a BIST start, or ``ILK_LATCHED`` and
-``ILK_COUNT`` after a clear. A read met by a reset must be repeated unless it was acknowledged
-before A1, because ``csr_rdata`` keeps its value across the reset and the acknowledge of a held
-request does not load it. ``BIST_START`` and table writes need no rule beyond this one. A clear
+``ILK_COUNT`` after a clear. A read needs no such step, because a read met by a reset is
+executed again after it and acknowledged with its own data. A BIST start that ``rst_n`` meets
+after W may have begun its run, which writes test data into every SRAM before the reset
+abandons it and clears the BIST status, so the status then reads as if no run had started.
+After a BIST start met by ``rst_n`` the master treats every table as overwritten and loads
+them again. Table writes need no rule beyond the read-back. A clear
 needs none either. One that a reset delays until after a new interlock has no effect, because
 its quote is then stale, and a master that finds the flag still set reads ``STATUS`` and clears
 again with the current count.
 
-The held request at the port is shown below, edge by edge. Only a request that the port took
-before A1 and whose ``csr_req`` is high at A1 is held. A request first sampled high at A1 or
-later, or one that was still waiting on rule 2 at A1, is taken after the reset as a new one.
+The held request at the port is shown below, edge by edge. Only a write that the port took
+before A1 and whose ``csr_req`` is high at A1 is held. A read, a request first sampled high at
+A1 or later, or one that was still waiting on rule 2 at A1, is taken after the reset as a new
+one.
 
 =========================  ================================================================
 Edge                       Port
 =========================  ================================================================
 A1                         request level and ``csr_ack`` cleared, request held if
-                           ``csr_req`` and the request level are both high
+                           ``csr_req`` and the request level are both high and it is a write
 A1 + 1 to B1 - 1           hold released at any edge that samples ``csr_req`` low
 B1                         ``csr_ack`` high while the request is held and ``csr_req`` is high
 P0                         ``csr_ack`` low and hold released
@@ -485,7 +506,9 @@ third ``clk`` edge after A1 (the fourth when the level's change falls within the
 the first). Edges Q0, S, K and W are those of the register port section. The outcome of a
 transfer met by a reset in each phase is listed below. The phase is the state of the transfer
 at the edge at which the clk domain acts on the reset (E2 or Y), and at A1 for the first and the
-last row. The master is taken to hold ``csr_req`` until it sees ``csr_ack``. With both resets the column of ``rst_n`` alone holds whichever
+last row. The master is taken to hold ``csr_req`` until it sees ``csr_ack``. "Held" in the table
+applies to a write. A read in any phase from the second row on is not held, but taken again at
+B1 + 2 or later and executed and acknowledged as a new access. With both resets the column of ``rst_n`` alone holds whichever
 asserts first, because an access that ``reg_rst_n`` lets run on is still cut at E2.
 
 .. list-table::

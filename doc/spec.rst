@@ -8,13 +8,13 @@ Transmit-receive sequencer specification
 Design
 ======
 
-The transmit-receive sequencer fires the 640 elements (8 x ``CHANNELS``) of a spiral-array therapy-imaging probe
-and carries the receive beamformer's 256-bit sample bus across the element row. It is built in
-the ASAP7 kit for a 1.5 GHz clock, in two levels. The tile, ``trs_tile``, holds ``CHANNELS``
-element channels. It is hardened once and placed eight times in a west-east row. The top,
-``trs_top``, holds the eight tiles, eight pattern SRAMs, the sequencer with its schedule, the
-reload engine, the register port, the memory BIST and the spine that feeds the tiles from the
-north.
+The transmit-receive sequencer fires the 1,024 elements (8 x ``CHANNELS``) of a spiral-array
+therapy-imaging probe and carries the receive beamformer's 256-bit sample bus across the element
+row. It is built in the ASAP7 kit for a 1.5 GHz clock, in two levels. The tile, ``trs_tile``,
+holds ``CHANNELS`` element channels, 128 in this design. It is hardened once and placed eight
+times in a west-east row. The top, ``trs_top``, holds the eight tiles, eight pattern SRAMs, the
+sequencer with its schedule, the reload engine, the register port, the memory BIST and the spine
+that feeds the tiles from the north.
 
 The two levels are listed below.
 
@@ -321,7 +321,7 @@ Register           Clock    Reset     Function
 request level      reg_clk  0         access passed to the clk side
 rest count         reg_clk  0         2 bits, cycles with neither the level nor the held flag
                                       high, saturating at 2
-held flag          reg_clk  by rule   request taken before a reset and still held by ``csr_req``
+held flag          reg_clk  by rule   write taken before a reset and still held by ``csr_req``
 ``csr_ack``        reg_clk  0         acknowledge at the pin
 hold registers     reg_clk  none      ``csr_write``, ``csr_addr`` and ``csr_wdata`` captured at Q0
 ``csr_rdata``      reg_clk  none      read data at the pin
@@ -334,9 +334,11 @@ read-data          clk      none      loaded at W
 The ``reg_clk`` side follows these rules:
 
 * While the bridge is in reset (edges A1 to B1 - 1), the level, the rest count and ``csr_ack``
-  are 0, and the held flag loads ``csr_req`` AND (held flag OR level). At A1 it therefore takes a
-  request that the port has passed on and that ``csr_req`` still holds, and at later reset edges
-  it can only clear.
+  are 0, and the held flag loads ``csr_req`` AND (held flag OR (level AND captured write)). At
+  A1 it therefore takes a write that the port has passed on and that ``csr_req`` still holds,
+  and at later reset edges it can only clear. A read is never held, because it has no effect
+  that a second execution could repeat. A read that a reset meets is taken again after the reset
+  as a new request, so its acknowledge always carries its own data.
 * Out of reset, the held flag loads held flag AND ``csr_req``. While it is set, ``csr_ack`` loads
   ``csr_req``, the level stays 0 and the rest count stays 0. A held request is acknowledged from
   B1 without being passed to the clk side again, and the flag clears at P0.
@@ -360,11 +362,12 @@ The clk side follows these rules:
   acknowledge level if the level is still seen high, and returns to IDLE otherwise.
 * In ACK the acknowledge level falls, and the state returns to IDLE, when the level is seen low.
 
-A request is passed to the clk side only by a rising level, and a held request never raises it,
-so a reset cannot make the bridge pass one access twice. The clk side cannot repeat an access by
+A write is passed to the clk side only by a rising level, and a held write never raises it, so a
+reset cannot make the bridge pass one write twice. The clk side cannot repeat an access by
 itself either. After ``rst_n`` it leaves reset only once its synchronizer shows the level low
 (section Resets), and under ``reg_rst_n`` alone it sees the level fall and drops or finishes the
-access. An access met by a reset is therefore executed once or not at all.
+access. A write met by a reset is therefore executed once or not at all, and a read at most
+twice.
 
 The 3-cycle rule keeps the level low for 15 ns, which covers the clk side seeing the fall
 (3 clk cycles, 2 ns), finishing a granted access (G = 8 cycles, 5.3 ns) and lowering its
@@ -374,8 +377,8 @@ starts again when a held flag clears, so the next request after a held one is al
 P0 + 3 at the earliest.
 
 The held flag has no reset value of its own, because every reset edge loads it. At power-up the
-level and the flag hold any value, so a request that ``csr_req`` raises before the first reset
-has ended may be held and acknowledged without being executed.
+level, the flag and the captured write flag hold any value, so a request that ``csr_req`` raises
+before the first reset has ended may be held and acknowledged without being executed.
 
 Memory BIST
 -----------
@@ -639,15 +642,15 @@ Reset                Effect
                      synchronizer, holds the level and ``csr_ack`` at 0 and accepts no transfer
                      until the clk domain is out of reset. An access in progress is executed
                      only if it completed by E2, and a request held through the reset is
-                     acknowledged once from B1.
+                     acknowledged once from B1 (a read is taken again after the reset).
 ``reg_rst_n`` alone  The ``reg_clk`` side is reset. The clk domain runs on, with the schedule,
                      firings, reloads and BIST unaffected. An access that is not yet granted is
                      dropped, and one already granted completes without an acknowledge. A
-                     request held through the reset is acknowledged once from B1 and not passed
-                     on again.
-both together        The whole design is reset as above. A request held through both is
+                     write held through the reset is acknowledged once from B1 and not passed
+                     on again, and a read is taken again after the reset.
+both together        The whole design is reset as above. A write held through both is
                      acknowledged once from B1 after the later deassertion and is executed at
-                     most once, before the reset.
+                     most once, before the reset. A read is taken again after the reset.
 ===================  ==========================================================================
 
 Minimum length
@@ -710,48 +713,48 @@ Sizing
 ======
 
 The sizing parameter ``CHANNELS`` is a multiple of 8 from 80 to 128, and the array is always
-8 x CHANNELS elements. It started at 128 and was set once, after the first synthesis of the
-tile, to the value that brings the tile nearest 36,000 cells. The record is listed below
-(synthesis at SS with RVT and LVT cells, before scan).
+8 x CHANNELS elements. Releases 1.0 and 1.1 set it to 80, the value nearest the requirement's
+estimate of 36,000 cells a tile. This design sets it to 128, the full 1,024-element array, in
+which the reload uses every word of a pattern SRAM. The record is listed below (synthesis at SS
+with RVT and LVT cells, before scan).
 
-===============  ========  ======  ======  ==================================================
-Step             CHANNELS  Cells   Flops   Note
-===============  ========  ======  ======  ==================================================
-plan estimate    128       36,000          requirement's estimate
-first synthesis  128       62,881  15,535  113 flops a channel, about 14,000 inverters
-                                           because the kit's flops have an inverted output
-first synthesis  80        38,726  9,871   nearest to 36,000 in the range
-chosen value     80        38,726  9,871   array of 640 elements
-===============  ========  ======  ======  ==================================================
+===============  ========  ======  ======  ==========  ===========================================
+Step             CHANNELS  Cells   Flops   Area (um2)  Note
+===============  ========  ======  ======  ==========  ===========================================
+plan estimate    128       36,000                      requirement's estimate
+first synthesis  80        38,913  9,871   5,786       releases 1.0 and 1.1
+this design      128       62,616  15,535  9,186       113 flops a channel, about 13,500 inverters
+                                                       because the kit's flops have an inverted
+                                                       output
+===============  ========  ======  ======  ==========  ===========================================
 
-The tile at 80 channels stays about 8% above the estimate. It keeps its function and is neither
+The tile at 128 channels is about 74% above the estimate. It keeps its function and is neither
 padded nor cut. The planned sizes that sign-off holds each level to are ceilings at twice the
 requirement's estimates, listed below, because synthesis settings alone move a count by half.
 
 =======  =========  ===============  ==========================
 Level    Estimate   Planned ceiling  Synthesized (RVT and LVT)
 =======  =========  ===============  ==========================
-tile     36,000     72,000           38,726
-top      25,000     50,000           about 19,000
+tile     36,000     72,000           62,616
+top      25,000     50,000           about 18,500
 =======  =========  ===============  ==========================
 
 The chosen value is the default of ``CHANNELS`` in ``trs_tile`` and ``trs_top``.
-The tile's flops at CHANNELS = 80 are listed below. They set the scan chain lengths and most of
-the tile's area.
+The tile's flops are listed below. They set the scan chain lengths and most of the tile's area.
 
-==============  ========  =====
-Group           Per unit  Flops
-==============  ========  =====
-channels (80)   113       9,040
-clusters (10)   23        230
-spine entry     165       165
-leak prescaler  14        14
-drive bank      160       160
-receive stage   257       257
-total                     9,866
-==============  ========  =====
+===============  ========  ======
+Group            Per unit  Flops
+===============  ========  ======
+channels (128)   113       14,464
+clusters (16)    24        384
+spine entry      160       160
+leak prescaler   14        14
+drive bank       256       256
+receive stage    257       257
+total                      15,535
+===============  ========  ======
 
-The top holds about 4,000 flops, mostly the schedule (32 x 54 bits), the BIST results
+The top holds about 7,000 flops, mostly the schedule (32 x 54 bits), the BIST results
 (8 x 138 bits), the stations and the table port.
 
 Floorplan
@@ -760,42 +763,43 @@ Floorplan
 Tile
 ----
 
-The tile's area is derived from the synthesized cell area below. Each flop becomes a scan flop
-(``SDFHx1``, 0.3645 um2, against 0.2916 um2 for ``DFFHQNx1``). The die's sides are whole
-numbers of sites, rows and M3 to M7 tracks.
+The tile's area is derived from the cell area of its first placement at 128 channels, with the
+growth from placement to routing that the 80-channel tile showed (6,799 to 6,965 um2, 2.4%).
+The die's sides are whole numbers of sites, rows and M3 to M7 tracks (multiples of 1.728 um
+across and 2.16 um up).
 
-=============================================  ==============================
-Item                                           Area
-=============================================  ==============================
-synthesized cells                              5,774 um2
-scan swap, 9,871 flops at 0.073 um2            720 um2
-port buffers, scan enable tree, taps, repair   about 200 um2
-clock tree, hold buffers, repair after route   about 280 um2
-cell area after routing (first layout)         6,970 um2
-core at 63% utilization                        11,060 um2
-chosen core, drive bank width kept             66.528 x 166.32 um (11,065 um2)
-chosen die, with a pin margin on each side     67.392 x 168.48 um (11,354 um2, 1:2.5)
-=============================================  ==============================
-
-A first layout at 67.392 x 172.8 um routed at 61.4%. The core keeps the width that gives each
-of the 160 drive pins its own bank register below it and loses 4.3 um of height, which brings
-the routed tile to 63% and the die under the outline goal of 11,400 um2.
+================================================  ==================================
+Item                                              Area
+================================================  ==================================
+synthesized cells                                 9,186 um2
+placed cells (scan, port buffers, taps, repair)   10,758 um2
+expected after clock tree and routing (x 1.024)   11,020 um2
+core at 63% utilization                           17,490 um2
+chosen core, 8 sites and 4 rows in from the die   82.08 x 213.84 um (17,552 um2)
+chosen die                                        82.944 x 216 um (17,916 um2, 1:2.60)
+routed cells (first full pass)                    11,019 um2, 62.8% of the core
+================================================  ==================================
 
 The utilization of 63% after routing counts taps and excludes fill. It is low because the tile is
 wire-bound by the receive bus. Clusters stack from north to south in channel order, the drive
 bank lines the south edge, and the spine entry registers and the clock pin sit at the north
-centre. The receive pins sit on M4 and M6 between the power straps, with bit i of ``rx_in`` and
-``rx_out`` at one height, and the 257 receive registers lie on those straight lines. The pins are
-placed as below. Signals use M1 to M6.
+centre. The north-south runs grow to about 190 um: the spine fan-out from the entry to the
+southernmost cluster and the run from the northernmost drive registers to the bank. At the first
+placement, at SS with scan flops, clock gates, OCV and uncertainty, the worst path was -13.7 ps
+(2% of the period) on a channel's own accumulator logic, and the long runs had more than 80 ps
+in hand, so no stage was added in the tile and every latency of the pipeline table stands. The
+receive pins sit on M4 and M6 between the power straps, with bit i of ``rx_in`` and ``rx_out``
+at one height, and the 257 receive registers lie on those straight lines. The pins are placed as
+below. Signals use M1 to M6.
 
-=====  =========================================  =====  ======
-Edge   Pins                                       Count  Layers
-=====  =========================================  =====  ======
-west   ``rx_in_data``, ``rx_in_valid``            257    M4, M6
-east   ``rx_out_data``, ``rx_out_valid``          257    M4, M6
-south  ``drv_out``                                160    M3
-north  spine inputs, ``over_limit``, scan, clock  179    M3
-=====  =========================================  =====  ======
+=====  =========================================  =====  ======  ========
+Edge   Pins                                       Count  Layers  Spacing
+=====  =========================================  =====  ======  ========
+west   ``rx_in_data``, ``rx_in_valid``            257    M4, M6  0.768 um
+east   ``rx_out_data``, ``rx_out_valid``          257    M4, M6  0.768 um
+south  ``drv_out``                                256    M3      0.321 um
+north  spine inputs, ``over_limit``, scan, clock  179    M3      0.216 um
+=====  =========================================  =====  ======  ========
 
 Top
 ---
@@ -807,24 +811,25 @@ is listed below.
 ========================================  =====================================
 Item                                      Size
 ========================================  =====================================
-width                                     5 + 8 x 67.392 + 7 x 9.97 + 5 = 619 um
+width                                     5 + 8 x 82.944 + 7 x 9.97 + 5 = 743.4 um
 south port-buffer strip                   5 um
-tile row                                  168.48 um
+tile row                                  216 um
 logic and spine band                      33.5 um
 SRAM row (upright macros, 16.72 x 84 um)  84 um
 north port strip                          5 um
-height                                    5 + 168.48 + 33.5 + 84 + 5 = 296 um
+height                                    5 + 216 + 33.5 + 84 + 5 = 343.5 um
 ========================================  =====================================
 
 The eight tiles sit in one row 5 um above the south edge, 9.97 um apart, just under the
 largest channel allowed. A standard-cell strip of 5 um runs between the tile row and the south, west and east
-edges. It holds the buffer that sign-off requires at each of the 1,794 ``drv_out``, ``rx_in`` and
-``rx_out`` ports, each below or beside the tile pin that it serves. Tile channels carry no
+edges. It holds the buffer that sign-off requires at each of the 2,562 ``drv_out``, ``rx_in`` and
+``rx_out`` ports, each below or beside the tile pin that it serves. The 2,048 ``drv_out`` ports
+lie along the south edge at the spacing of the tile pins above them, about 0.32 um. Tile channels carry no
 standard cells, and nothing of the top but power crosses a tile. The spine runs west-east along
 the north edge of the tiles with a station at the middle of each half-row, and the table port,
 reload engine, sequencer and register file sit in the band above it. Signals use M1 to M7.
 
-The band kept 29 um when the tile row shrank, and global routing then overflowed just above the
+In an earlier layout the band kept 29 um when the tile row shrank, and global routing overflowed just above the
 tile row, where the tiles' north pins meet the spine, so it is 33.5 um high. The top's rows stop
 2.5 um short of every macro for the same reason.
 
@@ -992,7 +997,7 @@ clock gates take ``scan_en`` on their test enable. The chains are listed below.
 =====  ======  =======  ===============================  =============
 Level  Chains  Clock    Flops per chain                  Limit
 =====  ======  =======  ===============================  =============
-tile   8       clk      1,233 or 1,234 (9,871 in all)    at most 2,100
+tile   8       clk      1,941 or 1,942 (15,535 in all)   at most 2,100
 top    7       clk      up to 982 (983 in release 1.1)   none
 top    1       reg_clk  86 (routed top)                  none
 top    64      clk      tile chains passed to the ports  as the tile
