@@ -8,9 +8,9 @@ module trs_csr (
   input  logic        access_request,
   input  logic        access_write,
   input  logic [15:0] access_address,
-  // CTRL bits 7:6 are reserved and never stored.
+  // Bits 15:12 and 7:6 belong to no field of CTRL or CMD.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0] control_wdata,
+  input  logic [31:0] control_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        access_grant,
   output logic        access_done,
@@ -29,6 +29,7 @@ module trs_csr (
   input  logic        over_limit,
   input  logic        ilk_in,
   input  logic        ilk_latched,
+  input  logic [15:0] ilk_count,
   output logic        ilk_clear,
   input  logic [31:0] fire_count,
   input  logic [9:0]  burst_cycles,
@@ -68,6 +69,8 @@ module trs_csr (
   logic [31:0] control_rdata_q;
 
   logic        register_write;
+  logic        command_write;
+  logic        quote_current;
   logic [31:0] ctrl_value;
   logic [31:0] status_value;
 
@@ -124,16 +127,20 @@ module trs_csr (
     end
   end
 
-  assign sched_write = register_write && is_sched;
-  assign bist_start  = register_write && is_control && (control_word == CMD) && control_wdata[0];
-  assign ilk_clear   = register_write && is_control && (control_word == CMD) && control_wdata[1];
+  assign sched_write   = register_write && is_sched;
+  assign command_write = register_write && is_control && (control_word == CMD);
+  assign bist_start    = command_write && control_wdata[0];
+
+  // A clear acts only while its quote of ILK_COUNT is still current
+  assign quote_current = (control_wdata[31:16] == ilk_count);
+  assign ilk_clear     = command_write && control_wdata[1] && quote_current;
 
   // ---------------------------------------------------------------------------
   // Reads
   // ---------------------------------------------------------------------------
 
   assign ctrl_value   = {20'd0, leak_rate_q, 2'd0, last_entry_q, arm_q};
-  assign status_value = {23'd0, ilk_latched, ilk_in, over_limit, bist_fail, bist_refused, bist_done, bist_busy, reload_busy, running};
+  assign status_value = {ilk_count, 7'd0, ilk_latched, ilk_in, over_limit, bist_fail, bist_refused, bist_done, bist_busy, reload_busy, running};
 
   always_ff @(posedge clk) begin
     case (control_word)

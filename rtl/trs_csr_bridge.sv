@@ -30,14 +30,15 @@ module trs_csr_bridge (
   } state_t;
 
   logic        request_level_q;
-  logic [1:0]  quiet_q;
+  logic [1:0]  rest_count_q;
+  logic        held_q;
   logic        csr_ack_q;
   logic [31:0] csr_rdata_q;
   logic        hold_write_q;
   logic [15:0] hold_address_q;
   logic [31:0] hold_wdata_q;
   logic        ack_seen;
-  logic        quiet;
+  logic        rested;
   logic        raise;
 
   state_t      state_q;
@@ -58,25 +59,29 @@ module trs_csr_bridge (
     .q   (ack_seen)
   );
 
-  // A new level is raised only after the old acknowledge is seen low and the
-  // level has rested three cycles. The clk side then has seen the fall and
-  // finished or dropped whatever it held.
-  assign quiet = (quiet_q == 2'd2);
-  assign raise = !request_level_q && csr_req && !ack_seen && quiet;
+  // A new level is raised only after the old acknowledge is seen low and
+  // neither the level nor a held request has been up for three cycles. The
+  // clk side then has seen the fall and finished or dropped whatever it held.
+  // The rest count is 0 while a request is held, so a held request cannot
+  // raise the level.
+  assign rested = (rest_count_q == 2'd2);
+  assign raise  = !request_level_q && csr_req && !ack_seen && rested;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_level_q <= 1'b0;
-      quiet_q         <= '0;
+      rest_count_q    <= '0;
       csr_ack_q       <= 1'b0;
     end else begin
-      if (request_level_q) begin
-        quiet_q <= '0;
-      end else if (!quiet) begin
-        quiet_q <= quiet_q + 2'd1;
+      if (request_level_q || held_q) begin
+        rest_count_q <= '0;
+      end else if (!rested) begin
+        rest_count_q <= rest_count_q + 2'd1;
       end
 
-      if (!request_level_q) begin
+      if (held_q) begin
+        csr_ack_q       <= csr_req;
+      end else if (!request_level_q) begin
         request_level_q <= raise;
         csr_ack_q       <= 1'b0;
       end else if (!csr_req) begin
@@ -88,6 +93,19 @@ module trs_csr_bridge (
     end
   end
 
+  // Every reset edge loads the held flag, so it has no reset value. It keeps a
+  // write already passed on that csr_req still holds, which is then
+  // acknowledged after the reset without being passed on a second time. A
+  // read is not held: it has no side effect, so it is taken again as new and
+  // its acknowledge carries its own data.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      held_q <= csr_req && (held_q || (request_level_q && hold_write_q));
+    end else begin
+      held_q <= csr_req && held_q;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (raise) begin
       hold_write_q   <= csr_write;
@@ -96,8 +114,10 @@ module trs_csr_bridge (
     end
   end
 
+  // Read data loads only where csr_ack rises for a request that was passed
+  // on, never at a reset edge or for a held request.
   always_ff @(posedge reg_clk) begin
-    if (request_level_q && csr_req && ack_seen && !csr_ack_q) begin
+    if (reg_rst_n && request_level_q && csr_req && ack_seen && !csr_ack_q) begin
       csr_rdata_q <= rdata_q;
     end
   end

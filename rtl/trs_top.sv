@@ -46,7 +46,9 @@ module trs_top #(
   logic [3:0]        unit_rst_n_q;
 
   logic              ilk_in_q;
+  logic              ilk_previous_q;
   logic              ilk_latched_q;
+  logic [15:0]       ilk_count_q;
   logic              ilk_clear;
   logic              interlock;
   logic              ilk_out_q;
@@ -168,7 +170,8 @@ module trs_top #(
   // ---------------------------------------------------------------------------
 
   // The latched interlock holds the cut after ilk_in falls, until a clear
-  // while the registered ilk_in is low. A set wins over a clear.
+  // that quotes the current count while the registered ilk_in is low. A set
+  // wins over a clear.
   always_ff @(posedge clk) begin
     if (!unit_rst_n_q[CONTROL]) begin
       ilk_in_q      <= 1'b0;
@@ -182,6 +185,16 @@ module trs_top #(
         ilk_latched_q <= 1'b0;
       end
       ilk_out_q <= interlock || over_limit;
+    end
+  end
+
+  // The count has no reset, so that no reset brings it back to a value that a
+  // clear read before the reset could quote. The previous input needs none,
+  // because rst_n holds the input register at 0.
+  always_ff @(posedge clk) begin
+    ilk_previous_q <= ilk_in_q;
+    if (ilk_in_q && !ilk_previous_q) begin
+      ilk_count_q <= ilk_count_q + 16'd1;
     end
   end
 
@@ -220,7 +233,7 @@ module trs_top #(
     .access_request (access_request),
     .access_write   (access_write),
     .access_address (access_address),
-    .control_wdata  (access_wdata[11:0]),
+    .control_wdata  (access_wdata),
     .access_grant   (access_grant),
     .access_done    (access_done),
     .access_rdata   (access_rdata),
@@ -238,6 +251,7 @@ module trs_top #(
     .over_limit     (over_limit),
     .ilk_in         (ilk_in_q),
     .ilk_latched    (ilk_latched_q),
+    .ilk_count      (ilk_count_q),
     .ilk_clear      (ilk_clear),
     .fire_count     (fire_count),
     .burst_cycles   (burst_cycles),
