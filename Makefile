@@ -97,6 +97,8 @@ signoff: synth
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
+	$(MAKE) --no-print-directory power-width1 || status=1; \
+	$(MAKE) --no-print-directory check-ir-maps-width1 || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
 	exit $$status
 

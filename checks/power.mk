@@ -58,3 +58,17 @@ power-width1:
 	done; \
 	exit $$status
 	@python3 -c "$$POWER_FIGURES" $(POWER_WIDTH1_TILE_OUT)/report.json $(POWER_WIDTH1_OUT)/report.json
+
+# ----------------------------------------------------------------------------
+# IR maps at width 1
+# ----------------------------------------------------------------------------
+
+# The same maps as check-ir-maps, from the width-1 runs above, at every
+# tile position.
+IR_WIDTH1_FIGURES ?= $(CHECKS_WORK)/ir_maps_width1/figures
+
+.PHONY: check-ir-maps-width1
+
+check-ir-maps-width1:
+	$(MAKE) --no-print-directory check-ir-maps TOP_SIGNOFF=$(POWER_WIDTH1_OUT) \
+	  TILE_SIGNOFF=$(POWER_WIDTH1_TILE_OUT) IR_FIGURES=$(IR_WIDTH1_FIGURES)
