@@ -37,10 +37,13 @@ longest-firing: $(CELL_FILE)
 # The bench of the sign-off runs must not reach inside the design, so the
 # bound on every channel's accumulator is bound in here, in runs of its
 # own on the RTL. The cut stops the count at 65,283, so the saturation at
-# 0xFFFF that one mutant removes is never reached.
+# 0xFFFF that one mutant removes is never reached. The runs start from a
+# random two-state state, because the interlock count has no reset and
+# stays unknown in a four-state run, where no clear could quote it.
 BOUND_WORK  ?= $(BENCH_WORK)/accumulator_bound
 BOUND_TESTS ?= workload cutoff longest
 BOUND_FILE  ?= tb/trs_accumulator_bound.sv
+BOUND_SEED  ?= 1
 
 .PHONY: accumulator-bound
 
@@ -50,7 +53,7 @@ accumulator-bound: $(CELL_FILE)
 	for test in $(BOUND_TESTS); do \
 	  printf '%s\n' $(abspath $(CELL_FILE) $(BENCH_FILES) $(BOUND_FILE)) $(SIMULATE_OPTIONS) \
 	    +test=$$test +period_ns=0.66667 > $(BOUND_WORK)/$$test.f; \
-	  if (cd $(BOUND_WORK) && $(SIMULATE) trs_tb $$test.f rtl > $$test.log 2>&1) \
+	  if (cd $(BOUND_WORK) && $(SIMULATE) trs_tb $$test.f random $(BOUND_SEED) trs_top > $$test.log 2>&1) \
 	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BOUND_WORK)/$$test.log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "ok    accumulator_bound: +test=$$test"; \
 	  else \

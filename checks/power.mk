@@ -6,7 +6,7 @@ POWER_JOBS            ?= 4
 POWER_TILE_CONFIG     ?= signoff/trs_tile.toml
 POWER_WIDTH1_OUT       = build/power-width1
 POWER_WIDTH1_TILE_OUT  = build/power-width1-tile
-POWER_WIDTH1_WORKLOAD  = test=workload +workload_width=1
+POWER_WIDTH1_WORKLOAD  = test=workload +workload_width=1 +load_period_ns=0.66667
 POWER_ASIDE            = build/power-width1-aside
 
 .PHONY: power-width1

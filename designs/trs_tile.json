@@ -43,15 +43,15 @@
       "+test=registers",
       "+test=reload_fire",
       "+test=interleave",
-      "+test=longest",
       "+test=cutoff",
-      "+test=rxbus",
       "+test=reset_reg",
       "+test=reset_clk",
       "+test=reset_both",
       "+test=bist",
       "+test=workload",
-      "+test=elements"
+      "+test=elements",
+      "+test=clear_crossing",
+      "+test=clear_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -83,7 +83,7 @@ module trs_model;
   // sees whether they were accepted.
   task automatic command(longint edge_index, logic [31:0] data);
     if (data[CMD_ILK_CLEAR])
-      transmit.clear_interlock(edge_index);
+      transmit.clear_interlock(edge_index, data[CMD_ILK_QUOTE +: 16]);
   endtask
 
   task automatic schedule_written();
@@ -118,6 +118,7 @@ module trs_model;
       value[STATUS_BIST_FAIL]    = bist_fail();
       value[STATUS_ILK_IN]       = transmit.cutoff_pipe[0];
       value[STATUS_ILK_LATCHED]  = transmit.ilk_latched;
+      value[STATUS_ILK_COUNT +: 16] = transmit.count_value(transmit.count_events);
       // busy flags, report and interlock move with traffic
       mask[STATUS_RUNNING]     = 1'b0;
       mask[STATUS_RELOAD_BUSY] = 1'b0;
@@ -125,6 +126,7 @@ module trs_model;
       mask[STATUS_OVER_LIMIT]  = 1'b0;
       mask[STATUS_ILK_IN]      = 1'b0;
       mask[STATUS_ILK_LATCHED] = 1'b0;
+      mask[STATUS_ILK_COUNT +: 16] = '0;
     end
     else if (address == ADDR_RELOAD_WORDS)
       value = reload_seen ? RELOAD_WORDS : 0;
@@ -146,31 +148,20 @@ module trs_model;
     end
   endtask
 
-  // The interlock bits of a STATUS read granted after one of the edges
+  // The interlock fields of a STATUS read granted after one of the edges
   // first to last are fixed when they stood still over all of them
   task automatic interlock_status(longint first_edge, longint last_edge, inout logic [31:0] value,
                                   inout logic [31:0] mask);
-    bit known;
-    bit registered;
-    bit latched;
-    bit steady;
-    bit first_registered;
-    bit first_latched;
-    steady = 1'b1;
-    for (longint e = first_edge; e <= last_edge && steady; e++) begin
-      transmit.interlock_after(e, known, registered, latched);
-      if (e == first_edge) begin
-        first_registered = registered;
-        first_latched    = latched;
-      end
-      steady = known && registered == first_registered && latched == first_latched;
-    end
-    if (!steady)
+    if (transmit.interlock_change > first_edge)
       return;
-    value[STATUS_ILK_IN]      = first_registered;
-    value[STATUS_ILK_LATCHED] = first_latched;
+    value[STATUS_ILK_IN]      = transmit.cutoff_pipe[0];
+    value[STATUS_ILK_LATCHED] = transmit.ilk_latched;
     mask[STATUS_ILK_IN]       = 1'b1;
     mask[STATUS_ILK_LATCHED]  = 1'b1;
+    if (transmit.count_known) begin
+      value[STATUS_ILK_COUNT +: 16] = transmit.count_value(transmit.count_events);
+      mask[STATUS_ILK_COUNT +: 16]  = '1;
+    end
   endtask
 
   function automatic bit bist_fail();

@@ -25,12 +25,16 @@ package trs_model_pkg;
 
   // Fire strobe register (edge F) to channel load (edge F + 4)
   localparam int FIRE_TO_LOAD     = 4;
+  // Channel load to the first drv_out edge, less the delay: drive register
+  // and drive bank
+  localparam int DRIVE_STAGES     = 2;
   // Registered ilk_in (edge I) to cluster cutoff register (edge I + 3)
   localparam int CUTOFF_TO_CLUSTER = 3;
   // Edges of interlock history kept for STATUS snapshots
   localparam int INTERLOCK_HISTORY = 4096;
-  // Channel cut register to the sequencer input register
-  localparam int REPORT_TO_SEQUENCER = 4;
+  // Channel cut register to the sequencer input register: cluster OR, tile
+  // output, collection, station OR, sequencer input
+  localparam int REPORT_TO_SEQUENCER = 5;
   // First clk edge after the rst_n release to the edge at which the channels
   // act on prescaler count 0: synchronizer (R = that edge + 1), prescaler
   // counting from R + 4, then the cluster tick register
@@ -67,9 +71,12 @@ package trs_model_pkg;
   localparam int STATUS_OVER_LIMIT   = 6;
   localparam int STATUS_ILK_IN       = 7;
   localparam int STATUS_ILK_LATCHED  = 8;
+  localparam int STATUS_ILK_COUNT    = 16;
 
-  // CMD bits
+  // CMD fields
+  localparam int CMD_BIST_START      = 0;
   localparam int CMD_ILK_CLEAR       = 1;
+  localparam int CMD_ILK_QUOTE       = 16;
 
   // --------------------------------------------------------------------------
   // Pattern entry and schedule fields

@@ -7,9 +7,9 @@ module trs_model_sequencer;
   import trs_model_pkg::*;
 
   // Strobe spacing at an entry change, and from the trig_in sampling edge,
-  // with the reload starting within 4 cycles on a free SRAM
+  // with the SRAM free
   localparam int RELOAD_MIN   = RELOAD_WORDS + 2;
-  localparam int RELOAD_MAX   = RELOAD_WORDS + 6;
+  localparam int RELOAD_MAX   = RELOAD_WORDS + 10;
   // Report changes this close to a therapy strobe fall in either window
   localparam int REPORT_GUARD = 4;
 

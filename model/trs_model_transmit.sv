@@ -41,16 +41,31 @@ module trs_model_transmit;
   // stations take the input register OR the latched flag.
   bit cutoff_pipe [CUTOFF_TO_CLUSTER + 1];
 
-  // Latched interlock and the edges W of clears still to come
-  bit     ilk_latched;
-  longint clear_edges [$];
-  longint last_edge;
-  bit     last_report;
+  // Latched interlock, and the edges W and quotes of clears still to come
+  bit          ilk_latched;
+  bit          previous_input;
+  longint      clear_edges  [$];
+  logic [15:0] clear_quotes [$];
 
-  // Input register and flag after each recent edge
+  // Interlock count. It has no reset and powers up at any value, so the
+  // model counts rising edges from its own start and learns the offset from
+  // the first STATUS read.
+  longint      count_events;
+  logic [15:0] count_base;
+  bit          count_known;
+
+  // Last edges at which the interlock fields, and the count alone, changed
+  longint interlock_change;
+  longint count_change;
+
+  // Input register, flag and count after each recent edge
   longint history_edge       [INTERLOCK_HISTORY];
   bit     history_registered [INTERLOCK_HISTORY];
   bit     history_latched    [INTERLOCK_HISTORY];
+  longint history_events     [INTERLOCK_HISTORY];
+
+  // Clears that the model could not judge
+  int unsigned faults;
 
   // Report pipeline: cluster OR, tile output, station, then the sequencer
   // input register as report
@@ -80,9 +95,10 @@ module trs_model_transmit;
     end
     foreach (cutoff_pipe[k])
       cutoff_pipe[k] = 1'b0;
-    ilk_latched = 1'b0;
-    last_report = 1'b0;
+    ilk_latched    = 1'b0;
+    previous_input = 1'b0;
     clear_edges.delete();
+    clear_quotes.delete();
     foreach (report_pipe[k])
       report_pipe[k] = 1'b0;
     expected_drive   = '0;
@@ -104,8 +120,13 @@ module trs_model_transmit;
     end
     foreach (history_edge[k])
       history_edge[k] = NEVER;
-    leak_rate = 0;
-    last_edge = 0;
+    leak_rate        = 0;
+    count_events     = 0;
+    count_base       = '0;
+    count_known      = 1'b0;
+    faults           = 0;
+    interlock_change = 0;
+    count_change     = 0;
     reset_state();
   end
 
@@ -177,16 +198,17 @@ module trs_model_transmit;
     load      = pending && edge_index == pending_edge;
     interlock = cutoff_pipe[0] | ilk_latched;
 
+    // a clear compares its quote with the count of the cycle that ends at W
     clear = 1'b0;
     while (clear_edges.size() != 0 && clear_edges[0] <= edge_index) begin
       if (clear_edges[0] == edge_index)
-        clear = 1'b1;
+        clear |= quote_current(clear_quotes[0]);
       void'(clear_edges.pop_front());
+      void'(clear_quotes.pop_front());
     end
 
-    ilk_out     = interlock | report;
-    last_report = report;
-    report      = report_pipe[REPORT_TO_SEQUENCER - 2];
+    ilk_out = interlock | report;
+    report  = report_pipe[REPORT_TO_SEQUENCER - 2];
     for (int k = REPORT_TO_SEQUENCER - 2; k > 0; k--)
       report_pipe[k] = report_pipe[k - 1];
     report_pipe[0] = any_cut;
@@ -200,6 +222,9 @@ module trs_model_transmit;
       ilk_latched = 1'b1;
     else if (clear)
       ilk_latched = 1'b0;
+    if (cutoff_pipe[0] && !previous_input)
+      count_events++;
+    previous_input = cutoff_pipe[0];
     cutoff_pipe[0] = ilk_sample;
     record_interlock(edge_index);
 
@@ -263,50 +288,62 @@ module trs_model_transmit;
   // Latched interlock
   // --------------------------------------------------------------------------
 
-  // CMD write with ILK_CLEAR executed at edge W. It acts when the input
-  // register was low before W.
-  task automatic clear_interlock(longint edge_index);
+  // CMD write with ILK_CLEAR executed at edge W
+  task automatic clear_interlock(longint edge_index, logic [15:0] quote);
     clear_edges.push_back(edge_index);
+    clear_quotes.push_back(quote);
   endtask
 
-  // A clear that the bench saw only as ilk_out falling after this edge,
-  // W + 1, where the register port leaves a choice of edges. The flag, the
-  // station register and ilk_out are taken back to what the clear at W gives.
-  task automatic clear_seen(longint edge_index, output bit valid);
-    bit registered_w;
-    bit registered_before;
-    bit latched;
-    bit known_w;
-    bit known_before;
-    interlock_after(edge_index - 1, known_w, registered_w, latched);
-    interlock_after(edge_index - 2, known_before, registered_before, latched);
-    valid = edge_index == last_edge && known_w && known_before && !registered_w && !registered_before;
-    if (!valid)
-      return;
-    ilk_latched    = 1'b0;
-    cutoff_pipe[1] = 1'b0;
-    ilk_out        = last_report;
-    for (longint e = edge_index - 1; e <= edge_index; e++)
-      history_latched[e % INTERLOCK_HISTORY] = 1'b0;
-  endtask
+  function automatic logic [15:0] count_value(longint events);
+    return count_base + 16'(events);
+  endfunction
+
+  // A clear quoting an unknown count can only be judged with the flag at 0
+  function automatic bit quote_current(logic [15:0] quote);
+    if (!count_known) begin
+      if (ilk_latched) begin
+        $display("model: clear quoting %h before the interlock count was read", quote);
+        faults++;
+      end
+      return 1'b0;
+    end
+    return quote == count_value(count_events);
+  endfunction
 
   task automatic record_interlock(longint edge_index);
     int slot;
-    slot = int'(edge_index % INTERLOCK_HISTORY);
+    int previous;
+    slot     = int'(edge_index % INTERLOCK_HISTORY);
+    previous = int'((edge_index + INTERLOCK_HISTORY - 1) % INTERLOCK_HISTORY);
+    if (history_edge[previous] != edge_index - 1 || history_events[previous] != count_events)
+      count_change = edge_index;
+    if (count_change == edge_index || history_edge[previous] != edge_index - 1
+        || history_registered[previous] != cutoff_pipe[0] || history_latched[previous] != ilk_latched)
+      interlock_change = edge_index;
     history_edge[slot]       = edge_index;
     history_registered[slot] = cutoff_pipe[0];
     history_latched[slot]    = ilk_latched;
-    last_edge                = edge_index;
+    history_events[slot]     = count_events;
   endtask
 
-  // STATUS bits 7 and 8 as they stood after an edge
+  // STATUS bits 7 and 8 and the count as they stood after an edge
   task automatic interlock_after(longint edge_index, output bit known, output bit registered,
-                                 output bit latched);
+                                 output bit latched, output longint events);
     int slot;
     slot       = int'(edge_index % INTERLOCK_HISTORY);
     known      = edge_index >= 0 && history_edge[slot] == edge_index;
     registered = history_registered[slot];
     latched    = history_latched[slot];
+    events     = history_events[slot];
+  endtask
+
+  // The first STATUS read whose count stood still over its window, granted
+  // after one of the edges first to last, gives the offset of the count
+  task automatic learn_count(longint first_edge, longint last_edge, logic [15:0] value);
+    if (count_known || $isunknown(value) || count_change > first_edge)
+      return;
+    count_base  = value - 16'(count_events);
+    count_known = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------

@@ -97,9 +97,10 @@ reason = "scan flops and chains are added after placement; functional mode holds
 # Power
 # ----------------------------------------------------------------------------
 
-# The burst at width 1 runs with -D power_workload="test=workload +workload_width=1".
+# The table loads run at the clock period here, since power is taken with clk
+# at its period throughout; the burst at width 1 adds +workload_width=1.
 [vars]
-power_workload = "test=workload"
+power_workload = "test=workload +load_period_ns=0.66667"
 
 [power]
 workload = "$power_workload"

@@ -14,7 +14,7 @@ module trs_accumulator_bound (
 
   // A random start state may hold any count, so the check is armed when a
   // reset ends. It wakes only when the count leaves the bound, because a
-  // check on every clock edge of all 640 channels doubles the bench's time.
+  // check on every clock edge of all 1,024 channels doubles the bench's time.
   logic armed = 1'b0;
   wire  in_bound = !armed || (acc <= ACC_BOUND);
 

@@ -29,6 +29,10 @@ module trs_bist_netlist_tb;
   localparam int STATUS_BIST_DONE = 3;
   localparam int STATUS_BIST_FAIL = 5;
 
+  // STATUS[31:16] is the interlock count, which has no reset and stays
+  // unknown from an unknown start, so only the bits below it are judged
+  localparam logic [31:0] STATUS_MASK = 32'h0000_FFFF;
+
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
@@ -243,6 +247,8 @@ module trs_bist_netlist_tb;
 
   task automatic csr_read(logic [15:0] address, output logic [31:0] data);
     csr_access(1'b0, address, '0, data);
+    if (address == ADDR_STATUS)
+      data &= STATUS_MASK;
     if ($isunknown(data))
       fail($sformatf("read of %h gives %h with X or Z", address, data));
   endtask

@@ -27,7 +27,10 @@ module trs_tb;
   localparam int  REPORT_LIMIT        = 12;
   localparam int  PORT_REST_EDGES     = 4;
   localparam int  RESET_TAKE_EDGE     = 6;
-  localparam int  CLEAR_SEARCH        = 40;
+  localparam int  SEEN_EDGE           = 2;
+  localparam int  REGISTER_EXECUTE    = 4;
+  localparam int  TABLE_EXECUTE       = 8;
+  localparam int  HELD_ACK_EDGE       = 4;
   localparam int  CLEAR_TO_DRIVE      = 5;
   localparam int  SAMPLE_TO_DRIVE     = 5;
 
@@ -95,6 +98,7 @@ module trs_tb;
 
   string                 test_name;
   real                   period_ns;
+  real                   clk_half_ns;
   bit                    clocks_on     = 1'b0;
   int unsigned           errors        = 0;
   int unsigned           reports       = 0;
@@ -126,18 +130,21 @@ module trs_tb;
   int unsigned           rx_compared      = 0;
 
   // Register port timing. taken_edge is the first clk edge after the
-  // reg_clk edge Q0 that took the last timed request, and a CMD write acts
-  // clear_offset edges later, at edge W.
+  // reg_clk edge Q0 that took the last timed request. The clk side sees it
+  // at S, the third clk edge after Q0, grants it at K = S + 1 when it waits
+  // for nothing, and executes it at W, K + 1 for a register and K + 5 for
+  // a table entry.
   longint                taken_edge       = -1;
   longint                ack_edge         = -1;
-  int                    clear_offset     = -1;
+  int                    ack_reg_edges    = -1;
+  int unsigned           resets_seen      = 0;
+  realtime               ack_low_time     = 0.0;
+  bit                    ack_after_reset  = 1'b0;
   event                  request_taken;
   longint                reg_edge_clk [$];
 
-  // Clears seen only on ilk_out, at edges W that the port allows
-  bit                    clear_watch      = 1'b0;
-  longint                clear_allowed [$];
-  longint                clears_seen   [$];
+  // ILK_COUNT of the last STATUS read, which a clear quotes
+  logic [15:0]           status_count     = '0;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -153,8 +160,8 @@ module trs_tb;
   endfunction
 
   task automatic finish_run();
-    if (model.faults != 0)
-      fail($sformatf("%0d bench faults in the model", model.faults));
+    if (model.faults + model.transmit.faults != 0)
+      fail($sformatf("%0d bench faults in the model", model.faults + model.transmit.faults));
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -171,7 +178,7 @@ module trs_tb;
   initial begin
     clk = 1'b0;
     wait (clocks_on);
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(clk_half_ns) clk = ~clk;
   end
 
   initial begin
@@ -204,9 +211,23 @@ module trs_tb;
   // Edge sampling and the cycle monitor
   // --------------------------------------------------------------------------
 
+  // The ilk_in input register is held at 0 from edge E2 of rst_n up to R + 1,
+  // where R, the synchronizer's release, is the second edge after the
+  // deassertion, so the model sees it sample 0 there
+  int unsigned reset_low_edges  = 0;
+  int unsigned reset_high_edges = 0;
+
   always @(posedge clk) begin
     edge_count++;
-    ilk_sample      = ilk_in;
+    if (rst_n === 1'b0) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end
+    else if (reset_high_edges < 4)
+      reset_high_edges++;
+    else
+      reset_low_edges = 0;
+    ilk_sample      = ilk_in && !(reset_low_edges >= 2 && reset_high_edges < 4);
     trig_previous   = trig_sample;
     trig_sample     = trig_in;
     rx_valid_sample = rx_in_valid;
@@ -263,24 +284,9 @@ module trs_tb;
     if (rx_check)
       check_receive();
 
-    if (clear_watch && rst_n === 1'b1 && ilk_out === 1'b0 && model.transmit.ilk_out === 1'b1)
-      take_clear(edge_index);
-
     if (ilk_check && ilk_out !== model.transmit.ilk_out)
       fail($sformatf("ilk_out %b, expected %b", ilk_out, model.transmit.ilk_out));
   end
-
-  task automatic take_clear(longint edge_index);
-    bit allowed;
-    bit valid;
-    allowed = 1'b0;
-    foreach (clear_allowed[k])
-      allowed |= clear_allowed[k] == edge_index - 1;
-    model.transmit.clear_seen(edge_index, valid);
-    if (!allowed || !valid)
-      fail($sformatf("ilk_out fell after edge %0d, with no clear allowed at edge %0d", edge_index, edge_index - 1));
-    clears_seen.push_back(edge_index - 1);
-  endtask
 
   task automatic report_drive_mismatch(longint edge_index);
     int shown;
@@ -318,11 +324,16 @@ module trs_tb;
   // --------------------------------------------------------------------------
 
   // Four-phase: request up, acknowledge up, request down, acknowledge down.
-  // The master stands for a reg_clk client, so reg_rst_n resets it and
-  // abandons its transfer, while rst_n alone leaves the request held.
+  // The master holds the request until it sees the acknowledge, also through
+  // a reset, unless master_abort stands for a client that its own reset
+  // takes back. ack_after_reset marks an acknowledge that followed a reset
+  // of the transfer, so that it may be the one of a held request, which
+  // does not load csr_rdata.
   task automatic csr_transfer(bit write, logic [15:0] address, logic [31:0] data,
                               output logic [31:0] rdata, output bit acknowledged);
-    int waited;
+    int          waited;
+    int unsigned resets;
+    longint      request_edge;
     acknowledged = 1'b0;
     rdata        = 'x;
     @(negedge reg_clk);
@@ -333,11 +344,13 @@ module trs_tb;
     end
     if (master_abort)
       return;
-    csr_write = write;
-    csr_addr  = address;
-    csr_wdata = data;
-    csr_req   = 1'b1;
-    waited    = 0;
+    csr_write    = write;
+    csr_addr     = address;
+    csr_wdata    = data;
+    csr_req      = 1'b1;
+    resets       = resets_seen;
+    request_edge = edge_count;
+    waited       = 0;
     do begin
       @(negedge reg_clk);
       waited++;
@@ -351,15 +364,22 @@ module trs_tb;
       csr_req = 1'b0;
       return;
     end
-    acknowledged = 1'b1;
-    ack_edge     = edge_count;
-    rdata        = csr_rdata;
-    csr_req      = 1'b0;
-    waited       = 0;
+    acknowledged    = 1'b1;
+    ack_edge        = edge_count;
+    ack_reg_edges   = reg_edge_clk.size();
+    ack_after_reset = resets != resets_seen;
+    rdata           = csr_rdata;
+    csr_req         = 1'b0;
+    if (!write && address == ADDR_STATUS && !ack_after_reset) begin
+      status_count = rdata[STATUS_ILK_COUNT +: 16];
+      model.transmit.learn_count(request_edge, ack_edge, status_count);
+    end
+    waited = 0;
     do begin
       @(negedge reg_clk);
       waited++;
     end while (csr_ack === 1'b1 && !master_abort && waited < CSR_TIMEOUT);
+    ack_low_time = $realtime;
   endtask
 
   task automatic csr_write_register(logic [15:0] address, logic [31:0] data);
@@ -398,17 +418,30 @@ module trs_tb;
   endtask
 
   // Handshake rules at the port, looked at just after the reg_clk edge,
-  // where the master's request has been stable for half a cycle
-  bit csr_ack_previous       = 1'b0;
-  bit csr_acked_this_request = 1'b0;
+  // where the master's request has been stable for half a cycle. A request
+  // acknowledged before a reset and still held at B1 is acknowledged again.
+  // csr_rdata loads only where csr_ack rises for an access passed on, never
+  // at a reset edge or for a held write, which B1 acknowledges.
+  bit          csr_ack_previous       = 1'b0;
+  bit          csr_acked_this_request = 1'b0;
+  int unsigned csr_acked_resets       = 0;
+  logic [31:0] csr_rdata_previous;
   always @(posedge reg_clk) begin
     #0.1;
+    if (csr_rdata !== csr_rdata_previous && !$isunknown(csr_rdata_previous)
+        && !(csr_ack === 1'b1 && !csr_ack_previous && reg_edge_clk.size() != HELD_ACK_EDGE))
+      fail($sformatf("csr_rdata changed from %h to %h without an acknowledge of its own", csr_rdata_previous,
+                     csr_rdata));
+    csr_rdata_previous = csr_rdata;
     if (csr_ack === 1'b1 && !csr_ack_previous) begin
       if (csr_req !== 1'b1)
         fail("csr_ack raised without a request");
-      else if (csr_acked_this_request)
+      else if (csr_acked_this_request && csr_acked_resets == resets_seen)
         fail("second acknowledge for one request");
+      else if (reg_edge_clk.size() > 0 && reg_edge_clk.size() < HELD_ACK_EDGE)
+        fail($sformatf("csr_ack raised at reg_clk edge %0d after the reset, before B1", reg_edge_clk.size()));
       csr_acked_this_request = 1'b1;
+      csr_acked_resets       = resets_seen;
     end
     if (csr_req !== 1'b1)
       csr_acked_this_request = 1'b0;
@@ -444,48 +477,30 @@ module trs_tb;
     join
   endtask
 
-  task automatic allow_clears(longint first_edge, longint last_edge);
-    for (longint e = first_edge; e <= last_edge; e++)
-      clear_allowed.push_back(e);
-    clear_watch = 1'b1;
-  endtask
-
-  task automatic end_clear_watch();
-    clear_watch = 1'b0;
-    clear_allowed.delete();
-    clears_seen.delete();
-  endtask
-
-  // The first clear that shows on ilk_out gives clear_offset. Later clears
-  // are handed to the model before their edge W.
+  // A CMD write, with its clear handed to the model for edge W
   task automatic command_write(logic [31:0] data, output bit acknowledged, output longint execute_edge);
     logic [31:0] rdata;
-    bit          finding;
-    finding = data[CMD_ILK_CLEAR] && clear_offset < 0;
     fork
       timed_transfer(1'b1, ADDR_CMD, data, rdata, acknowledged);
       begin
         @(request_taken);
-        if (finding)
-          allow_clears(taken_edge, taken_edge + CLEAR_SEARCH);
-        else
-          model.command(taken_edge + clear_offset, data);
+        model.command(taken_edge + REGISTER_EXECUTE, data);
       end
     join
-    execute_edge = taken_edge + clear_offset;
-    if (finding) begin
-      execute_edge = -1;
-      if (clears_seen.size() == 1) begin
-        clear_offset = int'(clears_seen[0] - taken_edge);
-        execute_edge = clears_seen[0];
-        $display("ILK_CLEAR acts at edge W, %0d clk edges after the first clk edge that follows the request's reg_clk edge",
-                 clear_offset);
-      end
-      end_clear_watch();
-    end
+    execute_edge = taken_edge + REGISTER_EXECUTE;
     if (acknowledged && execute_edge >= ack_edge)
       fail($sformatf("CMD write acknowledged after edge %0d, not after its edge W %0d", ack_edge, execute_edge));
   endtask
+
+  // CMD with ILK_CLEAR quoting the count of the last STATUS read
+  function automatic logic [31:0] clear_word(bit bist_start);
+    logic [31:0] word;
+    word                      = '0;
+    word[CMD_ILK_QUOTE +: 16] = status_count;
+    word[CMD_ILK_CLEAR]       = 1'b1;
+    word[CMD_BIST_START]      = bist_start;
+    return word;
+  endfunction
 
   // A CTRL write acts at its own W, and the model takes it at the
   // acknowledge, so it is kept clear of a strobe that falls due in between.
@@ -545,8 +560,11 @@ module trs_tb;
   // edge in the reset synchronizers and took the reset one edge late.
   event clk_reset_released;
   event both_resets_released;
+  event reset_asserted;
+  event reset_released;
 
-  task automatic pulse_clk_reset(real length_ns);
+  // With with_reg set, reg_rst_n is asserted and released with rst_n
+  task automatic pulse_clk_reset(real length_ns, bit with_reg = 1'b0);
     longint      asserted;
     longint      idle_edge;
     longint      released;
@@ -561,15 +579,22 @@ module trs_tb;
     ilk_check    = 1'b0;
     rx_check     = 1'b0;
     rst_n        = 1'b0;
+    if (with_reg)
+      reg_rst_n = 1'b0;
     asserted     = edge_count;
+    resets_seen++;
     idle_edge    = -1;
+    -> reset_asserted;
     fork
       begin
         #(length_ns);
         rst_n    = 1'b1;
+        if (with_reg)
+          reg_rst_n = 1'b1;
         released = edge_count;
         model.reset_clk_domain();
         -> clk_reset_released;
+        -> reset_released;
       end
       begin
         // E1 is the first edge after the assertion
@@ -614,6 +639,36 @@ module trs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Table loads
+  // --------------------------------------------------------------------------
+
+  // Long runs of register writes and reads run clk at load_period_ns while
+  // nothing fires and no receive traffic flows, because the run time
+  // follows the clk edges simulated. clk is no slower than reg_clk, so the
+  // port's handshake runs as in operation, and no reset or interlock
+  // meets a transfer during a load. The power run sets +load_period_ns to
+  // the clock period, because power is taken with clk at its period.
+  real load_period_ns = 5.0;
+
+  bit loading = 1'b0;
+
+  task automatic begin_load();
+    if (!model.transmit.quiet() || model.sequencer.running || rx_mode != 0)
+      return;
+    @(negedge clk);
+    loading     = 1'b1;
+    clk_half_ns = load_period_ns / 2.0;
+  endtask
+
+  task automatic end_load();
+    if (!loading)
+      return;
+    clk_half_ns = period_ns / 2.0;
+    loading     = 1'b0;
+    wait_edges(2);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Patterns and schedule
   // --------------------------------------------------------------------------
 
@@ -633,8 +688,10 @@ module trs_tb;
   endfunction
 
   task automatic write_pattern(int unsigned pattern, int unsigned style);
+    begin_load();
     for (int e = 0; e < ELEMENTS; e++)
       write_entry(pattern, e, pattern_value(style, e));
+    end_load();
   endtask
 
   // One entry in every reload word, on a lane that turns with the word, so
@@ -644,8 +701,10 @@ module trs_tb;
   endfunction
 
   task automatic write_pattern_sparse(int unsigned pattern, int unsigned style);
+    begin_load();
     for (int w = 0; w < RELOAD_WORDS; w++)
       write_entry(pattern, word_lane(style, w), pattern_value(style, word_lane(style, w)));
+    end_load();
   endtask
 
   task automatic write_schedule(int unsigned index, int unsigned pattern, bit therapy, int unsigned cycles,
@@ -758,22 +817,54 @@ module trs_tb;
   // Measurements
   // --------------------------------------------------------------------------
 
-  // Edges from the strobe register to the first drv_out edge of an element,
-  // less the drive register and the drive bank
-  task automatic measure_fire_latency(int element, int timeout_edges, output int latency);
+  // Edges from the strobe register to the first drv_out edge of each element,
+  // less its delay and the drive stages. Every element named must show its
+  // first 01 in the same cycle, and the latency is then that common count.
+  task automatic measure_fire_latency(int elements [], int delay, int timeout_edges, output int latency);
     longint strobe_edge;
+    longint first_edge [];
     int     waited;
-    latency = -1;
-    waited  = 0;
+    bit     done;
+    latency    = -1;
+    first_edge = new[elements.size()];
+    foreach (first_edge[k])
+      first_edge[k] = -1;
+    waited = 0;
     while (trig_out !== 1'b1 && waited < timeout_edges) begin
       @(negedge clk);
       waited++;
     end
+    if (trig_out !== 1'b1) begin
+      fail("no fire strobe to measure the fire latency from");
+      return;
+    end
     strobe_edge = edge_count;
-    while (drv_out[2*element +: 2] === 2'b00 && edge_count - strobe_edge < 64 + 2*RELOAD_WORDS)
-      @(negedge clk);
-    if (drv_out[2*element +: 2] !== 2'b00)
-      latency = int'(edge_count - strobe_edge) - 2;
+    done        = 1'b0;
+    while (!done && edge_count - strobe_edge < 64 + delay) begin
+      done = 1'b1;
+      foreach (elements[k]) begin
+        if (first_edge[k] < 0 && drv_out[2*elements[k] +: 2] !== 2'b00) begin
+          first_edge[k] = edge_count;
+          if (drv_out[2*elements[k] +: 2] !== 2'b01)
+            fail($sformatf("element %0d began its burst with %b", elements[k], drv_out[2*elements[k] +: 2]));
+        end
+        done &= first_edge[k] >= 0;
+      end
+      if (!done)
+        @(negedge clk);
+    end
+    foreach (elements[k]) begin
+      if (first_edge[k] < 0) begin
+        fail($sformatf("element %0d did not drive after the strobe at edge %0d", elements[k], strobe_edge));
+        return;
+      end
+      if (first_edge[k] != first_edge[0]) begin
+        fail($sformatf("element %0d drove first after edge %0d and element %0d after edge %0d",
+                       elements[k], first_edge[k], elements[0], first_edge[0]));
+        return;
+      end
+    end
+    latency = int'(first_edge[0] - strobe_edge) - delay - DRIVE_STAGES;
   endtask
 
   // --------------------------------------------------------------------------
@@ -805,11 +896,24 @@ module trs_tb;
   // Shared checks
   // --------------------------------------------------------------------------
 
+  // Every STATUS field is 0 but the count, which no reset changes
   task automatic check_status_zero(string what);
     logic [31:0] data;
-    csr_read_register(ADDR_STATUS, data);
-    if (data !== 32'h0)
-      fail($sformatf("STATUS %h %s, expected 00000000", data, what));
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          acknowledged;
+    longint      first_edge;
+    first_edge = edge_count;
+    csr_transfer(1'b0, ADDR_STATUS, '0, data, acknowledged);
+    if (!acknowledged)
+      return;
+    expected = '0;
+    mask     = '0;
+    model.interlock_status(first_edge, ack_edge, expected, mask);
+    expected[15:0] = '0;
+    mask[15:0]     = '1;
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("STATUS %h %s, expected %h (mask %h)", data, what, expected, mask));
   endtask
 
   task automatic check_counters(string what);
@@ -870,12 +974,29 @@ module trs_tb;
     ilk_in = level;
   endtask
 
+  // STATUS[8:7] as given, and the count as the model has it. The word read
+  // stays in last_status.
+  logic [31:0] last_status;
+
   task automatic check_interlock_bits(bit latched, bit registered, string what);
     logic [31:0] status;
-    csr_read_register(ADDR_STATUS, status);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          acknowledged;
+    longint      first_edge;
+    first_edge = edge_count;
+    csr_transfer(1'b0, ADDR_STATUS, '0, status, acknowledged);
+    last_status = status;
+    if (!acknowledged)
+      return;
     if (status[STATUS_ILK_LATCHED] !== latched || status[STATUS_ILK_IN] !== registered)
       fail($sformatf("STATUS[8:7] %b%b %s, expected %b%b", status[STATUS_ILK_LATCHED], status[STATUS_ILK_IN],
                      what, latched, registered));
+    expected = '0;
+    mask     = '0;
+    model.interlock_status(first_edge, ack_edge, expected, mask);
+    if ((status[31:16] & mask[31:16]) !== (expected[31:16] & mask[31:16]))
+      fail($sformatf("ILK_COUNT %h %s, expected %h", status[31:16], what, expected[31:16]));
   endtask
 
   // Edges from first to last at which ilk_out was low and at which a drive
@@ -912,32 +1033,30 @@ module trs_tb;
     pulse_interlock(1, sample_edge);
     wait_edges(8);
     check_interlock_bits(1'b1, 1'b0, {"after a one-cycle ilk_in pulse ", what});
-    command_write(32'h2, acknowledged, execute_edge);
-    if (execute_edge < 0)
-      fail({"ILK_CLEAR did not show on ilk_out ", what});
+    command_write(clear_word(1'b0), acknowledged, execute_edge);
     check_interlock_bits(1'b0, 1'b0, {"after ILK_CLEAR ", what});
   endtask
 
-  // A clear during a firing whose drives are live at W + 5
-  task automatic clear_and_resume(logic [31:0] command, string what);
+  // A clear during a firing whose drives are live at W + 5, after the
+  // STATUS read that gives its quote
+  task automatic clear_and_resume(bit bist_start, string what);
     bit     acknowledged;
     longint execute_edge;
     longint resumed;
+    check_interlock_bits(1'b1, 1'b0, {"before the clear ", what});
     resumed = -1;
     fork
-      command_write(command, acknowledged, execute_edge);
+      command_write(clear_word(bist_start), acknowledged, execute_edge);
       begin
         @(request_taken);
         @(negedge clk);
-        while (drv_out === '0 && edge_count < taken_edge + CLEAR_SEARCH + 16)
+        while (drv_out === '0 && edge_count < taken_edge + REGISTER_EXECUTE + CLEAR_TO_DRIVE + 16)
           @(negedge clk);
         if (drv_out !== '0)
           resumed = edge_count;
       end
     join
-    if (execute_edge < 0)
-      fail($sformatf("no clear seen %s", what));
-    else if (resumed != execute_edge + CLEAR_TO_DRIVE)
+    if (resumed != execute_edge + CLEAR_TO_DRIVE)
       fail($sformatf("drives resumed after edge %0d %s, expected W + %0d = %0d",
                      resumed, what, CLEAR_TO_DRIVE, execute_edge + CLEAR_TO_DRIVE));
     else
@@ -945,22 +1064,29 @@ module trs_tb;
                resumed - execute_edge);
   endtask
 
-  // A clear with ilk_in sampled high from edge W + first_high up to
-  // W + first_low - 1, with ilk_out and the drives watched around W
+  function automatic string signed_offset(int offset);
+    if (offset < 0)
+      return $sformatf(" - %0d", -offset);
+    return $sformatf(" + %0d", offset);
+  endfunction
+
+  // A clear quoting the last STATUS read, with ilk_in sampled high from
+  // edge W + first_high up to W + first_low - 1, and ilk_out and the drives
+  // watched around W
   task automatic clear_racing(int first_high, int first_low, output longint execute_edge,
                               output int ilk_low, output longint first_low_edge,
                               output int live, output longint first_live_edge);
     bit acknowledged;
     fork
-      command_write(32'h2, acknowledged, execute_edge);
+      command_write(clear_word(1'b0), acknowledged, execute_edge);
       begin
         @(request_taken);
         fork
-          watch_outputs(taken_edge + clear_offset - 4, taken_edge + clear_offset + 12,
+          watch_outputs(taken_edge + REGISTER_EXECUTE - 4, taken_edge + REGISTER_EXECUTE + 12,
                         ilk_low, first_low_edge, live, first_live_edge);
           begin
-            set_ilk_at(taken_edge + clear_offset + first_high, 1'b1);
-            set_ilk_at(taken_edge + clear_offset + first_low, 1'b0);
+            set_ilk_at(taken_edge + REGISTER_EXECUTE + first_high, 1'b1);
+            set_ilk_at(taken_edge + REGISTER_EXECUTE + first_low, 1'b0);
           end
         join
       end
@@ -1013,6 +1139,7 @@ module trs_tb;
     csr_check(ADDR_BIST_RESULT + 16'h23, "BIST result after a write");
 
     // schedule, with an interval above 18 bits
+    begin_load();
     for (int k = 0; k < 2*SCHEDULE_ENTRIES; k += 3)
       csr_write_register(ADDR_SCHEDULE + 16'(k), 32'hC000_0000 | (32'h0135_7A2D * (k + 1)));
     csr_write_register(ADDR_SCHEDULE + 16'd1, 32'hFFFF_FFFF);
@@ -1048,6 +1175,7 @@ module trs_tb;
       csr_write_register(unmapped[k], 32'hFFFF_FFFF);
       csr_check(unmapped[k], "unmapped address");
     end
+    end_load();
 
     // bit 8 is LEAK_RATE[0] in CTRL and the flag in STATUS
     ilk_check = 1'b1;
@@ -1067,16 +1195,23 @@ module trs_tb;
     csr_check(ADDR_STATUS, "STATUS after bit 1 written to the control words");
     csr_write_register(ADDR_CTRL, 32'h0000_0000);
 
+    // a clear quoting a count other than the current one has no effect
+    check_interlock_bits(1'b1, 1'b0, "before a clear with a stale quote");
+    status_count--;
+    command_write(clear_word(1'b0), acknowledged, execute_edge);
+    check_interlock_bits(1'b1, 1'b0, "after a clear with a stale quote");
+
     // ILK_CLEAR taken at stepped clk phases against reg_clk
     earliest = 1.0e9;
     latest   = 0.0;
     for (int k = 0; k < CROSSING_CLEARS; k++) begin
-      if (k > 0) begin
+      if (k > 0)
         pulse_interlock(1, sample_edge);
-        repeat (k % 3) @(negedge reg_clk);
-      end
+      wait_edges(8);
+      check_interlock_bits(1'b1, 1'b0, $sformatf("before ILK_CLEAR %0d", k));
+      repeat (k % 3) @(negedge reg_clk);
       fork
-        command_write(32'h2, acknowledged, execute_edge);
+        command_write(clear_word(1'b0), acknowledged, execute_edge);
         begin
           @(request_taken);
           taken_time = $realtime;
@@ -1088,8 +1223,8 @@ module trs_tb;
             latest = phase;
         end
       join
-      if (execute_edge < 0 || !acknowledged)
-        fail($sformatf("ILK_CLEAR %0d not seen", k));
+      if (!acknowledged)
+        fail($sformatf("ILK_CLEAR %0d not acknowledged", k));
       csr_check(ADDR_STATUS, $sformatf("STATUS after ILK_CLEAR %0d", k));
       if (k == 0)
         csr_check(ADDR_CMD, "CMD after ILK_CLEAR");
@@ -1126,7 +1261,7 @@ module trs_tb;
     drive_seen = '0;
 
     fork
-      measure_fire_latency(0, 4000, latency);
+      measure_fire_latency('{0}, 0, 4000, latency);
       pulse_trigger();
     join
     if (latency != FIRE_TO_LOAD)
@@ -1158,7 +1293,7 @@ module trs_tb;
     bit          matched;
 
     run_bist(0);
-    clean = '{5, 130, 250, 333, 410, 505, 580, ELEMENTS - 1};
+    clean = '{5, 170, 300, 420, 560, 690, 840, ELEMENTS - 1};
     foreach (clean[k]) begin
       write_entry(0, clean[k], entry_word((3 * k) % 20, 4, 255));
       write_entry(1, clean[k], entry_word(k, 3, 255));
@@ -1257,11 +1392,11 @@ module trs_tb;
 
     // The old burst can show on drv_out until edge F + 5 of the imaging
     // strobe, and the imaging burst from edge F + 6 on
-    wait (edge_count >= imaging_strobe + FIRE_TO_LOAD + 2);
+    wait (edge_count >= imaging_strobe + FIRE_TO_LOAD + DRIVE_STAGES);
     last_pulse = last_active_edge;
     stop_schedule(1, 0);
 
-    expected_last = therapy_strobe + FIRE_TO_LOAD + 1 + delay + 2*LONG_HALF*cycles;
+    expected_last = therapy_strobe + FIRE_TO_LOAD + DRIVE_STAGES - 1 + delay + 2*LONG_HALF*cycles;
     if (imaging_strobe - therapy_strobe != interval)
       fail($sformatf("imaging strobe %0d edges after the therapy strobe, expected %0d",
                      imaging_strobe - therapy_strobe, interval));
@@ -1270,7 +1405,7 @@ module trs_tb;
     if (last_pulse >= imaging_strobe + FIRE_TO_LOAD)
       fail("imaging swap before the last therapy pulse");
     $display("longest firing %0d cycles, interval %0d, imaging swap %0d edges after the last pulse",
-             expected_last - therapy_strobe - FIRE_TO_LOAD - 1, interval,
+             expected_last - therapy_strobe - FIRE_TO_LOAD - DRIVE_STAGES + 1, interval,
              imaging_strobe + FIRE_TO_LOAD - last_pulse);
   endtask
 
@@ -1332,6 +1467,17 @@ module trs_tb;
     ilk_check = 1'b1;
     latch_and_clear("while idle");
 
+    // the clear of release 1.1, CMD = 0x2, quotes a count of 0
+    pulse_interlock(1, sample_edge);
+    wait_edges(8);
+    check_interlock_bits(1'b1, 1'b0, "before CMD 0x2");
+    command_write(32'h2, acknowledged, execute_edge);
+    check_interlock_bits(status_count != 16'h0, 1'b0, "after CMD 0x2, which quotes 0");
+    if (status_count != 16'h0) begin
+      command_write(clear_word(1'b0), acknowledged, execute_edge);
+      check_interlock_bits(1'b0, 1'b0, "after a clear quoting the count");
+    end
+
     // over-limit crossing, no leak: allowance 1 passes at 257 on-cycles
     hot = '{3, 200, 401, ELEMENTS - 150, ELEMENTS - 2};
     foreach (hot[k])
@@ -1355,11 +1501,12 @@ module trs_tb;
     // the flag cleared under an over-limit cut: ilk_out stays high
     pulse_interlock(1, sample_edge);
     wait_edges(8);
+    check_interlock_bits(1'b1, 1'b0, "under an over-limit cut");
     fork
-      command_write(32'h2, acknowledged, execute_edge);
+      command_write(clear_word(1'b0), acknowledged, execute_edge);
       begin
         @(request_taken);
-        watch_outputs(taken_edge, taken_edge + clear_offset + 12, ilk_low, first_low, live, first_live);
+        watch_outputs(taken_edge, taken_edge + REGISTER_EXECUTE + 12, ilk_low, first_low, live, first_live);
       end
     join
     if (ilk_low != 0)
@@ -1381,8 +1528,10 @@ module trs_tb;
     ilk_check = 1'b1;
 
     // ilk_in: one element in every cluster, driving without gaps
+    begin_load();
     for (int c = 0; c < ELEMENTS / 8; c++)
       write_entry(1, 8*c + c % 8, entry_word(c % 8, 6, 255));
+    end_load();
     write_schedule(0, 1, 1'b0, 40, 6, 0, 2000);
     write_ctrl(1'b1, 0, 0);
     pulse_trigger();
@@ -1412,7 +1561,7 @@ module trs_tb;
         fail("drives or ilk_out released by the fall of ilk_in");
     end
     check_interlock_bits(1'b1, 1'b0, "after ilk_in fell");
-    clear_and_resume(32'h2, "after ilk_in fell");
+    clear_and_resume(1'b0, "after ilk_in fell");
     wait_quiet(4000);
 
     // test_mode holds every drive and trig_out low and ilk_out high
@@ -1478,6 +1627,8 @@ module trs_tb;
     longint      first_live;
     longint      snapshot_taken [7];
     logic [1:0]  snapshot_bits  [7];
+    logic [15:0] snapshot_count [7];
+    longint      events;
     logic [31:0] data;
     int          ilk_low;
     int          live;
@@ -1505,17 +1656,19 @@ module trs_tb;
                      sample_edge, idle_edge, SAMPLE_TO_DRIVE));
     wait_edges(60);
     check_interlock_bits(1'b1, 1'b0, "after a one-cycle pulse in a therapy burst");
-    clear_and_resume(32'h2, "in a therapy burst");
+    clear_and_resume(1'b0, "in a therapy burst");
 
-    // a pulse that ends before W - 1 is cleared by the same write
+    // a pulse that ends before W - 1, after the read that gave the quote,
+    // is counted, so the clear has no effect
     pulse_interlock(1, sample_edge);
     wait_edges(8);
     check_interlock_bits(1'b1, 1'b0, "before a clear that a pulse races");
     clear_racing(-3, -1, execute_edge, ilk_low, first_low, live, first_live);
-    if (first_low != execute_edge + 1 || first_live != execute_edge + CLEAR_TO_DRIVE)
-      fail($sformatf("pulse sampled from W - 3 to W - 2: ilk_out low after %0d, drives live after %0d, W %0d",
-                     first_low, first_live, execute_edge));
-    check_interlock_bits(1'b0, 1'b0, "after a clear that cleared an unread pulse");
+    if (ilk_low != 0 || live != 0)
+      fail($sformatf("pulse sampled from W - 3 to W - 2: ilk_out low %0d and drives live %0d cycles, W %0d",
+                     ilk_low, live, execute_edge));
+    check_interlock_bits(1'b1, 1'b0, "after a clear that an unread pulse made stale");
+    clear_and_resume(1'b0, "after a stale clear");
 
     // a pulse between two edges is not seen
     @(negedge clk);
@@ -1534,14 +1687,14 @@ module trs_tb;
     wait_edges(30);
     pulse_interlock(1, sample_edge);
     wait_edges(20);
-    clear_and_resume(32'h2, "in an imaging firing");
+    clear_and_resume(1'b0, "in an imaging firing");
     while (edge_count < strobe_edges[$] + LATCH_INTERVAL - 100)
       @(negedge clk);
     pulse_interlock(1, sample_edge);
     wait_strobes(1, 400);
     csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after a strobe under the flag");
     csr_check(ADDR_STATUS, "STATUS after a strobe under the flag");
-    clear_and_resume(32'h2, "after a strobe under the flag");
+    clear_and_resume(1'b0, "after a strobe under the flag");
 
     // clear at W with ilk_in first sampled high at W - 1, W and W + 1, for
     // one sampling edge and for three
@@ -1551,6 +1704,7 @@ module trs_tb;
       for (int first_high = -1; first_high <= 1; first_high++) begin
         pulse_interlock(1, sample_edge);
         wait_edges(8);
+        check_interlock_bits(1'b1, 1'b0, $sformatf("before a clear met by ilk_in at W%0d", first_high));
         clear_racing(first_high, first_high + cycles, execute_edge, ilk_low, first_low, live, first_live);
         if (first_high < 1 && (ilk_low != 0 || live != 0))
           fail($sformatf("ilk_in high for %0d edges from W%0d: ilk_out low %0d and drives live %0d cycles",
@@ -1559,11 +1713,10 @@ module trs_tb;
                                 || first_live != execute_edge + CLEAR_TO_DRIVE))
           fail($sformatf("ilk_in sampled high from W + 1: ilk_out low %0d cycles from %0d, drives live %0d from %0d, W %0d",
                          ilk_low, first_low, live, first_live, execute_edge));
-        $display("ILK_CLEAR with ilk_in sampled high %s from W %s %0d: ilk_out low %0d and drives live %0d cycles",
-                 cycles == 1 ? "once" : "three times", first_high < 0 ? "-" : "+",
-                 first_high < 0 ? -first_high : first_high, ilk_low, live);
+        $display("ILK_CLEAR with ilk_in sampled high for %0d edges from W%s: ilk_out low %0d and drives live %0d cycles",
+                 cycles, signed_offset(first_high), ilk_low, live);
         check_interlock_bits(1'b1, 1'b0, $sformatf("after a clear met by ilk_in at W%0d", first_high));
-        clear_and_resume(32'h2, $sformatf("after the case W%0d", first_high));
+        clear_and_resume(1'b0, $sformatf("after the case W%0d", first_high));
       end
     end
 
@@ -1573,24 +1726,25 @@ module trs_tb;
     @(negedge clk);
     ilk_in = 1'b1;
     wait_edges(10);
-    command_write(32'h2, acknowledged, execute_edge);
+    check_interlock_bits(1'b1, 1'b1, "before ILK_CLEAR while ilk_in is high");
+    command_write(clear_word(1'b0), acknowledged, execute_edge);
     if (!acknowledged)
       fail("ILK_CLEAR while ilk_in is high not acknowledged");
     check_interlock_bits(1'b1, 1'b1, "after ILK_CLEAR while ilk_in is high");
     ilk_in = 1'b0;
     wait_edges(10);
     check_interlock_bits(1'b1, 1'b0, "after ilk_in fell");
-    clear_and_resume(32'h2, "after ilk_in fell");
+    clear_and_resume(1'b0, "after ilk_in fell");
     fork
-      command_write(32'h2, acknowledged, execute_edge);
+      command_write(clear_word(1'b0), acknowledged, execute_edge);
       begin
         @(request_taken);
-        watch_outputs(taken_edge, taken_edge + clear_offset + 12, ilk_low, first_low, live, first_live);
+        watch_outputs(taken_edge, taken_edge + REGISTER_EXECUTE + 12, ilk_low, first_low, live, first_live);
       end
     join
-    if (!acknowledged || live != clear_offset + 13 || ilk_low != clear_offset + 13)
+    if (!acknowledged || live != REGISTER_EXECUTE + 13 || ilk_low != REGISTER_EXECUTE + 13)
       fail($sformatf("ILK_CLEAR with the flag at 0: acknowledged %b, drives live %0d and ilk_out low %0d of %0d cycles",
-                     acknowledged, live, ilk_low, clear_offset + 13));
+                     acknowledged, live, ilk_low, REGISTER_EXECUTE + 13));
     csr_check(ADDR_CMD, "CMD after ILK_CLEAR");
 
     // test_mode with the flag set: the flag outlasts it
@@ -1612,7 +1766,7 @@ module trs_tb;
     if (drv_out !== '0 || ilk_out !== 1'b1)
       fail("the flag did not hold the cut after test_mode");
     check_interlock_bits(1'b1, 1'b0, "after test_mode");
-    clear_and_resume(32'h2, "after test_mode");
+    clear_and_resume(1'b0, "after test_mode");
     wait_strobe_clear(200);
     write_ctrl(1'b0, 1, 0);
     wait_quiet(8000);
@@ -1629,9 +1783,11 @@ module trs_tb;
       join
       snapshot_taken[offset] = taken_edge;
       snapshot_bits[offset]  = data[STATUS_ILK_LATCHED:STATUS_ILK_IN];
+      snapshot_count[offset] = data[STATUS_ILK_COUNT +: 16];
       ilk_in = 1'b0;
       wait_edges(4);
-      command_write(32'h2, acknowledged, execute_edge);
+      check_interlock_bits(1'b1, 1'b0, "after a STATUS snapshot");
+      command_write(clear_word(1'b0), acknowledged, execute_edge);
     end
     snapshot_offset = -1;
     for (int offset = 0; offset < 7; offset++) begin
@@ -1645,10 +1801,12 @@ module trs_tb;
       fail("STATUS[8:7] never read 01 in the cycle after ilk_in was first sampled high");
     else begin
       for (int offset = 0; offset < 7; offset++) begin
-        model.transmit.interlock_after(snapshot_taken[offset] + snapshot_offset, known, registered, latched);
-        if (!known || snapshot_bits[offset] !== {latched, registered})
-          fail($sformatf("STATUS[8:7] %b with ilk_in first sampled %0d edges after the read was taken, expected %b",
-                         snapshot_bits[offset], offset, {latched, registered}));
+        model.transmit.interlock_after(snapshot_taken[offset] + snapshot_offset, known, registered, latched, events);
+        if (!known || snapshot_bits[offset] !== {latched, registered}
+            || snapshot_count[offset] !== model.transmit.count_value(events))
+          fail($sformatf("STATUS[8:7] %b and ILK_COUNT %h with ilk_in first sampled %0d edges after the read was taken, expected %b and %h",
+                         snapshot_bits[offset], snapshot_count[offset], offset, {latched, registered},
+                         model.transmit.count_value(events)));
       end
       $display("STATUS[8:7] from ilk_in first sampled 0 to 6 edges after the read was taken: %b %b %b %b %b %b %b",
                snapshot_bits[0], snapshot_bits[1], snapshot_bits[2], snapshot_bits[3], snapshot_bits[4],
@@ -1718,6 +1876,8 @@ module trs_tb;
   task automatic pulse_reg_reset(real length_ns);
     master_abort = !master_holds;
     reg_rst_n    = 1'b0;
+    resets_seen++;
+    -> reset_asserted;
     fork
       #(length_ns);
       begin
@@ -1733,15 +1893,19 @@ module trs_tb;
     join_any
     reg_rst_n    = 1'b1;
     master_abort = 1'b0;
+    -> reset_released;
   endtask
 
   task automatic pulse_both_resets(real length_ns);
-    master_abort = 1'b1;
-    reg_rst_n    = 1'b0;
-    pulse_clk_reset(length_ns);
-    reg_rst_n    = 1'b1;
-    master_abort = 1'b0;
-    -> both_resets_released;
+    master_abort = !master_holds;
+    fork
+      pulse_clk_reset(length_ns, 1'b1);
+      begin
+        @(clk_reset_released);
+        master_abort = 1'b0;
+        -> both_resets_released;
+      end
+    join
   endtask
 
   // Register cycles from a request to its acknowledge falling
@@ -1797,7 +1961,7 @@ module trs_tb;
     join
     if (acknowledged)
       model.write_register(table_address(pattern, entry), new_value);
-    csr_check(first_address, $sformatf("first access after the reset in cycle %0d", cycle));
+    first_access(first_address, $sformatf("first access after the reset in cycle %0d", cycle));
     check_settled_entry(pattern, entry, old_value, new_value, acknowledged, dropped);
   endtask
 
@@ -1805,8 +1969,12 @@ module trs_tb;
   // The master lowers the request once the acknowledge has fallen and at
   // once raises a table write, which waits behind a BIST run if one runs, so
   // an acknowledge left in the reg_clk synchronizer must not complete it.
+  // With to_b1 set, the master holds the request on through the reset. A
+  // held write, with held_write set, is acknowledged again from B1, and a
+  // read is taken again at B1 + 2 and acknowledged with its own data.
   task automatic held_acknowledge_reset(bit clk_domain, logic [15:0] held_address, int unsigned pattern,
-                                        int unsigned entry, logic [31:0] value, bit behind_bist);
+                                        int unsigned entry, logic [31:0] value, bit behind_bist,
+                                        bit to_b1 = 1'b0, bit held_write = 1'b0);
     logic [31:0] expected;
     logic [31:0] mask;
     logic [31:0] status;
@@ -1815,9 +1983,9 @@ module trs_tb;
     int          rises;
 
     @(negedge reg_clk);
-    csr_write = 1'b0;
+    csr_write = held_write;
     csr_addr  = held_address;
-    csr_wdata = '0;
+    csr_wdata = ~value;
     csr_req   = 1'b1;
     waited    = 0;
     while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT) begin
@@ -1829,9 +1997,13 @@ module trs_tb;
       csr_req = 1'b0;
       return;
     end
-    model.read_register(held_address, expected, mask);
-    if ((csr_rdata & mask) !== (expected & mask))
-      fail($sformatf("held read at %h returned %h, expected %h", held_address, csr_rdata, expected));
+    if (held_write)
+      model.write_register(held_address, ~value);
+    else begin
+      model.read_register(held_address, expected, mask);
+      if ((csr_rdata & mask) !== (expected & mask))
+        fail($sformatf("held read at %h returned %h, expected %h", held_address, csr_rdata, expected));
+    end
     repeat (2) @(negedge reg_clk);
 
     acknowledged = 1'b0;
@@ -1851,6 +2023,21 @@ module trs_tb;
         end
         if (csr_ack === 1'b1)
           fail("csr_ack still high after the reset met it");
+        if (to_b1) begin
+          waited = 0;
+          while (csr_ack !== 1'b1 && waited < 40) begin
+            @(negedge reg_clk);
+            waited++;
+          end
+          model.read_register(held_address, expected, mask);
+          if (held_write && (csr_ack !== 1'b1 || reg_edge_clk.size() != HELD_ACK_EDGE))
+            fail($sformatf("write acknowledged and held through the reset: csr_ack %b at reg_clk edge %0d after it, expected 1 at B1",
+                           csr_ack, reg_edge_clk.size()));
+          if (!held_write && (csr_ack !== 1'b1 || reg_edge_clk.size() < RESET_TAKE_EDGE + 3
+                              || (csr_rdata & mask) !== (expected & mask)))
+            fail($sformatf("read acknowledged and held through the reset: csr_ack %b at reg_clk edge %0d after it, csr_rdata %h, expected a new access with %h",
+                           csr_ack, reg_edge_clk.size(), csr_rdata, expected));
+        end
         csr_req = 1'b0;
         @(negedge reg_clk);
         csr_write = 1'b1;
@@ -1895,49 +2082,98 @@ module trs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Latched interlock under resets
+  // Transfers met by a reset
   // --------------------------------------------------------------------------
 
-  // A CMD write with ILK_CLEAR and the flag set, met by one reset alone.
-  // The reset is asserted a number of reg_clk edges after the request rises,
-  // or after clk edge W + offset of the first run when by_edge is set. An
-  // ilk_in pulse follows the reset, ahead of any repeat of the write, which
-  // the port takes at the sixth or seventh reg_clk edge after the release.
-  // The master holds the request through the reset, or lowers it at once.
-  task automatic clear_through_reset(bit clk_domain, logic [31:0] command, bit by_edge, int offset,
-                                     bit lowers, output bit repeated);
-    logic [31:0] rdata;
-    longint      sample_edge;
-    longint      first_run;
-    longint      asserted_edge;
-    longint      released_edge;
-    longint      ack_seen;
-    bit          acknowledged;
-    bit          first_seen;
-    int          repeats_seen;
+  localparam int CLK_RESET   = 0;
+  localparam int REG_RESET   = 1;
+  localparam int BOTH_RESETS = 2;
 
-    pulse_interlock(1, sample_edge);
-    wait_edges(8);
-    first_run     = -1;
-    asserted_edge = -1;
-    released_edge = -1;
-    master_holds  = !lowers;
-    clear_watch   = 1'b1;
+  // reg_clk cycles that a sweep may take before the transfer has ended
+  localparam int SWEEP_LIMIT = 16;
+
+  // Outcomes of an access met by a reset
+  localparam int NOT_EXECUTED = 0;
+  localparam int EXECUTED     = 1;
+  localparam int OLD_OR_NEW   = 2;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      CLK_RESET: return "rst_n";
+      REG_RESET: return "reg_rst_n";
+      default:   return "both resets";
+    endcase
+  endfunction
+
+  task automatic pulse_reset(int kind);
+    case (kind)
+      CLK_RESET: pulse_clk_reset(RESET_NS);
+      REG_RESET: pulse_reg_reset(RESET_NS);
+      default:   pulse_both_resets(RESET_NS);
+    endcase
+  endtask
+
+  function automatic string met_point(bit by_clk, int offset);
+    if (by_clk)
+      return $sformatf("E2 = the first clk edge after Q0 + %0d", offset);
+    return $sformatf("reg_clk edge %0d after the request", offset);
+  endfunction
+
+  function automatic string met_acknowledge(bit held);
+    if (held)
+      return "held and acknowledged at B1";
+    return "acknowledged before A1";
+  endfunction
+
+  // An access raised in the first reg_clk cycle after a reset ends is taken
+  // at B1 + 2 and acknowledged from Q0 + 3 to Q0 + 6
+  task automatic first_access(logic [15:0] address, string what);
+    csr_check(address, what);
+    if (ack_reg_edges < RESET_TAKE_EDGE + 3 || ack_reg_edges > RESET_TAKE_EDGE + 6)
+      fail($sformatf("%s acknowledged at reg_clk edge %0d after the reset, expected %0d to %0d", what,
+                     ack_reg_edges, RESET_TAKE_EDGE + 3, RESET_TAKE_EDGE + 6));
+  endtask
+
+  // A transfer that the master holds through a reset asserted offset
+  // reg_clk edges after the request rises, or with by_clk set so that edge
+  // E2 of rst_n is offset clk edges after the first clk edge after Q0. For a
+  // write the outcome follows the interface's table of phases: the clk side
+  // sees the request at S and grants it at K, and rst_n acts at E2,
+  // reg_rst_n alone at Y, after K of an access that waits for nothing. A
+  // read is never held, so its acknowledge carries its own data.
+  task automatic transfer_met_by_reset(int kind, bit write, logic [15:0] address, logic [31:0] data, bit by_clk,
+                                       int offset, output logic [31:0] rdata, output int outcome,
+                                       output bit held, output bit ended);
+    bit          acknowledged;
+    bit          taken;
+    bit          request_at_a1;
+    longint      asserted_edge;
+    longint      seen_edge;
+    longint      execute_edge;
+    longint      e2;
+    realtime     q0_time;
+    realtime     a1_time;
+    realtime     asserted_time;
+
+    master_holds = 1'b1;
+    q0_time      = -1.0;
+    execute_edge = -1;
     fork
-      begin
-        timed_transfer(1'b1, ADDR_CMD, command, rdata, acknowledged);
-        ack_seen = ack_edge;
-      end
+      timed_transfer(write, address, data, rdata, acknowledged);
       begin
         @(request_taken);
-        first_run = taken_edge + clear_offset;
-        clear_allowed.push_back(first_run);
+        q0_time      = $realtime;
+        seen_edge    = taken_edge + SEEN_EDGE;
+        execute_edge = taken_edge + ((address == ADDR_CMD || address >= ADDR_SCHEDULE) ? REGISTER_EXECUTE
+                                                                                        : TABLE_EXECUTE);
+        if (write && address == ADDR_CMD)
+          model.command(execute_edge, data);
       end
       begin
         @(posedge csr_req);
-        if (by_edge) begin
-          wait (first_run >= 0);
-          while (edge_count < first_run + offset)
+        if (by_clk) begin
+          @(request_taken);
+          while (edge_count < taken_edge + offset - 2)
             @(negedge clk);
           #0.1;
         end
@@ -1946,58 +2182,278 @@ module trs_tb;
           #1;
         end
         asserted_edge = edge_count;
-        if (clk_domain) begin
-          master_abort = lowers;
-          fork
-            pulse_clk_reset(RESET_NS);
-            begin
-              @(clk_reset_released);
-              released_edge = edge_count;
-              set_ilk_at(released_edge + 5, 1'b1);
-              set_ilk_at(released_edge + 8, 1'b0);
-            end
-          join
-          master_abort = 1'b0;
-          ilk_check    = 1'b1;
-        end
-        else begin
-          pulse_reg_reset(RESET_NS);
-          released_edge = edge_count;
-          pulse_interlock(3, sample_edge);
-        end
-        wait (reg_edge_clk.size() > RESET_TAKE_EDGE - 1);
-        clear_allowed.push_back(reg_edge_clk[RESET_TAKE_EDGE - 1] + 1 + clear_offset);
-        wait (reg_edge_clk.size() > RESET_TAKE_EDGE);
-        clear_allowed.push_back(reg_edge_clk[RESET_TAKE_EDGE] + 1 + clear_offset);
+        asserted_time = $realtime;
+        pulse_reset(kind);
+      end
+      begin
+        @(reset_asserted);
+        repeat (2) @(posedge reg_clk);
+        a1_time       = $realtime;
+        request_at_a1 = csr_req;
       end
     join
-    wait_edges(2 * CLEAR_TO_DRIVE);
-
-    // outcome: repeated unless the first run was acknowledged before the reset
-    first_seen   = 1'b0;
-    repeats_seen = 0;
-    foreach (clears_seen[k]) begin
-      if (clears_seen[k] == first_run)
-        first_seen = 1'b1;
-      else if (clears_seen[k] > released_edge)
-        repeats_seen++;
-    end
-    repeated = acknowledged && ack_seen > released_edge;
-    if (!clk_domain && asserted_edge > first_run + 1 && !first_seen)
-      fail($sformatf("ILK_CLEAR granted before reg_rst_n did not act at edge W %0d", first_run));
-    if (repeats_seen != (repeated ? 1 : 0))
-      fail($sformatf("%0d repeats of ILK_CLEAR seen after the reset, expected %0d", repeats_seen, repeated ? 1 : 0));
-    check_interlock_bits(!repeated, 1'b0, "after the reset and the pulse");
-    $display("%s asserted after edge W %s %0d of ILK_CLEAR: first run %s, %s",
-             clk_domain ? "rst_n" : "reg_rst_n", asserted_edge < first_run ? "-" : "+",
-             asserted_edge < first_run ? first_run - asserted_edge : asserted_edge - first_run,
-             first_seen ? "seen" : "not seen",
-             repeated ? "repeated, which clears the later pulse" : "not repeated, the later pulse stays latched");
-
-    end_clear_watch();
     master_holds = 1'b0;
-    if (!repeated)
-      latch_and_clear("after the reset");
+    ilk_check    = 1'b1;
+    ended        = acknowledged && ack_low_time < asserted_time;
+
+    // the phase at E2 or Y decides, for a write taken before A1 and held
+    taken = q0_time >= 0.0 && q0_time < a1_time;
+    held  = write && taken && request_at_a1 === 1'b1;
+    e2    = asserted_edge + 2;
+    if (!held || kind == REG_RESET)
+      outcome = EXECUTED;
+    else if (seen_edge + 1 >= e2)
+      outcome = NOT_EXECUTED;
+    else if (execute_edge <= e2)
+      outcome = EXECUTED;
+    else
+      outcome = OLD_OR_NEW;
+
+    if (!acknowledged)
+      fail($sformatf("%s of %h held through %s not acknowledged", write ? "write" : "read", address,
+                     reset_name(kind)));
+    else if (held && ack_reg_edges != HELD_ACK_EDGE)
+      fail($sformatf("write to %h held through %s acknowledged at reg_clk edge %0d after it, expected B1 (%0d)",
+                     address, reset_name(kind), ack_reg_edges, HELD_ACK_EDGE));
+    else if (!write && ack_after_reset && ack_reg_edges > 0 && ack_reg_edges < RESET_TAKE_EDGE + 3)
+      fail($sformatf("read of %h met by %s acknowledged at reg_clk edge %0d after it, before a new access could end",
+                     address, reset_name(kind), ack_reg_edges));
+  endtask
+
+  task automatic write_met_by_reset(int kind, logic [15:0] address, logic [31:0] data, bit by_clk, int offset,
+                                    output int outcome, output bit held, output bit ended);
+    logic [31:0] rdata;
+    transfer_met_by_reset(kind, 1'b1, address, data, by_clk, offset, rdata, outcome, held, ended);
+  endtask
+
+  // A read met by a reset returns the data of its own access, taken again
+  // after the reset when the reset came before its acknowledge
+  task automatic read_met_by_reset(int kind, logic [15:0] address, bit by_clk, int offset, output bit ended);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          outcome;
+    bit          held;
+    longint      first_edge;
+    first_edge = edge_count;
+    transfer_met_by_reset(kind, 1'b0, address, '0, by_clk, offset, rdata, outcome, held, ended);
+    model.read_register(address, expected, mask);
+    if (address == ADDR_STATUS)
+      model.interlock_status(first_edge, ack_edge, expected, mask);
+    if ((rdata & mask) !== (expected & mask))
+      fail($sformatf("read of %h met by %s at %s returned %h, expected %h (mask %h)", address, reset_name(kind),
+                     met_point(by_clk, offset), rdata, expected, mask));
+  endtask
+
+  // A write raised after the reset's assertion, first sampled at the
+  // edge-th rising reg_clk edge after it. The port takes it at the first
+  // edge, ahead of A1, where it is held, and at A1 it takes nothing, so the
+  // request is taken at B1 + 2 as a new one.
+  task automatic write_raised_in_reset(int kind, int edge_index);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit          acknowledged;
+    bit          executed;
+    int          rested;
+    int          ack_at;
+
+    address   = table_address(7, 512 + met_entry);
+    new_value = entry_word(met_entry, 3, 7);
+    met_entry++;
+    model.read_register(address, old_value, mask);
+    master_holds = 1'b1;
+    rested       = 0;
+    while (rested < PORT_REST_EDGES || reg_edge_clk.size() < RESET_TAKE_EDGE + 2) begin
+      @(negedge reg_clk);
+      rested = (csr_req === 1'b0 && csr_ack === 1'b0) ? rested + 1 : 0;
+    end
+    @(posedge reg_clk);
+    #1;
+    fork
+      pulse_reset(kind);
+      begin
+        repeat (edge_index) @(negedge reg_clk);
+        csr_write = 1'b1;
+        csr_addr  = address;
+        csr_wdata = new_value;
+        csr_req   = 1'b1;
+        acknowledged = 1'b0;
+        for (int waited = 0; waited < CSR_TIMEOUT && !acknowledged; waited++) begin
+          @(negedge reg_clk);
+          acknowledged = csr_ack === 1'b1;
+        end
+        ack_at  = reg_edge_clk.size();
+        csr_req = 1'b0;
+        @(negedge reg_clk);
+      end
+    join
+    master_holds = 1'b0;
+    ilk_check    = 1'b1;
+
+    executed = edge_index != 1 || kind == REG_RESET;
+    csr_read_register(address, value);
+    if (!acknowledged)
+      fail($sformatf("write raised at reg_clk edge %0d of %s not acknowledged", edge_index, reset_name(kind)));
+    else if (edge_index == 1 && ack_at != HELD_ACK_EDGE)
+      fail($sformatf("write first sampled at the edge before A1 of %s acknowledged at reg_clk edge %0d, expected B1",
+                     reset_name(kind), ack_at));
+    else if (edge_index != 1 && (ack_at < RESET_TAKE_EDGE + 3 || ack_at > RESET_TAKE_EDGE + 6))
+      fail($sformatf("write first sampled at A1 of %s acknowledged at reg_clk edge %0d, expected B1 + 5 to B1 + 8",
+                     reset_name(kind), ack_at));
+    if (value !== (executed ? new_value : old_value))
+      fail($sformatf("write first sampled at reg_clk edge %0d of %s left %h, expected %h", edge_index,
+                     reset_name(kind), value, executed ? new_value : old_value));
+    model.write_register(address, value);
+  endtask
+
+  // A table write met by a reset. The read-back is the first access after
+  // the held acknowledge, and a later write to the entry stays.
+  int unsigned met_entry = 0;
+
+  task automatic table_met_by_reset(int kind, bit by_clk, int offset, output bit ended);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int          outcome;
+    bit          held;
+
+    address   = table_address(7, 512 + met_entry);
+    new_value = entry_word(met_entry, 1 + met_entry % 200, 255 - met_entry % 256);
+    met_entry++;
+    model.read_register(address, old_value, mask);
+    write_met_by_reset(kind, address, new_value, by_clk, offset, outcome, held, ended);
+
+    csr_read_register(address, value);
+    if ((outcome == EXECUTED && value !== new_value) || (outcome == NOT_EXECUTED && value !== old_value)
+        || (outcome == OLD_OR_NEW && value !== new_value && value !== old_value))
+      fail($sformatf("table write met by %s at %s: entry %h, old %h, new %h, outcome %0d",
+                     reset_name(kind), met_point(by_clk, offset), value, old_value, new_value, outcome));
+    model.write_register(address, value);
+    csr_write_register(address, ~new_value);
+    wait_edges(10);
+    csr_check(address, "a write after one that a reset met");
+    if (value === new_value)
+      $display("table write, %s at %s: %s, entry new", reset_name(kind), met_point(by_clk, offset),
+               met_acknowledge(held));
+    else
+      $display("table write, %s at %s: %s, entry old", reset_name(kind), met_point(by_clk, offset),
+               met_acknowledge(held));
+  endtask
+
+  // A table write that waits behind a reload of its SRAM, met by reg_rst_n
+  // with the master holding it: the clk side sees the level fall at Y before
+  // the grant and drops it, and the port acknowledges it once at B1
+  task automatic waiting_write_met_by_reg_reset(int unsigned pattern, int unsigned entry, int offset);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] mask;
+    int          outcome;
+    bit          held;
+    bit          ended;
+    address   = table_address(pattern, entry);
+    new_value = entry_word(entry, 2, 200);
+    model.read_register(address, old_value, mask);
+    write_met_by_reset(REG_RESET, address, new_value, 1'b0, offset, outcome, held, ended);
+    if (!held)
+      fail($sformatf("write behind a reload not held through reg_rst_n at reg_clk edge %0d", offset));
+    csr_check(address, $sformatf("write behind a reload dropped by reg_rst_n at reg_clk edge %0d", offset));
+  endtask
+
+  // A CMD write with BIST_START and ILK_CLEAR, quoting the count with the
+  // flag set, met by a reset. A new interlock follows the release ahead of
+  // B1, where the port would take the request again if it passed it twice.
+  // The start runs at most once, and the stale clear leaves the new
+  // interlock latched. A run under reg_rst_n alone is abandoned by rst_n
+  // unless finish is set.
+  task automatic command_met_by_reset(int kind, bit bist_start, bit by_clk, int offset, bit finish,
+                                      output bit ended);
+    longint      sample_edge;
+    int          outcome;
+    bit          held;
+    bit          running;
+    bit          finished;
+
+    pulse_interlock(1, sample_edge);
+    wait_edges(8);
+    check_interlock_bits(1'b1, 1'b0, "before a clear met by a reset");
+    fork
+      write_met_by_reset(kind, ADDR_CMD, clear_word(bist_start), by_clk, offset, outcome, held, ended);
+      begin
+        @(reset_released);
+        wait_edges(8);
+        pulse_interlock(1, sample_edge);
+      end
+    join
+
+    // a run only under reg_rst_n alone, with no second start refused, and
+    // the new interlock still latched a while later
+    running = bist_start && kind == REG_RESET;
+    wait_edges(8);
+    check_interlock_bits(1'b1, 1'b0, $sformatf("after a clear met by %s and a new interlock", reset_name(kind)));
+    if (last_status[STATUS_BIST_BUSY] !== running || last_status[STATUS_BIST_REFUSED] !== 1'b0
+        || last_status[STATUS_BIST_DONE] !== 1'b0)
+      fail($sformatf("STATUS %h after a CMD write met by %s at %s, expected BIST_BUSY %b alone",
+                     last_status, reset_name(kind), met_point(by_clk, offset), running));
+    wait_edges(30);
+    check_interlock_bits(1'b1, 1'b0, $sformatf("later after a clear met by %s", reset_name(kind)));
+    if (last_status[STATUS_BIST_BUSY] !== running || last_status[STATUS_BIST_REFUSED] !== 1'b0)
+      fail($sformatf("STATUS %h later after a CMD write met by %s, expected BIST_BUSY %b alone",
+                     last_status, reset_name(kind), running));
+    if (running && finish) begin
+      wait_status(STATUS_BIST_BUSY, 1'b0, 4000, finished);
+      model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
+      csr_check(ADDR_STATUS, "STATUS after the one run of a start met by reg_rst_n");
+    end
+    else if (running) begin
+      pulse_clk_reset(RESET_NS);
+      ilk_check = 1'b1;
+      check_status_zero("after a BIST run abandoned by rst_n");
+    end
+    $display("CMD %0d, %s at %s: %s, %0d BIST runs, the later interlock stays latched",
+             bist_start ? 3 : 2, reset_name(kind), met_point(by_clk, offset), met_acknowledge(held),
+             running ? 1 : 0);
+  endtask
+
+  // Every reg_clk cycle of each transfer, from the request to the
+  // acknowledge falling and one beyond, and for rst_n every clk edge from S
+  // to W + 1. The reads come first, while the flag is 0 and the interlock
+  // fields stand still. The last command case under reg_rst_n alone lets
+  // its BIST run finish.
+  task automatic sweep_transfers(int kind);
+    bit ended;
+    bit table_ended;
+    bit status_ended;
+    table_ended  = 1'b0;
+    status_ended = 1'b0;
+    for (int k = 0; k < SWEEP_LIMIT && !(table_ended && status_ended); k++) begin
+      read_met_by_reset(kind, table_address(7, 3), 1'b0, k, ended);
+      table_ended |= ended;
+      read_met_by_reset(kind, ADDR_STATUS, 1'b0, k, ended);
+      status_ended |= ended;
+    end
+    for (int edge_index = 1; edge_index <= 2; edge_index++)
+      write_raised_in_reset(kind, edge_index);
+    ended = 1'b0;
+    for (int k = 0; k < SWEEP_LIMIT && !ended; k++)
+      table_met_by_reset(kind, 1'b0, k, ended);
+    ended = 1'b0;
+    for (int k = 0; k < SWEEP_LIMIT && !ended; k++)
+      command_met_by_reset(kind, 1'b1, 1'b0, k, 1'b0, ended);
+    if (kind == REG_RESET)
+      command_met_by_reset(kind, 1'b1, 1'b0, 0, 1'b1, ended);
+    else begin
+      for (int e = SEEN_EDGE; e <= TABLE_EXECUTE + 1; e++)
+        table_met_by_reset(kind, 1'b1, e, ended);
+      for (int e = SEEN_EDGE; e <= REGISTER_EXECUTE + 1; e++)
+        command_met_by_reset(kind, 1'b1, 1'b1, e, 1'b0, ended);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2008,15 +2464,14 @@ module trs_tb;
     int          reg_cycles;
     int          ack_edges;
     bit          finished;
-    bit          repeated;
     longint      sample_edge;
-    logic [31:0] status;
 
     run_bist(0);
     write_entry(3, 16, entry_word(16, 0, 16));
     measure_transfer(reg_cycles, ack_edges);
 
-    // idle port, every cycle of a transfer
+    // idle port, every cycle of a transfer, with a master that its own
+    // reset takes back
     for (int k = 0; k <= reg_cycles + 1; k++)
       reg_reset_during_write(3, 32 + k, entry_word(k, 0, 128 + k), k, 1'b0, 1'b0, table_address(3, 16));
 
@@ -2030,6 +2485,15 @@ module trs_tb;
       wait_strobes(1, 2000);
       reg_reset_during_write(4, 200 + k, entry_word(k, 0, 1), k, 1'b0, 1'b1, ADDR_CTRL);
     end
+
+    // and with a master that holds it through the reset, and a read that
+    // waits there, which is taken again after the reset
+    for (int k = 0; k < 3; k++) begin
+      wait_strobes(1, 2000);
+      waiting_write_met_by_reg_reset(4, 210 + k, k);
+    end
+    wait_strobes(1, 2000);
+    read_met_by_reset(REG_RESET, table_address(4, 7), 1'b0, 1, finished);
     stop_schedule(0, 0);
     wait_stopped();
 
@@ -2043,10 +2507,13 @@ module trs_tb;
       csr_check(table_address(5, 100 + k), "write abandoned behind BIST");
     end
 
-    // reg_rst_n on a held acknowledge while BIST runs
+    // reg_rst_n on a held acknowledge while BIST runs, and on a read and a
+    // write that the master holds on through the reset
     csr_write_register(ADDR_CMD, 32'h1);
     held_acknowledge_reset(1'b0, ADDR_CTRL, 5, 301, entry_word(301, 7, 9), 1'b1);
     held_acknowledge_reset(1'b0, table_address(5, 301), 5, 302, entry_word(302, 8, 10), 1'b0);
+    held_acknowledge_reset(1'b0, table_address(5, 302), 5, 303, entry_word(303, 8, 11), 1'b0, 1'b1);
+    held_acknowledge_reset(1'b0, table_address(5, 304), 5, 305, entry_word(305, 8, 12), 1'b0, 1'b1, 1'b1);
 
     // latched interlock. Repeats restart the bursts as they end, so that
     // element 5 with delay 0 drives in every cycle.
@@ -2060,50 +2527,34 @@ module trs_tb;
     wait_edges(20);
     latch_and_clear("under reg_rst_n tests");
 
-    // reg_rst_n alone leaves the flag
+    // reg_rst_n alone leaves the flag and the count
     pulse_interlock(1, sample_edge);
     wait_edges(8);
     pulse_reg_reset(RESET_NS);
     check_interlock_bits(1'b1, 1'b0, "after reg_rst_n");
-    clear_and_resume(32'h2, "after reg_rst_n");
-
-    // ILK_CLEAR held through reg_rst_n in every cycle of its transfer
-    for (int k = 0; k <= reg_cycles + 1; k++)
-      clear_through_reset(1'b0, 32'h2, 1'b0, k, 1'b0, repeated);
-    clear_through_reset(1'b0, 32'h2, 1'b1, 1, 1'b0, repeated);
-    if (!repeated)
-      fail("ILK_CLEAR granted before reg_rst_n was not repeated");
-
-    // a master that lowers the request on reset keeps the later pulse
-    clear_through_reset(1'b0, 32'h2, 1'b1, 1, 1'b1, repeated);
+    clear_and_resume(1'b0, "after reg_rst_n");
     wait_strobe_clear(200);
     stop_schedule(0, 0);
     wait_stopped();
 
-    // CMD 0x3 repeated after reg_rst_n: the repeat of the start is refused
-    // while the first run is busy, and the repeat of the clear acts
-    clear_through_reset(1'b0, 32'h3, 1'b1, 1, 1'b0, repeated);
-    csr_read_register(ADDR_STATUS, status);
-    if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_REFUSED] !== 1'b1 || !repeated)
-      fail($sformatf("STATUS %h after CMD 0x3 repeated behind reg_rst_n, expected BIST_BUSY and BIST_REFUSED", status));
-    wait_status(STATUS_BIST_BUSY, 1'b0, 4000, finished);
-    model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
-    model.bist_refuse();
-    csr_check(ADDR_STATUS, "STATUS after the run of a repeated BIST_START");
+    // every phase of a held transfer
+    sweep_transfers(REG_RESET);
   endtask
 
   // --------------------------------------------------------------------------
   // reset_clk
   // --------------------------------------------------------------------------
 
-  // A held transfer with rst_n asserted a number of clk edges after its request
-  task automatic clk_reset_during_transfer(bit write, int unsigned entry, logic [31:0] value, int offset);
+  // A read held through rst_n asserted a number of clk edges after its
+  // request. Its acknowledge carries the entry, also when it rose before A1,
+  // and a read still held at A1 is taken again after the reset.
+  task automatic clk_reset_during_read(int unsigned entry, int offset);
     logic [31:0] rdata;
     logic [31:0] expected;
     logic [31:0] mask;
     bit          acknowledged;
     fork
-      csr_transfer(write, table_address(3, entry), value, rdata, acknowledged);
+      csr_transfer(1'b0, table_address(3, entry), '0, rdata, acknowledged);
       begin
         @(posedge csr_req);
         repeat (offset) @(posedge clk);
@@ -2111,23 +2562,24 @@ module trs_tb;
         pulse_clk_reset(RESET_NS);
       end
     join
-    if (!acknowledged)
+    ilk_check = 1'b1;
+    if (!acknowledged) begin
+      fail($sformatf("read of entry %0d with rst_n at edge %0d not acknowledged", entry, offset));
       return;
-    if (write)
-      model.write_register(table_address(3, entry), value);
-    else begin
-      model.read_register(table_address(3, entry), expected, mask);
-      if (rdata !== expected)
-        fail($sformatf("read of entry %0d with rst_n at edge %0d returned %h, expected %h",
-                       entry, offset, rdata, expected));
     end
+    model.read_register(table_address(3, entry), expected, mask);
+    if (rdata !== expected)
+      fail($sformatf("read of entry %0d with rst_n at edge %0d returned %h, expected %h",
+                     entry, offset, rdata, expected));
+    if (ack_after_reset && ack_reg_edges > 0 && ack_reg_edges < RESET_TAKE_EDGE + 3)
+      fail($sformatf("read of entry %0d with rst_n at edge %0d acknowledged at reg_clk edge %0d after it",
+                     entry, offset, ack_reg_edges));
   endtask
 
   task automatic test_reset_clk();
     int     reg_cycles;
     int     ack_edges;
     int     strobes;
-    bit     repeated;
     longint sample_edge;
     longint released_edge;
     longint raised_edge;
@@ -2150,7 +2602,7 @@ module trs_tb;
       pulse_clk_reset(RESET_NS);
       begin
         @(clk_reset_released);
-        csr_check(table_address(3, 5), "first access after rst_n");
+        first_access(table_address(3, 5), "first access after rst_n");
       end
     join
     csr_check(ADDR_CTRL, "CTRL after rst_n");
@@ -2166,19 +2618,14 @@ module trs_tb;
 
     // rst_n in clk steps across the reg_clk cycles around an acknowledge
     measure_transfer(reg_cycles, ack_edges);
-    for (int k = -12; k <= 12; k++) begin
-      clk_reset_during_transfer(1'b0, k + 12, '0, ack_edges + k);
-    end
-
-    // held writes through rst_n are served once and not lost
-    for (int k = -6; k <= 6; k += 2) begin
-      clk_reset_during_transfer(1'b1, 40 + (k + 6) / 2, entry_word(k + 6, 0, 200), ack_edges + k);
-      csr_check(table_address(3, 40 + (k + 6) / 2), "write held through rst_n");
-    end
+    for (int k = -12; k <= 12; k++)
+      clk_reset_during_read(k + 12, ack_edges + k);
 
     // rst_n on a held acknowledge, then a write behind a BIST run
     held_acknowledge_reset(1'b1, table_address(3, 7), 3, 60, entry_word(60, 5, 6), 1'b0);
     held_acknowledge_reset(1'b1, ADDR_CTRL, 3, 61, entry_word(61, 5, 6), 1'b0);
+    held_acknowledge_reset(1'b1, table_address(3, 8), 3, 63, entry_word(63, 5, 7), 1'b0, 1'b1);
+    held_acknowledge_reset(1'b1, table_address(3, 64), 3, 65, entry_word(65, 5, 8), 1'b0, 1'b1, 1'b1);
     csr_write_register(ADDR_CMD, 32'h1);
     write_entry(3, 62, entry_word(62, 4, 3));
     model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
@@ -2187,7 +2634,7 @@ module trs_tb;
     csr_check(table_address(3, 62), "write behind BIST after rst_n");
     rx_mode = 0;
 
-    // rst_n in a burst held off by the flag clears the flag
+    // rst_n in a burst held off by the flag clears the flag, not the count
     ilk_check = 1'b1;
     latch_and_clear("before rst_n tests");
     for (int t = 0; t < TILES; t++)
@@ -2203,7 +2650,20 @@ module trs_tb;
     check_status_zero("after rst_n with the flag set");
     csr_check(ADDR_CTRL, "CTRL after rst_n with the flag set");
 
-    // ilk_in held high through rst_n sets the flag again from R + 3
+    // a pulse that only edges E2 to R + 1 sample is neither latched nor
+    // counted
+    fork
+      pulse_clk_reset(RESET_NS);
+      begin
+        wait_edges(6);
+        pulse_interlock(3, sample_edge);
+      end
+    join
+    ilk_check = 1'b1;
+    check_interlock_bits(1'b0, 1'b0, "after a pulse inside rst_n");
+
+    // ilk_in held high through rst_n sets the flag again from R + 3 and
+    // counts once more
     @(negedge clk);
     ilk_in  = 1'b1;
     strobes = strobe_edges.size();
@@ -2229,15 +2689,8 @@ module trs_tb;
       fail("fire strobe after rst_n with ilk_in high");
     latch_and_clear("after rst_n with ilk_in high");
 
-    // ILK_CLEAR held through rst_n in every cycle of its transfer, and at
-    // the clk edges around its W
-    for (int k = 0; k <= reg_cycles + 1; k++)
-      clear_through_reset(1'b1, 32'h2, 1'b0, k, 1'b0, repeated);
-    for (int offset = -4; offset <= 1; offset++)
-      clear_through_reset(1'b1, 32'h2, 1'b1, offset, 1'b0, repeated);
-
-    // a master that lowers the request on reset keeps the later pulse
-    clear_through_reset(1'b1, 32'h2, 1'b1, 0, 1'b1, repeated);
+    // every phase of a held transfer
+    sweep_transfers(CLK_RESET);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2268,21 +2721,22 @@ module trs_tb;
     rx_mode  = 1;
     rx_check = 1'b1;
     pulse_trigger();
-    wait_edges($urandom_range(300, 2500));
+    wait_edges($urandom_range(300, 1200));
 
     // both resets together
     fork
       pulse_both_resets(RESET_NS);
       begin
         @(both_resets_released);
-        csr_check(table_address(6, 3), "first access after both resets");
+        first_access(table_address(6, 3), "first access after both resets");
       end
     join
     csr_check(ADDR_CTRL, "CTRL after both resets");
     check_counters("after both resets");
     check_status_zero("after both resets");
 
-    // both resets across every cycle of a write
+    // both resets across every cycle of a write, with a master that its
+    // own reset takes back
     measure_transfer(reg_cycles, ack_edges);
     for (int k = 0; k <= reg_cycles + 1; k++) begin
       reg_reset_during_write(6, 100 + k, $urandom(), k, 1'b1, 1'b0, table_address(6, k % 4));
@@ -2294,7 +2748,12 @@ module trs_tb;
     pulse_trigger();
     wait_strobes(2, 4000);
     stop_schedule(0, 0);
+    wait_stopped();
     rx_mode = 0;
+
+    // every phase of a held transfer
+    ilk_check = 1'b1;
+    sweep_transfers(BOTH_RESETS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2371,7 +2830,7 @@ module trs_tb;
     wait_edges(30);
     pulse_interlock(1, sample_edge);
     wait_edges(20);
-    clear_and_resume(32'h3, "with BIST_START refused");
+    clear_and_resume(1'b1, "with BIST_START refused");
     model.bist_refuse();
     csr_check(ADDR_STATUS, "STATUS after CMD 0x3 during a firing");
     csr_check(ADDR_CMD, "CMD after CMD 0x3");
@@ -2395,15 +2854,112 @@ module trs_tb;
 
     // CMD 0x3 while idle: the start is accepted and the clear acts
     check_interlock_bits(1'b1, 1'b0, "after a BIST run");
-    command_write(32'h3, acknowledged, execute_edge);
-    if (execute_edge < 0)
-      fail("ILK_CLEAR of CMD 0x3 not seen");
+    command_write(clear_word(1'b1), acknowledged, execute_edge);
     csr_read_register(ADDR_STATUS, status);
     if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_ILK_LATCHED] !== 1'b0)
       fail($sformatf("STATUS %h after CMD 0x3 while idle, expected BIST_BUSY and no flag", status));
     wait_status(STATUS_BIST_BUSY, 1'b0, 4000, reached);
     model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
     check_bist_results();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clear_crossing
+  // --------------------------------------------------------------------------
+
+  // Element 5 of every tile drives in every cycle of pattern 6, because the
+  // repeats restart the bursts as they end
+  task automatic start_steady_drive();
+    for (int t = 0; t < TILES; t++)
+      write_entry(6, t * CHANNELS + 5, entry_word(t, 255, 255));
+    write_schedule(0, 6, 1'b0, 20, 100, 255, 4000);
+    write_ctrl(1'b1, 0, 0);
+    pulse_trigger();
+    wait_strobes(1, 4000);
+    wait_edges(20);
+  endtask
+
+  // No reset. The master reads the flag set and the count, and clears
+  // quoting it, while an ilk_in pulse of 3 cycles arrives after the read:
+  // before Q0, or first sampled at a clk edge from the first one after Q0
+  // to W + 1. A pulse first sampled up to W keeps the cut and ilk_out
+  // without a gap and leaves the flag set, one at W + 1 opens both for one
+  // cycle.
+  localparam int PULSE_CYCLES = 3;
+
+  task automatic test_clear_crossing();
+    longint sample_edge;
+    longint execute_edge;
+    longint first_low;
+    longint first_live;
+    int     ilk_low;
+    int     live;
+    bit     acknowledged;
+
+    run_bist(0);
+    ilk_check = 1'b1;
+    start_steady_drive();
+
+    // a pulse between the STATUS read and the request
+    pulse_interlock(1, sample_edge);
+    wait_edges(8);
+    check_interlock_bits(1'b1, 1'b0, "before a clear with a pulse ahead of its request");
+    pulse_interlock(PULSE_CYCLES, sample_edge);
+    fork
+      command_write(clear_word(1'b0), acknowledged, execute_edge);
+      begin
+        @(request_taken);
+        watch_outputs(taken_edge, taken_edge + REGISTER_EXECUTE + 12, ilk_low, first_low, live, first_live);
+      end
+    join
+    if (ilk_low != 0 || live != 0)
+      fail($sformatf("clear after a pulse ahead of its request: ilk_out low %0d and drives live %0d cycles",
+                     ilk_low, live));
+    check_interlock_bits(1'b1, 1'b0, "after a clear that a pulse ahead of its request made stale");
+    clear_and_resume(1'b0, "after a pulse ahead of the request");
+
+    // pulses first sampled from the first clk edge after Q0 to W + 1
+    for (int arrival = -REGISTER_EXECUTE; arrival <= 1; arrival++) begin
+      pulse_interlock(1, sample_edge);
+      wait_edges(8);
+      check_interlock_bits(1'b1, 1'b0, $sformatf("before a clear met by a pulse at W%0d", arrival));
+      clear_racing(arrival, arrival + PULSE_CYCLES, execute_edge, ilk_low, first_low, live, first_live);
+      if (arrival <= 0 && (ilk_low != 0 || live != 0))
+        fail($sformatf("pulse first sampled at W%0d: ilk_out low %0d and drives live %0d cycles",
+                       arrival, ilk_low, live));
+      if (arrival == 1 && (ilk_low != 1 || first_low != execute_edge + 1 || live != 1
+                           || first_live != execute_edge + CLEAR_TO_DRIVE))
+        fail($sformatf("pulse first sampled at W + 1: ilk_out low %0d cycles from %0d, drives live %0d from %0d, W %0d",
+                       ilk_low, first_low, live, first_live, execute_edge));
+      check_interlock_bits(1'b1, 1'b0, $sformatf("after a clear met by a pulse at W%0d", arrival));
+      $display("clear with a %0d-cycle pulse first sampled at W%s: flag set after, ilk_out low %0d and drives live %0d cycles",
+               PULSE_CYCLES, signed_offset(arrival), ilk_low, live);
+      clear_and_resume(1'b0, $sformatf("after a pulse at W%0d", arrival));
+    end
+    wait_strobe_clear(200);
+    stop_schedule(0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clear_reset
+  // --------------------------------------------------------------------------
+
+  // rst_n asserted after the grant of a clear, in clk steps to W + 2 and in
+  // reg_clk steps up to the acknowledge, with the master holding the
+  // request. A new interlock after the release stays latched through the
+  // held acknowledge and after it, and the count goes on from its value
+  // before the reset.
+  task automatic test_clear_reset();
+    bit ended;
+    ilk_check = 1'b1;
+    for (int e = SEEN_EDGE + 1; e <= REGISTER_EXECUTE + 2; e++)
+      command_met_by_reset(CLK_RESET, 1'b0, 1'b1, e, 1'b0, ended);
+    ended = 1'b0;
+    for (int k = 1; k < SWEEP_LIMIT && !ended; k++)
+      command_met_by_reset(CLK_RESET, 1'b0, 1'b0, k, 1'b0, ended);
+    ended = 1'b0;
+    for (int k = 1; k < SWEEP_LIMIT && !ended; k++)
+      command_met_by_reset(BOTH_RESETS, 1'b0, 1'b0, k, 1'b0, ended);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2414,6 +2970,8 @@ module trs_tb;
   localparam int WORK_CYCLES   = 2;
   localparam int WORK_INTERVAL = 1100;
   localparam int WORK_FIRINGS  = 4;
+  localparam int WORK_DELAY    = 3;
+  localparam int TAIL_INTERVAL = 400;
 
   // +workload_width=W sets W = H for every element. The cycle count is
   // scaled by 255 / W so that each burst keeps its 1,020 driven cycles,
@@ -2424,9 +2982,11 @@ module trs_tb;
     int          fire_latency;
     int          cut_latency;
     int          hot [];
+    int          edge_elements [2*TILES];
     logic [31:0] words;
     logic [31:0] cycles;
     realtime     start_time;
+    realtime     end_time;
 
     width = WORK_HALF;
     void'($value$plusargs("workload_width=%d", width));
@@ -2437,11 +2997,14 @@ module trs_tb;
     end
     burst_cycles = WORK_CYCLES * WORK_HALF / width;
 
-    // element 0 has an allowance that it passes in the last firing:
-    // 3 * 2 * 255 * 2 = 3060 on-cycles stay under 12 * 256
+    // every delay equal, so the first and last element of each tile start
+    // together. Element 0 has an allowance that it passes in the last
+    // firing: 3 * 2 * 255 * 2 = 3060 on-cycles stay under 12 * 256.
+    begin_load();
     for (int e = 0; e < ELEMENTS; e++)
-      write_entry(0, e, entry_word(e % 16, width, 255));
-    write_entry(0, 0, entry_word(0, width, 12));
+      write_entry(0, e, entry_word(WORK_DELAY, width, 255));
+    write_entry(0, 0, entry_word(WORK_DELAY, width, 12));
+    end_load();
     write_schedule(0, 0, 1'b1, burst_cycles, width, 0, WORK_INTERVAL);
     write_schedule(1, 0, 1'b1, burst_cycles, width, 0, WORK_INTERVAL);
     write_ctrl(1'b1, 1, 15);
@@ -2450,8 +3013,12 @@ module trs_tb;
     ilk_check = 1'b1;
     start_time = $realtime;
 
+    for (int t = 0; t < TILES; t++) begin
+      edge_elements[2*t]     = t * CHANNELS;
+      edge_elements[2*t + 1] = t * CHANNELS + CHANNELS - 1;
+    end
     fork
-      measure_fire_latency(0, 4000, fire_latency);
+      measure_fire_latency(edge_elements, WORK_DELAY, 4000, fire_latency);
       pulse_trigger();
     join
     wait_strobes(WORK_FIRINGS - 2, WORK_FIRINGS * WORK_INTERVAL);
@@ -2466,9 +3033,24 @@ module trs_tb;
     csr_read_register(ADDR_RELOAD_CYCLES, cycles);
     check_counters("after the workload");
     if (fire_latency != FIRE_TO_LOAD)
-      fail($sformatf("fire latency %0d, expected %0d", fire_latency, FIRE_TO_LOAD));
+      fail($sformatf("fire latency %0d at the first and last element of every tile, expected %0d",
+                     fire_latency, FIRE_TO_LOAD));
+    end_time = $realtime;
+
+    // every channel's period counter, after the power window: imaging
+    // bursts of 1 and 1,023 periods at a half-period of 1, each of which
+    // ends before the next strobe
+    write_schedule(0, 0, 1'b0, 1, 1, 0, TAIL_INTERVAL);
+    write_schedule(1, 0, 1'b0, 1023, 1, 0, TAIL_INTERVAL + 2*1023);
+    write_ctrl(1'b1, 1, 15);
+    pulse_trigger();
+    wait_strobes(2, 4 * TAIL_INTERVAL);
+    write_ctrl(1'b0, 1, 15);
+    wait_quiet(4 * TAIL_INTERVAL);
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after the period counter bursts");
+
     $display("FIGURE workload_start_ns %0.0f", start_time);
-    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    $display("FIGURE workload_end_ns %0.0f", end_time);
     $display("FIGURE reload_words %0d", words);
     $display("FIGURE reload_cycles %0d", cycles);
     $display("FIGURE fire_latency %0d", fire_latency);
@@ -2522,10 +3104,12 @@ module trs_tb;
     int unsigned first_uncrossed;
     int unsigned restarted;
 
+    begin_load();
     for (int e = 0; e < ELEMENTS; e++) begin
       write_entry(0, e, element_value(0, e));
       write_entry(1, e, element_value(1, e));
     end
+    end_load();
 
     // each burst ends before the next strobe
     write_schedule(0, 0, 1'b0, 40, 16, 1, 1400);
@@ -2604,11 +3188,13 @@ module trs_tb;
     real watchdog_ns;
     period_ns = 0.66667;
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("load_period_ns=%f", load_period_ns));
+    clk_half_ns = period_ns / 2.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "registers";
     set_faults(0);
 
-    watchdog_ns = 1.5e5;
+    watchdog_ns = 3.0e5;
     if ($test$plusargs("full_size"))
       watchdog_ns = 5.0e5;
     fork
@@ -2621,21 +3207,28 @@ module trs_tb;
 
     power_on();
     case (test_name)
-      "registers":   test_registers();
+      "registers":   begin
+                       test_registers();
+                       test_rxbus();
+                     end
       "reload_fire": test_reload_fire();
-      "interleave":  test_interleave();
+      "interleave":  begin
+                       test_interleave();
+                       test_longest();
+                     end
       "longest":     test_longest();
       "cutoff":      begin
                        test_cutoff();
                        test_interlock();
                      end
-      "rxbus":       test_rxbus();
       "reset_reg":   test_reset_reg();
       "reset_clk":   test_reset_clk();
       "reset_both":  test_reset_both();
       "bist":        test_bist();
       "workload":    test_workload();
       "elements":    test_elements();
+      "clear_crossing": test_clear_crossing();
+      "clear_reset": test_clear_reset();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
