@@ -209,7 +209,7 @@ findings are listed below. The runs named are those of the patched bench.
        clear must quote is proposed for a later release.
      - ``+test=reset_reg``, ``+test=reset_clk`` (clear held through each reset in every
        cycle of its transfer, and the master that lowers its request)
-     - open, outcome documented
+     - open in release 1.1, closed in release 2.0 by rows D1 and F1 to F6
    * - E2
      - An ``ilk_in`` edge that misses setup or hold at the input register can let the flag,
        ``ilk_out_q`` and the eight cutoff registers resolve differently: a tile is cut for one
@@ -304,10 +304,11 @@ four-state start were worked as well. The runs named are those of the release 2.
      - Both changes. No write takes effect twice under any reset in any phase of its transfer,
        and a request held through a reset is still acknowledged once. A clear quotes
        ``ILK_COUNT`` and acts only while that count is current, and no reset acts on the count.
-     - ``+test=cutoff`` (3-cycle pulse swept over the crossing of a clear), ``+test=reset_clk``
-       (``rst_n`` after a clear's grant, then a new interlock), and ``+test=reset_reg``,
-       ``+test=reset_clk``, ``+test=reset_both`` (each reset at its minimum length in every
-       phase of a write's transfer, with ``ILK_CLEAR``, a table write and a BIST start)
+     - ``+test=clear_crossing`` (3-cycle pulse swept over the crossing of a clear),
+       ``+test=clear_reset`` (``rst_n`` after a clear's grant, then a new interlock), and
+       ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both`` (each reset at its
+       minimum length in every phase of a write's transfer, with ``ILK_CLEAR``, a table write
+       and a BIST start)
      - open
    * - D2
      - The northern channels of a tile missed setup on the run to the south drive bank and took
@@ -406,8 +407,9 @@ four-state start were worked as well. The runs named are those of the release 2.
      - The interface specification (section Resets) states that after a BIST start met by
        ``rst_n`` the master takes every table as overwritten and loads it again, whatever the
        read-back shows.
-     - ``+test=reset_clk`` (BIST start met by ``rst_n`` at each edge from W to the
-       acknowledge, ``BIST_BUSY`` and ``BIST_DONE`` at 0 after the held acknowledge)
+     - ``+test=reset_clk``, ``+test=reset_both`` (a ``CMD`` write with ``BIST_START`` met by
+       ``rst_n`` in every phase of its transfer; the start runs at most once). The rule for the
+       master is a statement of the interface and has no run of its own.
      - open
    * - F6
      - A scan shift loads ``ILK_COUNT`` and the schedule with shifted data, and the SRAM

@@ -509,7 +509,7 @@ shift        both     10 ns       as above           every scan chain
 ===========  =======  ==========  =================  ===============================
 
 The clock plan gives the registers of both levels one arrival. The tile's own tree has a mean
-insertion of about 210 ps at SS and 133 ps at FF from its ``clk`` pin, and its port registers,
+insertion of about 245 ps at SS and 158 ps at FF from its ``clk`` pin, and its port registers,
 including the receive registers behind their clock gates, lie within the sign-off window of
 30 ps around the mean. The top's tree delivers the clock to each tile's ``clk`` pin early by
 that insertion, so that the tile registers and the top's registers arrive together. Without
@@ -736,7 +736,7 @@ requirement's estimates, listed below, because synthesis settings alone move a c
 Level    Estimate   Planned ceiling  Synthesized (RVT and LVT)
 =======  =========  ===============  ==========================
 tile     36,000     72,000           62,616
-top      25,000     50,000           about 18,500
+top      25,000     50,000           18,522
 =======  =========  ===============  ==========================
 
 The chosen value is the default of ``CHANNELS`` in ``trs_tile`` and ``trs_top``.
@@ -950,7 +950,7 @@ the IR-map check holds it there. IR maps are drawn at each position.
 Grid
 ----
 
-Bumps at 50 um pitch, VDD and VSS in a checkerboard, cover the top in 13 columns and 6 rows. Each
+Bumps at 50 um pitch, VDD and VSS in a checkerboard, cover the top in 15 columns and 7 rows. Each
 bump row and column alternates nets, so one strap under a row or column would touch both. The grid
 therefore has a VDD and a VSS strap side by side under each bump column on M9 and under each bump
 row on M8, and each bump pad touches only its own net's strap. Sign-off's feed points for a bump

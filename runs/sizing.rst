@@ -29,3 +29,33 @@ RTL, because sign-off accepts no system task there.
 
 Not checked at this stage: placement and clock tree effects on the count
 (scan, taps and buffers come later and are counted in the layout runs).
+
+Release 2.0
+===========
+
+The derivative sets ``CHANNELS`` to 128, the full array, in which the
+reload uses every word of a pattern SRAM. The tile's RTL at that size is
+the released tile's with only the parameter changed, and the top's carries
+the register-port change and the over-limit collection registers. Both
+levels were synthesized with the same script and settings as release 1.0.
+The counts are listed below (synthesis summaries of the runs at commit
+``cd02593``).
+
+=====  ========  ======  ======  =========  ====================  ==================
+Level  CHANNELS  Cells   Flops   Inverters  Area (um2)            Timing estimate
+=====  ========  ======  ======  =========  ====================  ==================
+tile   128       62,616  15,535  13,541     9,186                 met, 3 ps to spare
+top    128       18,522  6,997   3,264      101,756 (macros in)   met, 1 ps to spare
+=====  ========  ======  ======  =========  ====================  ==================
+
+The top's count holds the 16 macros (8 tiles, 8 SRAMs), and its area is
+mostly theirs. The tile is 74% above the planned 36,000 cells and within
+the 72,000-cell ceiling, with its function whole. It is neither padded nor
+cut. The count at 128 channels in the first table (62,881) came from the
+RTL before the channel counters lost their reset. The first table's area
+at 80 channels (5,774 um2) and the release 1.0 run's synthesis summary
+(5,786 um2) differ by the same small amount; only the summaries of these
+runs are used from here on.
+
+Not checked at this stage: placement and clock tree effects on the count,
+which the layout runs give (``runs/trs_tile/pass1.rst``).
