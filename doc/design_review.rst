@@ -50,7 +50,7 @@ to the architecture gets the same review.
        longest firing 587,265.
      - medium
      - Two words per entry (0x2000 to 0x203F) with a 24-bit interval in clk cycles.
-     - ``+test=registers``, ``+test=longest``, ``make longest-firing``
+     - ``+test=registers``, ``+test=interleave`` (the longest firing, scaled), ``make longest-firing``
      - closed on RTL: the sign-off bench runs the firing scaled to 13,750 cycles, and
        ``make longest-firing`` runs the 587,265 cycles at full size
        (``runs/trs_top/longest_firing.rst``)

@@ -9,35 +9,32 @@ Block
 =====
 
 The transmit-receive sequencer is delivered as one hard block, ``trs_top``, in the ASAP7 kit. It
-fires the 640 elements of the probe through ``drv_out`` (two bits an element), carries the
+fires the 1,024 elements of the probe through ``drv_out`` (two bits an element), carries the
 receive beamformer's 256-bit sample bus from its west edge to its east edge in exactly eight
 ``clk`` cycles, and is loaded through a 32-bit register port on its own clock. Its function is
 given in the specification and its ports and registers in the interface specification.
 
-Two releases exist on one tile. Release 1.0 (commit c1ff5cc) cuts the drives while ``ilk_in``
-is high. Release 1.1 is an ECO of the routed top of 1.0 that latches the interlock until the
-master clears it (interface specification, section Interlock). It adds nine cells to the top's
-band and one flop to a scan chain, and keeps the ports, pins, outline, placement and clock tree
-of 1.0, so the abstract and the pin positions of both releases are the same. The figures of
-this document are those of 1.0 where 1.1 does not change them.
+This document describes release 2.0, the 128-channel block, which is in progress. Its layout has
+been through one full pass and is not signed off, so the figures below that come from a layout
+are those of that pass and will change with closure. Releases 1.0 and 1.1 (80 channels, 640
+elements, a die of 619 x 296 um) keep the integration notes of their own commits. Against 1.1 the
+register port changes in two ways: ``ILK_CLEAR`` quotes ``ILK_COUNT``, and a register write met
+by a reset is never executed twice (section Resets and section Interlock below).
 
-The die is 619 x 296 um (183,224 um2), north up. Its content is listed below, with the cell
-counts of the routed layouts of section 2.2 (taps, fill and decap left aside).
+The die is 743.4 x 343.5 um (255,358 um2), north up. Its content is listed below.
 
 ==============  ===================  =====  ==================  =====================================
 Content         Cell                 Count  Size                Placement
 ==============  ===================  =====  ==================  =====================================
-tile            ``trs_tile``         8      67.392 x 168.48 um  one row 5 um above the south edge,
+tile            ``trs_tile``         8      82.944 x 216 um     one row 5 um above the south edge,
                                                                 R0, 9.97 um apart, tile 0 at the west
 pattern SRAM    ``fakeram_256x128``  8      16.72 x 84 um       north band, four mirrored pairs from
-                                                                x = 184.6 to 434.4 um
+                                                                x = 246.8 to 496.6 um
 ==============  ===================  =====  ==================  =====================================
 
-The top holds 28,575 standard cells (6,970 flops) in the logic band between the rows and in a 5 um
-strip along the south, west and east edges. Each tile holds 43,163 (9,871 flops), so the block
-holds 373,879 in all. Signals are routed on M1 to M7, and M8 and M9 carry only the supply straps
-on which the bumps land. The tiles use M1 to M6, and the top's M7 over the tiles is supply only.
-The abstract obstructs M1 to M9 over the whole die, so no chip wiring may cross the block.
+Signals are routed on M1 to M7, and M8 and M9 carry only the supply straps on which the bumps
+land. The tiles use M1 to M6, and the top's M7 over the tiles is supply only. The abstract
+obstructs M1 to M9 over the whole die, so no chip wiring may cross the block.
 
 Clocks
 ======
@@ -143,25 +140,25 @@ Pin placement
 
 The signal pins lie on the die edges as listed below. Each is 0.024 um wide and 0.24 um deep, on
 a routing track of its layer. Positions are pin centres from the die's south-west corner on the
-layout of section 2.2. The pins follow the tile pins that they serve, so the abstract of the
+layout of the first full pass. The pins follow the tile pins that they serve, so the abstract of the
 hand-off is the reference.
 
 =====  =====  ===========================================  ==================================
 Side   Layer  Ports                                        Position
 =====  =====  ===========================================  ==================================
-west   M4     ``rx_in_data``, ``rx_in_valid`` (257)        y = 15.5 to 163.0 um, each at the
+west   M4     ``rx_in_data``, ``rx_in_valid`` (257)        y = 14.7 to 211.3 um, each at the
                                                            height of its tile 0 pin
 east   M4     ``rx_out_data``, ``rx_out_valid`` (257)      bit i at the height of
                                                            ``rx_in_data[i]``
-south  M5     ``drv_out`` (1,280)                          x = 5.7 to 613.3 um, each under its
+south  M5     ``drv_out`` (2,048)                          x = 5.6 to 737.8 um, each under its
                                                            tile pin, element 0 at the west
-north  M5     register port, ``reg_clk``, ``reg_rst_n``,   x = 137.9 to 180.2 um, west of the
+north  M5     register port, ``reg_clk``, ``reg_rst_n``,   x = 200.1 to 242.3 um, west of the
               trigger and interlock (89)                   SRAM row
-north  M5     ``clk``, ``rst_n``                           x = 309.3 and 309.8 um, over the
+north  M5     ``clk``, ``rst_n``                           x = 371.4 and 372.0 um, over the
                                                            middle of the SRAM row
-north  M5     ``scan_in[63:0]``, ``scan_out[63:0]``        x = 19.5 to 599.5 um, above their
+north  M5     ``scan_in[63:0]``, ``scan_out[63:0]``        x = 27.3 to 716.1 um, above their
                                                            tiles
-north  M5     ``scan_en``, ``test_mode``,                  x = 438.4 to 446.6 um, east of the
+north  M5     ``scan_en``, ``test_mode``,                  x = 500.6 to 508.8 um, east of the
               ``scan_in[71:64]``, ``scan_out[71:64]``      SRAM row
 =====  =====  ===========================================  ==================================
 
@@ -169,8 +166,8 @@ Bumps and grid
 --------------
 
 The block expects supply bumps at 50 um pitch over its whole area, VDD and VSS in a checkerboard,
-in 13 columns and 6 rows (78 bumps, 39 of each net). The first bump, a VDD bump, is centred at
-(9.5, 18.0) um and the last at (609.5, 268.0) um. A bump carries VDD where the sum of its column
+in 15 columns and 7 rows (105 bumps, 53 VDD and 52 VSS). The first bump, a VDD bump, is centred
+at (21.7, 15.5) um and the last at (721.7, 315.5) um. A bump carries VDD where the sum of its column
 and row index, counted from 0, is even.
 
 Because every bump row and column alternates nets, each column has its own VDD and VSS straps
@@ -182,10 +179,10 @@ straps are listed below, and the abstract offers the M8 and M9 straps as the sup
 Layer  Direction   Straps                           Width     Pitch    Position
 =====  ==========  ===============================  ========  =======  ======================================
 M9     vertical    two VDD and two VSS, 1.2 um      1.8 um    25 um    VDD at -4.5 and -1.5 um, VSS at +1.5
-                   apart, 50 of each net                               and +4.5 um from each bump column,
+                   apart, 58 of each net                               and +4.5 um from each bump column,
                                                                        and a like group between columns
 M8     horizontal  a VDD and VSS pair, 1.2 um       1.6 um    12.5 um  VDD 1.4 um south and VSS 1.4 um
-                   apart, 24 of each net                               north of each bump row, three more
+                   apart, 27 of each net                               north of each bump row, three more
                                                                        pairs between rows
 M7     vertical    VDD and VSS pairs                0.544 um  5.4 um   whole die, at 2.7 um over the tiles
 =====  ==========  ===============================  ========  =======  ======================================

@@ -1038,13 +1038,16 @@ IR limit            tile 0.45%, top 1.95%
 throughput figures  ``FIGURE reload_words W`` (words written to shadow entries by one
                     reload) and ``FIGURE reload_cycles C`` (cycles from its first to its
                     last shadow write, inclusive), goal W / C >= 1.0
-latency figures     ``FIGURE fire_latency`` (strobe to channel load, 4) and
+latency figures     ``FIGURE fire_latency`` (strobe to channel load, 4, the same at the
+                    ``drv_out`` pins of the first and last element of every tile) and
                     ``FIGURE cutoff_latency`` (crossing to ``drv_out`` idle, 3)
 ==================  ====================================================================
 
 Design status
 =============
 
-The RTL is frozen at commit ``398ac67``. A later change of the RTL needs a reason from a
-report, a review or a failing test, and is recorded with it in the run records. The design
+The RTL of this design is frozen at commit ``cd02593``, after its first full pass through
+layout and sign-off at both levels. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded with it in the run records. Releases 1.0 and 1.1 keep
+their own frozen RTL in their commits. The design
 review of the plan and its status are kept in the design review table.
