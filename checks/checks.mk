@@ -303,6 +303,6 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 .PHONY: test-flow-gate
 
 test-flow-gate:
-	$(call expect_failure,flow_gate,flow_gate.log,flow:drc .*3 in 5_2_route.log,\
+	$(call expect_failure,flow_gate,flow_gate.log,trs_tile drc .*3 in 5_2_route.log,\
 	  $(FLOW_GATE) --level trs_tile --logs tests/cases/flow_gate/logs \
 	  --reports tests/cases/flow_gate/reports --stages grt route --pending tests/cases/flow_gate/pending)

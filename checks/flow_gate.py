@@ -131,16 +131,24 @@ def read_pending(path):
     return rows
 
 
+# Rows of this check read flow_gate LEVEL ITEM REASON, where LEVEL and ITEM
+# may hold *. Sign-off keeps keys with a colon for its own checks.
+def pending_rows():
+    rows = []
+    for key, rest in pending:
+        if key != "flow_gate":
+            continue
+        fields = rest.split(None, 2)
+        if len(fields) < 3:
+            fail_now(f"pending row without level, item and reason: {key} {rest}")
+        rows.append((fields[0], fields[1], fields[2]))
+    return rows
+
+
 def pending_reason(item):
-    for key, reason in pending:
-        fields = key.split(":")
-        if len(fields) not in (2, 3):
-            continue
-        if not fnmatch.fnmatchcase(arguments.level, fields[0]) or fields[1] != "flow":
-            continue
-        if len(fields) == 3 and not fnmatch.fnmatchcase(item, fields[2]):
-            continue
-        return f"{key} {reason}".strip()
+    for level, pattern, reason in pending_rows():
+        if fnmatch.fnmatchcase(arguments.level, level) and fnmatch.fnmatchcase(item, pattern):
+            return f"flow_gate {level} {pattern} {reason}"
     return None
 
 
@@ -290,7 +298,7 @@ failed = []
 open_items = []
 used_rows = set()
 for item in ITEMS:
-    key = f"{arguments.level}:flow:{item}"
+    key = f"{arguments.level} {item}"
     if not stage_reached(item):
         print(f"  {'-':<6} {key:<32} not judged: its stage was not read")
         continue
@@ -310,15 +318,14 @@ for item in ITEMS:
     if reason:
         print(f"           pending: {reason}")
         open_items.append(item)
-        used_rows.add(reason.split()[0])
+        used_rows.add(" ".join(reason.split()[:3]))
     else:
         failed.append(item)
 
-for key, reason in pending:
-    fields = key.split(":")
-    if len(fields) in (2, 3) and fields[1] == "flow" and fnmatch.fnmatchcase(arguments.level, fields[0]) \
-            and key not in used_rows:
-        print(f"  note   pending row {key} excuses nothing at {arguments.level}")
+for level, pattern, reason in pending_rows():
+    row = f"flow_gate {level} {pattern}"
+    if fnmatch.fnmatchcase(arguments.level, level) and row not in used_rows:
+        print(f"  note   pending row {row} excuses nothing at {arguments.level}")
 
 stages = ", ".join(judged)
 if failed:
