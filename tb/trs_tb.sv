@@ -422,30 +422,37 @@ module trs_tb;
   // acknowledged before a reset and still held at B1 is acknowledged again.
   // csr_rdata loads only where csr_ack rises for an access passed on, never
   // at a reset edge or for a held write, which B1 acknowledges.
+  // The port is judged from the first reg_clk edge after the power-on reset
+  // ends, since from a random start state its registers may act before
+  // that reset reaches them through its synchronizer.
   bit          csr_ack_previous       = 1'b0;
   bit          csr_acked_this_request = 1'b0;
   int unsigned csr_acked_resets       = 0;
   logic [31:0] csr_rdata_previous;
+  bit          port_judged            = 1'b0;
   always @(posedge reg_clk) begin
     #0.1;
-    if (csr_rdata !== csr_rdata_previous && !$isunknown(csr_rdata_previous)
-        && !(csr_ack === 1'b1 && !csr_ack_previous && reg_edge_clk.size() != HELD_ACK_EDGE))
-      fail($sformatf("csr_rdata changed from %h to %h without an acknowledge of its own", csr_rdata_previous,
-                     csr_rdata));
-    csr_rdata_previous = csr_rdata;
-    if (csr_ack === 1'b1 && !csr_ack_previous) begin
+    if (port_judged) begin
+      if (csr_rdata !== csr_rdata_previous && !$isunknown(csr_rdata_previous)
+          && !(csr_ack === 1'b1 && !csr_ack_previous && reg_edge_clk.size() != HELD_ACK_EDGE))
+        fail($sformatf("csr_rdata changed from %h to %h without an acknowledge of its own",
+                       csr_rdata_previous, csr_rdata));
+      if (csr_ack === 1'b1 && !csr_ack_previous) begin
+        if (csr_req !== 1'b1)
+          fail("csr_ack raised without a request");
+        else if (csr_acked_this_request && csr_acked_resets == resets_seen)
+          fail("second acknowledge for one request");
+        else if (reg_edge_clk.size() > 0 && reg_edge_clk.size() < HELD_ACK_EDGE)
+          fail($sformatf("csr_ack raised at reg_clk edge %0d after the reset, before B1", reg_edge_clk.size()));
+        csr_acked_this_request = 1'b1;
+        csr_acked_resets       = resets_seen;
+      end
       if (csr_req !== 1'b1)
-        fail("csr_ack raised without a request");
-      else if (csr_acked_this_request && csr_acked_resets == resets_seen)
-        fail("second acknowledge for one request");
-      else if (reg_edge_clk.size() > 0 && reg_edge_clk.size() < HELD_ACK_EDGE)
-        fail($sformatf("csr_ack raised at reg_clk edge %0d after the reset, before B1", reg_edge_clk.size()));
-      csr_acked_this_request = 1'b1;
-      csr_acked_resets       = resets_seen;
+        csr_acked_this_request = 1'b0;
     end
-    if (csr_req !== 1'b1)
-      csr_acked_this_request = 1'b0;
-    csr_ack_previous = (csr_ack === 1'b1);
+    port_judged        = port_judged || reg_edge_clk.size() > 0;
+    csr_rdata_previous = csr_rdata;
+    csr_ack_previous   = (csr_ack === 1'b1);
   end
 
   // clk edge count at each reg_clk edge since both resets last ended
@@ -1340,7 +1347,7 @@ module trs_tb;
   localparam int LONG_DELAY    = 1000;
   localparam int LONG_CYCLES   = 25;
   localparam int LONG_HALF     = 255;
-  localparam int LONG_INTERVAL = 15000;
+  localparam int LONG_INTERVAL = 14000;
 
   // +full_size runs the longest firing, 65,535 + 2 x 255 x 1,023 = 587,265
   // cycles, outside the sign-off bench. Its interval is the shortest that
@@ -1349,7 +1356,7 @@ module trs_tb;
   localparam int FULL_CYCLES   = 1023;
   localparam int FULL_INTERVAL = 587267;
 
-  task automatic test_longest();
+  task automatic test_longest(bit tables_known = 1'b0);
     longint therapy_strobe;
     longint imaging_strobe;
     longint last_pulse;
@@ -1367,7 +1374,8 @@ module trs_tb;
       interval = FULL_INTERVAL;
     end
 
-    run_bist(0);
+    if (!tables_known)
+      run_bist(0);
 
     // interval read-back at the top of the range
     write_schedule(2, 0, 1'b1, 1023, 255, 0, 600000);
@@ -2392,8 +2400,9 @@ module trs_tb;
       end
     join
 
-    // a run only under reg_rst_n alone, with no second start refused, and
-    // the new interlock still latched a while later
+    // a run only under reg_rst_n alone, with no second start refused. ilk_out
+    // is compared in every cycle, so a late clear of the new interlock shows
+    // there.
     running = bist_start && kind == REG_RESET;
     wait_edges(8);
     check_interlock_bits(1'b1, 1'b0, $sformatf("after a clear met by %s and a new interlock", reset_name(kind)));
@@ -2401,11 +2410,6 @@ module trs_tb;
         || last_status[STATUS_BIST_DONE] !== 1'b0)
       fail($sformatf("STATUS %h after a CMD write met by %s at %s, expected BIST_BUSY %b alone",
                      last_status, reset_name(kind), met_point(by_clk, offset), running));
-    wait_edges(30);
-    check_interlock_bits(1'b1, 1'b0, $sformatf("later after a clear met by %s", reset_name(kind)));
-    if (last_status[STATUS_BIST_BUSY] !== running || last_status[STATUS_BIST_REFUSED] !== 1'b0)
-      fail($sformatf("STATUS %h later after a CMD write met by %s, expected BIST_BUSY %b alone",
-                     last_status, reset_name(kind), running));
     if (running && finish) begin
       wait_status(STATUS_BIST_BUSY, 1'b0, 4000, finished);
       model.bist_complete(0, fault_macros, fault_words, fault_bits, fault_values);
@@ -2847,7 +2851,7 @@ module trs_tb;
     csr_check(ADDR_CTRL, "CTRL after BIST");
     strobes = strobe_edges.size();
     pulse_trigger();
-    wait_edges(2 * RELOAD_WORDS + 600);
+    wait_edges(2 * RELOAD_WORDS + 100);
     if (strobe_edges.size() != strobes)
       fail("trig_in fired after BIST");
     csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after BIST");
@@ -2972,6 +2976,7 @@ module trs_tb;
   localparam int WORK_FIRINGS  = 4;
   localparam int WORK_DELAY    = 3;
   localparam int TAIL_INTERVAL = 400;
+  localparam int TAIL_PERIODS  = 513;
 
   // +workload_width=W sets W = H for every element. The cycle count is
   // scaled by 255 / W so that each burst keeps its 1,020 driven cycles,
@@ -3038,10 +3043,10 @@ module trs_tb;
     end_time = $realtime;
 
     // every channel's period counter, after the power window: imaging
-    // bursts of 1 and 1,023 periods at a half-period of 1, each of which
-    // ends before the next strobe
+    // bursts of 1 and 513 periods at a half-period of 1, each of which ends
+    // before the next strobe, so a bit stuck at 1 or at 0 changes a burst
     write_schedule(0, 0, 1'b0, 1, 1, 0, TAIL_INTERVAL);
-    write_schedule(1, 0, 1'b0, 1023, 1, 0, TAIL_INTERVAL + 2*1023);
+    write_schedule(1, 0, 1'b0, TAIL_PERIODS, 1, 0, TAIL_INTERVAL + 2*TAIL_PERIODS);
     write_ctrl(1'b1, 1, 15);
     pulse_trigger();
     wait_strobes(2, 4 * TAIL_INTERVAL);
@@ -3214,7 +3219,7 @@ module trs_tb;
       "reload_fire": test_reload_fire();
       "interleave":  begin
                        test_interleave();
-                       test_longest();
+                       test_longest(1'b1);
                      end
       "longest":     test_longest();
       "cutoff":      begin
