@@ -59,17 +59,18 @@ Insertion delay
 ---------------
 
 The insertion delays below are the mean clock arrival at the top's own registers that sign-off
-measured on the closing layouts, the mean of the early and late arrival of the rising edge in
-functional mode with the 5% variation of the constraints. Like the constraints, it counts the
-delay of their driver ahead of the pin (about 20 ps at SS). The tile registers arrive within
-10 ps of the same mean at SS and FF, and the SRAM clock pins 74 to 111 ps ahead of it at SS and
-42 to 64 ps at FF, on purpose (the specification, section Clocks).
+measured on the layout of the first full pass, the mean of the early and late arrival of the
+rising edge in functional mode with the 5% variation of the constraints. Like the constraints,
+it counts the delay of their driver ahead of the pin (about 20 ps at SS). The tile registers
+arrive within 10 ps of the same mean at SS and FF, and the SRAM clock pins 86 to 163 ps ahead of
+it at SS and 48 to 89 ps at FF, on purpose (the specification, section Clocks); SRAMs 6 and 7
+are still past the 150 ps of the window at SS.
 
 =========================================  ===============  ===============  ===============
 Sinks                                      SS               TT               FF
 =========================================  ===============  ===============  ===============
-``clk`` to the top's registers (6,878)     508.6 ps         395.7 ps         329.8 ps
-``reg_clk`` to its registers (92)          96.5 ps          70.7 ps          56.9 ps
+``clk`` to the top's registers (6,904)     571.3 ps         447.6 ps         375.2 ps
+``reg_clk`` to its registers (93)          117.7 ps         85.0 ps          66.7 ps
 =========================================  ===============  ===============  ===============
 
 The port budgets of section 3 count from the mean arrival at the top's registers, not from the
@@ -86,16 +87,16 @@ Alignment inside the block
 
 The block's tree clocks each tile's ``clk`` pin early by the tile's own insertion, so that the
 tile registers arrive with the top's within the 10 ps window of the specification (section
-Clocks). On the layout above the tile means lay 1.8 to 6.0 ps after the top's mean at SS and
-between 7.1 ps before and 1.7 ps after it at FF. The SRAM clock pins are clocked early on purpose,
-for the macros' 50 ps hold time, and lay 94.4 ps ahead at SS and 54.1 ps ahead at FF. Neither
+Clocks). On the layout above the tile means lay between 3.4 ps before and 9.3 ps after the top's
+mean at SS and 1.6 to 5.4 ps before it at FF. The SRAM clock pins are clocked early on purpose,
+for the macros' 50 ps hold time, and lay 86 to 163 ps ahead at SS and 48 to 89 ps ahead at FF. Neither
 needs anything from the chip, and no port budget counts from them.
 
 Port timing
 ===========
 
 Each budget is the share of the period outside the block, set as the maximum input or output
-delay against the mean arrival of section 2.2. The minimum delay is 0 at every port. The budgets
+delay against the mean arrival of section 2.2 (insertion delay). The minimum delay is 0 at every port. The budgets
 of both modes are listed below.
 
 =======================================================  =====  =====  =======  =============  ============
@@ -262,19 +263,18 @@ Test
 ====
 
 The block has 72 scan chains, each on one clock and on ports of its own, as listed below. The
-lengths are those of the layouts of section 2.2.
+lengths are those of the layouts of the first full pass.
 
 =======================================  ===========================================  =======  ===============
 Ports                                    Chain                                        Clock    Flops
 =======================================  ===========================================  =======  ===============
-``scan_in[8t+k]``, ``scan_out[8t+k]``    chain k of tile t (t and k from 0 to 7),     clk      1,233 (chain 0)
-                                         passed straight to the ports                          or 1,234
-``scan_in[70:64]``, ``scan_out[70:64]``  the top's own                                clk      982 (983 in
-                                                                                               chain 66 of 1.1)
-``scan_in[71]``, ``scan_out[71]``        the top's own                                reg_clk  86
+``scan_in[8t+k]``, ``scan_out[8t+k]``    chain k of tile t (t and k from 0 to 7),     clk      1,941 (chain 0)
+                                         passed straight to the ports                          or 1,942
+``scan_in[70:64]``, ``scan_out[70:64]``  the top's own                                clk      985 or 986
+``scan_in[71]``, ``scan_out[71]``        the top's own                                reg_clk  87
 =======================================  ===========================================  =======  ===============
 
-A load of the longest chain takes 1,234 shift cycles (12.34 us at 10 ns). Every flop is scanned
+A load of the longest chain takes 1,942 shift cycles (19.42 us at 10 ns). Every flop is scanned
 but the ten flops of the top's five synchronizers (the specification, section Scan).
 
 The two timed modes are set by the test inputs below, each with its own constraints file.
@@ -408,7 +408,7 @@ Views.
 Estimates and open points
 =========================
 
-The figures below rest on estimates or were not measured on the layouts of section 2.2:
+The figures below rest on estimates or were not measured on the layout of the first full pass:
 
 * The SRAM has a typical timing view only. It is timed at every corner with a 10% derate in place
   of 5%, so every figure of a path through an SRAM is an estimate. The macro has an abstract and
@@ -417,7 +417,9 @@ The figures below rest on estimates or were not measured on the layouts of secti
   cycle, so the figures of section 4.3 are estimates.
 * The kit's extraction rules hold one typical model. The parasitics of SS, TT and FF come from one
   extraction and are equal.
-* The rule deck of the closing sign-off run checked a sample of 372 of the top die's
-  1,860 windows.
+* The rule deck of the sign-off run of the first full pass checked a sample of 525 of the top
+  die's 2,625 windows.
+* The hand-off views have not been built from the 2.0 layout yet. Section 8 gives how they are
+  made, and its figures are those of release 1.1.
 * Capture in scan test, the switching of ``scan_en`` and ``test_mode``, and the timing of the BIST
   netlist runs are not checked.

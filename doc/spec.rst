@@ -998,8 +998,8 @@ clock gates take ``scan_en`` on their test enable. The chains are listed below.
 Level  Chains  Clock    Flops per chain                  Limit
 =====  ======  =======  ===============================  =============
 tile   8       clk      1,941 or 1,942 (15,535 in all)   at most 2,100
-top    7       clk      up to 982 (983 in release 1.1)   none
-top    1       reg_clk  86 (routed top)                  none
+top    7       clk      985 or 986 (first full pass)     none
+top    1       reg_clk  87 (first full pass)             none
 top    64      clk      tile chains passed to the ports  as the tile
 =====  ======  =======  ===============================  =============
 
