@@ -273,3 +273,63 @@ fix.
      - 0
      - 4,657
      - ``trs_top/eco_latched_interlock.rst``, ``trs_top/eco_signoff.rst``
+   * - tile 2.0
+     - synthesis, CHANNELS = 128
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 9,186
+     - ``sizing.rst``
+   * - tile 2.0
+     - first placement, outline 82.944 x 216 um
+     - placement
+     - -13.7 (flow)
+     - -157.6 (flow)
+     -
+     -
+     -
+     - 10,758
+     - ``trs_tile/pass1.rst``
+   * - tile 2.0
+     - first full pass, clean clone of 8d4e937
+     - GDS, sign-off
+     - +15.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,938
+     - ``trs_tile/pass1.rst``, ``trs_top/pass1.rst``
+   * - top 2.0
+     - first placement, old register port
+     - placement
+     - +37.1 (flow, ideal clocks)
+     - 0
+     -
+     -
+     -
+     -
+     - ``trs_top/pass1.rst``
+   * - top 2.0
+     - first layout on the old register port, working tree
+     - GDS, sign-off
+     - +19.9
+     - 0
+     - +9.3
+     - 19
+     - 0
+     - 4,746
+     - ``trs_top/pass1.rst``
+   * - top 2.0
+     - first full pass, clean clone of 8d4e937
+     - GDS, sign-off
+     - -14.4
+     - -71.0
+     - +8.4
+     - 1
+     - 0
+     - 4,822
+     - ``trs_top/pass1.rst``
