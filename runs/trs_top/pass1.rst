@@ -144,7 +144,8 @@ clock-tree sharing         fail     tile registers -3.4 to +9.3 ps of the top's 
                                     150 ps, SRAMs 6 and 7 over) and 48 to 89 ps at FF
 flat timing                fail     func SS setup -11.7 ps, 9 endpoints (``rx_in`` into
                                     tile 0), hold +30.1 ps; func FF setup +133.4 ps,
-                                    hold +8.4 ps; shift SS +237.1 / +30.1 ps
+                                    hold +8.4 ps; shift SS +237.1 / +30.1 ps, shift FF
+                                    +434.8 / +8.4 ps
 IR maps, full width        pass     worst total 1.93% (VDD, tile 0) and 1.90% (VSS,
                                     tile 0) at 1.25 times peak, limit 3%; top 1.39%
                                     VDD, 1.26% VSS; tile 0.31% and 0.32%
@@ -158,7 +159,6 @@ flow gate                  fail     top setup -0.90 ps at ``8d4e937``; listed in
 
 Flat timing names 6,176 drivers without parasitics, 772 in each tile and
 none at the top, each without a load (unused adder outputs). The
-``shift`` mode at FF was still running when this record was written.
-The hand-off views were not built, so the Liberty model check did not
+hand-off views were not built, so the Liberty model check did not
 run. The IR maps at every tile position are committed in
 ``doc/figures/ir/``.

@@ -107,7 +107,8 @@ Closed in 2.0 so far:
 Open, with the figure of the first full pass:
 
 - Top setup at SS: -14.4 ps on `rx_in` into tile 0, where the hold repair
-  before routing made the port buffers weak hold cells (pending).
+  before routing made the port buffers weak hold cells, and -11.7 ps on
+  the same paths in flat timing (both pending).
 - SRAMs 6 and 7 are clocked 163 ps ahead of the top's mean at SS, past
   the 150 ps window (pending).
 - Gate simulation failed at both levels because the bench judged the
