@@ -160,5 +160,8 @@ flow gate                  fail     top setup -0.90 ps at ``8d4e937``; listed in
 Flat timing names 6,176 drivers without parasitics, 772 in each tile and
 none at the top, each without a load (unused adder outputs). The
 hand-off views were not built, so the Liberty model check did not
-run. The IR maps at every tile position are committed in
+run. The width-1 power and IR runs (``make power-width1``) were started
+after the checks above and had not finished when this record was
+written, so the IR maps at width 1 are not part of this pass. The
+full-width IR maps at every tile position are committed in
 ``doc/figures/ir/``.

@@ -71,7 +71,7 @@ uncertainty and 5% OCV (10% on the typical-only SRAM view).
 | router DRC | 0 | 0 | 0 | sign-off routing, drc |
 | SLVT share | at most 25% | 0% | 0% | SLVT check |
 | static IR drop at peak | tile 0.45%, top 1.95% | 0.32% | 1.39% (VDD), 1.26% (VSS) | sign-off ir |
-| IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | 1.93% (VDD, tile 0), 1.90% (VSS, tile 0); width 1 see below | IR map check |
+| IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | 1.93% (VDD, tile 0), 1.90% (VSS, tile 0) at full width; width 1 not finished in this pass | IR map check |
 | fire strobe to every counter, at the first and last `drv_out` of each tile | at most 6 cycles, equal | 4 cycles, equal in all 8 tiles | | bench `fire_latency`, `workload` |
 | over-limit crossing to drive idle | at most 4 cycles | 3 cycles | | bench `cutoff_latency` |
 | receive bus crossing | exactly 8 cycles | 1 per tile | 8 | bench `registers` |
@@ -117,6 +117,8 @@ Open, with the figure of the first full pass:
 - The top's first run counted the tiles' power by their Liberty only,
   because it ran beside the tile's run; power, IR and the level check were
   run again after it (`runs/trs_top/pass1.rst`).
+- The power and IR maps of the burst at width 1 did not finish in this
+  pass, so the drop at width 1 is not measured for 2.0.
 - The hand-off views were not built from the 2.0 layout in this pass, so
   the model check did not run; the integration notes give 2.0's die, pins
   and bumps, and some of their figures are still those of 1.1's layout.
