@@ -73,3 +73,7 @@ top_supply_layer = "M9"
 figure = "reload_words_per_cycle"
 value = "bench_reload_words / bench_reload_cycles"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 255400
