@@ -167,6 +167,45 @@ check-flow-gate-top:
 	$(FLOW_GATE) $(call flow_gate_of,trs_top) --through $(TOP_GATE_THROUGH)
 
 # ----------------------------------------------------------------------------
+# Flow against sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's final timing, read as its final report reads it, at the worst
+# 100 setup and hold endpoints of each level's sign-off, with the port
+# budgets as the routing stage left them (before) and as the final report
+# sets them again (after). A record of the gap, not a check.
+CORRELATE_WORK = $(CHECKS_WORK)/correlate
+
+# correlate_level LEVEL
+define correlate_level
+.PHONY: correlate-$(1)
+correlate-$(1):
+	@mkdir -p $(CORRELATE_WORK)/$(1)
+	python3 flow/correlate.py endpoints --side setup --out $(CORRELATE_WORK)/$(1)/setup.txt \
+	  --tsv $$(SIGNOFF_WORK)/$(1)/timing/func/SS/sta.tsv
+	python3 flow/correlate.py endpoints --side hold --out $(CORRELATE_WORK)/$(1)/hold.txt \
+	  --tsv $$(SIGNOFF_WORK)/$(1)/timing/func/FF/sta.tsv
+	cat $(CORRELATE_WORK)/$(1)/setup.txt $(CORRELATE_WORK)/$(1)/hold.txt > $(CORRELATE_WORK)/$(1)/endpoints.txt
+	for anchor in 0 1; do \
+	  $$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/correlate.tcl RUN_LOG_NAME_STEM=correlate_$$$$anchor \
+	    CORRELATE_ENDPOINTS=$(CURDIR)/$(CORRELATE_WORK)/$(1)/endpoints.txt CORRELATE_ANCHOR=$$$$anchor \
+	    CORRELATE_OUT=$(CURDIR)/$(CORRELATE_WORK)/$(1)/flow_$$$$anchor.tsv > $(CORRELATE_WORK)/$(1)/flow_$$$$anchor.log 2>&1 \
+	  || { tail -20 $(CORRELATE_WORK)/$(1)/flow_$$$$anchor.log; exit 1; }; \
+	done
+	@for anchor in 0 1; do \
+	  label="$(1), port budgets $$$$([ $$$$anchor = 0 ] && echo 'of the routing stage' || echo 'set again')"; \
+	  python3 flow/correlate.py join --side setup --tsv $$(SIGNOFF_WORK)/$(1)/timing/func/SS/sta.tsv \
+	    --flow $(CORRELATE_WORK)/$(1)/flow_$$$$anchor.tsv --label "$$$$label" || exit 1; \
+	  python3 flow/correlate.py join --side hold --tsv $$(SIGNOFF_WORK)/$(1)/timing/func/FF/sta.tsv \
+	    --flow $(CORRELATE_WORK)/$(1)/flow_$$$$anchor.tsv --label "$$$$label" || exit 1; \
+	done > $(CORRELATE_WORK)/$(1)/summary.txt; \
+	status=$$$$?; cat $(CORRELATE_WORK)/$(1)/summary.txt; exit $$$$status
+endef
+
+$(eval $(call correlate_level,trs_tile))
+$(eval $(call correlate_level,trs_top))
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 

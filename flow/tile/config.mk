@@ -63,3 +63,9 @@ export HOLD_SLACK_MARGIN      = 6
 export PRE_GLOBAL_ROUTE_TCL   = $(dir $(DESIGN_CONFIG))global_route.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(dir $(DESIGN_CONFIG))final_report.tcl

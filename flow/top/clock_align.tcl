@@ -154,18 +154,31 @@ foreach pin $tile_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. common port_budgets.tcl]
+anchor_port_budgets
+
+# ---------------------------------------------------------------------------
 # Repair on the routed top
 # ---------------------------------------------------------------------------
 # The hold repairs before routing saw the tile registers up to 40 ps early
 # and padded some paths out of the tiles, such as over_limit into the
 # stations, which then miss setup once the tiles are aligned. Setup and hold
 # are repaired once more here on the extracted wires.
+# On the first routed top the flow read the worst setup paths up to 7 ps
+# better than sign-off, from the two extractions, so this repair keeps
+# 5 ps of setup in hand.
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set ::env(SETUP_SLACK_MARGIN) 5
 global_route -start_incremental
 repair_timing_helper
 route_changes
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 
 foreach pin $tile_pins {
   puts [format "clock align: %s short by %.1f and %.1f ps after repair" [get_full_name $pin] {*}[needs_of $pin]]
 }
+anchor_port_budgets
 report_worst_slack -max
 report_worst_slack -min

@@ -62,12 +62,17 @@ foreach net [$block getNets] {
 # with the derate, which took three to four hold cells on each of the 1,112
 # inputs when the SRAMs were clocked with the registers, and crowded the pin
 # channels. The read data has some 300 ps of setup slack and the inputs
-# over 100 ps, so each SRAM pin is hung on the tree at the point whose
-# arrival, plus a buffer at the pin, lies sram_advance ahead of the mean
-# register arrival at the fast corner.
+# over 100 ps, so each SRAM pin is hung on the tree ahead of the mean
+# register arrival, by the middle of the window that the specification
+# gives each corner (50 to 150 ps at SS, 25 to 90 ps at FF).
+# A tap one level up the tree moves the pin about 25 ps at FF but 50 ps at
+# SS, so a tap aimed at the fast corner alone left two SRAMs 163 ps early at
+# SS. The tap is chosen for the worst of both corners, each counted in
+# halves of its window.
 set sram_buffer  BUFx16f_ASAP7_75t_L
-set sram_advance 50.0
-set fast_scene   [lindex [lmap scene [sta::scenes] {$scene name}] end]
+set scenes       [lmap scene [sta::scenes] {$scene name}]
+set sram_advance [dict create [lindex $scenes 0] 100.0 [lindex $scenes end] 57.5]
+set sram_margin  [dict create [lindex $scenes 0] 50.0 [lindex $scenes end] 32.5]
 
 proc arrival_at {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -81,7 +86,7 @@ proc arrival_at {pin scene} {
 proc tree_nets_above {leaf} {
   set nets {}
   set inst $leaf
-  for {set depth 0} {$depth < 5} {incr depth} {
+  for {set depth 0} {$depth < 6} {incr depth} {
     set net [[$inst findITerm A] getNet]
     lappend nets $net
     set inst [driver_of $net]
@@ -94,18 +99,23 @@ proc tree_nets_above {leaf} {
 
 estimate_parasitics -placement
 
-set register_total 0.0
-set register_count 0
+set register_pins {}
 foreach clock_pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $clock_pin] is_macro]} {
-    continue
+  if {![get_property [get_cells -of_objects $clock_pin] is_macro]} {
+    lappend register_pins $clock_pin
   }
-  set register_total [expr {$register_total + [arrival_at $clock_pin $fast_scene]}]
-  incr register_count
 }
-set target [expr {$register_total / $register_count - $sram_advance}]
-puts [format "clock tree: registers at %.1f ps at %s, SRAM pins aimed at %.1f ps" \
-  [expr {$target + $sram_advance}] $fast_scene $target]
+set target {}
+foreach scene $scenes {
+  set total 0.0
+  foreach clock_pin $register_pins {
+    set total [expr {$total + [arrival_at $clock_pin $scene]}]
+  }
+  set mean [expr {$total / [llength $register_pins]}]
+  dict set target $scene [expr {$mean - [dict get $sram_advance $scene]}]
+  puts [format "clock tree: registers at %.1f ps at %s, SRAM pins aimed at %.1f ps" \
+    $mean $scene [dict get $target $scene]]
+}
 
 set index 0
 foreach inst [$block getInsts] {
@@ -140,17 +150,22 @@ foreach inst [$block getInsts] {
   # The buffer delay is taken from the first tap and used to pick the last.
   set candidates [tree_nets_above $nearest]
   set input [$buffer findITerm A]
-  set buffer_delay 25.0
+  set buffer_delay [dict create [lindex $scenes 0] 50.0 [lindex $scenes end] 25.0]
   foreach pass {first second} {
     set chosen ""
     set gap 0
     foreach net $candidates {
       set source [get_pins [[[driver_of $net] findITerm Y] getName]]
-      set at [expr {[arrival_at $source $fast_scene] + $buffer_delay}]
-      if {$chosen eq "" || abs($at - $target) < $gap} {
+      set worst 0.0
+      foreach scene $scenes {
+        set at [expr {[arrival_at $source $scene] + [dict get $buffer_delay $scene]}]
+        set off [expr {abs($at - [dict get $target $scene]) / [dict get $sram_margin $scene]}]
+        set worst [expr {max($worst, $off)}]
+        dict set source_arrival $net $scene [expr {$at - [dict get $buffer_delay $scene]}]
+      }
+      if {$chosen eq "" || $worst < $gap} {
         set chosen $net
-        set gap [expr {abs($at - $target)}]
-        set source_arrival [expr {$at - $buffer_delay}]
+        set gap $worst
       }
     }
     if {[$input getNet] ne "NULL"} {
@@ -158,11 +173,19 @@ foreach inst [$block getInsts] {
     }
     $input connect $chosen
     estimate_parasitics -placement
-    set pin_arrival  [arrival_at [get_pins [$pin getName]] $fast_scene]
-    set buffer_delay [expr {$pin_arrival - $source_arrival}]
+    foreach scene $scenes {
+      set pin_arrival [arrival_at [get_pins [$pin getName]] $scene]
+      dict set buffer_delay $scene [expr {$pin_arrival - [dict get $source_arrival $chosen $scene]}]
+      dict set pin_arrivals $scene $pin_arrival
+    }
   }
-  puts [format "clock tree: %s clocked from %s, %.1f ps against %.1f aimed, leaf %.1f um away" \
-    [$inst getName] [$chosen getName] $pin_arrival $target [expr {$best / double($dbu)}]]
+  set report {}
+  foreach scene $scenes {
+    lappend report [format "%s %.1f ps against %.1f aimed" $scene \
+      [dict get $pin_arrivals $scene] [dict get $target $scene]]
+  }
+  puts [format "clock tree: %s clocked from %s, %s, leaf %.1f um away" \
+    [$inst getName] [$chosen getName] [join $report ", "] [expr {$best / double($dbu)}]]
   incr index
 }
 global_connect
@@ -190,20 +213,25 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # own output buffer and the top's port buffer. At the routed top they keep
 # over 25 ps of hold at the fast corner, but the repairs on estimated wires
 # turned the port buffers into delay cells and padded some 800 outputs,
-# which cost the drive outputs 100 ps of setup. The port buffers and their
-# nets are held here and freed after global routing.
+# which cost the drive outputs 100 ps of setup.
+# The receive inputs reach a tile pin whose own budget already holds against
+# a zero minimum delay at that pin, so the port buffer only adds hold margin.
+# The same repairs made those buffers weak hold cells, whose 170 ps edge at
+# the tile pin costs 40 ps of the tile's setup, and tile 0, next to the west
+# edge, missed setup by 14 ps.
+# The port buffers and their nets are held here and freed after global
+# routing, and the routed top is checked for hold at these ports.
 set held_port_cells {}
-foreach port [get_ports {drv_out[*] rx_out_data[*] rx_out_valid}] {
+foreach port [get_ports {drv_out[*] rx_out_data[*] rx_out_valid rx_in_data[*] rx_in_valid}] {
   set net [get_nets -of_objects $port]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
+  foreach pin [get_pins -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
     lappend held_port_cells $cell
     set_dont_touch $cell
-    set_dont_touch $net
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell]]
   }
 }
-puts "repair: [llength $held_port_cells] output port buffers held"
+puts "repair: [llength $held_port_cells] port buffers held"
 
 estimate_parasitics -placement
 repair_timing_helper
