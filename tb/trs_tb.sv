@@ -3043,9 +3043,11 @@ module trs_tb;
     end_time = $realtime;
 
     // every channel's period counter, after the power window: imaging
-    // bursts of 1 and 513 periods at a half-period of 1, each of which ends
-    // before the next strobe, so a bit stuck at 1 or at 0 changes a burst
-    write_schedule(0, 0, 1'b0, 1, 1, 0, TAIL_INTERVAL);
+    // bursts of 1 and 513 periods, each of which ends before the next
+    // strobe, so a bit stuck at 1 or at 0 changes a burst. The one-period
+    // burst has a half-period of 2, so that the count is also held for a
+    // cycle in each half, which never happens at a half-period of 1.
+    write_schedule(0, 0, 1'b0, 1, 2, 0, TAIL_INTERVAL);
     write_schedule(1, 0, 1'b0, TAIL_PERIODS, 1, 0, TAIL_INTERVAL + 2*TAIL_PERIODS);
     write_ctrl(1'b1, 1, 15);
     pulse_trigger();
