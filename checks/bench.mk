@@ -31,6 +31,36 @@ longest-firing: $(CELL_FILE)
 	[ $$verdict = PASS ]
 
 # ----------------------------------------------------------------------------
+# Interlock count wrap
+# ----------------------------------------------------------------------------
+
+# ILK_COUNT taken once round its 65,536 values, with a clear quoting the
+# count read before the wrap. The interlocks alone take 131,072 cycles or
+# more. The count has no reset and stays unknown in a four-state run, so
+# the run starts from a random two-state state. WRAP_ARGS=+wrap_count=1
+# expects a wrong value after the wrap, and the run must then fail.
+WRAP_WORK ?= $(BENCH_WORK)/ilk_count_wrap
+WRAP_SEED ?= 1
+WRAP_ARGS ?=
+
+.PHONY: ilk-count-wrap
+
+ilk-count-wrap: $(CELL_FILE)
+	mkdir -p $(WRAP_WORK)
+	printf '%s\n' $(abspath $(CELL_FILE) $(BENCH_FILES)) $(SIMULATE_OPTIONS) \
+	  +test=ilk_wrap +period_ns=0.66667 $(WRAP_ARGS) > $(WRAP_WORK)/run.f
+	@start=$$(date +%s); \
+	if (cd $(WRAP_WORK) && $(SIMULATE) trs_tb run.f random $(WRAP_SEED) trs_top > run.log 2>&1) \
+	   && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(WRAP_WORK)/run.log | tail -1)" = "BENCH PASS" ]; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; \
+	fi; \
+	grep -E '^(ERROR|ILK_COUNT|clear quoting)' $(WRAP_WORK)/run.log; \
+	echo "$$verdict  ilk_count_wrap: $$(( $$(date +%s) - start )) s, log in $(WRAP_WORK)/run.log"; \
+	[ $$verdict = PASS ]
+
+# ----------------------------------------------------------------------------
 # Accumulator bound
 # ----------------------------------------------------------------------------
 

@@ -2967,6 +2967,83 @@ module trs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // ilk_wrap
+  // --------------------------------------------------------------------------
+
+  localparam int          COUNT_WRAP = 65536;
+  localparam logic [15:0] COUNT_TOP  = 16'hFFFF;
+
+  // Interlocks of one sampling edge high and one low each
+  task automatic pulse_interlocks(int count);
+    @(negedge clk);
+    repeat (count) begin
+      ilk_in = 1'b1;
+      @(negedge clk);
+      ilk_in = 1'b0;
+      @(negedge clk);
+    end
+    wait_edges(8);
+  endtask
+
+  function automatic logic [31:0] quoted_clear(logic [15:0] quote);
+    logic [31:0] word;
+    word                      = '0;
+    word[CMD_ILK_QUOTE +: 16] = quote;
+    word[CMD_ILK_CLEAR]       = 1'b1;
+    return word;
+  endfunction
+
+  // The count is brought to 0xFFFF, read there, and taken once round, so
+  // the next interlock shows the wrap and the last one brings back the
+  // value of that read. +wrap_count=N expects N after the wrap instead of
+  // 0, to see the check fail.
+  task automatic test_ilk_wrap();
+    int unsigned wrap_count;
+    logic [15:0] old_quote;
+    logic [15:0] stale_quote;
+    bit          acknowledged;
+    longint      execute_edge;
+
+    wrap_count = 0;
+    void'($value$plusargs("wrap_count=%d", wrap_count));
+    ilk_check = 1'b1;
+
+    // to 0xFFFF from the value at power-up
+    check_interlock_bits(1'b0, 1'b0, "after power-on");
+    pulse_interlocks(int'(COUNT_TOP - status_count));
+    check_interlock_bits(status_count != COUNT_TOP, 1'b0, "at the top of the count");
+    if (status_count !== COUNT_TOP) begin
+      fail($sformatf("ILK_COUNT %h before the wrap, expected %h", status_count, COUNT_TOP));
+      return;
+    end
+    old_quote = status_count;
+
+    // the wrap
+    pulse_interlocks(1);
+    check_interlock_bits(1'b1, 1'b0, "after the wrap");
+    if (status_count !== 16'(wrap_count))
+      fail($sformatf("ILK_COUNT %h after the interlock that wraps it, expected %h", status_count, 16'(wrap_count)));
+    stale_quote = status_count;
+    $display("ILK_COUNT %h, one interlock later %h", old_quote, status_count);
+
+    // once round, back to the value of the read before the wrap
+    pulse_interlocks(COUNT_WRAP - 1);
+
+    // a quote read 65,535 interlocks ago is stale, one read 65,536 ago is
+    // taken as current
+    command_write(quoted_clear(stale_quote), acknowledged, execute_edge);
+    wait_edges(8);
+    check_interlock_bits(1'b1, 1'b0, $sformatf("after a clear quoting %h, 65,535 interlocks old", stale_quote));
+    if (status_count !== old_quote)
+      fail($sformatf("ILK_COUNT %h after %0d interlocks, expected %h", status_count, COUNT_WRAP, old_quote));
+    command_write(quoted_clear(old_quote), acknowledged, execute_edge);
+    wait_edges(8);
+    check_interlock_bits(1'b0, 1'b0, $sformatf("after a clear quoting %h, 65,536 interlocks old", old_quote));
+    $display("clear quoting %h 65,535 interlocks late: no effect; quoting %h 65,536 late: flag cleared",
+             stale_quote, old_quote);
+  endtask
+
+  // --------------------------------------------------------------------------
   // workload
   // --------------------------------------------------------------------------
 
@@ -3236,6 +3313,7 @@ module trs_tb;
       "elements":    test_elements();
       "clear_crossing": test_clear_crossing();
       "clear_reset": test_clear_reset();
+      "ilk_wrap":    test_ilk_wrap();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
