@@ -217,8 +217,11 @@ module trs_tb;
   int unsigned reset_low_edges  = 0;
   int unsigned reset_high_edges = 0;
 
+  realtime clk_rise_time = 0.0;
+
   always @(posedge clk) begin
     edge_count++;
+    clk_rise_time = $realtime;
     if (rst_n === 1'b0) begin
       reset_low_edges++;
       reset_high_edges = 0;
@@ -2460,6 +2463,117 @@ module trs_tb;
     end
   endtask
 
+  // A table write waits behind the reload of a triggered start, and
+  // reg_rst_n meets it near the reload's end. The trigger moves in clk
+  // steps against reg_clk, so Y, the edge at which the clk side acts on the
+  // level's fall, moves across the grant K one clk edge at a time. K is
+  // after the reload's last read, which comes 2 to 4 edges before the
+  // strobe F, and at F at the latest. The write is dropped when Y is F - 3
+  // or earlier and executed when Y is after F, the outcome changes once in
+  // between, and the write is held and acknowledged once at B1 throughout.
+  localparam int GRANT_PATTERN = 2;
+  localparam int GRANT_STEPS   = 10;
+  localparam int GRANT_OFFSET  = 30;
+  localparam int GRANT_DELAY   = 6;
+  localparam int GRANT_FIRST   = -4;
+  localparam int GRANT_LAST    = 2;
+
+  task automatic grant_met_by_reg_reset(int step, output int fall_offset, output bit executed);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int          outcome;
+    int          waited;
+    int unsigned strobes;
+    bit          held;
+    bit          ended;
+    longint      fall_edge;
+
+    address   = table_address(GRANT_PATTERN, 400 + step);
+    new_value = entry_word(step + 1, 0, 64 + step);
+    model.read_register(address, old_value, mask);
+    write_ctrl(1'b1, 0, 0);
+    strobes = strobe_edges.size();
+
+    // A reg_clk period is 7.5 clk periods, so its rising edges fall in
+    // either half of a clk period by turns. Starting in the first half
+    // every time keeps Y a fixed number of clk edges from the start, and
+    // the trigger alone moves.
+    do
+      @(posedge reg_clk);
+    while ($realtime - clk_rise_time >= clk_half_ns);
+    fork
+      begin
+        wait_edges(GRANT_DELAY + step);
+        pulse_trigger();
+      end
+      write_met_by_reset(REG_RESET, address, new_value, 1'b0, GRANT_OFFSET, outcome, held, ended);
+      begin
+        @(reset_asserted);
+        repeat (2) @(posedge reg_clk);
+        fall_edge = edge_count + 3;
+      end
+    join
+    waited = 0;
+    while (strobe_edges.size() == strobes && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    fall_offset = 0;
+    executed    = 1'b0;
+    if (strobe_edges.size() == strobes) begin
+      fail($sformatf("no fire strobe after the trigger of grant step %0d", step));
+      return;
+    end
+    fall_offset = int'(fall_edge - strobe_edges[strobes]);
+    if (!held)
+      fail($sformatf("write behind a reload, Y at F%s: not held through reg_rst_n", signed_offset(fall_offset)));
+
+    csr_read_register(address, value);
+    executed = value === new_value;
+    if (value !== new_value && value !== old_value)
+      fail($sformatf("write behind a reload, Y at F%s: entry %h, old %h, new %h", signed_offset(fall_offset),
+                     value, old_value, new_value));
+    else if (executed && fall_offset <= -3)
+      fail($sformatf("write behind a reload executed although Y at F%s comes before its grant",
+                     signed_offset(fall_offset)));
+    else if (!executed && fall_offset >= 1)
+      fail($sformatf("write behind a reload dropped although Y at F%s comes after its grant",
+                     signed_offset(fall_offset)));
+    model.write_register(address, value);
+    $display("table write behind a reload, reg_rst_n with Y at F%s: %s", signed_offset(fall_offset),
+             executed ? "executed" : "dropped");
+    write_ctrl(1'b0, 0, 0);
+  endtask
+
+  // Y from before the earliest grant to after the latest, every clk step
+  // seen, with one change from dropped to executed. The entry repeats, so
+  // no reload follows the strobe and the next start need not wait for one.
+  task automatic grant_sweep();
+    bit seen [int];
+    bit outcome [int];
+    int fall_offset;
+    bit executed;
+    write_schedule(0, GRANT_PATTERN, 1'b0, 1, 1, 255, 2000);
+    for (int step = 0; step < GRANT_STEPS; step++) begin
+      grant_met_by_reg_reset(step, fall_offset, executed);
+      if (seen.exists(fall_offset) && outcome[fall_offset] != executed)
+        fail($sformatf("write behind a reload with Y at F%s both dropped and executed", signed_offset(fall_offset)));
+      seen[fall_offset]    = 1'b1;
+      outcome[fall_offset] = executed;
+    end
+    for (int offset = GRANT_FIRST; offset <= GRANT_LAST; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("grant sweep never placed Y at F%s", signed_offset(offset)));
+      else if (seen.exists(offset - 1) && outcome[offset - 1] && !outcome[offset])
+        fail($sformatf("write behind a reload executed with Y at F%s but dropped at F%s",
+                       signed_offset(offset - 1), signed_offset(offset)));
+    end
+    wait_stopped();
+  endtask
+
   // --------------------------------------------------------------------------
   // reset_reg
   // --------------------------------------------------------------------------
@@ -2500,6 +2614,9 @@ module trs_tb;
     read_met_by_reset(REG_RESET, table_address(4, 7), 1'b0, 1, finished);
     stop_schedule(0, 0);
     wait_stopped();
+
+    // the grant against the clk side's view of the fall, in clk steps
+    grant_sweep();
 
     // behind BIST: the write must not land after the run
     for (int k = 1; k <= 3; k += 2) begin
