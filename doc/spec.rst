@@ -1020,6 +1020,45 @@ acknowledge level to reg_clk  2      first stage samples an asynchronous level
 The kit has no scan flop with an asynchronous reset, and a scan mux in a data synchronizer would
 add delay to its resolution time. The SRAMs are tested by the BIST.
 
+Verification
+============
+
+The testbench drives the top's ports alone and compares every ``drv_out`` pair, ``trig_out``,
+``ilk_out``, the receive bus and every register read with the reference model in every cycle.
+Its twelve runs make up the sign-off bench. Three more runs are too long for it and are make
+targets of their own, listed below.
+
+=======================  ==================================================  =================
+Target                   What it checks                                      Cycles
+=======================  ==================================================  =================
+``longest-firing``       the longest firing, then the imaging swap after     587,267
+                         its last pulse
+``accumulator-bound``    every channel's accumulator stays at or below       three bench runs
+                         65,283
+``ilk-count-wrap``       ``ILK_COUNT`` once round from 0xFFFF, its wrap to   131,072 to 262,142
+                         0, and a clear quoting the read 65,536 interlocks
+                         earlier
+=======================  ==================================================  =================
+
+The count run starts from a random two-state state, because the count has no reset and stays
+unknown in a four-state run. It first brings the count to 0xFFFF and reads it. One interlock
+later the count must read 0, and after 65,535 more a clear quoting the 0 read is stale and has
+no effect, while a clear quoting the 0xFFFF read clears the flag, as the interface
+specification gives for a count read exactly 65,536 interlocks earlier.
+
+The ``reg_rst_n`` run also places the edge Y, at which the clk side acts on the fall of the
+request level, in clk steps across the grant of a table write that waits behind a reload. The
+write is dropped when Y comes first, executed when the grant comes first, and held and
+acknowledged once at B1 in both cases.
+
+Three mutants of sign-off's draw cannot be told apart from the design at the ports, because
+what they change never reaches an output. The accumulator never passes 65,283, so its
+saturation at 0xFFFF never acts. An SRAM wrapper's write-data register that loads in every
+cycle of a BIST run still holds the same word at every write, since the macro stores it only
+on write cycles, at which it loads in both. The table port's read register that loads in every
+cycle still holds the same word in the one cycle in which the register bridge takes it. The
+run record of the mutant survivors gives the reasons line by line.
+
 Sign-off naming
 ===============
 
