@@ -85,8 +85,10 @@ early-top: $(TOP_NETLIST)
 
 # The whole build from a clean checkout, then sign-off of every level.
 # The top is synthesized again once the tile has its views, so that its
-# boundary paths are sized against the tile's timing. Every level is judged
-# and the project's checks run even when an earlier one fails.
+# boundary paths are sized against the tile's timing. The top's run starts
+# only once the tile's has ended, since its levels and power checks read
+# the tile's judged run. Every level is judged and the project's checks run
+# even when an earlier one fails.
 signoff: synth
 	$(MAKE) tile-views
 	$(MAKE) -B synth-top
@@ -97,8 +99,11 @@ signoff: synth
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	$(MAKE) --no-print-directory bist-netlist || status=1; \
+	$(MAKE) --no-print-directory longest-firing || status=1; \
+	$(MAKE) --no-print-directory ilk-count-wrap || status=1; \
 	$(MAKE) --no-print-directory power-width1 || status=1; \
 	$(MAKE) --no-print-directory check-ir-maps-width1 || status=1; \
+	$(MAKE) --no-print-directory correlate-trs_tile correlate-trs_top || status=1; \
 	$(MAKE) --no-print-directory test-checks || status=1; \
 	exit $$status
 

@@ -101,6 +101,84 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set register_target(SS) [register_mean $slow_scene]
 set register_target(FF) [register_mean $fast_scene]
 
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+# The tree step taps each SRAM clock on placement estimates, which price a
+# long tap wire slower than extraction. SRAMs 6 and 7, 55 to 60 um from
+# their tap, came out 162 ps ahead of the registers at SS against a window
+# of 50 to 150 ps. On the extracted top each SRAM clock buffer takes the
+# number of delay buffers ahead of it that brings the worse of its two
+# corners nearest the middle of the window, each counted in halves of it.
+# This comes ahead of the tile pins, whose target is then measured again.
+global sram_centre sram_half sram_step
+set sram_centre {SS 100.0 FF 57.5}
+set sram_half   {SS 50.0 FF 32.5}
+set sram_step   [dict create SS $step_delay FF [expr {$step_delay * $register_target(FF) / $register_target(SS)}]]
+
+proc sram_distance {pin {added 0.0}} {
+  set worst 0.0
+  foreach corner {SS FF} scene [list $::slow_scene $::fast_scene] {
+    set advance [expr {$::register_target($corner) - [arrival_at $pin $scene] - $added * [dict get $::sram_step $corner]}]
+    set off [expr {abs($advance - [dict get $::sram_centre $corner]) / [dict get $::sram_half $corner]}]
+    set worst [expr {max($worst, $off)}]
+  }
+  return $worst
+}
+
+set sram_pins [lmap inst [get_cells -filter "ref_name == fakeram_256x128" *] {get_pins [get_full_name $inst]/clk}]
+for {set round 1} {$round <= 3} {incr round} {
+  set early {}
+  foreach pin $sram_pins {
+    set best  0
+    set least [sram_distance $pin]
+    for {set count 1} {$count <= 4} {incr count} {
+      set distance [sram_distance $pin $count]
+      if {$distance < $least} {
+        set best  $count
+        set least $distance
+      }
+    }
+    puts [format "clock align: round %d %s at %.2f of a half window, %.2f with %d buffers more" \
+      $round [get_full_name $pin] [sram_distance $pin] $least $best]
+    if {$best > 0} {
+      lappend early $pin $best
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+
+  global_route -start_incremental
+  foreach {pin count} $early {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set input  [get_pins [get_full_name $driver]/A]
+      set iterm  [$block findITerm [get_full_name $input]]
+      insert_buffer -buffer_cell $delay_buffer -load_pins $input \
+        -location [list [expr {double([[$iterm getBBox] xCenter]) / $dbu}] [expr {double([[$iterm getBBox] yCenter]) / $dbu}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+    }
+  }
+  route_changes
+}
+
+foreach pin $sram_pins {
+  set advances {}
+  foreach corner {SS FF} scene [list $slow_scene $fast_scene] {
+    lappend advances [expr {$register_target($corner) - [arrival_at $pin $scene]}]
+  }
+  puts [format "clock align: %s ahead of the registers by %.1f ps at SS and %.1f ps at FF" \
+    [get_full_name $pin] {*}$advances]
+}
+
+set register_target(SS) [register_mean $slow_scene]
+set register_target(FF) [register_mean $fast_scene]
+
+# ---------------------------------------------------------------------------
+# Tile clock pins, whole buffers
+# ---------------------------------------------------------------------------
+
 # Whole buffers first, while a pin is short by more than half of one
 for {set round 1} {$round <= 4} {incr round} {
   set short {}
