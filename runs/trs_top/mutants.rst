@@ -59,6 +59,19 @@ same build are caught (17 by the workload run on element 723, 93 by the
 register run). Why these two change nothing at the pins was not found,
 and both are still counted as survivors.
 
+The new burst was seen to fail on a bad input. The bench was built once
+more from the RTL with the output of bit 5 inverted in every channel, and
+its workload run failed in the tail burst, 13 edges after the strobe:
+
+.. code-block:: text
+
+   ERROR 91160.394 ns edge 23334: element 1 (tile 0) drv_out 01, expected 00, acc 4084 cut 0, last strobe 23321
+
+The workload's own bursts of 2 periods do not show this mutant, because
+the counter loads 1, reads 33, and its first decrement stores 32, which
+reads 0 again. Only a one-period burst loads a count that never reads 0 in
+time.
+
 2 Accumulator saturation
 ------------------------
 
