@@ -3,6 +3,7 @@
 # ============================================================================
 
 CHECKS_WORK = build/checks
+comma       := ,
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_FILE   = $(CHECKS_WORK)/cells/asap7_cells.v
 
@@ -327,7 +328,7 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	mkdir -p $(CHECKS_WORK)/cases/flat_timing_net
 	awk -f tests/cases/flat_timing/without_net.awk $(TOP_SIGNOFF)/parasitics/SS.spef \
 	  > $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef
-	$(call expect_failure,flat_timing parasitics,flat_timing_net.log,partly annotated: rebuffer3174/Y,\
+	$(call expect_failure,flat_timing parasitics,flat_timing_net.log,unannotated$(comma) loaded:\|partly annotated:,\
 	  $(FLAT_TIMING) --top-spef $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef \
 	  --sdc 'constraints/trs_top_{mode}.sdc' --modes func --corners SS \
 	  --pending signoff/pending --work $(CHECKS_WORK)/cases/flat_timing_net)

@@ -2,21 +2,34 @@
 # without_net.awk : top parasitics with one net taken out
 # ============================================================================
 
-# The net is the fire strobe into tile 0 (net3174 of the routed top), a
-# wire that lies in the top's file alone. The copy fails when the name map
-# does not hold it, so that a new layout cannot turn the case into a pass.
-BEGIN { net = "net3174" }
+# The net is the one that reaches tile 0's fire_strobe pin, a wire of the
+# top alone. It is found by the pin, so that the case follows a new layout,
+# and the copy fails when no net reaches the pin.
+BEGIN { tile = "u_tile\\[0\\]\\.u_tile"; pin = "fire_strobe" }
 
 /^\*NAME_MAP/ { names = 1 }
-/^\*D_NET/ { names = 0; skip = ($2 == index_of) }
-names && $2 == net { index_of = $1 }
+/^\*D_NET/ { names = 0; inside = 1; block = ""; drop = 0 }
+names && $2 == tile { tile_index = $1 }
 
-!skip { print }
-/^\*END/ { skip = 0 }
+inside {
+  block = block $0 "\n"
+  if ($1 == "*I" && $2 == tile_index ":" pin) {
+    drop = 1
+    removed = removed + 1
+  }
+  if ($1 == "*END") {
+    if (!drop)
+      printf "%s", block
+    inside = 0
+  }
+  next
+}
+
+{ print }
 
 END {
-  if (index_of == "") {
-    print "net " net " is not in the name map" > "/dev/stderr"
+  if (tile_index == "" || removed != 1) {
+    print "no single net reaches " tile ":" pin " in the name map" > "/dev/stderr"
     exit 1
   }
 }
