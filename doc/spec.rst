@@ -925,16 +925,16 @@ The total is about 1.6 W/mm2 over the die and about 2.4 W/mm2 over the tiles, 3.
 0.63 V.
 
 The power runs of sign-off at TT over the workload's window are listed below, for the closing
-layouts, with 4 mW for each SRAM read. The burst at width 1 draws more than the full-width burst
-that defines peak load, by 9% at the top and 12% in a tile, because every drive bit then toggles
-in every cycle. It stays within the 1.25 times peak that the IR limit allows for, and its drop is
-recorded beside the peak's.
+layouts of release 2.0, with 4 mW for each SRAM read. The top's figure counts each tile at the
+power of the tile's own run. The burst at width 1 draws more than the full-width burst that
+defines peak load, because every drive bit then toggles in every cycle. It stays within the 1.25
+times peak that the IR limit allows for, and its drop is recorded beside the peak's.
 
 =============================  ===========  ==========
 Workload                       One tile     Top
 =============================  ===========  ==========
-full width, W = H = 255        19.9 mW      239.1 mW
-width 1, W = H = 1             22.4 mW      260.9 mW
+full width, W = H = 255        30.2 mW      320.4 mW
+width 1, W = H = 1             34.7 mW      360.3 mW
 =============================  ===========  ==========
 
 IR budget

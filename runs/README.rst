@@ -329,7 +329,47 @@ fix.
      - -14.4
      - -71.0
      - +8.4
-     - 1
+     - 0
      - 0
      - 4,822
      - ``trs_top/pass1.rst``
+   * - top 2.0
+     - closure, working tree: receive port buffers held, ports timed from the routed mean
+     - GDS, sign-off slack
+     - +10.3
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 
+     - ``trs_top/closure2.rst``
+   * - top 2.0
+     - closure, working tree: SRAM clocks aligned on the routed top
+     - GDS, sign-off slack
+     - +10.0
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 4,787
+     - ``trs_top/closure2.rst``
+   * - tile 2.0
+     - closure, ``make signoff`` in a clean clone of 57802b5
+     - GDS, sign-off
+     - +15.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,938
+     - ``trs_top/closure2.rst``
+   * - top 2.0
+     - closure, ``make signoff`` in a clean clone of 57802b5, the top's run made again after the disk filled
+     - GDS, sign-off
+     - +10.0
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 4,787
+     - ``trs_top/closure2.rst``

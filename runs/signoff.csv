@@ -23,17 +23,17 @@ trs_top,bench_reload_cycles,256
 trs_top,bench_reload_words,256
 trs_top,bench_workload_end_ns,90801
 trs_top,bench_workload_start_ns,87451
-trs_top,cell_area_um2,4822.07
+trs_top,cell_area_um2,4787.34
 trs_top,core_area_um2,254128
 trs_top,die_area_um2,255358
 trs_top,excepted_endpoints,380
 trs_top,exceptions,14
-trs_top,hold_slack_ns,0.008367
+trs_top,hold_slack_ns,0.008518
 trs_top,max_delays_ns,1.6
 trs_top,period_ns,0.666667
-trs_top,power_mw,78.9693
+trs_top,power_mw,320.426
 trs_top,reload_words_per_cycle,1
-trs_top,setup_slack_ns,-0.014394
+trs_top,setup_slack_ns,0.010005
 trs_top,synth_cells,18522
 trs_top,timed_endpoints,41931
-trs_top,wire_length_um,654780
+trs_top,wire_length_um,654184
