@@ -183,33 +183,32 @@ then the top's ``power`` and ``ir`` beside it, which counted each tile at
 that run's 34.69 mW. The first pass had started them last and they had not
 ended. The table gives the power at TT and each level's own drop at peak.
 
-=================  ===========  ===========
-Run                Tile         Top
-=================  ===========  ===========
-full width         30.18 mW     320.43 mW
-                   0.32%        1.42%
-width 1            34.69 mW     360.25 mW
-                   0.33%        1.42%
-=================  ===========  ===========
+=======================  ===========  ===========
+Run                      Tile         Top
+=======================  ===========  ===========
+full width, power        30.18 mW     320.43 mW
+full width, VDD drop     0.32%        1.42%
+width 1, power           34.69 mW     360.25 mW
+width 1, VDD drop        0.33%        1.42%
+=======================  ===========  ===========
 
 The IR maps add the top's and the tile's drop at every tile position and
 scale the sum to 1.25 times the workload's power, against 3% per rail. The
 figures are in percent of the supply; the maps at both widths are in
 ``doc/figures/ir/`` and ``doc/figures/ir/width1/``.
 
-========  ===============  ===============
-Position  full width        width 1
-          VDD / VSS, %     VDD / VSS, %
-========  ===============  ===============
-tile 0    1.93 / 1.90      2.18 / 2.15
-tile 1    1.88 / 1.81      2.12 / 2.04
-tile 2    1.78 / 1.58      2.01 / 1.77
-tile 3    1.48 / 1.28      1.65 / 1.42
-tile 4    1.20 / 1.59      1.34 / 1.78
-tile 5    1.55 / 1.80      1.73 / 2.03
-tile 6    1.78 / 1.89      2.01 / 2.14
-tile 7    1.92 / 1.88      2.17 / 2.12
-========  ===============  ===============
+========  =====================  =====================
+Position  full width, VDD / VSS  width 1, VDD / VSS
+========  =====================  =====================
+tile 0    1.93 / 1.90            2.18 / 2.15
+tile 1    1.88 / 1.81            2.12 / 2.04
+tile 2    1.78 / 1.58            2.01 / 1.77
+tile 3    1.48 / 1.28            1.65 / 1.42
+tile 4    1.20 / 1.59            1.34 / 1.78
+tile 5    1.55 / 1.80            1.73 / 2.03
+tile 6    1.78 / 1.89            2.01 / 2.14
+tile 7    1.92 / 1.88            2.17 / 2.12
+========  =====================  =====================
 
 The worst position is tile 0, at the west end, in every case: 1.93% (VDD)
 and 1.90% (VSS) at full width, 2.18% and 2.15% at width 1. The top's VDD
