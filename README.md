@@ -139,6 +139,8 @@ Open:
   timer and parasitics is the next step, with the release.
 - The integration notes give 2.0's die, pins and bumps; their power and
   hand-off sections still carry release 1.1's figures.
+- CI (`.ci/run`) takes 36 min on a clean clone alone on the machine, over
+  its 30 min aim; the bench with mutants and coverage is 24 min of it.
 - The bench takes 38 to 42 s for its twelve runs, depending on the
   machine's load, against the 40 s aim; no run could be shortened without
   losing a check.
