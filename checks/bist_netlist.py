@@ -13,7 +13,7 @@ import time
 
 CHECK = "bist_netlist"
 BENCH_TOP = "trs_bist_netlist_tb"
-RUNS = ["fault_free", "stuck_at_0", "stuck_at_1", "data_bit_0", "data_bit_127", "two_macros", "two_bits"]
+RUNS = ["fault_free", "stuck_at_0", "stuck_at_1", "data_bit_0", "data_bit_127", "middle_bit", "two_macros", "two_bits"]
 TIMEOUT_S = 1800
 
 parser = argparse.ArgumentParser()

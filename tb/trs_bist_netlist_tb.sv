@@ -135,6 +135,7 @@ module trs_bist_netlist_tb;
       "stuck_at_1":   injected.push_back(make_fault(5, 58, 19, 1'b1));
       "data_bit_0":   injected.push_back(make_fault(7, 0, 0, 1'b1));
       "data_bit_127": injected.push_back(make_fault(0, 255, 127, 1'b0));
+      "middle_bit":   injected.push_back(make_fault(3, 77, 64, 1'b1));
       "two_macros": begin
         injected.push_back(make_fault(1, 200, 96, 1'b0));
         injected.push_back(make_fault(6, 3, 31, 1'b1));
