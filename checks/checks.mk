@@ -321,6 +321,13 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	$(call expect_failure,liberty_model shift,liberty_model_shift.log,not in flat timing    trig_out clk output_max rise,\
 	  $(LIBERTY_MODEL) --model 'tests/cases/liberty_model/trs_top_{mode}_{view}.lib' --modes shift --corners SS \
 	  --reference 'tests/cases/liberty_model/flat_{mode}_{corner}.tsv' --work $(CHECKS_WORK)/cases/liberty_model)
+	mkdir -p $(CHECKS_WORK)/cases/liberty_model_net
+	awk -f tests/cases/flat_timing/without_net.awk $(TOP_SIGNOFF)/parasitics/SS.spef \
+	  > $(CHECKS_WORK)/cases/liberty_model_net/trs_top_SS.spef
+	$(call expect_failure,liberty_model parasitics,liberty_model_net.log,unannotated$(comma) loaded:\|partly annotated:,\
+	  $(LIBERTY_MODEL) --top-spef $(CHECKS_WORK)/cases/liberty_model_net/trs_top_SS.spef \
+	  --model '$(HANDOFF_TOP)/trs_top_{mode}_{view}.lib' --modes func --corners SS \
+	  --work $(CHECKS_WORK)/cases/liberty_model_net)
 	@$(MAKE) --no-print-directory test-flow-gate
 	$(call expect_failure,flat_timing,flat_timing.log,FAIL *func *SS *setup,\
 	  $(FLAT_TIMING) --sdc tests/cases/flat_timing/trs_top_func_half_period.sdc --modes func --corners SS \

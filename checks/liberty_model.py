@@ -18,10 +18,11 @@ CORNER_CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 LIBRARY_DATES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 THRESHOLDS = ["RVT", "LVT", "SLVT"]
+UNEXPLAINED_SHOWN = 20
 PORT_COMMANDS = ("set_input_delay", "set_output_delay", "set_driving_cell", "set_load", "set_clock_uncertainty")
 
 parser = argparse.ArgumentParser(description="Port arcs of the top's Liberty model against flat timing of the routed top.")
-parser.add_argument("--run", required=True, help="command that runs a Tcl script in the router")
+parser.add_argument("--run", required=True, help="command that runs a Tcl script in OpenSTA")
 parser.add_argument("--script", required=True, help="checks/liberty_model.tcl")
 parser.add_argument("--model", required=True, help="model file, {mode} stands for the mode, {view} for slow, typ or fast")
 parser.add_argument("--top-netlist")
@@ -29,6 +30,8 @@ parser.add_argument("--tile-netlist")
 parser.add_argument("--top-spef", help="top parasitics, {corner} stands for SS, TT or FF")
 parser.add_argument("--tile-spef", help="tile parasitics, {corner} stands for SS, TT or FF")
 parser.add_argument("--sdc", required=True, help="the top's constraints, {mode} stands for the mode")
+parser.add_argument("--tile-model", help="the tile's own Liberty views, {view} stands for slow, typ or fast")
+parser.add_argument("--tile-sdc", help="the constraints that the tile's views were written from")
 parser.add_argument("--reference", help="flat arcs saved before, {mode} and {corner} as above; no flat session is run")
 parser.add_argument("--derived", nargs=2, action="append", default=[], metavar=("FILE", "SOURCE"),
                     help="a file and the file that it must not predate")
@@ -152,16 +155,16 @@ def parse_liberty(text):
 # Model
 # ----------------------------------------------------------------------------
 
-def read_model(path, corner, label):
+def read_model(path, corner, label, level=LEVEL):
     try:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as stream:
             library = parse_liberty(stream.read())
     except (OSError, ValueError, UnicodeDecodeError) as error:
         fail_now(f"{label}: model {path} not read: {error}")
-    cells = [cell for cell in library.children("cell") if cell.names == [LEVEL]]
+    cells = [cell for cell in library.children("cell") if cell.names == [level]]
     if len(cells) != 1:
-        fail_now(f"{label}: model {path} has no cell {LEVEL}")
+        fail_now(f"{label}: model {path} has no cell {level}")
     if library.value("time_unit") != "1ps" or library.value("capacitive_load_unit") != ["1", "fF"]:
         fail_now(f"{label}: model {path} is not in ps and fF")
     try:
@@ -190,14 +193,14 @@ def read_model(path, corner, label):
     return ports
 
 
-def write_wrapper(ports, path):
+def write_wrapper(ports, path, level=LEVEL):
     names = [name for name, _, _ in ports]
-    lines = ["// Wrapper of the trs_top timing model, written by checks/liberty_model.py",
-             f"module {LEVEL}_wrapper ({', '.join(names)});"]
+    lines = [f"// Wrapper of the {level} timing model, written by checks/liberty_model.py",
+             f"module {level}_wrapper ({', '.join(names)});"]
     for name, direction, width in ports:
         lines.append(f"  {direction} {'' if width is None else f'[{width[0]}:{width[1]}] '}{name};")
     connections = ", ".join(f".{name}({name})" for name in names)
-    lines += [f"  {LEVEL} u_model ({connections});", "endmodule", ""]
+    lines += [f"  {level} u_model ({connections});", "endmodule", ""]
     with open(path, "w") as stream:
         stream.write("\n".join(lines))
 
@@ -212,6 +215,12 @@ os.makedirs(os.path.join(work, "liberty"), exist_ok=True)
 models = {(mode, corner): arguments.model.format(mode=mode, view=CORNER_VIEWS[corner])
           for mode in arguments.modes for corner in arguments.corners}
 inputs = [arguments.sdc.format(mode=mode) for mode in arguments.modes] + list(models.values())
+tile_models = {}
+if arguments.tile_model:
+    if arguments.reference or not arguments.tile_sdc:
+        fail_now("--tile-model needs --tile-sdc and a flat session, not --reference")
+    tile_models = {corner: arguments.tile_model.format(view=CORNER_VIEWS[corner]) for corner in arguments.corners}
+    inputs += list(tile_models.values()) + [arguments.tile_sdc]
 if arguments.reference:
     inputs += [arguments.reference.format(mode=mode, corner=corner) for mode, corner in models]
 else:
@@ -234,11 +243,11 @@ for path, source in arguments.derived:
 # uncertainty, which the sessions set for themselves. A delay bound from a
 # port (the asynchronous resets) is no clocked arc, and the model carries
 # an ordinary recovery arc there, so the flat session goes without it too.
-def reference_constraints(mode):
-    path = os.path.join(work, mode, "reference.sdc")
+def reference_constraints(folder, sdc):
+    path = os.path.join(work, folder, "reference.sdc")
     os.makedirs(os.path.dirname(path), exist_ok=True)
     bounds = []
-    with open(arguments.sdc.format(mode=mode)) as source, open(path, "w") as target:
+    with open(sdc) as source, open(path, "w") as target:
         continued = False
         for line in source:
             words = line.split()
@@ -303,10 +312,9 @@ def run_session(mode, corner, design, environment):
     result = os.path.join(folder, f"{design}.tsv")
     if os.path.exists(result):
         os.remove(result)
-    environment = dict(os.environ, ARCS_THREADS=str(arguments.threads), ARCS_DESIGN=design,
+    environment = dict(os.environ, ARCS_THREADS=str(arguments.threads), ARCS_DESIGN=design, ARCS_LEVEL=LEVEL,
                        ARCS_RESULT=result, ARCS_DATA_SLEW=str(arguments.data_slew),
-                       ARCS_CLOCK_SLEW=str(arguments.clock_slew), ARCS_LOAD=str(arguments.load),
-                       **environment)
+                       ARCS_CLOCK_SLEW=str(arguments.clock_slew), ARCS_LOAD=str(arguments.load)) | environment
     log = os.path.join(folder, f"{design}.log")
     command = shlex.split(arguments.run) + [os.path.abspath(arguments.script)]
     try:
@@ -316,7 +324,7 @@ def run_session(mode, corner, design, environment):
     except subprocess.TimeoutExpired:
         fail_now(f"{mode} {corner} {design}: no result within {arguments.timeout} s, see {log}")
     except OSError as error:
-        fail_now(f"{mode} {corner} {design}: router not run: {error}")
+        fail_now(f"{mode} {corner} {design}: timer not run: {error}")
     with open(log, errors="replace") as stream:
         text = stream.read()
     if status != 0 or "LIBERTY MODEL ARCS FINISHED" not in text or not os.path.isfile(result):
@@ -329,12 +337,15 @@ def run_session(mode, corner, design, environment):
 def read_arcs(path, label, design):
     arcs = {}
     annotation = None
+    drivers = []
     try:
         with open(path) as stream:
             for number, line in enumerate(stream, 1):
                 fields = line.rstrip("\n").split("\t")
-                if fields[0] == "annotation" and len(fields) == 4:
-                    annotation = (int(fields[1]), int(fields[2]), fields[3])
+                if fields[0] == "annotation" and len(fields) == 3:
+                    annotation = (int(fields[1]), int(fields[2]))
+                elif fields[0] == "driver" and len(fields) == 6:
+                    drivers.append(fields[1:])
                 elif fields[0] == "arc" and len(fields) == 7:
                     arcs[tuple(fields[1:5])] = (float(fields[5]), fields[6])
                 else:
@@ -343,21 +354,128 @@ def read_arcs(path, label, design):
         fail_now(f"{label} {design}: arcs not read from {path}: {error}")
     if annotation is None:
         fail_now(f"{label} {design}: {path} has no annotation line")
+    if len(drivers) != sum(annotation):
+        fail_now(f"{label} {design}: {len(drivers)} drivers listed of {annotation[0]} unannotated "
+                 f"and {annotation[1]} partially annotated")
     if not arcs:
         fail_now(f"{label} {design}: {path} holds no arc")
-    return annotation, arcs
+    return drivers, arcs
+
+
+# A driver without parasitics is explained when its net reaches no load
+# and no port, as in the flat timing check. Every other one, and every
+# driver with part of its parasitics, is named and fails.
+def judge_annotation(label, drivers):
+    unexplained = [driver for driver in drivers if (driver[0], driver[1]) != ("unannotated", "no_load")]
+    verdict = "FAIL" if unexplained else "ok"
+    print(f"  {verdict:<5} {label:<8}  drivers without parasitics {len(drivers)}, "
+          f"{len(drivers) - len(unexplained)} of them without load")
+    for section, group, level, pin, load in unexplained[:UNEXPLAINED_SHOWN]:
+        if section == "partial":
+            print(f"        partly annotated: {pin}, no parasitics to {load}")
+        else:
+            print(f"        unannotated, {'no load' if group == 'no_load' else 'loaded'}: {pin}")
+    if len(unexplained) > UNEXPLAINED_SHOWN:
+        print(f"        {len(unexplained) - UNEXPLAINED_SHOWN} more")
+    return unexplained
 
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
+# The wire of each top net that reaches a tile pin, in fF, by instance and
+# pin. Names of the name map are escaped.
+def tile_pin_wires(path):
+    names, wires = {}, {}
+    scale = None
+    total = None
+    mapping = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                mapping = line.startswith("*NAME_MAP")
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*D_NET"):
+                total = float(line.split()[2])
+            elif line.startswith("*I ") and total is not None:
+                node = line.split()[1]
+                instance, _, pin = node.rpartition(":")
+                instance = names.get(instance, instance).replace("\\", "")
+                wires[(instance, pin.replace("\\", ""))] = total * scale
+            elif mapping and line.startswith("*"):
+                fields = line.split()
+                if len(fields) == 2 and fields[0][1:].isdigit():
+                    names[fields[0]] = fields[1]
+    if scale is None or not wires:
+        fail_now(f"no capacitance unit or no instance pin in {path}")
+    return wires
+
+
+# The slew and load that the flat top gives each tile port, the worst of
+# the eight instances.
+def tile_conditions(boundary, spef, path):
+    wires = tile_pin_wires(spef)
+    worst = {}
+    with open(boundary) as stream:
+        for line in stream:
+            kind, instance, port, value = line.rstrip("\n").split("\t")
+            value = float(value)
+            if kind == "load":
+                if (instance, port) not in wires:
+                    fail_now(f"no wire of the top reaches {instance}/{port} in {spef}")
+                value += wires[(instance, port)]
+            worst[(kind, port)] = max(worst.get((kind, port), value), value)
+    if not worst:
+        fail_now(f"no tile pin found in {boundary}")
+    with open(path, "w") as stream:
+        for (kind, port), value in sorted(worst.items()):
+            stream.write(f"{kind}\t{port}\t{value:.4f}\n")
+    return worst
+
+
+def compare(label, model_arcs, flat_arcs):
+    only_flat = sorted(set(flat_arcs) - set(model_arcs))
+    only_model = sorted(set(model_arcs) - set(flat_arcs))
+    differences = []
+    for key in sorted(set(flat_arcs) & set(model_arcs)):
+        differences.append((model_arcs[key][0] - flat_arcs[key][0], key))
+    beyond = [(difference, key) for difference, key in differences if abs(difference) > arguments.tolerance]
+    worst = max(differences, key=lambda item: abs(item[0]), default=None)
+
+    verdict = "ok" if not (only_flat or only_model or beyond) else "FAIL"
+    counts = {}
+    for key in flat_arcs:
+        counts[key[2]] = counts.get(key[2], 0) + 1
+    summary = ", ".join(f"{counts[check]} {check}" for check in ("setup", "hold", "output_max", "output_min")
+                        if check in counts)
+    print(f"  {verdict:<5} {label:<8}  {len(differences)} arcs compared ({summary})")
+    if worst:
+        difference, key = worst
+        through = "" if flat_arcs[key][1] == "-" else f" through {flat_arcs[key][1]}"
+        print(f"        worst {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
+              f"flat {flat_arcs[key][0]:.2f}{through}")
+    for difference, key in sorted(beyond, key=lambda item: -abs(item[0]))[:10]:
+        print(f"        beyond {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
+              f"flat {flat_arcs[key][0]:.2f}")
+    for key in only_flat[:10]:
+        print(f"        missing in the model  {' '.join(key)}  flat {flat_arcs[key][0]:.2f}")
+    for key in only_model[:10]:
+        print(f"        not in flat timing    {' '.join(key)}  model {model_arcs[key][0]:.2f}")
+    if len(beyond) > 10 or len(only_flat) > 10 or len(only_model) > 10:
+        print(f"        ({len(beyond)} beyond, {len(only_flat)} missing, {len(only_model)} extra in all)")
+    return verdict == "ok"
+
+
 failed = []
+boundaries = {}
 print(f"{CHECK} {LEVEL}: model arcs against flat timing, tolerance {arguments.tolerance:.1f} ps, "
       f"slew {arguments.data_slew:g} ps (clocks {arguments.clock_slew:g} ps), load {arguments.load:g} fF")
 for mode in arguments.modes:
     clocks = clock_periods(arguments.sdc.format(mode=mode))
-    reference_sdc, port_bounds = reference_constraints(mode)
+    reference_sdc, port_bounds = reference_constraints(mode, arguments.sdc.format(mode=mode))
     for line in port_bounds:
         print(f"  note  {mode}: compared as a recovery arc, the bound stays with the SDC: {line}")
     for corner in arguments.corners:
@@ -374,55 +492,68 @@ for mode in arguments.modes:
         if arguments.reference:
             flat_result = arguments.reference.format(mode=mode, corner=corner)
         else:
-            flat_result = run_session(mode, corner, "flat", {
+            # The tiles' pins are read in the first mode only.
+            flat_environment = {
                 "ARCS_LIBERTY": " ".join(liberty_files(corner)),
                 "ARCS_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
                 "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
                 "ARCS_TOP_SPEF": os.path.abspath(arguments.top_spef.format(corner=corner)),
                 "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
-                "ARCS_SDC": reference_sdc})
+                "ARCS_SDC": reference_sdc}
+            if tile_models and mode == arguments.modes[0]:
+                boundaries[corner] = os.path.join(work, mode, corner, "tile_pins.tsv")
+                flat_environment["ARCS_BOUNDARY"] = boundaries[corner]
+            flat_result = run_session(mode, corner, "flat", flat_environment)
         _, model_arcs = read_arcs(model_result, label, "model")
-        (cells, unannotated, example), flat_arcs = read_arcs(flat_result, label, "flat")
-
-        # A driver with loads but no parasitics means a level's extraction
-        # was not attached.
-        if unannotated:
+        drivers, flat_arcs = read_arcs(flat_result, label, "flat")
+        if judge_annotation(label, drivers):
             failed.append(f"{label} parasitics")
-            print(f"  FAIL  {label:<8}  {unannotated} of {cells} loaded drivers without parasitics, first {example}")
-
-        only_flat = sorted(set(flat_arcs) - set(model_arcs))
-        only_model = sorted(set(model_arcs) - set(flat_arcs))
-        differences = []
-        for key in sorted(set(flat_arcs) & set(model_arcs)):
-            differences.append((model_arcs[key][0] - flat_arcs[key][0], key))
-        beyond = [(difference, key) for difference, key in differences if abs(difference) > arguments.tolerance]
-        worst = max(differences, key=lambda item: abs(item[0]), default=None)
-
-        verdict = "ok" if not (only_flat or only_model or beyond) else "FAIL"
-        if verdict == "FAIL":
+        if not compare(label, model_arcs, flat_arcs):
             failed.append(label)
-        counts = {}
-        for key in flat_arcs:
-            counts[key[2]] = counts.get(key[2], 0) + 1
-        summary = ", ".join(f"{counts[check]} {check}" for check in ("setup", "hold", "output_max", "output_min")
-                            if check in counts)
-        print(f"  {verdict:<5} {label:<8}  {len(differences)} arcs compared ({summary})")
-        if worst:
-            difference, key = worst
-            print(f"        worst {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
-                  f"flat {flat_arcs[key][0]:.2f} through {flat_arcs[key][1]}")
-        for difference, key in sorted(beyond, key=lambda item: -abs(item[0]))[:10]:
-            print(f"        beyond {difference:+.2f} ps  {' '.join(key)}  model {model_arcs[key][0]:.2f}, "
-                  f"flat {flat_arcs[key][0]:.2f}")
-        for key in only_flat[:10]:
-            print(f"        missing in the model  {' '.join(key)}  flat {flat_arcs[key][0]:.2f}")
-        for key in only_model[:10]:
-            print(f"        not in flat timing    {' '.join(key)}  model {model_arcs[key][0]:.2f}")
-        if len(beyond) > 10 or len(only_flat) > 10 or len(only_model) > 10:
-            print(f"        ({len(beyond)} beyond, {len(only_flat)} missing, {len(only_model)} extra in all)")
+
+# ----------------------------------------------------------------------------
+# Tile views in the top's context
+# ----------------------------------------------------------------------------
+
+# The tile alone, from its own netlist and parasitics, against its view,
+# both with the slew and load that the flat top gives each port.
+if tile_models:
+    print(f"{CHECK} trs_tile: views against the tile alone, tolerance {arguments.tolerance:.1f} ps, "
+          f"slews and loads of the flat top in {arguments.modes[0]}, the worst of eight instances")
+    tile_clocks = clock_periods(arguments.tile_sdc)
+    tile_sdc, _ = reference_constraints("trs_tile", arguments.tile_sdc)
+    for corner in arguments.corners:
+        label = f"tile {corner}"
+        conditions = os.path.join(work, "trs_tile", corner, "ports.tsv")
+        os.makedirs(os.path.dirname(conditions), exist_ok=True)
+        worst = tile_conditions(boundaries[corner], arguments.top_spef.format(corner=corner), conditions)
+        slews = [value for (kind, _), value in worst.items() if kind == "slew"]
+        loads = [value for (kind, _), value in worst.items() if kind == "load"]
+        print(f"  note  {label}: port slews {min(slews):.1f} to {max(slews):.1f} ps (clk {worst[('slew', 'clk')]:.1f}), "
+              f"loads {min(loads):.2f} to {max(loads):.2f} fF")
+        ports = read_model(tile_models[corner], corner, label, "trs_tile")
+        wrapper = os.path.join(work, "trs_tile", corner, "trs_tile_wrapper.v")
+        write_wrapper(ports, wrapper, "trs_tile")
+        common = {"ARCS_LEVEL": "trs_tile", "ARCS_PORTS": conditions}
+        model_result = run_session("trs_tile", corner, "model", dict(common, **{
+            "ARCS_LIBERTY": os.path.abspath(tile_models[corner]),
+            "ARCS_WRAPPER": wrapper,
+            "ARCS_CLOCKS": " ".join(tile_clocks)}))
+        flat_result = run_session("trs_tile", corner, "flat", dict(common, **{
+            "ARCS_DESIGN": "tile",
+            "ARCS_LIBERTY": " ".join(liberty_files(corner)),
+            "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
+            "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
+            "ARCS_SDC": tile_sdc}))
+        _, model_arcs = read_arcs(model_result, label, "model")
+        drivers, flat_arcs = read_arcs(flat_result, label, "flat")
+        if judge_annotation(label, drivers):
+            failed.append(f"{label} parasitics")
+        if not compare(label, model_arcs, flat_arcs):
+            failed.append(label)
 
 if failed:
     print(f"FAIL  {CHECK} {LEVEL}: {', '.join(failed)}")
     sys.exit(1)
 print(f"PASS  {CHECK} {LEVEL}: {', '.join(arguments.modes)} at {', '.join(arguments.corners)} "
-      f"within {arguments.tolerance:.1f} ps")
+      f"within {arguments.tolerance:.1f} ps" + (", with the tile's views" if tile_models else ""))
