@@ -101,16 +101,29 @@ corner_liberty = $(foreach vt,RVT LVT SLVT,\
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 
+# The parasitics are sign-off's own, so that the views and the models
+# built from them are the design that flat timing reads. The router's
+# extraction of the same layouts held 11 to 15% more wire capacitance,
+# and models built from it were up to 36 ps off flat timing at SS. Its
+# files stay in the work folder, and only its netlist is handed off.
+SIGNOFF_WORK ?= build/signoff
+EXTRACTED     = $(HANDOFF_WORK)/extracted
+
 # handoff_extract LEVEL DATABASE FOLDER
 define handoff_extract
-$(3)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef) &: $(2) flow/handoff/extract.tcl
-	mkdir -p $(3)
+$(3)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(EXTRACTED)/$(1)_$(corner).spef) &: $(2) flow/handoff/extract.tcl
+	mkdir -p $(3) $(EXTRACTED)
 	HANDOFF_LAYOUT=$$(abspath $(2)) \
 	HANDOFF_RULES=$(EXTRACTION_RULES) \
-	HANDOFF_SPEF="$$(abspath $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef))" \
+	HANDOFF_SPEF="$$(abspath $(foreach corner,$(HANDOFF_CORNERS),$(EXTRACTED)/$(1)_$(corner).spef))" \
 	HANDOFF_NETLIST=$$(abspath $(3)/$(1).v) \
 	$(ROUTER_RUN) -threads $(HANDOFF_THREADS) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract_$(1).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/extract_$(1).log; exit 1; }
+
+$(3)/$(1)_%.spef: $(SIGNOFF_WORK)/$(1)/parasitics/%.spef $(2)
+	@test $$< -nt $(2) || { echo "FAIL  handoff: $$< is older than $(2); run sign-off of $(1) on that layout first"; exit 1; }
+	mkdir -p $$(@D)
+	cp -p $$< $$@
 endef
 
 $(eval $(call handoff_extract,trs_tile,$(TILE_DATABASE),$(HANDOFF_TILE)))
