@@ -221,9 +221,10 @@ TILE_FINAL_DEF = $(trs_tile_RESULTS)/6_final.def
 # Flat timing runs in OpenSTA. The router's own timer read the tile's
 # accumulator paths up to 28 ps slower than sign-off did on the same
 # netlist and parasitics, where OpenSTA reads them as sign-off does.
+FLAT_JOBS  ?= 2
 FLAT_STA    = sta -no_splash -no_init -threads 4 -exit
 FLAT_TIMING = python3 checks/flat_timing.py --run "$(FLAT_STA)" --script checks/flat_timing.tcl \
-              --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 \
+              --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 --jobs $(FLAT_JOBS) \
               --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
               --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
               --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'

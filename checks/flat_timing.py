@@ -10,6 +10,7 @@ import os
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 CHECK = "flat_timing"
 LEVEL = "trs_top"
@@ -34,6 +35,7 @@ parser.add_argument("--libraries", required=True, help="the kit's NLDM folder")
 parser.add_argument("--pending", required=True, help="signoff/pending")
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
 parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
 arguments = parser.parse_args()
 
@@ -130,8 +132,12 @@ def liberty_files(corner):
 # Sessions
 # ----------------------------------------------------------------------------
 
+class SessionFailure(Exception):
+    pass
+
+
 # One corner per session, because with several loaded the views mix.
-def run_session(mode, corner):
+def run_session(mode, corner, libraries):
     folder = os.path.join(work, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     result = os.path.join(folder, "result.tsv")
@@ -139,7 +145,7 @@ def run_session(mode, corner):
         os.remove(result)
     environment = dict(os.environ,
                        FLAT_THREADS=str(arguments.threads),
-                       FLAT_LIBERTY=" ".join(liberty_files(corner)),
+                       FLAT_LIBERTY=" ".join(libraries),
                        FLAT_TOP_NETLIST=os.path.abspath(arguments.top_netlist),
                        FLAT_TILE_NETLIST=os.path.abspath(arguments.tile_netlist),
                        FLAT_TOP_SPEF=os.path.abspath(arguments.top_spef.format(corner=corner)),
@@ -154,14 +160,14 @@ def run_session(mode, corner):
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                                     timeout=arguments.timeout).returncode
     except subprocess.TimeoutExpired:
-        fail_now(f"{mode} {corner}: no result within {arguments.timeout} s, see {log}")
+        raise SessionFailure(f"{mode} {corner}: no result within {arguments.timeout} s, see {log}")
     except OSError as error:
-        fail_now(f"{mode} {corner}: router not run: {error}")
+        raise SessionFailure(f"{mode} {corner}: timer not run: {error}")
     with open(log, errors="replace") as stream:
         text = stream.read()
     if status != 0 or "FLAT TIMING FINISHED" not in text or not os.path.isfile(result):
         errors = [line for line in text.splitlines() if "Error" in line or "ERROR" in line]
-        fail_now(f"{mode} {corner}: session failed ({'; '.join(errors[-2:]) or 'exit ' + str(status)}), see {log}")
+        raise SessionFailure(f"{mode} {corner}: session failed ({'; '.join(errors[-2:]) or 'exit ' + str(status)}), see {log}")
     rows = []
     with open(result) as stream:
         for line in stream:
@@ -209,12 +215,24 @@ def slack_of(field):
 # Verdict
 # ----------------------------------------------------------------------------
 
+# The run-time library copies are written once, before any session starts.
+libraries = {corner: liberty_files(corner) for corner in arguments.corners}
+sessions = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
+with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+    futures = {session: pool.submit(run_session, *session, libraries[session[1]]) for session in sessions}
+results = {}
+for session, future in futures.items():
+    try:
+        results[session] = future.result()
+    except SessionFailure as failure:
+        fail_now(str(failure))
+
 failed = []
 open_rows = set()
 print(f"{CHECK} {LEVEL}: slack in ps, failing endpoints and their total negative slack")
 for mode in arguments.modes:
     for corner in arguments.corners:
-        rows = run_session(mode, corner)
+        rows = results[(mode, corner)]
         annotation = [row for row in rows if row[0] == "annotation"]
         summary = {row[3]: row for row in rows if row[0] == "summary"}
         failing = {row[3]: row for row in rows if row[0] == "failing"}
