@@ -9,7 +9,7 @@ POWER_WIDTH1_TILE_OUT  = build/power-width1-tile
 POWER_WIDTH1_WORKLOAD  = test=workload +workload_width=1 +load_period_ns=0.66667
 POWER_ASIDE            = build/power-width1-aside
 
-.PHONY: power-width1
+.PHONY: power-width1 power-width1-tile power-width1-top
 
 # ----------------------------------------------------------------------------
 # Width 1
@@ -20,6 +20,7 @@ POWER_ASIDE            = build/power-width1-aside
 # alone does not read the GDS. The tile therefore runs first with lvs, the
 # tile's other runs are set aside while the top runs and put back after
 # it, and the figure below fails unless the top counted exactly that run.
+# Nothing else may read the tile's runs while the top's part runs.
 define POWER_FIGURES
 import json, sys
 
@@ -39,9 +40,15 @@ if counted not in notes:
 endef
 export POWER_FIGURES
 
-power-width1:
+power-width1: power-width1-tile
+	$(MAKE) --no-print-directory power-width1-top
+
+power-width1-tile:
 	$(SIGNOFF) run $(POWER_TILE_CONFIG) --only power,ir,lvs -j $(POWER_JOBS) --out $(POWER_WIDTH1_TILE_OUT) \
 	  -D power_workload="$(POWER_WIDTH1_WORKLOAD)"
+
+power-width1-top:
+	@test -f $(POWER_WIDTH1_TILE_OUT)/report.json || { echo "FAIL  power-width1-top: no width-1 tile run in $(POWER_WIDTH1_TILE_OUT)"; exit 1; }
 	@rm -rf $(POWER_ASIDE); mkdir -p $(POWER_ASIDE)
 	@for report in build/*/report.json build/signoff/*/report.json; do \
 	  run=$$(dirname $$report); \
