@@ -94,7 +94,7 @@ early-top: $(TOP_NETLIST)
 SIGNOFF_LOGS = build/logs/signoff
 
 BESIDE_CHECKS = scan-shift reset-x slvt-share floorplan-targets flow-gate
-BESIDE_TOP    = handoff bist-netlist longest-firing ilk-count-wrap power-width1-tile \
+BESIDE_TOP    = handoff bist-netlist longest-firing ilk-count-wrap mutant-proofs power-width1-tile \
                 $(addprefix check-,$(BESIDE_CHECKS))
 AFTER_TOP     = check-flat-timing test-checks $(addprefix check-,$(filter-out flat-timing $(BESIDE_CHECKS),$(CHECKS))) \
                 correlate-trs_tile correlate-trs_top

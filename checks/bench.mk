@@ -93,3 +93,33 @@ accumulator-bound: $(CELL_FILE)
 	  fi; \
 	done; \
 	[ -z "$$failed" ]
+
+# ----------------------------------------------------------------------------
+# Mutant survivors shown equivalent
+# ----------------------------------------------------------------------------
+
+# Each proof holds the survivors of sign-off's draw that its record calls
+# equivalent, and a task that must fail, so that a proof unable to fail
+# is seen. sby exits 0 only when every task ends as it expects.
+MUTANT_PROOFS     = $(sort $(wildcard tests/cases/*_mutants/*.sby))
+MUTANT_PROOF_WORK = $(abspath $(BENCH_WORK))/mutant_proofs
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@test -n "$(MUTANT_PROOFS)" || { echo "FAIL  mutant_proofs: no proof found"; exit 1; }
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@failed=""; \
+	for proof in $(MUTANT_PROOFS); do \
+	  name=$$(basename $$proof .sby); \
+	  rm -rf $(MUTANT_PROOF_WORK)/$$name $(MUTANT_PROOF_WORK)/$${name}_*; \
+	  if sby --prefix $(MUTANT_PROOF_WORK)/$$name $$proof > $(MUTANT_PROOF_WORK)/$$name.log 2>&1; then \
+	    grep -h "DONE" $(MUTANT_PROOF_WORK)/$$name.log | sed 's/^SBY [0-9:]* /        /'; \
+	    echo "ok    mutant_proofs: $$name"; \
+	  else \
+	    tail -5 $(MUTANT_PROOF_WORK)/$$name.log; \
+	    echo "FAIL  mutant_proofs: $$name, log in $(MUTANT_PROOF_WORK)/$$name.log"; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] && echo "PASS  mutant_proofs"

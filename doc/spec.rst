@@ -1051,13 +1051,18 @@ request level, in clk steps across the grant of a table write that waits behind 
 write is dropped when Y comes first, executed when the grant comes first, and held and
 acknowledged once at B1 in both cases.
 
-Three mutants of sign-off's draw cannot be told apart from the design at the ports, because
+Five mutants of sign-off's draw cannot be told apart from the design at the ports, because
 what they change never reaches an output. The accumulator never passes 65,283, so its
 saturation at 0xFFFF never acts. An SRAM wrapper's write-data register that loads in every
 cycle of a BIST run still holds the same word at every write, since the macro stores it only
 on write cycles, at which it loads in both. The table port's read register that loads in every
-cycle still holds the same word in the one cycle in which the register bridge takes it. The
-run record of the mutant survivors gives the reasons line by line.
+cycle still holds the same word in the one cycle in which the register bridge takes it. A
+channel's period counter with bit 5 inverted where the register feeds its own hold flips that
+bit in every cycle that holds it, and is read only an even number of cycles after each load or
+decrement, so every read is true. The same bit stuck at 1 on the hold used outside a pulse is
+never read, since a pulse always starts by loading the counter. The run record of the mutant
+survivors gives the reasons line by line, and ``make mutant-proofs`` proves the two counter
+mutants equal to the design at the channel's outputs.
 
 Sign-off naming
 ===============
