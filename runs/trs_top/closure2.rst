@@ -149,30 +149,57 @@ The first pass's record gave one track over on one gcell edge at the end
 of the top's global route. That line was the progress line of the fourth
 extra iteration of the first route; the fifth ended with none, and the
 final congestion table listed none on any layer. The layouts of this
-closure do end with an overflow: the first route leaves two gcell edges one
-track over, and the incremental routes after the repairs leave two as well.
+closure do end with an overflow. The clean run's global route leaves two
+gcell edges one track over the adjusted capacity, each with free tracks
+left, and the incremental routes after the repairs leave the same two.
 
 .. code-block:: text
 
    violation type: Horizontal congestion
+        comment: capacity:13 usage:14 congestion:1
+        bbox = (344.2800, 243.3900) - (344.8500, 243.9600) on Layer -
+   violation type: Horizontal congestion
         comment: capacity:7 usage:8 congestion:1
-        bbox = (348.8400, 257.6400) - (349.4100, 258.2100) on Layer -
-   violation type: Vertical congestion
-        comment: capacity:8 usage:2 congestion:1
-        bbox = (244.5300, 222.8700) - (245.1000, 223.4400) on Layer -
+        bbox = (348.8400, 256.5000) - (349.4100, 257.0700) on Layer -
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
 
-The first edge is on the pin edge of SRAM 3, 3 um above its foot, where
-the nets between the pin channel of SRAMs 2 and 3 and the gap beside SRAM
-4 (the BIST compare cells in the channel and SRAM 2's mismatch registers
-in the gap) cross the SRAM on M6, the one west-east layer left over a
-macro. The second is 2 um above tile 2's north edge, at the pins of its
-``fire_cycles`` bus. Two fixes were tried at global route and judged
-there. Taking the rows out of the gaps between SRAM pairs pushed those
-cells into the band under the SRAM row, where ten edges went one track
-over. Giving M6 its full capacity over the SRAMs read as a capacity of one
-track on 529 gcell edges along the SRAM edges, and was dropped. Neither
-fix was kept. The detailed router routes every net of the top with no
-violation. The overflow stays open.
+Both edges lie at the pin channel of SRAMs 2 and 3, the middle pair west
+of the die's centre. The first is in the band 11 um below the channel's
+mouth, the second on SRAM 3's pin edge 2 um above its foot, where M6 is
+the one west-east layer left over the macro. The nets on them were read
+from the global-route database. Nearly all belong to the memory BIST and
+the table read path: the compare cells of SRAMs 2 and 3 in the channel,
+SRAM 2's mismatch registers and their compare logic placed 20 to 30 um east
+of the channel, under SRAM 4, and the broadcast nets of the result
+multiplexer, which run 80 um west-east along the band. The placer draws
+each macro's BIST slice towards the middle of the band, where the fail
+maps meet the multiplexer into ``read_data_q``, and their wires cross the
+band's horizontal tracks under the middle pairs.
+
+Three fixes were tried, each judged at global route.
+
+========================================================  ====================
+Fix                                                       Edges over at the
+                                                          end of global route
+========================================================  ====================
+none (clean run)                                          2
+no rows in the gaps between SRAM pairs                    10
+M6 at full capacity over the SRAMs                        529
+each macro's BIST slice (mismatch, fail map and first     119
+fail registers, 532 a pair) fenced 12 um under its pair
+========================================================  ====================
+
+Taking the rows out of the gaps pushed their cells into the band, where
+ten edges went over. Full capacity on M6 over the SRAMs read as a
+capacity of one track on 529 edges along the macro edges. Fencing the BIST
+slices under their pairs packed 532 registers and their logic into
+641 um2 a pair, and 119 edges went over in and around the fences
+(tightest area 113%). None was kept. The detailed router routes every net
+of the top with no violation, and sign-off's routing check passes. The
+overflow stays open, with its cause above. Spreading the slices wider
+would move the band's other logic, and the top's worst setup path (the
+bridge's address into ``u_mbist.read_data_q``, +10.0 ps) runs through the
+same region.
 
 6 Width-1 power and IR
 ======================
