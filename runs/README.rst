@@ -373,3 +373,13 @@ fix.
      - 0
      - 4,787
      - ``trs_top/closure2.rst``
+   * - top 2.0
+     - global-route fix: each macro's BIST slice fenced 12 um under its SRAM pair, dropped
+     - global route (run stopped in detailed routing)
+     - not read
+     - not read
+     - not read
+     - 119
+     - not routed
+     - not read
+     - ``trs_top/closure2.rst``
