@@ -88,15 +88,17 @@ early-top: $(TOP_NETLIST)
 # boundary paths are sized against the tile's timing. The top's run starts
 # only once the tile's has ended, since its levels and power checks read
 # the tile's judged run. The checks that read neither level's sign-off
-# folder go beside the top's run, those that read it follow, and the top's
+# folder go beside the top's run, those that read it (the hand-off among
+# them, which carries sign-off's parasitics) follow, and the top's
 # width-1 run comes last, because it sets the tile's runs aside. Every
 # level is judged and every check runs even when an earlier one fails.
 SIGNOFF_LOGS = build/logs/signoff
 
 BESIDE_CHECKS = scan-shift reset-x slvt-share floorplan-targets flow-gate
-BESIDE_TOP    = handoff bist-netlist longest-firing ilk-count-wrap mutant-proofs power-width1-tile \
+BESIDE_TOP    = bist-netlist longest-firing ilk-count-wrap mutant-proofs power-width1-tile \
                 $(addprefix check-,$(BESIDE_CHECKS))
-AFTER_TOP     = check-flat-timing test-checks $(addprefix check-,$(filter-out flat-timing $(BESIDE_CHECKS),$(CHECKS))) \
+AFTER_TOP     = handoff check-flat-timing test-checks \
+                $(addprefix check-,$(filter-out flat-timing $(BESIDE_CHECKS),$(CHECKS))) \
                 correlate-trs_tile correlate-trs_top
 LAST          = power-width1-top check-ir-maps-width1
 
@@ -134,6 +136,10 @@ $(SIGNOFF_LOGS)/%.verdict: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# The hand-off carries sign-off's parasitics, and the model checks and
+# their bad inputs read the hand-off.
+$(SIGNOFF_LOGS)/check-liberty-model.verdict $(SIGNOFF_LOGS)/test-checks.verdict: $(SIGNOFF_LOGS)/handoff.verdict
 
 signoff-beside-top:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .verdict,$(BESIDE_TOP)))
