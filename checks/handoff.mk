@@ -21,9 +21,15 @@ LIBERTY_MODEL = python3 checks/liberty_model.py --run "$(FLAT_STA)" --script che
 
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(call model_of,$(mode),$(corner)).lib))
 
+# The tile's own views are held to the tile alone with the slews and loads
+# of the flat top, in the same run.
+TILE_MODELS = $(foreach view,slow typ fast,$(HANDOFF_TILE)/trs_tile_$(view).lib)
+
 check-liberty-model:
 	$(LIBERTY_MODEL) --modes $(HANDOFF_MODES) --model '$(HANDOFF_TOP)/trs_top_{mode}_{view}.lib' \
+	  --tile-model '$(HANDOFF_TILE)/trs_tile_{view}.lib' --tile-sdc constraints/trs_tile_flow.sdc \
 	  $(foreach model,$(HANDOFF_MODELS),--derived $(model) $(TOP_DATABASE) --derived $(model) $(TILE_DATABASE)) \
+	  $(foreach model,$(TILE_MODELS),--derived $(model) $(TILE_DATABASE)) \
 	  --derived $(TOP_SIGNOFF)/layout/final.v $(TOP_FINAL_DEF) --derived $(TILE_SIGNOFF)/layout/final.v $(TILE_FINAL_DEF) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--derived $(TOP_SIGNOFF)/parasitics/$(corner).spef $(TOP_FINAL_DEF) \
 	    --derived $(TILE_SIGNOFF)/parasitics/$(corner).spef $(TILE_FINAL_DEF)) \
