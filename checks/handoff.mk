@@ -13,8 +13,9 @@
 # flat timing check links them. The router's timer read tile paths slower
 # than sign-off, and took a driver as annotated when either level's file
 # held part of its net. Every input must be newer than its layout.
+LIBERTY_JOBS ?= 2
 LIBERTY_MODEL = python3 checks/liberty_model.py --run "$(FLAT_STA)" --script checks/liberty_model.tcl \
-                --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 --sdc 'constraints/trs_top_{mode}.sdc' \
+                --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 --jobs $(LIBERTY_JOBS) --sdc 'constraints/trs_top_{mode}.sdc' \
                 --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
                 --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
                 --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'

@@ -10,6 +10,7 @@ import re
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 CHECK = "liberty_model"
 LEVEL = "trs_top"
@@ -44,6 +45,7 @@ parser.add_argument("--clock-slew", type=float, default=20.0, help="ps at the cl
 parser.add_argument("--load", type=float, default=4.0, help="fF at every output")
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--jobs", type=int, default=1, help="flat sessions at once")
 parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
 arguments = parser.parse_args()
 
@@ -469,8 +471,33 @@ def compare(label, model_arcs, flat_arcs):
     return verdict == "ok"
 
 
-failed = []
+# The flat sessions take minutes each and run first, some at once. The
+# run-time library copies are written before any of them starts.
 boundaries = {}
+flat_results = {}
+if not arguments.reference:
+    libraries = {corner: " ".join(liberty_files(corner)) for corner in arguments.corners}
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        futures = {}
+        for mode in arguments.modes:
+            reference_sdc, _ = reference_constraints(mode, arguments.sdc.format(mode=mode))
+            for corner in arguments.corners:
+                flat_environment = {
+                    "ARCS_LIBERTY": libraries[corner],
+                    "ARCS_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
+                    "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
+                    "ARCS_TOP_SPEF": os.path.abspath(arguments.top_spef.format(corner=corner)),
+                    "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
+                    "ARCS_SDC": reference_sdc}
+                # The tiles' pins are read in the first mode only.
+                if tile_models and mode == arguments.modes[0]:
+                    boundaries[corner] = os.path.join(work, mode, corner, "tile_pins.tsv")
+                    flat_environment["ARCS_BOUNDARY"] = boundaries[corner]
+                futures[(mode, corner)] = pool.submit(run_session, mode, corner, "flat", flat_environment)
+        for key, future in futures.items():
+            flat_results[key] = future.result()
+
+failed = []
 print(f"{CHECK} {LEVEL}: model arcs against flat timing, tolerance {arguments.tolerance:.1f} ps, "
       f"slew {arguments.data_slew:g} ps (clocks {arguments.clock_slew:g} ps), load {arguments.load:g} fF")
 for mode in arguments.modes:
@@ -492,18 +519,7 @@ for mode in arguments.modes:
         if arguments.reference:
             flat_result = arguments.reference.format(mode=mode, corner=corner)
         else:
-            # The tiles' pins are read in the first mode only.
-            flat_environment = {
-                "ARCS_LIBERTY": " ".join(liberty_files(corner)),
-                "ARCS_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
-                "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
-                "ARCS_TOP_SPEF": os.path.abspath(arguments.top_spef.format(corner=corner)),
-                "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
-                "ARCS_SDC": reference_sdc}
-            if tile_models and mode == arguments.modes[0]:
-                boundaries[corner] = os.path.join(work, mode, corner, "tile_pins.tsv")
-                flat_environment["ARCS_BOUNDARY"] = boundaries[corner]
-            flat_result = run_session(mode, corner, "flat", flat_environment)
+            flat_result = flat_results[(mode, corner)]
         _, model_arcs = read_arcs(model_result, label, "model")
         drivers, flat_arcs = read_arcs(flat_result, label, "flat")
         if judge_annotation(label, drivers):
