@@ -2697,6 +2697,13 @@ module trs_tb;
                      entry, offset, ack_reg_edges));
   endtask
 
+  // Channels 32 and 45 of tile t wait 27 + t cycles. With rst_n asserted
+  // 30 edges after the second strobe, the delay count of one tile stands
+  // at 1 in the first cycle of its cluster's reset, which leaves the zero
+  // flag set in IDLE. That flag must not start a pulse at the next strobe.
+  localparam int WAITING_CHANNELS [2] = '{32, 45};
+  localparam int WAITING_DELAY        = 27;
+
   task automatic test_reset_clk();
     int     reg_cycles;
     int     ack_edges;
@@ -2710,10 +2717,13 @@ module trs_tb;
       write_entry(3, e, entry_word(1000 + e, 0, e) ^ 32'h5500_0000);
     for (int e = 0; e < 16; e++)
       write_entry(2, 40 * e + e % 4, entry_word(e % 12, 1 + e % 5, 255));
+    for (int t = 0; t < TILES; t++)
+      foreach (WAITING_CHANNELS[c])
+        write_entry(2, t * CHANNELS + WAITING_CHANNELS[c], entry_word(WAITING_DELAY + t, 3, 255));
     rx_mode  = 1;
     rx_check = 1'b1;
 
-    // rst_n in the middle of a burst
+    // rst_n in the middle of a burst, with channels still waiting
     write_schedule(0, 2, 1'b1, 20, 5, 3, 300);
     write_ctrl(1'b1, 0, 0);
     pulse_trigger();
@@ -2810,8 +2820,47 @@ module trs_tb;
       fail("fire strobe after rst_n with ilk_in high");
     latch_and_clear("after rst_n with ilk_in high");
 
+    allowance_lowered_at_swap();
+
     // every phase of a held transfer
     sweep_transfers(CLK_RESET);
+  endtask
+
+  // Channels 4 to 7 of every tile drive through a 400-cycle burst at
+  // allowance 255, and the next strobe, about 20 cycles after its end,
+  // swaps in allowance 1. The active entry loads at the edge that ends the
+  // fire cycle, so the cut compares with the old limit in that cycle and
+  // the channels, at delay 0, drive for one cycle before it. The cut never
+  // leaks away at rate 15, so rst_n ends the step.
+  localparam int SWAP_FIRST_CHANNEL = 4;
+  localparam int SWAP_CHANNELS      = 4;
+
+  task automatic allowance_lowered_at_swap();
+    int unsigned element;
+    begin_load();
+    for (int t = 0; t < TILES; t++)
+      for (int c = 0; c < SWAP_CHANNELS; c++) begin
+        element = t * CHANNELS + SWAP_FIRST_CHANNEL + c;
+        write_entry(4, element, entry_word(0, 20, 255));
+        write_entry(5, element, entry_word(0, 20, 1));
+      end
+    end_load();
+    write_schedule(0, 4, 1'b0, 10, 20, 0, 420);
+    write_schedule(1, 5, 1'b0, 10, 20, 0, 420);
+    write_ctrl(1'b1, 1, 15);
+    ilk_check = 1'b1;
+    pulse_trigger();
+    wait_strobes(2, 4000);
+    write_ctrl(1'b0, 1, 15);
+    wait_edges(40);
+    for (int t = 0; t < TILES; t++)
+      for (int c = 0; c < SWAP_CHANNELS; c++) begin
+        element = t * CHANNELS + SWAP_FIRST_CHANNEL + c;
+        if (!model.transmit.cut[element])
+          fail($sformatf("element %0d not cut by the lowered allowance at the swap", element));
+      end
+    pulse_clk_reset(RESET_NS);
+    check_status_zero("after the lowered allowance");
   endtask
 
   // --------------------------------------------------------------------------
