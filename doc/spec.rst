@@ -1064,6 +1064,13 @@ never read, since a pulse always starts by loading the counter. The run record o
 survivors gives the reasons line by line, and ``make mutant-proofs`` proves the two counter
 mutants equal to the design at the channel's outputs.
 
+Four mutants of the tile's draw are equivalent in the same way: the period counter's bit 5
+inverted on its hold, the accumulator's saturation and its full flag, and a cluster's firing
+count loaded without its strobe, which a reset alone can cause while the channels are in reset
+themselves. Three more, a channel that starts on its delay flag without the WAIT state and the
+active-entry clock gate on an inverted clock, are caught by the ``reset_clk`` run. The tile's
+run record of its survivors gives the reasons, and ``make mutant-proofs`` holds the proofs.
+
 Sign-off naming
 ===============
 
