@@ -79,8 +79,9 @@ to the architecture gets the same review.
      - The project's own model of the macro, in which a write replaces the word, with a stuck-at
        hook, named as the macro's model for sign-off.
      - ``+test=registers``, ``+test=bist``, sign-off gatesim, ``make bist-netlist``
-     - closed on RTL and on the final netlist: seven injected cases located on the routed
-       top and tile netlists (``runs/trs_top/bist_netlist.rst``)
+     - closed on RTL and on the final netlist: eight runs on the routed top and tile netlists
+       of the release run, with a fault in every macro, each located, and the fault-free run
+       clean (``runs/trs_top/bist_netlist.rst``)
    * - R7
      - A read that completed as ``rst_n`` asserted was acknowledged with 0x00000000, because the
        acknowledge already in the synchronizer arrived after the reset cleared the read-data
@@ -211,7 +212,7 @@ findings are listed below. The runs named are those of the patched bench.
        cycle of its transfer, and the master that lowers its request)
      - open in release 1.1; closed in release 2.0 by row D1, with ``+test=clear_crossing``,
        ``+test=clear_reset``, ``+test=reset_reg``, ``+test=reset_clk`` and
-       ``+test=reset_both`` passing in the whole sign-off of ``57802b5``
+       ``+test=reset_both`` passing in the release run of ``5ccb69d``
    * - E2
      - An ``ilk_in`` edge that misses setup or hold at the input register can let the flag,
        ``ilk_out_q`` and the eight cutoff registers resolve differently: a tile is cut for one
@@ -311,7 +312,7 @@ four-state start were worked as well. The runs named are those of the release 2.
        ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both`` (each reset at its
        minimum length in every phase of a write's transfer, with ``ILK_CLEAR``, a table write
        and a BIST start)
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - D2
      - The northern channels of a tile missed setup on the run to the south drive bank and took
        an extra register. Every earlier rule still held, with the fire latency equal up to the
@@ -322,7 +323,7 @@ four-state start were worked as well. The runs named are those of the release 2.
        measured at the ``drv_out`` pins of the first and the last element of every tile.
      - ``+test=workload`` (every delay equal, first ``01`` of elements 0 and 127 of each tile
        on one edge)
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - D3
      - A make target rebuilt releases 1.0 and 1.1 from the main line's history. It fails in a
        shallow checkout, and it makes the main line build two further 80-channel designs,
@@ -347,7 +348,7 @@ four-state start were worked as well. The runs named are those of the release 2.
        ``csr_write`` is 1 (interface specification, sections Register port and Resets).
      - ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both`` (a ``TABLE`` and a
        ``STATUS`` read met by each reset in every phase, data checked against the model)
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - F2
      - An ``ilk_in`` pulse of 3 cycles latches the flag and raises ``ILK_COUNT`` from C to
        C + 1 while the master is not polling. ``rst_n`` alone then asserts for 20 ns and clears
@@ -363,7 +364,7 @@ four-state start were worked as well. The runs named are those of the release 2.
        integration notes give the same step.
      - ``+test=reset_clk`` (interlock latched, then ``rst_n``, with ``STATUS`` after the reset
        showing the flag at 0 and the count one higher)
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - F3
      - The integration notes still give the clear of release 1.1. A master written from them
        reads ``ILK_LATCHED`` at 1 and ``ILK_IN`` at 0 and writes ``CMD`` = 0x2, which quotes a
@@ -378,7 +379,7 @@ four-state start were worked as well. The runs named are those of the release 2.
        The master keeps ``csr_req`` high through a reset and reads back after a held
        acknowledge, and the reset table gives the held acknowledge.
      - ``+test=cutoff`` (a clear quoting 0 while the count is not 0 leaves the flag set)
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - F4
      - ``rst_n`` asserts 3 ns before a ``reg_clk`` edge at which ``csr_req`` is first high.
        The clk domain is in reset from E2, at most 2 ns after the assertion, yet the port takes
@@ -397,7 +398,7 @@ four-state start were worked as well. The runs named are those of the release 2.
        inside the setup window.
      - ``+test=reset_clk``, ``+test=reset_both`` (``csr_req`` first high at each ``reg_clk``
        edge from the assertion to A1)
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - F5
      - A ``CMD`` write with ``BIST_START`` executes at W, and ``rst_n`` asserts four clk cycles
        later, before the acknowledge reaches the port. The run writes the first words of every
@@ -412,7 +413,7 @@ four-state start were worked as well. The runs named are those of the release 2.
      - ``+test=reset_clk``, ``+test=reset_both`` (a ``CMD`` write with ``BIST_START`` met by
        ``rst_n`` in every phase of its transfer; the start runs at most once). The rule for the
        master is a statement of the interface and has no run of its own.
-     - closed: the runs passed in the whole sign-off of ``57802b5``
+     - closed: the runs passed in the release run of ``5ccb69d``
    * - F6
      - A scan shift loads ``ILK_COUNT`` and the schedule with shifted data, and the SRAM
        wrapper's chip-enable and write-enable registers are scan flops, so the macros are

@@ -383,3 +383,23 @@ fix.
      - not routed
      - not read
      - ``trs_top/closure2.rst``
+   * - tile 2.0
+     - release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 5ccb69d
+     - GDS, sign-off
+     - +15.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,938
+     - ``trs_top/release2.rst``
+   * - top 2.0
+     - release run, the same; the hand-off model check failed
+     - GDS, sign-off, hand-off
+     - +10.0
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 4,787
+     - ``trs_top/release2.rst``
