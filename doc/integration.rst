@@ -14,9 +14,9 @@ receive beamformer's 256-bit sample bus from its west edge to its east edge in e
 ``clk`` cycles, and is loaded through a 32-bit register port on its own clock. Its function is
 given in the specification and its ports and registers in the interface specification.
 
-This document describes release 2.0, the 128-channel block, which is in progress. Its layout has
-been through one full pass and is not signed off, so the figures below that come from a layout
-are those of that pass and will change with closure. Releases 1.0 and 1.1 (80 channels, 640
+This document describes release 2.0, the 128-channel block. Every figure below that comes from a
+layout is that of the release run, one ``make signoff`` from a clean clone of the release commit
+named in the README, unless it names another run. Releases 1.0 and 1.1 (80 channels, 640
 elements, a die of 619 x 296 um) keep the integration notes of their own commits. Against 1.1 the
 register port changes in two ways: ``ILK_CLEAR`` quotes ``ILK_COUNT``, and a register write met
 by a reset is never executed twice (section Resets and section Interlock below).
@@ -59,25 +59,24 @@ Insertion delay
 ---------------
 
 The insertion delays below are the mean clock arrival at the top's own registers that sign-off
-measured on the layout of the first full pass, the mean of the early and late arrival of the
-rising edge in functional mode with the 5% variation of the constraints. Like the constraints,
-it counts the delay of their driver ahead of the pin (about 20 ps at SS). The tile registers
-arrive within 10 ps of the same mean at SS and FF, and the SRAM clock pins 86 to 163 ps ahead of
-it at SS and 48 to 89 ps at FF, on purpose (the specification, section Clocks); SRAMs 6 and 7
-are still past the 150 ps of the window at SS.
+measured on the released layout, the mean of the early and late arrival of the rising edge in
+functional mode with the 5% variation of the constraints. Like the constraints, it counts the
+delay of their driver ahead of the pin (about 20 ps at SS). The tile registers arrive within
+10 ps of the same mean at SS and FF, and the SRAM clock pins 84 to 105 ps ahead of it at SS and
+46 to 63 ps at FF, on purpose (the specification, section Clocks).
 
 =========================================  ===============  ===============  ===============
 Sinks                                      SS               TT               FF
 =========================================  ===============  ===============  ===============
-``clk`` to the top's registers (6,904)     571.3 ps         447.6 ps         375.2 ps
-``reg_clk`` to its registers (93)          117.7 ps         85.0 ps          66.7 ps
+``clk`` to the top's registers (6,904)     564.4 ps         441.8 ps         369.8 ps
+``reg_clk`` to its registers (93)          115.7 ps         83.6 ps          65.8 ps
 =========================================  ===============  ===============  ===============
 
 The port budgets of section 3 count from the mean arrival at the top's registers, not from the
 ``clk`` pin. The chip's clock must therefore reach the block's ``clk`` pin earlier, by the
 insertion delay, than it reaches the chip registers that exchange data with the block, so that
 both sides are clocked at the same time. The chip's clock tree should treat the pin as a sink
-with that insertion, which the timing models of section 8 carry in their clock tree path arcs.
+with that insertion, which the timing models of section 9 carry in their clock tree path arcs.
 Any skew between a chip register and the block's mean arrival comes out of that port's budget.
 The same holds for ``reg_clk``, whose insertion is small against the 2.5 ns budgets of the
 register port.
@@ -87,10 +86,12 @@ Alignment inside the block
 
 The block's tree clocks each tile's ``clk`` pin early by the tile's own insertion, so that the
 tile registers arrive with the top's within the 10 ps window of the specification (section
-Clocks). On the layout above the tile means lay between 3.4 ps before and 9.3 ps after the top's
-mean at SS and 1.6 to 5.4 ps before it at FF. The SRAM clock pins are clocked early on purpose,
-for the macros' 50 ps hold time, and lay 86 to 163 ps ahead at SS and 48 to 89 ps ahead at FF. Neither
-needs anything from the chip, and no port budget counts from them.
+Clocks). On the released layout the tile means lie between 1.3 ps before and 9.1 ps after the
+top's mean at SS and between 5.4 ps before and 0.9 ps after it at FF. The SRAM clock pins are
+clocked early on purpose, for the macros' 50 ps hold time. Each has delay buffers ahead of its
+clock buffer, set on the routed layout by measurement, and lies 84.0 to 104.5 ps ahead at SS and
+46.2 to 62.2 ps ahead at FF, inside the windows of 50 to 150 ps and 25 to 90 ps. Neither needs
+anything from the chip, and no port budget counts from them.
 
 Port timing
 ===========
@@ -141,8 +142,8 @@ Pin placement
 
 The signal pins lie on the die edges as listed below. Each is 0.024 um wide and 0.24 um deep, on
 a routing track of its layer. Positions are pin centres from the die's south-west corner on the
-layout of the first full pass. The pins follow the tile pins that they serve, so the abstract of the
-hand-off is the reference.
+released layout. The pins follow the tile pins that they serve, so the abstract of the hand-off is
+the reference.
 
 =====  =====  ===========================================  ==================================
 Side   Layer  Ports                                        Position
@@ -203,25 +204,45 @@ FF      0.77 V, 0 C     ``PVT_0P77V_0C``         setup and hold
 ======  ==============  =======================  ==============================
 
 Peak load is every channel bursting at full width with a reload running, the receive bus
-toggling each cycle and every SRAM read in every cycle. Sign-off measured 239.1 mW at TT for the
-block with its eight tiles over the peak-load window of the testbench, and 19.9 mW for a tile
-alone. A burst at width 1, where every drive bit toggles in every cycle, draws more: 260.9 mW
-and 22.4 mW (run record Power of the burst at width 1). The figures are estimates, because
-each SRAM is counted as 4 mW. At 0.7 V the block draws about 0.37 A at width 1.
+toggling each cycle and every SRAM read in every cycle. Sign-off measured 320.4 mW at TT for the
+block with its eight tiles over the peak-load window of the testbench, each tile counted at the
+30.18 mW of the tile's own run. A burst at width 1, where every drive bit toggles in every cycle,
+draws more: 360.3 mW for the block and 34.69 mW for a tile (``make power-width1``). The figures
+are estimates, because each SRAM is counted as 4 mW. At 0.7 V the block draws about 0.51 A at
+width 1.
 
 The static IR drop on each rail must stay within 3% of the supply at 1.25 times peak power,
 which is 2.4% at peak. The drops of the two levels add, so the budget is split as listed
-below, in percent of the 0.7 V supply, with the figures of the closing run and the IR-map
-check. They are estimates for the same reason.
+below, in percent of the 0.7 V supply, with the figures of the release run at full width. They
+are estimates for the same reason.
 
 =====  ===================================  =============  ========================
-Level  Drop                                 Budget         Closing run
+Level  Drop                                 Budget         Release run
 =====  ===================================  =============  ========================
-top    bumps to tile pins and top cells     1.95% at peak  1.50% (VSS), 1.35% (VDD)
-tile   inside a tile                        0.45% at peak  0.23%
-total  top and tile, worst tile position    3% at 1.25 x   1.54% (VSS)
+top    bumps to tile pins and top cells     1.95% at peak  1.42% (VDD), 1.26% (VSS)
+tile   inside a tile                        0.45% at peak  0.31% (VDD), 0.32% (VSS)
+total  top and tile, worst tile position    3% at 1.25 x   1.93% (VDD), 1.90% (VSS)
                                             peak
 =====  ===================================  =============  ========================
+
+The drop at each tile position, top and tile added, is listed below in percent of the supply at
+1.25 times peak power, at full width and at width 1. The IR maps of each position and rail are
+in ``doc/figures/ir/`` and ``doc/figures/ir/width1/``, with their scale and the worst point
+marked.
+
+========  ==========  ==========  ==========  ==========
+Position  Full VDD    Full VSS    Width 1     Width 1
+                                  VDD         VSS
+========  ==========  ==========  ==========  ==========
+tile 0    1.93%       1.90%       2.18%       2.15%
+tile 1    1.88%       1.81%       2.12%       2.04%
+tile 2    1.78%       1.58%       2.01%       1.77%
+tile 3    1.48%       1.28%       1.65%       1.42%
+tile 4    1.20%       1.59%       1.34%       1.78%
+tile 5    1.55%       1.80%       1.73%       2.03%
+tile 6    1.78%       1.89%       2.01%       2.14%
+tile 7    1.92%       1.88%       2.17%       2.12%
+========  ==========  ==========  ==========  ==========
 
 Resets
 ======
@@ -263,7 +284,7 @@ Test
 ====
 
 The block has 72 scan chains, each on one clock and on ports of its own, as listed below. The
-lengths are those of the layouts of the first full pass.
+lengths are those of the released layouts.
 
 =======================================  ===========================================  =======  ===============
 Ports                                    Chain                                        Clock    Flops
@@ -356,9 +377,11 @@ again before the schedule is armed. A table access during a run waits for its en
 addresses, ``STATUS`` among them, are served at once. ``rst_n`` abandons a run and clears its
 results, and ``reg_rst_n`` leaves it running.
 
-The procedure was simulated on the gate netlists written from the routed layouts of both levels,
-in the closing run and before it, without delays, with no fault, one fault and two
-faults, and every injected fault was located (run record Memory BIST on the final netlist).
+The procedure was simulated on the gate netlists written from the routed layouts of both levels
+in the release run, without delays, in eight runs: no fault, one fault in each of the eight
+macros over the set, both stuck values, data bits 0, 64 and 127 among others, two faults in
+different macros and two in one macro. Every injected fault was located at its macro and data
+bit, and the fault-free run reported none (run record Memory BIST on the final netlist).
 ``make bist-netlist`` repeats it on the latest layouts.
 
 Views
@@ -375,13 +398,9 @@ Target                        Result
                               on the netlists
 ``make tile-views``           the tile's layout, abstract and one timing view for each corner
 ``make top-finish``           the top's layout to GDS, merged with the tile's
-``make handoff``              the views below in ``build/handoff/`` and their manifest, from the
-                              top of release 1.1; ``HANDOFF_RELEASE=1.0`` builds those of 1.0
-                              into ``build/handoff-1.0/``
-``make eco``                  release 1.1 from a build of 1.0: the ECO, its sign-off, views and
-                              checks
-``make check-liberty-model``  the top's timing models of both modes held to flat timing of the
-                              routed top
+``make handoff``              the views below in ``build/handoff/`` and their manifest, once
+                              both levels have been through sign-off
+``make check-liberty-model``  the top's timing models and the tile's views held to flat timing
 ============================  ==================================================================
 
 The views of the top are listed below. Those of the tile (its database, DEF, GDS, abstract,
@@ -395,20 +414,37 @@ abstract      ``trs_top.lef``                                                  M
 timing model  ``trs_top_func_slow.lib``, ``trs_top_func_typ.lib``,             functional mode, and shift mode
               ``trs_top_func_fast.lib``, ``trs_top_shift_*.lib``               (``scan_en`` and ``test_mode`` at 1)
 netlist       ``trs_top.v``                                                    the tile as a module of ``trs_tile.v``
-parasitics    ``trs_top_SS.spef``, ``trs_top_TT.spef``, ``trs_top_FF.spef``    the top's own nets
+parasitics    ``trs_top_SS.spef``, ``trs_top_TT.spef``, ``trs_top_FF.spef``    the top's own nets, as sign-off
+                                                                               extracted them
 constraints   ``trs_top_func.sdc``, ``trs_top_shift.sdc``                      reference pins resolved
 ============  ===============================================================  ======================================
 
 The committed constraints take the reference pin of each budget from a procedure of the sign-off
 command. The hand-off constraints name that pin (the register clock pin nearest the mean
-arrival) and source nothing. The clock-to-output arcs of the timing models carry no derate, so
-the chip's own derate applies to them. How each view is made is given in Hand-off views, section
-Views.
+arrival) and source nothing. The parasitics of both levels are sign-off's own, and the top's
+timing models are built from them with the tiles linked as their routed netlists. The
+clock-to-output arcs of the timing models carry no derate, so the chip's own derate applies to
+them. How each view is made is given in Hand-off views, section Views.
+
+Each view serves the chip as follows. The GDS is merged into the chip's layout as it stands,
+with the tiles already in it. The abstract is used for placing the block and routing the chip
+around it. The netlists and parasitics are used for flat timing of the chip with the block inside,
+each tile's parasitics read for its instance (``u_tile[0].u_tile`` to ``u_tile[7].u_tile``), and
+for the chip's gate-level simulation with the kit's cell models. The constraints time the block
+alone in its two modes with those netlists and parasitics. The tile's database and views are
+kept for an engineering change inside a tile.
+
+Each timing model is held to flat timing of the routed top in OpenSTA, with sign-off's netlists
+and parasitics, at a 20 ps slew and a 4 fF load, and the tile's own views to the tile timed
+alone at the worst slew and load that the top presents at each tile pin. The tolerance is 5 ps.
+The models are not within it in the release run, so timing of the block at the chip level
+should be taken from flat timing with the hand-off netlists and parasitics, and the models
+used for planning only. The largest differences of the release run are listed in the README.
 
 Estimates and open points
 =========================
 
-The figures below rest on estimates or were not measured on the layout of the first full pass:
+The figures below rest on estimates or were not measured on the released layout:
 
 * The SRAM has a typical timing view only. It is timed at every corner with a 10% derate in place
   of 5%, so every figure of a path through an SRAM is an estimate. The macro has an abstract and
@@ -417,9 +453,8 @@ The figures below rest on estimates or were not measured on the layout of the fi
   cycle, so the figures of section 4.3 are estimates.
 * The kit's extraction rules hold one typical model. The parasitics of SS, TT and FF come from one
   extraction and are equal.
-* The rule deck of the sign-off run of the first full pass checked a sample of 525 of the top
-  die's 2,625 windows.
-* The hand-off views have not been built from the 2.0 layout yet. Section 8 gives how they are
-  made, and its figures are those of release 1.1.
+* The rule deck of sign-off checks a sample of the top die's windows, not all of them.
+* The timing models and the tile's views are outside the 5 ps tolerance of their check
+  (section 9).
 * Capture in scan test, the switching of ``scan_en`` and ``test_mode``, and the timing of the BIST
   netlist runs are not checked.

@@ -18,37 +18,37 @@ notes for chip integration are in `doc/integration.rst`.
 <img src="doc/figures/trs_top.png" width="420" alt="Routed top, 743 x 344 um">
 <img src="doc/figures/trs_top_floorplan.png" width="420" alt="Floorplan of the top: tiles, SRAM pairs and pin channels">
 
-**Status.** The main line is release 2.0: the full 1,024-element array at
-128 channels a tile, with the latched interlock of release 1.1 in the RTL
-and its replayed-clear fault closed. Both levels were rebuilt to GDS by one
-`make signoff` in a clean clone of `57802b5` with an empty build folder,
-and sign-off gave SIGNOFF PASS on `trs_tile` (26 checks) and on `trs_top`
-(28 checks), with every project check passing. The top's run was made a
-second time, alone from the same clone, after the first stopped when the
-disk filled (`runs/trs_top/closure2.rst`, `runs/signoff.csv`). The open
-items are listed below. The RTL is frozen at
-`cd02593`. The release of 2.0 is the next step; the hand-off views were built and
-checked from these layouts, and the newest release is 1.1 (`68a9078`).
+**Status.** The main line is release 2.0 at `5ccb69d` (RTL frozen at
+`cd02593`): the full 1,024-element array at 128 channels a tile, with the
+latched interlock of release 1.1 in the RTL and its replayed-clear fault
+closed. One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+`5ccb69d` with an empty build folder (the release run) rebuilt both levels
+to GDS and gave SIGNOFF PASS on `trs_tile` (27 checks) and `trs_top` (29
+checks, the locked limits, the levels and both outline goals among them).
+Every project check of that run passed but one: the hand-off model check,
+which holds the top's timing models and the tile's own timing views to
+flat timing within 5 ps, fails by up to 24.6 ps, so `make signoff` printed
+FAIL and ended with exit 2 (`runs/trs_top/release2.rst`). The commits after `5ccb69d` add
+documents, records and proofs only. What is closed and open is listed
+below.
 
 ## Releases
 
 | Release | Commit | What it is | Main figures | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.0 (signed off, not yet released) | `57802b5` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top; tile setup +15.3 ps, top +10.0 ps at SS; see the table below | `make signoff` from a clean clone of `57802b5`, `runs/trs_top/closure2.rst` | `make signoff` on this line |
+| 2.0 | `5ccb69d` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals; tile setup +15.3 ps, top +10.0 ps at SS; 320.4 mW; the hand-off models miss their 5 ps check | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `5ccb69d`, `runs/trs_top/release2.rst` | check out `5ccb69d`, `make signoff` |
 | 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0: the interlock stays latched until `ILK_CLEAR`; 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO; top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
 | 1.0 | `c1ff5cc` (RTL frozen at `398ac67`) | 80 channels, 640 elements, tile 67.392 x 168.48 um, top 619 x 296 um | SIGNOFF PASS on tile and top, release bars passed; tile setup +13.5 ps, top +5.1 ps | closing run and release sign-off, `runs/release.rst` | check out `c1ff5cc`, `make signoff` |
 
-Releases 1.0 and 1.1 are rebuilt by checking out their own commit and
-running its `make signoff`; the main line has no target that builds them.
+Each release is rebuilt by checking out its own commit and running its
+`make signoff`; the main line has no target that builds another release.
 
 ## Targets and results of 2.0
 
-The targets are the specification's. The figures come from the whole run
-of `make signoff` in a clean clone of `57802b5` with an empty build folder
-(`runs/signoff.csv`, recorded by that run), unless the last column names
-another source; `runs/trs_top/closure2.rst` says how each step ran. Slack
-includes the 20 ps setup and 8 ps hold uncertainty and 5% OCV (10% on the
-typical-only SRAM view).
+The targets are the specification's. The figures come from the release
+run (`runs/signoff.csv`, recorded by it), unless the last column names
+another source. Slack includes the 20 ps setup and 8 ps hold uncertainty
+and 5% OCV (10% on the typical-only SRAM view).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -78,11 +78,12 @@ typical-only SRAM view).
 | reload rate | 1 word per cycle | | 256 words in 256 cycles | bench `workload`, goal |
 | scan chains | tile at most 2,100 | 8 of 1,941 or 1,942 | 7 of 985 or 986 on clk, 1 of 87 on reg_clk | scan-shift check |
 | outputs known after reset (four-state) | | | `drv_out`, `rx_out_valid`, `trig_out`, `ilk_out`, `csr_ack` | reset check |
-| BIST locates macro and data bit | | | 7 of 7 injected cases on the routed netlists | `make bist-netlist` |
+| BIST locates macro and data bit | | | 8 of 8 runs on the routed netlists, a fault in every macro, the fault-free run clean | `make bist-netlist` |
 | cells (estimate, ceiling twice it) | 36,000 / 25,000 | 62,616 | 18,522 (518,776 with the tiles) | synthesis, sign-off size |
-| power at peak load (TT, estimate) | estimate 335 mW | 30.2 mW | 320.4 mW with the tiles and 4 mW per SRAM; 360.3 mW at width 1 | sign-off power |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85% | 90% / 90% | sign-off mutants |
+| power at peak load (TT, estimate) | estimate 335 mW | 30.2 mW | 320.4 mW with the tiles and 4 mW per SRAM; 360.3 mW at width 1 | sign-off power, `make power-width1` |
+| mutants caught, all / control | 85% / 70% | 96.7% / 85% | 90% / 90% | sign-off mutants |
 | line and branch coverage | 90% | 100% / 100% | 99.3% / 98.5% | sign-off coverage |
+| hand-off timing models against flat timing | within 5 ps an arc | views off by up to 21.6 ps at SS, 9.7 ps at FF (missed) | models off by up to 24.6 ps at SS, 11.7 ps at FF, on output arcs (missed) | model check |
 
 ## Closed and open
 
@@ -93,60 +94,51 @@ Closed in 2.0:
   changes of the plan (no register write executes twice under a reset, a
   held write is acknowledged once, `ILK_CLEAR` quotes `ILK_COUNT`); rows
   D1, D2 and F1 to F5 of `doc/design_review.rst` are closed by runs that
-  passed in the whole sign-off.
-- Both levels signed off from a clean clone of `57802b5` with an empty
-  build folder: SIGNOFF PASS on the tile (26 checks) and the top (28
-  checks), with every project check passing on the same layouts.
-- The receive inputs into tile 0 meet setup (+16.3 ps, was -14.4 ps):
-  their port buffers stay plain buffers through the repairs before
-  routing, and the flow times the ports from the routed mean arrival, as
-  sign-off does. `make correlate-trs_tile correlate-trs_top` holds the
-  flow's final slack against sign-off's at the worst 100 endpoints.
-- The SRAM clocks are set on the routed top by measurement: 84 to 105 ps
-  ahead of the registers at SS and 46 to 62 ps at FF (SRAMs 6 and 7 were
-  163 ps early).
-- Gate simulation passes at both levels with the bench of `e704ed5`.
-- The top's power counts each tile at the power of the tile's own judged
-  run, since the top's run starts after the tile's.
-- The locked outline goals of both levels pass.
+  passed in the release run.
+- Both levels signed off in the release run, the top's run starting after
+  the tile's had been judged, so that the top's levels and power checks
+  read the judged tile.
+- The receive inputs into tile 0 meet setup (+16.3 ps, was -14.4 ps), and
+  the flow's final slack is held against sign-off's at the worst 100
+  endpoints (`make correlate-trs_tile correlate-trs_top`).
+- The SRAM clocks are set on the routed top by measurement, inside their
+  windows at SS and FF.
+- Gate simulation passes at both levels, and BIST locates every injected
+  fault on the routed netlists in eight runs.
+- Mutant survivors: the top's two period-counter mutants and four of the
+  tile's are equivalent, each shown by a proof with a variant that must
+  fail (`make mutant-proofs`); three of the tile's are now caught by the
+  bench. Sign-off still counts equivalent mutants as survivors.
 - The count's wrap at 65,536 (`make ilk-count-wrap`), the `reg_rst_n`
   boundary swept in clk steps, and the longest firing at full size run in
   `make signoff`.
+- The hand-off carries sign-off's own parasitics, and its model check
+  times flat in OpenSTA with them, fails on any loaded driver that is not
+  fully annotated, and compares the tile's own views too.
+- CI takes 25 min on a clean clone with an empty home, with the bench,
+  its mutants and coverage running beside the build steps.
+- The bench's twelve runs took 33.9 s (tile) and 37.7 s (top) in the
+  release run, within the 40 s aim.
 
 Open:
 
-- The top's whole run was made a second time, alone, after the first
-  stopped when the disk filled; the project's checks after it ran side by
-  side, not in `make signoff`'s own sequence, and the width-1 power of the
-  top in a second clone of the same commit (`runs/trs_top/closure2.rst`,
-  section 10).
-- Global routing of the top ends with two gcell edges one track over
-  (SRAM 3's pin edge, 3 um above its foot, and 2 um above tile 2's north
-  pins); two fixes tried at global route made it worse and were dropped.
-  The detailed router routes every net with no violation.
-- Two mutants on bit 5 of a channel's period counter survive sign-off's
-  mutant build, though the same change made in the RTL fails the workload
-  run; the cause is not found. Three other survivors of the first pass are
-  equivalent, as `runs/trs_top/mutants.rst` shows from the RTL.
-  The tile's own draw leaves seven survivors (86.7% and 85%) that have
-  no new test yet.
+- The hand-off model check fails. The top's models are written by the
+  router, which counts a net across the tile boundary with about twice
+  its load (8.40 against 4.41 fF at tile 7's `rx_out_data[103]` buffer),
+  and the tile's views come from the router's own extraction, which holds
+  11 to 15% more wire capacitance than sign-off's. The top's models are late on their output arcs by up to 24.6 ps at SS and 11.7 ps at FF (optimistic for the chip's hold by up to 10.4 ps at FF) and agree within 0.8 ps on setup and hold but for a few shift setup arcs; the tile's views are off by up to 21.6 ps at SS and 9.7 ps at FF, so the top's sign-off at the tile pins can be optimistic by up to 11.4 ps (setup, SS) and 7.9 ps (hold, FF), while flat timing, which uses no view, passes. Until
+  they are rebuilt, chip timing should use flat timing with the hand-off
+  netlists and parasitics (`doc/integration.rst`, section Views).
+- Global routing of the top ends with two gcell edges one track over the
+  adjusted capacity, at the pin channel of SRAMs 2 and 3, with free tracks
+  on both. Three fixes were tried and dropped (`runs/trs_top/closure2.rst`,
+  section 5). The detailed router routes every net with no violation.
 - Review row F6 (a scan shift's effect on the count) has no run; it needs
   a gate-level testbench with a register-port master.
-- Flat timing reads hold on tile 0's receive pins 5 ps lower than the
-  top's sign-off does through the tile's Liberty view (+8.4 against
-  +13.4 ps at FF). The hand-off model check passed within 5 ps, but it
-  still times flat in the router's own timer; holding it to sign-off's
-  timer and parasitics is the next step, with the release.
-- The integration notes give 2.0's die, pins and bumps; their power and
-  hand-off sections still carry release 1.1's figures.
-- CI (`.ci/run`) takes 36 min on a clean clone alone on the machine, over
-  its 30 min aim; the bench with mutants and coverage is 24 min of it.
-- The bench takes 38 to 42 s for its twelve runs, depending on the
-  machine's load, against the 40 s aim; no run could be shortened without
-  losing a check.
+- The tile-alignment margin at SS is thin (+9.1 of 10 ps).
 - The SRAM has a typical timing view only and its power is the estimate
-  of 4 mW per read; power and IR figures are estimates. DRC samples a
-  share of the top's windows.
+  of 4 mW per read; power and IR figures are estimates. DRC checks 525 of
+  the top die's 2,625 windows.
 - The tile is 74% above its 36,000-cell estimate at 128 channels, with
   its function whole; it is neither padded nor cut.
 
@@ -158,11 +150,14 @@ the accumulator bound, synthesizes and lays out both levels from a clean
 tree, holds each placed level to early sign-off and to the floorplan and
 scan targets, gates each flow's reports, and proves the synthesized and
 layout netlists equal to the RTL. `make signoff` rebuilds every level to GDS
-and runs the whole sign-off at both levels, builds the hand-off views and
-runs the project's own checks (`make check-all`), the BIST on the final
-netlist, the longest firing and the count's wrap, the width-1 power and IR
-maps, the flow-against-sign-off correlation and each check on its bad
-input.
+and runs the whole sign-off of the tile, then of the top. Beside the top's
+run it runs the checks that need neither level's sign-off folder (BIST on
+the final netlist, the longest firing, the count's wrap, the mutant proofs,
+the width-1 power of the tile, and the scan, reset, SLVT, floorplan and
+flow checks); after it, the hand-off views, flat timing, the model check,
+the clock-tree and IR-map checks, the correlation and each check on its bad
+input; and last the width-1 power of the top and its IR maps. Each step's
+log and verdict are kept in `build/logs/signoff/`.
 
 | Target | What it does |
 |---|---|
@@ -175,13 +170,15 @@ input.
 | `make handoff` | into `build/handoff/`: the top's merged GDS, abstract LEF, Liberty per mode at SS, TT and FF, netlists, SPEF per corner and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
 | `make bist-netlist` | memory BIST on the routed netlists with injected stuck-at faults |
 | `make accumulator-bound`, `make longest-firing`, `make ilk-count-wrap` | the accumulator ceiling asserted in every channel, review row R3's firing at full size, and `ILK_COUNT` taken once round its 65,536 values |
+| `make mutant-proofs` | proofs that the mutant survivors recorded as equivalent change no channel output, each with a variant that must fail |
 | `make correlate-trs_tile`, `make correlate-trs_top` | the flow's final slack against sign-off's at the worst 100 setup and hold endpoints |
 | `make power-width1`, `make check-ir-maps-width1` | power and IR drop of the burst at width 1, and its maps at every tile position |
 | `make pictures` | the layout pictures in `doc/figures/` |
 
 The project needs the installed `signoff` command (the sign-off; only
 `SIGNOFF PASS` counts), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD and OpenSTA, Verilator and KLayout. The synthesis,
+`$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, KLayout, and Yosys with
+SymbiYosys (`sby`) for the mutant proofs. The synthesis,
 layout, simulation and equivalence tools, their versions and which step each
 runs, are listed in `tools/README.rst`; nothing outside `tools/` names them.
 The IR maps in `doc/figures/ir/` are generated by `checks/ir_maps.py`
