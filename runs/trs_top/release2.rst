@@ -29,6 +29,46 @@ The verdict lines of the two whole runs are listed below.
    SIGNOFF PASS trs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS trs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The check lines of the top's run, in the order in which they ended, are
+listed below. Times count from the run's start.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 24 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  crossings    7 of 7 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  rtl          6 of 6 items passed, 131 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 634 s
+   PASS  lvs          7 of 7 items passed, 888 s
+   PASS  parasitics   3 of 3 items passed, 1368 s
+   PASS  electrical   13 of 13 items passed, 1368 s
+   PASS  slack        42 of 42 items passed, 1369 s
+   PASS  corners      11 of 11 items passed, 1369 s
+   PASS  macros       11 of 11 items passed, 1533 s
+   PASS  bench        16 of 16 items passed, 1657 s
+   PASS  exceptions   3 of 3 items passed, 1784 s
+   PASS  clocks       16 of 16 items passed, 1785 s
+   PASS  constrained  19 of 19 items passed, 1785 s
+   PASS  sdc          21 of 21 items passed, 1788 s
+   PASS  coverage     3 of 3 items passed, 1866 s
+   PASS  power        4 of 4 items passed, 2016 s
+   PASS  gatesim      24 of 24 items passed, 2279 s
+   PASS  routing      6 of 6 items passed, 2310 s
+   PASS  ir           2 of 2 items passed, 2791 s
+   PASS  mutants      2 of 2 items passed, 3359 s
+   PASS  drc          3 of 3 items passed, 4846 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+
 The locked limits (lock), the levels and both outline goals passed. The
 tile's run took 44 minutes and the top's 81, the top's starting after the
 tile's had been judged. The main figures are listed below.
