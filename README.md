@@ -115,8 +115,10 @@ Closed in 2.0:
 - The hand-off carries sign-off's own parasitics, and its model check
   times flat in OpenSTA with them, fails on any loaded driver that is not
   fully annotated, and compares the tile's own views too.
-- CI takes 25 min on a clean clone with an empty home, with the bench,
-  its mutants and coverage running beside the build steps.
+- CI passed in 19 min on a clean clone of `64dd0e0` with an empty home,
+  alone on the machine, with the bench, its mutants and coverage running
+  beside the build steps (25 min on `9f5ef83` while the release run shared
+  the machine).
 - The bench's twelve runs took 33.9 s (tile) and 37.7 s (top) in the
   release run, within the 40 s aim.
 
