@@ -116,6 +116,7 @@ signoff: synth
 	$(MAKE) --no-print-directory signoff-beside-top || status=1; \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/trs_top.log; \
+	$(MAKE) --no-print-directory flat-parasitics || status=1; \
 	$(MAKE) --no-print-directory signoff-after-top || status=1; \
 	$(MAKE) --no-print-directory signoff-last || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \

@@ -113,6 +113,27 @@ check-floorplan-targets-top:
 	  $(ROUTER_RUN) checks/floorplan_targets.tcl
 
 # ----------------------------------------------------------------------------
+# Flat parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's parasitics of the top and of the tile joined into one flat file
+# for each corner, each boundary net whole, which every flat session reads.
+# Read as two files with a path for each tile, the timer lost the coupling
+# capacitance at the tile's port nodes.
+FLAT_PARASITICS = $(CHECKS_WORK)/parasitics
+flat_spef_of    = $(FLAT_PARASITICS)/trs_top_flat_$(1).spef
+JOIN_SPEF       = python3 flow/handoff/flat_spef.py --jobs 4
+
+.PHONY: flat-parasitics
+flat-parasitics: $(foreach corner,SS TT FF,$(call flat_spef_of,$(corner)))
+
+$(FLAT_PARASITICS)/trs_top_flat_%.spef: $(SIGNOFF_WORK)/trs_top/parasitics/%.spef $(SIGNOFF_WORK)/trs_tile/parasitics/%.spef \
+    flow/handoff/flat_spef.py
+	mkdir -p $(@D)
+	$(JOIN_SPEF) --top $< --tile $(word 2,$^) --output $@.new
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Clock tree sharing
 # ----------------------------------------------------------------------------
 
@@ -120,10 +141,9 @@ CLOCK_TREE_SHARING = python3 checks/clock_tree_sharing.py --run "$(ROUTER_RUN)" 
                      --script checks/clock_tree_sharing.tcl \
                      --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 \
                      --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
-                     --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
-                     --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'
+                     --flat-spef '$(FLAT_PARASITICS)/trs_top_flat_{corner}.spef'
 
-check-clock-tree-sharing:
+check-clock-tree-sharing: $(call flat_spef_of,SS) $(call flat_spef_of,FF)
 	$(CLOCK_TREE_SHARING) --top-netlist $(TOP_SIGNOFF)/layout/final.v \
 	  --derived $(TOP_SIGNOFF)/layout/final.v $(TOP_FINAL_DEF) \
 	  --derived $(TILE_SIGNOFF)/layout/final.v $(TILE_FINAL_DEF) \
@@ -226,10 +246,9 @@ FLAT_STA    = sta -no_splash -no_init -threads 4 -exit
 FLAT_TIMING = python3 checks/flat_timing.py --run "$(FLAT_STA)" --script checks/flat_timing.tcl \
               --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 --jobs $(FLAT_JOBS) \
               --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
-              --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
-              --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'
+              --flat-spef '$(FLAT_PARASITICS)/trs_top_flat_{corner}.spef'
 
-check-flat-timing:
+check-flat-timing: $(call flat_spef_of,SS) $(call flat_spef_of,FF)
 	$(FLAT_TIMING) --sdc 'constraints/trs_top_{mode}.sdc' \
 	  --derived $(TOP_SIGNOFF)/layout/final.v $(TOP_FINAL_DEF) \
 	  --derived $(TILE_SIGNOFF)/layout/final.v $(TILE_FINAL_DEF) \
@@ -325,8 +344,11 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	mkdir -p $(CHECKS_WORK)/cases/liberty_model_net
 	awk -f tests/cases/flat_timing/without_net.awk $(TOP_SIGNOFF)/parasitics/SS.spef \
 	  > $(CHECKS_WORK)/cases/liberty_model_net/trs_top_SS.spef
+	$(JOIN_SPEF) --top $(CHECKS_WORK)/cases/liberty_model_net/trs_top_SS.spef --tile $(TILE_SIGNOFF)/parasitics/SS.spef \
+	  --output $(CHECKS_WORK)/cases/liberty_model_net/trs_top_flat_SS.spef
 	$(call expect_failure,liberty_model parasitics,liberty_model_net.log,unannotated$(comma) loaded:\|partly annotated:,\
 	  $(LIBERTY_MODEL) --top-spef $(CHECKS_WORK)/cases/liberty_model_net/trs_top_SS.spef \
+	  --flat-spef $(CHECKS_WORK)/cases/liberty_model_net/trs_top_flat_SS.spef \
 	  --model '$(HANDOFF_TOP)/trs_top_{mode}_{view}.lib' --modes func --corners SS \
 	  --work $(CHECKS_WORK)/cases/liberty_model_net)
 	@$(MAKE) --no-print-directory test-flow-gate
@@ -336,8 +358,10 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	mkdir -p $(CHECKS_WORK)/cases/flat_timing_net
 	awk -f tests/cases/flat_timing/without_net.awk $(TOP_SIGNOFF)/parasitics/SS.spef \
 	  > $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef
+	$(JOIN_SPEF) --top $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef --tile $(TILE_SIGNOFF)/parasitics/SS.spef \
+	  --output $(CHECKS_WORK)/cases/flat_timing_net/trs_top_flat_SS.spef
 	$(call expect_failure,flat_timing parasitics,flat_timing_net.log,unannotated$(comma) loaded:\|partly annotated:,\
-	  $(FLAT_TIMING) --top-spef $(CHECKS_WORK)/cases/flat_timing_net/trs_top_SS.spef \
+	  $(FLAT_TIMING) --flat-spef $(CHECKS_WORK)/cases/flat_timing_net/trs_top_flat_SS.spef \
 	  --sdc 'constraints/trs_top_{mode}.sdc' --modes func --corners SS \
 	  --pending signoff/pending --work $(CHECKS_WORK)/cases/flat_timing_net)
 	$(call expect_failure,ir_maps,ir_maps.log,FAIL *VDD *tile,\

@@ -29,8 +29,8 @@ parser.add_argument("--run", required=True, help="command that runs a Tcl script
 parser.add_argument("--script", required=True, help="checks/clock_tree_sharing.tcl")
 parser.add_argument("--top-netlist", required=True)
 parser.add_argument("--tile-netlist", required=True)
-parser.add_argument("--top-spef", required=True, help="top parasitics, {corner} stands for SS or FF")
-parser.add_argument("--tile-spef", required=True, help="tile parasitics, {corner} stands for SS or FF")
+parser.add_argument("--flat-spef", required=True,
+                    help="parasitics of the top with its tiles in one file, {corner} stands for SS or FF")
 parser.add_argument("--derived", nargs=2, action="append", default=[], metavar=("FILE", "LAYOUT"),
                     help="a netlist or parasitics file ({corner} allowed) and the layout that it must not predate")
 parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
@@ -88,7 +88,7 @@ pending = read_pending(arguments.pending)
 
 inputs = [arguments.top_netlist, arguments.tile_netlist]
 for corner in arguments.corners:
-    inputs += [arguments.top_spef.format(corner=corner), arguments.tile_spef.format(corner=corner)]
+    inputs.append(arguments.flat_spef.format(corner=corner))
 derived = []
 for path, layout in arguments.derived:
     derived += sorted({(path.format(corner=corner), layout) for corner in arguments.corners})
@@ -144,8 +144,7 @@ def run_session(corner):
                        TREE_LIBERTY=" ".join(liberty_files(corner)),
                        TREE_TOP_NETLIST=os.path.abspath(arguments.top_netlist),
                        TREE_TILE_NETLIST=os.path.abspath(arguments.tile_netlist),
-                       TREE_TOP_SPEF=os.path.abspath(arguments.top_spef.format(corner=corner)),
-                       TREE_TILE_SPEF=os.path.abspath(arguments.tile_spef.format(corner=corner)),
+                       TREE_FLAT_SPEF=os.path.abspath(arguments.flat_spef.format(corner=corner)),
                        TREE_RESULT=result)
     log = os.path.join(folder, "session.log")
     command = shlex.split(arguments.run) + [os.path.abspath(arguments.script)]

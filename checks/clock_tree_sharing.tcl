@@ -23,8 +23,9 @@ if {[llength $srams] != 8} { error "expected 8 SRAM instances, found [llength $s
 # Parasitics
 # ----------------------------------------------------------------------------
 
-read_spef $env(TREE_TOP_SPEF)
-foreach tile $tiles { read_spef -path [get_full_name $tile] $env(TREE_TILE_SPEF) }
+# One flat SPEF of the top and its tiles, each boundary net joined at the
+# tile pin, as flat timing reads it.
+read_spef $env(TREE_FLAT_SPEF)
 
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {

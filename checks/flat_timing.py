@@ -24,8 +24,8 @@ parser.add_argument("--run", required=True, help="command that runs a Tcl script
 parser.add_argument("--script", required=True, help="checks/flat_timing.tcl")
 parser.add_argument("--top-netlist", required=True)
 parser.add_argument("--tile-netlist", required=True)
-parser.add_argument("--top-spef", required=True, help="top parasitics, {corner} stands for SS or FF")
-parser.add_argument("--tile-spef", required=True, help="tile parasitics, {corner} stands for SS or FF")
+parser.add_argument("--flat-spef", required=True,
+                    help="parasitics of the top with its tiles in one file, {corner} stands for SS or FF")
 parser.add_argument("--sdc", required=True, help="top constraints, {mode} stands for the mode")
 parser.add_argument("--derived", nargs=2, action="append", default=[], metavar=("FILE", "LAYOUT"),
                     help="a netlist or parasitics file and the layout that it must not predate")
@@ -83,7 +83,7 @@ pending = read_pending(arguments.pending)
 
 inputs = [arguments.top_netlist, arguments.tile_netlist]
 for corner in arguments.corners:
-    inputs += [arguments.top_spef.format(corner=corner), arguments.tile_spef.format(corner=corner)]
+    inputs.append(arguments.flat_spef.format(corner=corner))
 for mode in arguments.modes:
     inputs.append(arguments.sdc.format(mode=mode))
 for path in inputs + [path for pair in arguments.derived for path in pair]:
@@ -148,8 +148,7 @@ def run_session(mode, corner, libraries):
                        FLAT_LIBERTY=" ".join(libraries),
                        FLAT_TOP_NETLIST=os.path.abspath(arguments.top_netlist),
                        FLAT_TILE_NETLIST=os.path.abspath(arguments.tile_netlist),
-                       FLAT_TOP_SPEF=os.path.abspath(arguments.top_spef.format(corner=corner)),
-                       FLAT_TILE_SPEF=os.path.abspath(arguments.tile_spef.format(corner=corner)),
+                       FLAT_SPEF=os.path.abspath(arguments.flat_spef.format(corner=corner)),
                        FLAT_SDC=os.path.abspath(arguments.sdc.format(mode=mode)),
                        FLAT_RESULT=result,
                        FLAT_REPORTS=folder)

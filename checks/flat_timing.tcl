@@ -28,8 +28,10 @@ if {[llength $tiles] != 8} { error "expected 8 tile instances, found [llength $t
 # Parasitics
 # ----------------------------------------------------------------------------
 
-read_spef $env(FLAT_TOP_SPEF)
-foreach tile $tiles { read_spef -path [get_full_name $tile] $env(FLAT_TILE_SPEF) }
+# One flat SPEF of the top and its tiles, each boundary net joined at the
+# tile pin. Read as two files with a path for each tile, the timer lost the
+# coupling capacitance at the tile's port nodes.
+read_spef $env(FLAT_SPEF)
 
 # Drivers without parasitics, or with some only, each with its group. A
 # driver whose net reaches no load pin and no port has no wire to time

@@ -18,7 +18,8 @@ LIBERTY_MODEL = python3 checks/liberty_model.py --run "$(FLAT_STA)" --script che
                 --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads 4 --jobs $(LIBERTY_JOBS) --sdc 'constraints/trs_top_{mode}.sdc' \
                 --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
                 --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
-                --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef'
+                --tile-spef '$(TILE_SIGNOFF)/parasitics/{corner}.spef' \
+                --flat-spef '$(FLAT_PARASITICS)/trs_top_flat_{corner}.spef'
 
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(call model_of,$(mode),$(corner)).lib))
 
@@ -26,7 +27,7 @@ HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 # of the flat top, in the same run.
 TILE_MODELS = $(foreach view,slow typ fast,$(HANDOFF_TILE)/trs_tile_$(view).lib)
 
-check-liberty-model:
+check-liberty-model: $(foreach corner,$(HANDOFF_CORNERS),$(call flat_spef_of,$(corner)))
 	$(LIBERTY_MODEL) --modes $(HANDOFF_MODES) --model '$(HANDOFF_TOP)/trs_top_{mode}_{view}.lib' \
 	  --tile-model '$(HANDOFF_TILE)/trs_tile_{view}.lib' --tile-sdc constraints/trs_tile_flow.sdc \
 	  $(foreach model,$(HANDOFF_MODELS),--derived $(model) $(TOP_DATABASE) --derived $(model) $(TILE_DATABASE)) \

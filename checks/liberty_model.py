@@ -30,6 +30,7 @@ parser.add_argument("--top-netlist")
 parser.add_argument("--tile-netlist")
 parser.add_argument("--top-spef", help="top parasitics, {corner} stands for SS, TT or FF")
 parser.add_argument("--tile-spef", help="tile parasitics, {corner} stands for SS, TT or FF")
+parser.add_argument("--flat-spef", help="parasitics of the top with its tiles in one file, {corner} as above")
 parser.add_argument("--sdc", required=True, help="the top's constraints, {mode} stands for the mode")
 parser.add_argument("--tile-model", help="the tile's own Liberty views, {view} stands for slow, typ or fast")
 parser.add_argument("--tile-sdc", help="the constraints that the tile's views were written from")
@@ -226,12 +227,13 @@ if arguments.tile_model:
 if arguments.reference:
     inputs += [arguments.reference.format(mode=mode, corner=corner) for mode, corner in models]
 else:
-    for option in ("top_netlist", "tile_netlist", "top_spef", "tile_spef"):
+    for option in ("top_netlist", "tile_netlist", "top_spef", "tile_spef", "flat_spef"):
         if getattr(arguments, option) is None:
             fail_now(f"--{option.replace('_', '-')} is needed without --reference")
     inputs += [arguments.top_netlist, arguments.tile_netlist]
     for corner in arguments.corners:
-        inputs += [arguments.top_spef.format(corner=corner), arguments.tile_spef.format(corner=corner)]
+        inputs += [arguments.top_spef.format(corner=corner), arguments.tile_spef.format(corner=corner),
+                   arguments.flat_spef.format(corner=corner)]
 for path in inputs + [path for pair in arguments.derived for path in pair]:
     if not os.path.isfile(path):
         fail_now(f"missing input {path}")
@@ -486,8 +488,7 @@ if not arguments.reference:
                     "ARCS_LIBERTY": libraries[corner],
                     "ARCS_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
                     "ARCS_TILE_NETLIST": os.path.abspath(arguments.tile_netlist),
-                    "ARCS_TOP_SPEF": os.path.abspath(arguments.top_spef.format(corner=corner)),
-                    "ARCS_TILE_SPEF": os.path.abspath(arguments.tile_spef.format(corner=corner)),
+                    "ARCS_FLAT_SPEF": os.path.abspath(arguments.flat_spef.format(corner=corner)),
                     "ARCS_SDC": reference_sdc}
                 # The tiles' pins are read in the first mode only.
                 if tile_models and mode == arguments.modes[0]:

@@ -13,6 +13,36 @@ if {[info commands suppress_message] ne ""} {
 foreach library $env(ARCS_LIBERTY) { read_liberty $library }
 
 # ----------------------------------------------------------------------------
+# Port loads
+# ----------------------------------------------------------------------------
+
+# The loads are set before any timing is asked for. Once the constraints
+# had asked for an arrival (the mean clock arrival), the timer kept each
+# net's reduced parasitics with the load of that moment, and a later
+# set_load left the delay of a tile output at its unloaded value.
+proc apply_loads {} {
+  set_load $::env(ARCS_LOAD) [all_outputs]
+  foreach {kind port value} [port_conditions] {
+    if {$kind eq "load"} { set_load $value [get_ports $port] }
+  }
+}
+
+# Slews and loads of each port, where the top gives them to a tile
+proc port_conditions {} {
+  if {![info exists ::env(ARCS_PORTS)]} { return {} }
+  set conditions {}
+  set stream [open $::env(ARCS_PORTS)]
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] kind port value
+    if {$kind ni {slew load}} { error "port condition not understood: $line" }
+    lappend conditions $kind $port $value
+  }
+  close $stream
+  return $conditions
+}
+
+# ----------------------------------------------------------------------------
 # Flat top with its tiles
 # ----------------------------------------------------------------------------
 
@@ -73,8 +103,11 @@ proc link_flat {} {
   set tiles [get_cells -filter "ref_name == trs_tile" *]
   if {[llength $tiles] != 8} { error "expected 8 tile instances, found [llength $tiles]" }
 
-  read_spef $::env(ARCS_TOP_SPEF)
-  foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(ARCS_TILE_SPEF) }
+  # One flat SPEF of the top and its tiles, each boundary net joined at
+  # the tile pin. Read as two files with a path for each tile, the timer
+  # lost the coupling capacitance at the tile's port nodes.
+  apply_loads
+  read_spef $::env(ARCS_FLAT_SPEF)
   list_annotation
   constrain_flat
 }
@@ -103,6 +136,7 @@ proc constrain_flat {} {
 proc link_tile {} {
   read_verilog $::env(ARCS_TILE_NETLIST)
   link_design trs_tile
+  apply_loads
   read_spef $::env(ARCS_TILE_SPEF)
   list_annotation
   constrain_flat
@@ -125,6 +159,7 @@ proc link_model {} {
   set_propagated_clock [all_clocks]
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late  -cell_delay 1.05
+  apply_loads
   emit annotation 0 0
 }
 
@@ -153,23 +188,11 @@ foreach port [all_inputs] {
   lappend data_inputs $port
 }
 
+# The slews, which the timer takes at any time; the loads are set already.
 set_input_transition $env(ARCS_DATA_SLEW)  $data_inputs
 set_input_transition $env(ARCS_CLOCK_SLEW) [get_ports $clock_ports]
-set_load $env(ARCS_LOAD) [all_outputs]
-
-# Slews and loads of each port, where the top gives them to a tile
-if {[info exists env(ARCS_PORTS)]} {
-  set stream [open $env(ARCS_PORTS)]
-  foreach line [split [read $stream] \n] {
-    if {$line eq ""} continue
-    lassign [split $line \t] kind port value
-    switch $kind {
-      slew    { set_input_transition $value [get_ports $port] }
-      load    { set_load $value [get_ports $port] }
-      default { error "port condition not understood: $line" }
-    }
-  }
-  close $stream
+foreach {kind port value} [port_conditions] {
+  if {$kind eq "slew"} { set_input_transition $value [get_ports $port] }
 }
 
 # ----------------------------------------------------------------------------

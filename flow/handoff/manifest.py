@@ -90,7 +90,9 @@ for level, database, origin in arguments.level:
         words = stem[len(level):].split("_")[1:]
         condition = " ".join([CORNERS[word] for word in words if word in CORNERS] +
                              [word for word in words if word in MODES])
-        rows.append([os.path.relpath(path, arguments.root), level, VIEWS[extension], condition or "-",
+        # The joined parasitics of the top and its tiles are named _flat_.
+        view = VIEWS[extension] + (" flat" if "flat" in words else "")
+        rows.append([os.path.relpath(path, arguments.root), level, view, condition or "-",
                      sha256_of(path), os.path.relpath(origin), database_sha, commit, date_of(path)])
 
 header = ["file", "level", "view", "corner/mode", "sha256", "database", "database_sha256", "commit", "date"]

@@ -5,6 +5,12 @@
 set_thread_count $::env(HANDOFF_THREADS)
 suppress_message STA 1654
 
+# Settings that make the timer time as sign-off's does, where the make
+# include gives them.
+if {[info exists ::env(HANDOFF_TIMER_SETTINGS)] && $::env(HANDOFF_TIMER_SETTINGS) ne ""} {
+  source $::env(HANDOFF_TIMER_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -24,8 +30,9 @@ if {[llength $tiles] != 8} { error "expected 8 tile instances, found [llength $t
 # Parasitics
 # ----------------------------------------------------------------------------
 
-read_spef $::env(HANDOFF_TOP_SPEF)
-foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(HANDOFF_TILE_SPEF) }
+# The top's and the tile's parasitics joined into one flat file, as flat
+# timing reads them.
+read_spef $::env(HANDOFF_FLAT_SPEF)
 
 report_parasitic_annotation
 
