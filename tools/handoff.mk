@@ -40,8 +40,7 @@ LAYOUT_SOURCES = $(HANDOFF_TOP_DATABASE):$(TOP_DATABASE) \
                  $(trs_tile_RESULTS)/6_final.odb:$(TILE_DATABASE) \
                  $(trs_tile_RESULTS)/6_final.gds:$(TILE_LAYOUTS)/6_final.gds \
                  $(trs_tile_RESULTS)/6_final.def:$(TILE_LAYOUTS)/6_final.def \
-                 $(TILE_VIEWS_DIR)/trs_tile.lef:$(TILE_LAYOUTS)/trs_tile.lef \
-                 $(foreach view,slow typ fast,$(TILE_VIEWS_DIR)/trs_tile_$(view).lib:$(TILE_LAYOUTS)/trs_tile_$(view).lib)
+                 $(TILE_VIEWS_DIR)/trs_tile.lef:$(TILE_LAYOUTS)/trs_tile.lef
 
 SNAPSHOT        = $(foreach pair,$(LAYOUT_SOURCES),$(lastword $(subst :, ,$(pair))))
 SNAPSHOT_ORIGIN = $(LAYOUTS)/sources.txt
@@ -137,9 +136,38 @@ $(HANDOFF_TILE)/trs_tile.%: $(TILE_LAYOUTS)/6_final.%
 	mkdir -p $(@D)
 	cp -p $< $@
 
-$(addprefix $(HANDOFF_TILE)/trs_tile,.lef _slow.lib _typ.lib _fast.lib): $(HANDOFF_TILE)/%: $(TILE_LAYOUTS)/%
+$(HANDOFF_TILE)/trs_tile.lef: $(TILE_LAYOUTS)/trs_tile.lef
 	mkdir -p $(@D)
 	cp -p $< $@
+
+# The tile's constraints without their port drivers, which a timing model
+# would count into every arc.
+$(HANDOFF_WORK)/trs_tile_model.sdc: constraints/trs_tile_flow.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+# The tile's Liberty views, one session for each corner with that corner's
+# libraries alone, from sign-off's parasitics of the tile. The flow's own
+# views come from the router's extraction, which holds 11 to 15% more wire
+# capacitance, and read up to 21.6 ps later than the tile timed with
+# sign-off's; the top's closure used those.
+# handoff_tile_view CORNER
+define handoff_tile_view
+$(HANDOFF_TILE)/trs_tile_$(call view_of,$(1)).lib: $(HANDOFF_TILE)/trs_tile.v $(HANDOFF_TILE)/trs_tile_$(1).spef \
+    $(HANDOFF_WORK)/trs_tile_model.sdc flow/handoff/tile_view.tcl tools/timer_settings.tcl $(call corner_liberty,$(1))
+	HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_LIBERTY="$(abspath $(call corner_liberty,$(1)))" \
+	HANDOFF_TILE_NETLIST=$$(abspath $(HANDOFF_TILE)/trs_tile.v) \
+	HANDOFF_TILE_SPEF=$$(abspath $(HANDOFF_TILE)/trs_tile_$(1).spef) \
+	HANDOFF_SDC=$$(abspath $(HANDOFF_WORK)/trs_tile_model.sdc) \
+	HANDOFF_LIBRARY=trs_tile \
+	HANDOFF_TIMER_SETTINGS=$$(abspath tools/timer_settings.tcl) \
+	HANDOFF_MODEL=$$(abspath $$@) \
+	$(ROUTER_RUN) flow/handoff/tile_view.tcl > $(HANDOFF_WORK)/tile_view_$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/tile_view_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_tile_view,$(corner))))
 
 TILE_HANDOFF = $(addprefix $(HANDOFF_TILE)/trs_tile,.odb .def .gds .lef .v \
                  $(foreach view,slow typ fast,_$(view).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
@@ -174,6 +202,13 @@ $(HANDOFF_WORK)/trs_top_%_model.sdc: constraints/trs_top_%.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
+# The top's and the tile's parasitics of each corner joined into one flat
+# file, each boundary net whole (flow/handoff/flat_spef.py). The models are
+# written from it, and an integration that times the block flat reads it.
+$(HANDOFF_TOP)/trs_top_flat_%.spef: $(HANDOFF_TOP)/trs_top_%.spef $(HANDOFF_TILE)/trs_tile_%.spef flow/handoff/flat_spef.py
+	python3 flow/handoff/flat_spef.py --jobs $(HANDOFF_THREADS) --top $< --tile $(word 2,$^) --output $@.new
+	mv $@.new $@
+
 # One model for each mode and corner, named trs_top_MODE_VIEW. Each corner
 # has a session of its own, because with several corners loaded the fast
 # model takes the slow clock-to-output.
@@ -182,16 +217,16 @@ model_of = trs_top_$(1)_$(call view_of,$(2))
 # handoff_model MODE CORNER
 define handoff_model
 $(HANDOFF_TOP)/$(call model_of,$(1),$(2)).lib: $(HANDOFF_TOP)/trs_top.v $(HANDOFF_TILE)/trs_tile.v \
-    $(HANDOFF_TOP)/trs_top_$(2).spef $(HANDOFF_TILE)/trs_tile_$(2).spef \
-    $(HANDOFF_WORK)/trs_top_$(1)_model.sdc flow/handoff/timing_model.tcl $(call corner_liberty,$(2))
+    $(HANDOFF_TOP)/trs_top_flat_$(2).spef \
+    $(HANDOFF_WORK)/trs_top_$(1)_model.sdc flow/handoff/timing_model.tcl tools/timer_settings.tcl $(call corner_liberty,$(2))
 	HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	HANDOFF_LIBERTY="$(abspath $(call corner_liberty,$(2)))" \
 	HANDOFF_TOP_NETLIST=$$(abspath $(HANDOFF_TOP)/trs_top.v) \
 	HANDOFF_TILE_NETLIST=$$(abspath $(HANDOFF_TILE)/trs_tile.v) \
-	HANDOFF_TOP_SPEF=$$(abspath $(HANDOFF_TOP)/trs_top_$(2).spef) \
-	HANDOFF_TILE_SPEF=$$(abspath $(HANDOFF_TILE)/trs_tile_$(2).spef) \
+	HANDOFF_FLAT_SPEF=$$(abspath $(HANDOFF_TOP)/trs_top_flat_$(2).spef) \
 	HANDOFF_SDC=$$(abspath $(HANDOFF_WORK)/trs_top_$(1)_model.sdc) \
 	HANDOFF_LIBRARY=$(call model_of,$(1),$(2)) \
+	HANDOFF_TIMER_SETTINGS=$$(abspath tools/timer_settings.tcl) \
 	HANDOFF_MODEL=$$(abspath $$@) \
 	$(ROUTER_RUN) flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
@@ -221,7 +256,8 @@ $(HANDOFF_TOP)/trs_top_%.sdc: constraints/trs_top_%.sdc $(HANDOFF_TOP)/trs_top.v
 	  || { tail -5 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 
 TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/trs_top,.gds .lef .v \
-                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _flat_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
               $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(call model_of,$(mode),$(corner)).lib))
 
 # ----------------------------------------------------------------------------
