@@ -192,7 +192,7 @@ CI_BESIDE = ci-function
 
 CI_STEPS = tools-present ci-function accumulator-bound \
            tile-place ci-early-tile check-placed-floorplan-tile tile-views \
-           test-flow-gate check-flow-gate-tile \
+           test-flow-gate test-flat-spef check-flow-gate-tile \
            top-place ci-early-top check-placed-floorplan-top \
            $(filter-out top-place,top-$(TOP_GATE_THROUGH)) check-flow-gate-top \
            equivalence equivalence-layout

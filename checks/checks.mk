@@ -370,6 +370,23 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	  --pending tests/cases/ir_maps/pending --figures $(CHECKS_WORK)/cases/ir_maps)
 	@echo "PASS  test-checks"
 
+# The join of the flat parasitics on two small SPEFs, against the output
+# that was read in full when it was written, and a tile SPEF with a port
+# on two nets, which the join must refuse.
+FLAT_SPEF_CASE = tests/cases/flat_spef
+
+.PHONY: test-flat-spef
+test-flat-spef:
+	mkdir -p $(CHECKS_WORK)/cases/flat_spef
+	$(JOIN_SPEF) --top $(FLAT_SPEF_CASE)/top.spef --tile $(FLAT_SPEF_CASE)/tile.spef --cell leaf \
+	  --output $(CHECKS_WORK)/cases/flat_spef/joined.spef
+	diff $(FLAT_SPEF_CASE)/expected.spef $(CHECKS_WORK)/cases/flat_spef/joined.spef \
+	  || { echo "FAIL  test-flat-spef: the join differs from $(FLAT_SPEF_CASE)/expected.spef"; exit 1; }
+	$(call expect_failure,flat_spef,flat_spef.log,port y on two nets,\
+	  $(JOIN_SPEF) --top $(FLAT_SPEF_CASE)/top.spef --tile $(FLAT_SPEF_CASE)/tile_port_twice.spef --cell leaf \
+	  --output $(CHECKS_WORK)/cases/flat_spef/refused.spef)
+	@echo "PASS  test-flat-spef"
+
 # The case's own pending list holds a row of the other level only, which
 # must not excuse the tile.
 .PHONY: test-flow-gate
