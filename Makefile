@@ -10,6 +10,7 @@ include checks/bist.mk
 include checks/bench.mk
 include checks/handoff.mk
 include checks/power.mk
+include checks/ilk_shift.mk
 
 SIGNOFF ?= signoff
 
@@ -95,7 +96,7 @@ early-top: $(TOP_NETLIST)
 SIGNOFF_LOGS = build/logs/signoff
 
 BESIDE_CHECKS = scan-shift reset-x slvt-share floorplan-targets flow-gate
-BESIDE_TOP    = bist-netlist longest-firing ilk-count-wrap mutant-proofs power-width1-tile \
+BESIDE_TOP    = bist-netlist longest-firing ilk-count-wrap ilk-shift mutant-proofs power-width1-tile \
                 $(addprefix check-,$(BESIDE_CHECKS))
 AFTER_TOP     = handoff check-flat-timing test-checks \
                 $(addprefix check-,$(filter-out flat-timing $(BESIDE_CHECKS),$(CHECKS))) \

@@ -352,6 +352,7 @@ test-checks: $(CELL_FILE) $(TOP_NETLIST) $(TILE_NETLIST)
 	  --model '$(HANDOFF_TOP)/trs_top_{mode}_{view}.lib' --modes func --corners SS \
 	  --work $(CHECKS_WORK)/cases/liberty_model_net)
 	@$(MAKE) --no-print-directory test-flow-gate
+	@$(MAKE) --no-print-directory test-ilk-shift
 	$(call expect_failure,flat_timing,flat_timing.log,FAIL *func *SS *setup,\
 	  $(FLAT_TIMING) --sdc tests/cases/flat_timing/trs_top_func_half_period.sdc --modes func --corners SS \
 	  --pending tests/cases/flat_timing/pending --work $(CHECKS_WORK)/cases/flat_timing)
