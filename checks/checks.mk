@@ -383,6 +383,10 @@ test-flat-spef:
 	  --output $(CHECKS_WORK)/cases/flat_spef/joined.spef
 	diff $(FLAT_SPEF_CASE)/expected.spef $(CHECKS_WORK)/cases/flat_spef/joined.spef \
 	  || { echo "FAIL  test-flat-spef: the join differs from $(FLAT_SPEF_CASE)/expected.spef"; exit 1; }
+	$(JOIN_SPEF) --top $(FLAT_SPEF_CASE)/top_without_net.spef --tile $(FLAT_SPEF_CASE)/tile.spef --cell leaf \
+	  --output $(CHECKS_WORK)/cases/flat_spef/joined_without_net.spef
+	diff $(FLAT_SPEF_CASE)/expected_without_net.spef $(CHECKS_WORK)/cases/flat_spef/joined_without_net.spef \
+	  || { echo "FAIL  test-flat-spef: the join differs from $(FLAT_SPEF_CASE)/expected_without_net.spef"; exit 1; }
 	$(call expect_failure,flat_spef,flat_spef.log,port y on two nets,\
 	  $(JOIN_SPEF) --top $(FLAT_SPEF_CASE)/top.spef --tile $(FLAT_SPEF_CASE)/tile_port_twice.spef --cell leaf \
 	  --output $(CHECKS_WORK)/cases/flat_spef/refused.spef)

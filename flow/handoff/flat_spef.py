@@ -195,10 +195,16 @@ def top_node(token):
     index, colon, rest = token[1:].partition(":")
     index = int(index)
     if index in slot_of_instance:
-        place = junction.get((slot_of_instance[index], rest))
-        if place is None:
-            fail(f"tile pin {token} of {arguments.top} on no net")
-        return f"*{place[0]}:{place[1]}"
+        slot = slot_of_instance[index]
+        place = junction.get((slot, rest))
+        if place is not None:
+            return f"*{place[0]}:{place[1]}"
+        # A tile pin whose top net the file does not hold, named by a
+        # coupling capacitor of another net, is the port node of the tile's
+        # own half.
+        if rest in port_net:
+            return f"*{base[slot] + port_net[rest]}:{JUNCTION_BASE}"
+        fail(f"tile pin {token} of {arguments.top} on no net of either file")
     return token
 
 
