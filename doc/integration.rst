@@ -416,30 +416,39 @@ timing model  ``trs_top_func_slow.lib``, ``trs_top_func_typ.lib``,             f
 netlist       ``trs_top.v``                                                    the tile as a module of ``trs_tile.v``
 parasitics    ``trs_top_SS.spef``, ``trs_top_TT.spef``, ``trs_top_FF.spef``    the top's own nets, as sign-off
                                                                                extracted them
+flat          ``trs_top_flat_SS.spef``, ``trs_top_flat_TT.spef``,              the top and its tiles in one file,
+parasitics    ``trs_top_flat_FF.spef``                                         each boundary net joined
 constraints   ``trs_top_func.sdc``, ``trs_top_shift.sdc``                      reference pins resolved
 ============  ===============================================================  ======================================
 
 The committed constraints take the reference pin of each budget from a procedure of the sign-off
 command. The hand-off constraints name that pin (the register clock pin nearest the mean
-arrival) and source nothing. The parasitics of both levels are sign-off's own, and the top's
-timing models are built from them with the tiles linked as their routed netlists. The
+arrival) and source nothing. The parasitics of both levels are sign-off's own. The flat parasitics join them: every net of
+a tile instance under the instance's path, and every net that crosses a tile boundary as one net,
+with the tile pin as an internal node. The top's timing models are built from the flat file with
+the tiles linked as their routed netlists, and the tile's views from the tile's own file. The
 clock-to-output arcs of the timing models carry no derate, so the chip's own derate applies to
 them. How each view is made is given in Hand-off views, section Views.
 
 Each view serves the chip as follows. The GDS is merged into the chip's layout as it stands,
 with the tiles already in it. The abstract is used for placing the block and routing the chip
-around it. The netlists and parasitics are used for flat timing of the chip with the block inside,
-each tile's parasitics read for its instance (``u_tile[0].u_tile`` to ``u_tile[7].u_tile``), and
-for the chip's gate-level simulation with the kit's cell models. The constraints time the block
+around it. The netlists and the flat parasitics are used for flat timing of the chip with the block
+inside, the flat file read once for the block's instance, and the netlists for the chip's
+gate-level simulation with the kit's cell models. Read instead as the top's file with each tile's
+file for its instance (``read_spef -path u_tile[i].u_tile``), OpenSTA lost the coupling
+capacitance at the tile's port nodes: 3.91 of 7.89 fF of wire at tile 7's ``rx_out_data[103]``
+buffer, 22 ps early on that output at SS. The constraints time the block
 alone in its two modes with those netlists and parasitics. The tile's database and views are
 kept for an engineering change inside a tile.
 
 Each timing model is held to flat timing of the routed top in OpenSTA, with sign-off's netlists
-and parasitics, at a 20 ps slew and a 4 fF load, and the tile's own views to the tile timed
+and the flat parasitics, at a 20 ps slew and a 4 fF load, and the tile's views to the tile timed
 alone at the worst slew and load that the top presents at each tile pin. The tolerance is 5 ps.
-The models are not within it in the release run, so timing of the block at the chip level
-should be taken from flat timing with the hand-off netlists and parasitics, and the models
-used for planning only. The largest differences of the release run are listed in the README.
+In the release run every model was within 1.17 ps of flat timing at every mode and corner, and
+every tile view within 0.76 ps, so the models and views can be used for timing of the block at
+the chip level. The tile flow's own views, by which the top was closed and signed off, are not
+handed off; against the tile timed with sign-off's parasitics they are off by up to 19.2 ps at SS
+and 9.0 ps at FF, so the top's sign-off at the tile pins is backed by flat timing, which passes.
 
 Estimates and open points
 =========================
@@ -454,7 +463,8 @@ The figures below rest on estimates or were not measured on the released layout:
 * The kit's extraction rules hold one typical model. The parasitics of SS, TT and FF come from one
   extraction and are equal.
 * The rule deck of sign-off checks a sample of the top die's windows, not all of them.
-* The timing models and the tile's views are outside the 5 ps tolerance of their check
-  (section 9).
+* The top was closed and signed off with the tile flow's views, written from the router's
+  extraction, which differ from the tile timed with sign-off's parasitics by up to 19.2 ps at SS
+  (section Views); flat timing of the block passes without them.
 * Capture in scan test, the switching of ``scan_en`` and ``test_mode``, and the timing of the BIST
   netlist runs are not checked.

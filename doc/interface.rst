@@ -250,7 +250,8 @@ high and J the first later edge that samples it low. The outcome at the ports is
      - The flag and the count are scan flops of the top's ``clk`` chains and take shifted data.
        ``ilk_out`` is 1 and every pair ``00`` while ``test_mode`` is 1. ``rst_n`` must be
        applied after a shift, as for every other register, since a shifted 1 in the flag holds
-       every drive off until a clear. The count keeps its shifted value.
+       every drive off until a clear. The count keeps its shifted value, plus one where the
+       shift leaves the registered ``ilk_in`` at 1 over a previous input of 0, which counts at E1.
 
 ``rst_n`` clears the flag but not the count, and ``ilk_in`` is not sampled from E2 until the
 reset ends (edges E2 to R + 1), so a pulse within that window is neither latched nor counted.

@@ -403,3 +403,23 @@ fix.
      - 0
      - 4,787
      - ``trs_top/release2.rst``
+   * - tile 2.0
+     - second release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 444b329
+     - GDS, sign-off
+     - +15.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,938
+     - ``trs_top/release2_second.rst``
+   * - top 2.0
+     - second release run, the same; every check but test-checks passed, the model check among them
+     - GDS, sign-off, hand-off
+     - +10.0
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 4,787
+     - ``trs_top/release2_second.rst``

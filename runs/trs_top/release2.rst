@@ -199,6 +199,17 @@ this release, is to write the tile's views from sign-off's parasitics after
 the tile's sign-off, and the top's models with a timer that reads split
 parasitics correctly or from one stitched file.
 
+Correction, found after this run on its own sign-off files (record Second
+release run of 2.0, section 4): the router did not double-count. The tile
+alone holds 7.55 fF of wire on that net, with the coupling capacitance at
+its port node, and the router's 7.89 fF is that plus the top's 0.34 fF.
+OpenSTA, reading the two files with ``read_spef -path``, lost the coupling
+at the tile's port node (3.91 fF), and the check set its output loads
+after a first timing update, which OpenSTA does not follow. Both put the
+flat side of this check early. The flat timing check read the two files
+the same way; on the joined file it gives +9.8 ps setup at SS and +7.9 ps
+hold at FF on these layouts.
+
 5 Memory BIST on the final netlist
 ----------------------------------
 

@@ -18,25 +18,32 @@ notes for chip integration are in `doc/integration.rst`.
 <img src="doc/figures/trs_top.png" width="420" alt="Routed top, 743 x 344 um">
 <img src="doc/figures/trs_top_floorplan.png" width="420" alt="Floorplan of the top: tiles, SRAM pairs and pin channels">
 
-**Status.** The main line is release 2.0 at `5ccb69d` (RTL frozen at
+**Status.** The main line is release 2.0 at `444b329` (RTL frozen at
 `cd02593`): the full 1,024-element array at 128 channels a tile, with the
 latched interlock of release 1.1 in the RTL and its replayed-clear fault
 closed. One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-`5ccb69d` with an empty build folder (the release run) rebuilt both levels
+`444b329` with an empty build folder (the release run) rebuilt both levels
 to GDS and gave SIGNOFF PASS on `trs_tile` (27 checks) and `trs_top` (29
-checks, the locked limits, the levels and both outline goals among them).
-Every project check of that run passed but one: the hand-off model check,
-which holds the top's timing models and the tile's own timing views to
-flat timing within 5 ps, fails by up to 24.6 ps, so `make signoff` printed
-FAIL and ended with exit 2 (`runs/trs_top/release2.rst`). The commits after `5ccb69d` add
-documents, records and proofs only. What is closed and open is listed
-below.
+checks, the locked limits, the levels and both outline goals among them),
+and every project check passed, the hand-off model check among them
+(every model and view within 1.2 ps of flat timing), but one: the run of
+the checks on their bad inputs (`test-checks`) stopped at its tenth case,
+where the join of the flat parasitics refused a top SPEF with one net
+taken out. That is fixed at `3ae84ba`, but `make signoff`
+ended with exit 2, so 2.0 still has no clean release run (`runs/trs_top/release2_second.rst`). A first release run, of
+`5ccb69d`, had failed the hand-off model check alone
+(`runs/trs_top/release2.rst`); `444b329` changes the hand-off views and the
+checks that time the top flat, not the design, the constraints or the
+flow, and the layouts of both runs are the same, byte for byte. The
+commits after `444b329` add the run of review row F6 (`make ilk-shift`),
+the join's fix and its test, and documents and records; none changes the
+design, the constraints, the flow or sign-off's inputs. What is closed and open is listed below.
 
 ## Releases
 
 | Release | Commit | What it is | Main figures | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.0 | `5ccb69d` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals; tile setup +15.3 ps, top +10.0 ps at SS; 320.4 mW; the hand-off models miss their 5 ps check | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `5ccb69d`, `runs/trs_top/release2.rst` | check out `5ccb69d`, `make signoff` |
+| 2.0 | `444b329` (RTL frozen at `cd02593`; layouts as `5ccb69d`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals; tile setup +15.3 ps, top +10.0 ps at SS; 320.4 mW; hand-off models within 1.2 ps of flat timing; the release run's `test-checks` stopped at one case (fixed at `3ae84ba`), exit 2 | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `444b329`, `runs/trs_top/release2_second.rst` (first run of `5ccb69d`: `runs/trs_top/release2.rst`) | check out `444b329`, `make signoff` |
 | 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0: the interlock stays latched until `ILK_CLEAR`; 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO; top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
 | 1.0 | `c1ff5cc` (RTL frozen at `398ac67`) | 80 channels, 640 elements, tile 67.392 x 168.48 um, top 619 x 296 um | SIGNOFF PASS on tile and top, release bars passed; tile setup +13.5 ps, top +5.1 ps | closing run and release sign-off, `runs/release.rst` | check out `c1ff5cc`, `make signoff` |
 
@@ -65,7 +72,7 @@ and 5% OCV (10% on the typical-only SRAM view).
 | tile channels | at most 10 um | | 9.97 um | floorplan check |
 | tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | -1.3 to +9.1 ps SS, -5.4 to +0.9 ps FF | clock-tree-sharing check |
 | SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 84.0 to 104.5 ps SS, 46.2 to 62.2 ps FF | clock-tree-sharing check |
-| flat timing, top with tile netlists | met, both modes, SS and FF | | func: +9.8 ps setup at SS, +8.4 ps hold at FF; shift: +240.6 ps setup at SS, +8.4 ps hold at FF | flat timing check |
+| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | func: +9.8 ps setup at SS, +7.9 ps hold at FF; shift: +240.6 ps setup at SS, +7.9 ps hold at FF | flat timing check |
 | routing layers | tile M1-M6, top M1-M7 | pass | pass (M8, M9 power only) | sign-off routing |
 | router DRC | 0 | 0 | 0 | sign-off routing, drc |
 | global route overflow | none | none | two gcell edges one track over (open) | router log |
@@ -83,7 +90,7 @@ and 5% OCV (10% on the typical-only SRAM view).
 | power at peak load (TT, estimate) | estimate 335 mW | 30.2 mW | 320.4 mW with the tiles and 4 mW per SRAM; 360.3 mW at width 1 | sign-off power, `make power-width1` |
 | mutants caught, all / control | 85% / 70% | 96.7% / 85% | 90% / 90% | sign-off mutants |
 | line and branch coverage | 90% | 100% / 100% | 99.3% / 98.5% | sign-off coverage |
-| hand-off timing models against flat timing | within 5 ps an arc | views off by up to 21.6 ps at SS, 9.7 ps at FF (missed) | models off by up to 24.6 ps at SS, 11.7 ps at FF, on output arcs (missed) | model check |
+| hand-off timing models against flat timing | within 5 ps an arc | views within 0.8 ps at every corner | models within 1.2 ps at every mode and corner | model check |
 
 ## Closed and open
 
@@ -112,31 +119,51 @@ Closed in 2.0:
 - The count's wrap at 65,536 (`make ilk-count-wrap`), the `reg_rst_n`
   boundary swept in clk steps, and the longest firing at full size run in
   `make signoff`.
-- The hand-off carries sign-off's own parasitics, and its model check
-  times flat in OpenSTA with them, fails on any loaded driver that is not
-  fully annotated, and compares the tile's own views too.
-- CI passed in 19 min on a clean clone of `64dd0e0` with an empty home,
-  alone on the machine, with the bench, its mutants and coverage running
-  beside the build steps (25 min on `9f5ef83` while the release run shared
+- The hand-off's timing models of the top and views of the tile are held
+  to flat timing within 5 ps an arc at SS, TT and FF, and pass. The
+  checks and the models that time the top flat read one SPEF joined from
+  sign-off's two (`flow/handoff/flat_spef.py`), the model check sets its
+  loads before its constraints, the models are written with each gate
+  input timed on its own as sign-off's timer does, and the tile's views
+  come from its sign-off parasitics. The check fails on any loaded driver
+  that is not fully annotated.
+- Review row F6 has its run: `make ilk-shift` shifts 0xA5C3 into the
+  interlock count on the routed netlists, applies `rst_n` and reads it back
+  through the register port with `ILK_LATCHED` at 0; `make test-ilk-shift`
+  fails on a load one chain position off and on another expected word. The
+  run was made on the netlists of the release run after it, and is part of
+  `make signoff` from the next commit on. A shifted 1 in the registered
+  `ilk_in` over a 0 counts once more at the reset's first edge, which the
+  interface specification now states.
+- CI passed in 33 min on a clean clone of `5f6eec5` with an empty home,
+  at low priority beside the release run (19 min on `64dd0e0` alone on
   the machine).
 - The bench's twelve runs took 33.9 s (tile) and 37.7 s (top) in the
   release run, within the 40 s aim.
 
 Open:
 
-- The hand-off model check fails. The top's models are written by the
-  router, which counts a net across the tile boundary with about twice
-  its load (8.40 against 4.41 fF at tile 7's `rx_out_data[103]` buffer),
-  and the tile's views come from the router's own extraction, which holds
-  11 to 15% more wire capacitance than sign-off's. The top's models are late on their output arcs by up to 24.6 ps at SS and 11.7 ps at FF (optimistic for the chip's hold by up to 10.4 ps at FF) and agree within 0.8 ps on setup and hold but for a few shift setup arcs; the tile's views are off by up to 21.6 ps at SS and 9.7 ps at FF, so the top's sign-off at the tile pins can be optimistic by up to 11.4 ps (setup, SS) and 7.9 ps (hold, FF), while flat timing, which uses no view, passes. Until
-  they are rebuilt, chip timing should use flat timing with the hand-off
-  netlists and parasitics (`doc/integration.rst`, section Views).
+- 2.0 has no release run that ended with exit 0. In the release run of
+  `444b329` every sign-off and project check passed but `test-checks`,
+  which stopped at the model check's missing-net case because the join of
+  the flat parasitics refused a top SPEF with that net taken out. The fix
+  (`3ae84ba`) changes no view and no figure, but a new clean
+  `make signoff` is needed to release 2.0.
+- The top's closure and sign-off time the tiles by the tile flow's views,
+  which are written from the router's own extraction (11 to 15% more wire
+  capacitance than sign-off's). Against the tile timed with sign-off's
+  parasitics they are off by -11.4 to +19.2 ps on setup and -16.9 to
+  +10.3 ps on hold at SS, and -3.8 to +9.0 and -7.9 to +3.6 ps at FF, so
+  the top's sign-off at the tile pins can be optimistic by up to 11.4 ps
+  (setup, SS) and 7.9 ps (hold, FF). Flat timing, which uses no view,
+  passes (+9.8 ps setup at SS, +7.9 ps hold at FF) and is the reference.
+  Writing the flow's views from sign-off's parasitics changes the top's
+  inputs and needs a new closure of the top; the hand-off's tile views
+  are already written that way.
 - Global routing of the top ends with two gcell edges one track over the
   adjusted capacity, at the pin channel of SRAMs 2 and 3, with free tracks
   on both. Three fixes were tried and dropped (`runs/trs_top/closure2.rst`,
   section 5). The detailed router routes every net with no violation.
-- Review row F6 (a scan shift's effect on the count) has no run; it needs
-  a gate-level testbench with a register-port master.
 - The tile-alignment margin at SS is thin (+9.1 of 10 ps).
 - The SRAM has a typical timing view only and its power is the estimate
   of 4 mW per read; power and IR figures are estimates. DRC checks 525 of
@@ -151,12 +178,14 @@ packages it needs). It runs the sign-off bench with coverage and mutants and
 the accumulator bound, synthesizes and lays out both levels from a clean
 tree, holds each placed level to early sign-off and to the floorplan and
 scan targets, gates each flow's reports, and proves the synthesized and
-layout netlists equal to the RTL. `make signoff` rebuilds every level to GDS
+layout netlists equal to the RTL, and tests the join of the flat
+parasitics on two small SPEFs. `make signoff` rebuilds every level to GDS
 and runs the whole sign-off of the tile, then of the top. Beside the top's
 run it runs the checks that need neither level's sign-off folder (BIST on
 the final netlist, the longest firing, the count's wrap, the mutant proofs,
 the width-1 power of the tile, and the scan, reset, SLVT, floorplan and
-flow checks); after it, the hand-off views, flat timing, the model check,
+flow checks); after it, the flat parasitics of the top with its tiles, the
+hand-off views, flat timing, the model check,
 the clock-tree and IR-map checks, the correlation and each check on its bad
 input; and last the width-1 power of the top and its IR maps. Each step's
 log and verdict are kept in `build/logs/signoff/`.
@@ -169,7 +198,8 @@ log and verdict are kept in `build/logs/signoff/`.
 | `make bench` | the testbench's twelve runs in the sign-off bench check |
 | `make check-all`, `make test-checks` | the project's own checks, and each one on its bad input |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each and the checks |
-| `make handoff` | into `build/handoff/`: the top's merged GDS, abstract LEF, Liberty per mode at SS, TT and FF, netlists, SPEF per corner and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
+| `make flat-parasitics`, `make test-flat-spef` | sign-off's SPEFs of the top and the tile joined into one flat SPEF per corner, which the flat checks read; the join tested on two small SPEFs |
+| `make handoff` | into `build/handoff/`: the top's merged GDS, abstract LEF, Liberty per mode at SS, TT and FF, netlists, SPEF per corner (the top's own and the flat one) and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
 | `make bist-netlist` | memory BIST on the routed netlists with injected stuck-at faults |
 | `make accumulator-bound`, `make longest-firing`, `make ilk-count-wrap` | the accumulator ceiling asserted in every channel, review row R3's firing at full size, and `ILK_COUNT` taken once round its 65,536 values |
 | `make mutant-proofs` | proofs that the mutant survivors recorded as equivalent change no channel output, each with a variant that must fail |
