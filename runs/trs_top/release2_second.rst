@@ -216,7 +216,11 @@ expected value, for example ``macro 4 bits 33,94 first word 170 expected
   pin (``FAIL  flat_spef: tile pin *358991:fire_strobe ... on no net``).
   The cases after it (the flow gate, flat timing and IR maps) did not run
   in this run. ``3ae84ba`` joins such a file, the tile's half keeping the
-  pin as its port node, and ``make test-flat-spef`` covers it.
+  pin as its port node, and ``make test-flat-spef`` covers it. ``make test-checks`` at
+  ``3ae84ba``, run in the same clone on this run's build after the run,
+  passed all 17 cases in about 25 minutes, the missing-net cases of the
+  model check and of flat timing and the new ``test-ilk-shift`` among
+  them. That is a rerun of one step at a later commit, not a release run.
 - So ``make signoff`` did not end with exit 0, and the release is not yet
   signed off by one clean run.
 - ``make ilk-shift`` (review row F6) was committed after ``444b329`` and

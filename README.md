@@ -29,7 +29,8 @@ and every project check passed, the hand-off model check among them
 (every model and view within 1.2 ps of flat timing), but one: the run of
 the checks on their bad inputs (`test-checks`) stopped at its tenth case,
 where the join of the flat parasitics refused a top SPEF with one net
-taken out. That is fixed at `3ae84ba`, but `make signoff`
+taken out. That is fixed at `3ae84ba`, where `make test-checks` on the release
+run's build passed all 17 cases, but `make signoff`
 ended with exit 2, so 2.0 still has no clean release run (`runs/trs_top/release2_second.rst`). A first release run, of
 `5ccb69d`, had failed the hand-off model check alone
 (`runs/trs_top/release2.rst`); `444b329` changes the hand-off views and the
@@ -132,14 +133,14 @@ Closed in 2.0:
   through the register port with `ILK_LATCHED` at 0; `make test-ilk-shift`
   fails on a load one chain position off and on another expected word. The
   run was made on the netlists of the release run after it, and is part of
-  `make signoff` from the next commit on. A shifted 1 in the registered
+  `make signoff` from `9e48bac` on. A shifted 1 in the registered
   `ilk_in` over a 0 counts once more at the reset's first edge, which the
   interface specification now states.
-- CI passed in 33 min on a clean clone of `5f6eec5` with an empty home,
-  at low priority beside the release run (19 min on `64dd0e0` alone on
-  the machine).
+- CI passed in 20 min on a clean clone of `3ae84ba` with an empty home
+  (17 steps, `test-flat-spef` among them), and in 33 min on `5f6eec5` at
+  low priority beside the release run.
 - The bench's twelve runs took 33.9 s (tile) and 37.7 s (top) in the
-  release run, within the 40 s aim.
+  first release run, within the 40 s aim (not measured in the second).
 
 Open:
 
