@@ -423,3 +423,23 @@ fix.
      - 0
      - 4,787
      - ``trs_top/release2_second.rst``
+   * - tile 2.0
+     - third release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of fe193a1, exit 0
+     - GDS, sign-off
+     - +15.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,938
+     - ``trs_top/release2_third.rst``
+   * - top 2.0
+     - third release run, the same; every sign-off and project check passed (the release run of 2.0)
+     - GDS, sign-off, hand-off
+     - +10.0
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 4,787
+     - ``trs_top/release2_third.rst``
