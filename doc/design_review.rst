@@ -212,7 +212,8 @@ findings are listed below. The runs named are those of the patched bench.
        cycle of its transfer, and the master that lowers its request)
      - open in release 1.1; closed in release 2.0 by row D1, with ``+test=clear_crossing``,
        ``+test=clear_reset``, ``+test=reset_reg``, ``+test=reset_clk`` and
-       ``+test=reset_both`` passing in the release runs of ``5ccb69d`` and ``444b329``
+       ``+test=reset_both`` passing in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - E2
      - An ``ilk_in`` edge that misses setup or hold at the input register can let the flag,
        ``ilk_out_q`` and the eight cutoff registers resolve differently: a tile is cut for one
@@ -312,7 +313,8 @@ four-state start were worked as well. The runs named are those of the release 2.
        ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both`` (each reset at its
        minimum length in every phase of a write's transfer, with ``ILK_CLEAR``, a table write
        and a BIST start)
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - D2
      - The northern channels of a tile missed setup on the run to the south drive bank and took
        an extra register. Every earlier rule still held, with the fire latency equal up to the
@@ -323,7 +325,8 @@ four-state start were worked as well. The runs named are those of the release 2.
        measured at the ``drv_out`` pins of the first and the last element of every tile.
      - ``+test=workload`` (every delay equal, first ``01`` of elements 0 and 127 of each tile
        on one edge)
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - D3
      - A make target rebuilt releases 1.0 and 1.1 from the main line's history. It fails in a
        shallow checkout, and it makes the main line build two further 80-channel designs,
@@ -348,7 +351,8 @@ four-state start were worked as well. The runs named are those of the release 2.
        ``csr_write`` is 1 (interface specification, sections Register port and Resets).
      - ``+test=reset_reg``, ``+test=reset_clk``, ``+test=reset_both`` (a ``TABLE`` and a
        ``STATUS`` read met by each reset in every phase, data checked against the model)
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - F2
      - An ``ilk_in`` pulse of 3 cycles latches the flag and raises ``ILK_COUNT`` from C to
        C + 1 while the master is not polling. ``rst_n`` alone then asserts for 20 ns and clears
@@ -364,7 +368,8 @@ four-state start were worked as well. The runs named are those of the release 2.
        integration notes give the same step.
      - ``+test=reset_clk`` (interlock latched, then ``rst_n``, with ``STATUS`` after the reset
        showing the flag at 0 and the count one higher)
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - F3
      - The integration notes still give the clear of release 1.1. A master written from them
        reads ``ILK_LATCHED`` at 1 and ``ILK_IN`` at 0 and writes ``CMD`` = 0x2, which quotes a
@@ -379,7 +384,8 @@ four-state start were worked as well. The runs named are those of the release 2.
        The master keeps ``csr_req`` high through a reset and reads back after a held
        acknowledge, and the reset table gives the held acknowledge.
      - ``+test=cutoff`` (a clear quoting 0 while the count is not 0 leaves the flag set)
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - F4
      - ``rst_n`` asserts 3 ns before a ``reg_clk`` edge at which ``csr_req`` is first high.
        The clk domain is in reset from E2, at most 2 ns after the assertion, yet the port takes
@@ -398,7 +404,8 @@ four-state start were worked as well. The runs named are those of the release 2.
        inside the setup window.
      - ``+test=reset_clk``, ``+test=reset_both`` (``csr_req`` first high at each ``reg_clk``
        edge from the assertion to A1)
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - F5
      - A ``CMD`` write with ``BIST_START`` executes at W, and ``rst_n`` asserts four clk cycles
        later, before the acknowledge reaches the port. The run writes the first words of every
@@ -413,7 +420,8 @@ four-state start were worked as well. The runs named are those of the release 2.
      - ``+test=reset_clk``, ``+test=reset_both`` (a ``CMD`` write with ``BIST_START`` met by
        ``rst_n`` in every phase of its transfer; the start runs at most once). The rule for the
        master is a statement of the interface and has no run of its own.
-     - closed: the runs passed in the release runs of ``5ccb69d`` and ``444b329``
+     - closed: the runs passed in the release run of ``fe193a1`` and the
+       earlier runs of ``5ccb69d`` and ``444b329``
    * - F6
      - A scan shift loads ``ILK_COUNT`` and the schedule with shifted data, and the SRAM
        wrapper's chip-enable and write-enable registers are scan flops, so the macros are
@@ -426,7 +434,7 @@ four-state start were worked as well. The runs named are those of the release 2.
      - The interface specification (section Interlock) states that a shift leaves the count,
        the schedule and the tables at any value, so after ``rst_n`` the master loads the
        tables and the schedule again and reads ``STATUS`` before a clear or ``ARM``.
-     - ``make ilk-shift`` on the routed netlists of the second release run of 2.0: 0xA5C3
+     - ``make ilk-shift`` on the routed netlists of the release run of ``fe193a1``: 0xA5C3
        shifted into the 16 ``ILK_COUNT`` flops (chain 66, positions 126 to 237) and the flag set,
        ``scan_en`` and ``test_mode`` lowered, ``rst_n`` held for 20 ns, and ``STATUS`` read twice
        through the register port gives ``ILK_COUNT`` 0xA5C3 and ``ILK_LATCHED`` 0. ``make

@@ -36,6 +36,17 @@ Signals are routed on M1 to M7, and M8 and M9 carry only the supply straps on wh
 land. The tiles use M1 to M6, and the top's M7 over the tiles is supply only. The abstract
 obstructs M1 to M9 over the whole die, so no chip wiring may cross the block.
 
+The floorplan of the die and the routed tile are shown below, drawn by ``make pictures`` from
+the release run's layouts.
+
+.. image:: figures/trs_top_floorplan.png
+   :width: 640
+   :alt: Floorplan of the top, with the tile row, the SRAM pairs and the pin channels
+
+.. image:: figures/trs_tile.png
+   :width: 160
+   :alt: Routed tile, 82.944 x 216 um
+
 Clocks
 ======
 

@@ -9,9 +9,11 @@ each injected fault after layout. Every run passed.
 The check is ``make bist-netlist``. It writes the netlists of the top and
 the tile from the latest layout databases and simulates them with the
 kit's cell models, without timing, and with the project's own model of
-``fakeram_256x128``. The figures below come from the release run of 2.0,
+``fakeram_256x128``. The figures below come from the first release run of 2.0,
 ``make signoff`` in a clean clone of ``5ccb69d``, which ran the check on the
-netlists written from that run's routed databases. The written netlists
+netlists written from that run's routed databases. The release run of
+``fe193a1`` gave the same reports in every run (record Third release run
+of 2.0, section 5). The written netlists
 hold the cells listed below, taps, fill and decap left aside.
 
 ========  =======================  ==========  ===========  ======

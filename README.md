@@ -14,37 +14,29 @@ specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the reviews are in `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-<img src="doc/figures/trs_tile.png" width="110" alt="Routed tile, 83 x 216 um">
-<img src="doc/figures/trs_top.png" width="420" alt="Routed top, 743 x 344 um">
-<img src="doc/figures/trs_top_floorplan.png" width="420" alt="Floorplan of the top: tiles, SRAM pairs and pin channels">
+<img src="doc/figures/trs_top.png" width="480" alt="Routed top, 743 x 344 um, eight tiles under the SRAM row">
 
-**Status.** The main line is release 2.0 at `444b329` (RTL frozen at
+**Status.** Release 2.0 is signed off at `fe193a1` (RTL frozen at
 `cd02593`): the full 1,024-element array at 128 channels a tile, with the
 latched interlock of release 1.1 in the RTL and its replayed-clear fault
 closed. One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-`444b329` with an empty build folder (the release run) rebuilt both levels
-to GDS and gave SIGNOFF PASS on `trs_tile` (27 checks) and `trs_top` (29
-checks, the locked limits, the levels and both outline goals among them),
-and every project check passed, the hand-off model check among them
-(every model and view within 1.2 ps of flat timing), but one: the run of
-the checks on their bad inputs (`test-checks`) stopped at its tenth case,
-where the join of the flat parasitics refused a top SPEF with one net
-taken out. That is fixed at `3ae84ba`, where `make test-checks` on the release
-run's build passed all 17 cases, but `make signoff`
-ended with exit 2, so 2.0 still has no clean release run (`runs/trs_top/release2_second.rst`). A first release run, of
-`5ccb69d`, had failed the hand-off model check alone
-(`runs/trs_top/release2.rst`); `444b329` changes the hand-off views and the
-checks that time the top flat, not the design, the constraints or the
-flow, and the layouts of both runs are the same, byte for byte. The
-commits after `444b329` add the run of review row F6 (`make ilk-shift`),
-the join's fix and its test, and documents and records; none changes the
-design, the constraints, the flow or sign-off's inputs. What is closed and open is listed below.
+`fe193a1` with an empty build folder (the release run, 2026-12-27,
+07:34 to 10:43 UTC) rebuilt both levels to GDS, gave SIGNOFF PASS on
+`trs_tile` (27 checks) and `trs_top` (29 checks, the locked limits, the
+levels and both outline goals among them), passed every project check,
+the hand-off views and their model check, BIST on the final netlist and
+each check on its bad input, and ended with exit 0
+(`runs/trs_top/release2_third.rst`). Every figure below comes from that
+run unless it names another. Two earlier release runs, of `5ccb69d` and
+`444b329`, gave the same layouts byte for byte and failed in the hand-off
+model check and in one bad-input case. What is still open is listed
+below.
 
 ## Releases
 
 | Release | Commit | What it is | Main figures | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.0 | `444b329` (RTL frozen at `cd02593`; layouts as `5ccb69d`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals; tile setup +15.3 ps, top +10.0 ps at SS; 320.4 mW; hand-off models within 1.2 ps of flat timing; the release run's `test-checks` stopped at one case (fixed at `3ae84ba`), exit 2 | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `444b329`, `runs/trs_top/release2_second.rst` (first run of `5ccb69d`: `runs/trs_top/release2.rst`) | check out `444b329`, `make signoff` |
+| 2.0 | `fe193a1` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals, every project check passed; tile setup +15.3 ps, top +10.0 ps at SS; 320.4 mW; hand-off models within 1.2 ps of flat timing | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `fe193a1`, exit 0, `runs/trs_top/release2_third.rst` (earlier runs of `5ccb69d` and `444b329` failed: `runs/trs_top/release2.rst`, `runs/trs_top/release2_second.rst`) | check out `fe193a1`, `make signoff` |
 | 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0: the interlock stays latched until `ILK_CLEAR`; 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO; top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
 | 1.0 | `c1ff5cc` (RTL frozen at `398ac67`) | 80 channels, 640 elements, tile 67.392 x 168.48 um, top 619 x 296 um | SIGNOFF PASS on tile and top, release bars passed; tile setup +13.5 ps, top +5.1 ps | closing run and release sign-off, `runs/release.rst` | check out `c1ff5cc`, `make signoff` |
 
@@ -97,64 +89,45 @@ and 5% OCV (10% on the typical-only SRAM view).
 
 Closed in 2.0:
 
-- `CHANNELS` is 128 in both levels; the latched interlock of 1.1 is part
-  of the RTL, model and bench. Review row E1 of 1.1 is closed by both
+- `CHANNELS` is 128 in both levels, and the latched interlock of 1.1 is
+  part of the RTL, model and bench. Review row E1 of 1.1 is closed by both
   changes of the plan (no register write executes twice under a reset, a
-  held write is acknowledged once, `ILK_CLEAR` quotes `ILK_COUNT`); rows
-  D1, D2 and F1 to F5 of `doc/design_review.rst` are closed by runs that
-  passed in the release run.
-- Both levels signed off in the release run, the top's run starting after
-  the tile's had been judged, so that the top's levels and power checks
-  read the judged tile.
-- The receive inputs into tile 0 meet setup (+16.3 ps, was -14.4 ps), and
-  the flow's final slack is held against sign-off's at the worst 100
-  endpoints (`make correlate-trs_tile correlate-trs_top`).
-- The SRAM clocks are set on the routed top by measurement, inside their
-  windows at SS and FF.
+  held write is acknowledged once, `ILK_CLEAR` quotes `ILK_COUNT`). Rows
+  D1, D2 and F1 to F6 of `doc/design_review.rst` are closed by runs that
+  passed in the release run, F6 by `make ilk-shift` on the routed
+  netlists.
+- Both levels signed off in one release run with exit 0, the top's run
+  starting after the tile's had been judged, so that the top's levels and
+  power checks read the judged tile.
+- The hand-off's timing models of the top and views of the tile are held
+  to flat timing within 5 ps an arc at SS, TT and FF in OpenSTA with
+  sign-off's parasitics, joined into one flat SPEF
+  (`flow/handoff/flat_spef.py`), and the check fails on any loaded driver
+  that is not fully annotated.
 - Gate simulation passes at both levels, and BIST locates every injected
   fault on the routed netlists in eight runs.
+- The flow's final slack is held against sign-off's at the worst 100
+  endpoints (`make correlate-trs_tile correlate-trs_top`), and the SRAM
+  clocks are set on the routed top by measurement, inside their windows
+  at SS and FF.
 - Mutant survivors: the top's two period-counter mutants and four of the
   tile's are equivalent, each shown by a proof with a variant that must
-  fail (`make mutant-proofs`); three of the tile's are now caught by the
-  bench. Sign-off still counts equivalent mutants as survivors.
+  fail (`make mutant-proofs`). Sign-off still counts them as survivors.
 - The count's wrap at 65,536 (`make ilk-count-wrap`), the `reg_rst_n`
   boundary swept in clk steps, and the longest firing at full size run in
   `make signoff`.
-- The hand-off's timing models of the top and views of the tile are held
-  to flat timing within 5 ps an arc at SS, TT and FF, and pass. The
-  checks and the models that time the top flat read one SPEF joined from
-  sign-off's two (`flow/handoff/flat_spef.py`), the model check sets its
-  loads before its constraints, the models are written with each gate
-  input timed on its own as sign-off's timer does, and the tile's views
-  come from its sign-off parasitics. The check fails on any loaded driver
-  that is not fully annotated.
-- Review row F6 has its run: `make ilk-shift` shifts 0xA5C3 into the
-  interlock count on the routed netlists, applies `rst_n` and reads it back
-  through the register port with `ILK_LATCHED` at 0; `make test-ilk-shift`
-  fails on a load one chain position off and on another expected word. The
-  run was made on the netlists of the release run after it, and is part of
-  `make signoff` from `9e48bac` on. A shifted 1 in the registered
-  `ilk_in` over a 0 counts once more at the reset's first edge, which the
-  interface specification now states.
-- CI passed in 20 min on a clean clone of `3ae84ba` with an empty home
-  (17 steps, `test-flat-spef` among them), and in 33 min on `5f6eec5` at
-  low priority beside the release run.
-- The bench's twelve runs took 33.9 s (tile) and 37.7 s (top) in the
-  first release run, within the 40 s aim (not measured in the second).
+- The bench's twelve runs took 36.2 s (tile) and 33.6 s (top) in the
+  release run, within the 40 s aim.
 
 Open:
 
-- 2.0 has no release run that ended with exit 0. In the release run of
-  `444b329` every sign-off and project check passed but `test-checks`,
-  which stopped at the model check's missing-net case because the join of
-  the flat parasitics refused a top SPEF with that net taken out. The fix
-  (`3ae84ba`) changes no view and no figure, but a new clean
-  `make signoff` is needed to release 2.0.
 - The top's closure and sign-off time the tiles by the tile flow's views,
   which are written from the router's own extraction (11 to 15% more wire
   capacitance than sign-off's). Against the tile timed with sign-off's
   parasitics they are off by -11.4 to +19.2 ps on setup and -16.9 to
-  +10.3 ps on hold at SS, and -3.8 to +9.0 and -7.9 to +3.6 ps at FF, so
+  +10.3 ps on hold at SS, and -3.8 to +9.0 and -7.9 to +3.6 ps at FF
+  (compared on the sign-off files of the first release run, whose layouts
+  are those of the release run), so
   the top's sign-off at the tile pins can be optimistic by up to 11.4 ps
   (setup, SS) and 7.9 ps (hold, FF). Flat timing, which uses no view,
   passes (+9.8 ps setup at SS, +7.9 ps hold at FF) and is the reference.
@@ -167,8 +140,8 @@ Open:
   section 5). The detailed router routes every net with no violation.
 - The tile-alignment margin at SS is thin (+9.1 of 10 ps).
 - The SRAM has a typical timing view only and its power is the estimate
-  of 4 mW per read; power and IR figures are estimates. DRC checks 525 of
-  the top die's 2,625 windows.
+  of 4 mW per read, so power and IR figures are estimates. DRC checks 525
+  of the top die's 2,625 windows.
 - The tile is 74% above its 36,000-cell estimate at 128 channels, with
   its function whole; it is neither padded nor cut.
 
@@ -183,13 +156,13 @@ layout netlists equal to the RTL, and tests the join of the flat
 parasitics on two small SPEFs. `make signoff` rebuilds every level to GDS
 and runs the whole sign-off of the tile, then of the top. Beside the top's
 run it runs the checks that need neither level's sign-off folder (BIST on
-the final netlist, the longest firing, the count's wrap, the mutant proofs,
-the width-1 power of the tile, and the scan, reset, SLVT, floorplan and
-flow checks); after it, the flat parasitics of the top with its tiles, the
-hand-off views, flat timing, the model check,
-the clock-tree and IR-map checks, the correlation and each check on its bad
-input; and last the width-1 power of the top and its IR maps. Each step's
-log and verdict are kept in `build/logs/signoff/`.
+the final netlist, the longest firing, the count's wrap and its load by
+scan, the mutant proofs, the width-1 power of the tile, and the scan,
+reset, SLVT, floorplan and flow checks). After it come the flat parasitics
+of the top with its tiles, the hand-off views, flat timing, the model
+check, the clock-tree and IR-map checks, the correlation and each check on
+its bad input, and last the width-1 power of the top and its IR maps. Each
+step's log and verdict are kept in `build/logs/signoff/`.
 
 | Target | What it does |
 |---|---|
@@ -202,7 +175,7 @@ log and verdict are kept in `build/logs/signoff/`.
 | `make flat-parasitics`, `make test-flat-spef` | sign-off's SPEFs of the top and the tile joined into one flat SPEF per corner, which the flat checks read; the join tested on two small SPEFs |
 | `make handoff` | into `build/handoff/`: the top's merged GDS, abstract LEF, Liberty per mode at SS, TT and FF, netlists, SPEF per corner (the top's own and the flat one) and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
 | `make bist-netlist` | memory BIST on the routed netlists with injected stuck-at faults |
-| `make accumulator-bound`, `make longest-firing`, `make ilk-count-wrap` | the accumulator ceiling asserted in every channel, review row R3's firing at full size, and `ILK_COUNT` taken once round its 65,536 values |
+| `make accumulator-bound`, `make longest-firing`, `make ilk-count-wrap`, `make ilk-shift` | the accumulator ceiling asserted in every channel, review row R3's firing at full size, `ILK_COUNT` taken once round its 65,536 values, and `ILK_COUNT` loaded by scan on the routed netlists and read back after `rst_n` |
 | `make mutant-proofs` | proofs that the mutant survivors recorded as equivalent change no channel output, each with a variant that must fail |
 | `make correlate-trs_tile`, `make correlate-trs_top` | the flow's final slack against sign-off's at the worst 100 setup and hold endpoints |
 | `make power-width1`, `make check-ir-maps-width1` | power and IR drop of the burst at width 1, and its maps at every tile position |
