@@ -36,12 +36,12 @@ below.
 
 | Release | Commit | What it is | Main figures | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.0 | `fe193a1` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements; ILK_CLEAR quotes ILK_COUNT and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals, every project check passed; tile setup +15.3 ps, top +10.0 ps at SS; 320.4 mW; hand-off models within 1.2 ps of flat timing | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `fe193a1`, exit 0, `runs/trs_top/release2_third.rst` (earlier runs of `5ccb69d` and `444b329` failed: `runs/trs_top/release2.rst`, `runs/trs_top/release2_second.rst`) | check out `fe193a1`, `make signoff` |
-| 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0: the interlock stays latched until `ILK_CLEAR`; 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO; top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
-| 1.0 | `c1ff5cc` (RTL frozen at `398ac67`) | 80 channels, 640 elements, tile 67.392 x 168.48 um, top 619 x 296 um | SIGNOFF PASS on tile and top, release bars passed; tile setup +13.5 ps, top +5.1 ps | closing run and release sign-off, `runs/release.rst` | check out `c1ff5cc`, `make signoff` |
+| 2.0 | `fe193a1` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements, `ILK_CLEAR` quotes `ILK_COUNT` and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals, every project check passed, tile setup +15.3 ps and top +10.0 ps at SS, 320.4 mW, hand-off models within 1.2 ps of flat timing | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `fe193a1`, exit 0, `runs/trs_top/release2_third.rst` (earlier runs of `5ccb69d` and `444b329` failed: `runs/trs_top/release2.rst`, `runs/trs_top/release2_second.rst`) | check out `fe193a1`, `make signoff` |
+| 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0, in which the interlock stays latched until `ILK_CLEAR`, with 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO, top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
+| 1.0 | `c1ff5cc` (RTL frozen at `398ac67`) | 80 channels, 640 elements, tile 67.392 x 168.48 um, top 619 x 296 um | SIGNOFF PASS on tile and top, release bars passed, tile setup +13.5 ps, top +5.1 ps | closing run and release sign-off, `runs/release.rst` | check out `c1ff5cc`, `make signoff` |
 
 Each release is rebuilt by checking out its own commit and running its
-`make signoff`; the main line has no target that builds another release.
+`make signoff`. The main line has no target that builds another release.
 
 ## Targets and results of 2.0
 
@@ -65,13 +65,13 @@ and 5% OCV (10% on the typical-only SRAM view).
 | tile channels | at most 10 um | | 9.97 um | floorplan check |
 | tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | -1.3 to +9.1 ps SS, -5.4 to +0.9 ps FF | clock-tree-sharing check |
 | SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 84.0 to 104.5 ps SS, 46.2 to 62.2 ps FF | clock-tree-sharing check |
-| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | func: +9.8 ps setup at SS, +7.9 ps hold at FF; shift: +240.6 ps setup at SS, +7.9 ps hold at FF | flat timing check |
+| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | `func` +9.8 ps setup at SS and +7.9 ps hold at FF, `shift` +240.6 ps and +7.9 ps | flat timing check |
 | routing layers | tile M1-M6, top M1-M7 | pass | pass (M8, M9 power only) | sign-off routing |
 | router DRC | 0 | 0 | 0 | sign-off routing, drc |
 | global route overflow | none | none | two gcell edges one track over (open) | router log |
 | SLVT share | at most 25% | 0% | 0% | SLVT check |
 | static IR drop at peak | tile 0.45%, top 1.95% | 0.32% | 1.42% (VDD), 1.26% (VSS) | sign-off ir |
-| IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | full width 1.93% (VDD) and 1.90% (VSS); width 1 2.18% and 2.15%; worst at tile 0 in each case | IR map checks |
+| IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | full width 1.93% (VDD) and 1.90% (VSS), width 1 2.18% and 2.15%, worst at tile 0 in each case | IR map checks |
 | fire strobe to every counter, at the first and last `drv_out` of each tile | at most 6 cycles, equal | 4 cycles, equal in all 8 tiles | | bench `fire_latency`, `workload` |
 | over-limit crossing to drive idle | at most 4 cycles | 3 cycles | | bench `cutoff_latency` |
 | receive bus crossing | exactly 8 cycles | 1 per tile | 8 | bench `registers` |
@@ -80,7 +80,7 @@ and 5% OCV (10% on the typical-only SRAM view).
 | outputs known after reset (four-state) | | | `drv_out`, `rx_out_valid`, `trig_out`, `ilk_out`, `csr_ack` | reset check |
 | BIST locates macro and data bit | | | 8 of 8 runs on the routed netlists, a fault in every macro, the fault-free run clean | `make bist-netlist` |
 | cells (estimate, ceiling twice it) | 36,000 / 25,000 | 62,616 | 18,522 (518,776 with the tiles) | synthesis, sign-off size |
-| power at peak load (TT, estimate) | estimate 335 mW | 30.2 mW | 320.4 mW with the tiles and 4 mW per SRAM; 360.3 mW at width 1 | sign-off power, `make power-width1` |
+| power at peak load (TT, estimate) | estimate 335 mW | 30.2 mW | 320.4 mW with the tiles and 4 mW per SRAM, 360.3 mW at width 1 | sign-off power, `make power-width1` |
 | mutants caught, all / control | 85% / 70% | 96.7% / 85% | 90% / 90% | sign-off mutants |
 | line and branch coverage | 90% | 100% / 100% | 99.3% / 98.5% | sign-off coverage |
 | hand-off timing models against flat timing | within 5 ps an arc | views within 0.8 ps at every corner | models within 1.2 ps at every mode and corner | model check |
@@ -132,7 +132,7 @@ Open:
   (setup, SS) and 7.9 ps (hold, FF). Flat timing, which uses no view,
   passes (+9.8 ps setup at SS, +7.9 ps hold at FF) and is the reference.
   Writing the flow's views from sign-off's parasitics changes the top's
-  inputs and needs a new closure of the top; the hand-off's tile views
+  inputs and needs a new closure of the top. The hand-off's tile views
   are already written that way.
 - Global routing of the top ends with two gcell edges one track over the
   adjusted capacity, at the pin channel of SRAMs 2 and 3, with free tracks
@@ -143,7 +143,7 @@ Open:
   of 4 mW per read, so power and IR figures are estimates. DRC checks 525
   of the top die's 2,625 windows.
 - The tile is 74% above its 36,000-cell estimate at 128 channels, with
-  its function whole; it is neither padded nor cut.
+  its function whole. It is neither padded nor cut.
 
 ## Build and test
 
@@ -172,7 +172,7 @@ step's log and verdict are kept in `build/logs/signoff/`.
 | `make bench` | the testbench's twelve runs in the sign-off bench check |
 | `make check-all`, `make test-checks` | the project's own checks, and each one on its bad input |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each and the checks |
-| `make flat-parasitics`, `make test-flat-spef` | sign-off's SPEFs of the top and the tile joined into one flat SPEF per corner, which the flat checks read; the join tested on two small SPEFs |
+| `make flat-parasitics`, `make test-flat-spef` | sign-off's SPEFs of the top and the tile joined into one flat SPEF per corner, which the flat checks read, and the join tested on two small SPEFs |
 | `make handoff` | into `build/handoff/`: the top's merged GDS, abstract LEF, Liberty per mode at SS, TT and FF, netlists, SPEF per corner (the top's own and the flat one) and SDC per mode, and the tile's database with its GDS, LEF, Liberty, netlist and SPEF, with a manifest |
 | `make bist-netlist` | memory BIST on the routed netlists with injected stuck-at faults |
 | `make accumulator-bound`, `make longest-firing`, `make ilk-count-wrap`, `make ilk-shift` | the accumulator ceiling asserted in every channel, review row R3's firing at full size, `ILK_COUNT` taken once round its 65,536 values, and `ILK_COUNT` loaded by scan on the routed netlists and read back after `rst_n` |
@@ -181,12 +181,13 @@ step's log and verdict are kept in `build/logs/signoff/`.
 | `make power-width1`, `make check-ir-maps-width1` | power and IR drop of the burst at width 1, and its maps at every tile position |
 | `make pictures` | the layout pictures in `doc/figures/` |
 
-The project needs the installed `signoff` command (the sign-off; only
-`SIGNOFF PASS` counts), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, KLayout, and Yosys with
-SymbiYosys (`sby`) for the mutant proofs. The synthesis,
-layout, simulation and equivalence tools, their versions and which step each
-runs, are listed in `tools/README.rst`; nothing outside `tools/` names them.
+The project needs the installed `signoff` command, which is the sign-off
+(only `SIGNOFF PASS` counts), OpenROAD-flow-scripts with the ASAP7
+platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, KLayout, and
+Yosys with SymbiYosys (`sby`) for the mutant proofs. The synthesis,
+layout, simulation and equivalence tools, their versions and which step
+each runs, are listed in `tools/README.rst`, and nothing outside `tools/`
+names them.
 The IR maps in `doc/figures/ir/` are generated by `checks/ir_maps.py`
 (`make check-ir-maps IR_FIGURES=doc/figures/ir`).
 
