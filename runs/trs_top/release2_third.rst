@@ -262,5 +262,6 @@ stopped.
 - The SRAM has a typical-only timing view and an estimated power of 4 mW
   per read, so power and IR figures are estimates. Sign-off's DRC read
   525 of the top's 2,625 windows.
-- CI was not run beside this run; it was run afterwards on a clean clone
-  (README).
+- CI was not run beside this run. It passed afterwards on a clean clone
+  of ``71e4a1d``, which adds this record and documents to ``fe193a1``, in
+  22 minutes with an empty home (17 steps).

@@ -118,6 +118,8 @@ Closed in 2.0:
   `make signoff`.
 - The bench's twelve runs took 36.2 s (tile) and 33.6 s (top) in the
   release run, within the 40 s aim.
+- CI (`.ci/run`) passed in 22 min on a clean clone of `71e4a1d` with an
+  empty home, 17 steps. The commits after it change documents only.
 
 Open:
 
