@@ -443,3 +443,13 @@ fix.
      - 0
      - 4,787
      - ``trs_top/release2_third.rst``
+   * - top 2.0
+     - trial: top laid out against the tile views of the hand-off (sign-off parasitics), not kept
+     - GDS, sign-off slack
+     - -2.4
+     - -8.1
+     - +10.4
+     - 11
+     - 0
+     - 4,942
+     - ``trs_top/tile_views_trial.rst``

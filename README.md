@@ -135,7 +135,10 @@ Open:
   passes (+9.8 ps setup at SS, +7.9 ps hold at FF) and is the reference.
   Writing the flow's views from sign-off's parasitics changes the top's
   inputs and needs a new closure of the top. The hand-off's tile views
-  are already written that way.
+  are already written that way. A trial layout of the top against them
+  missed setup by 2.4 ps at four endpoints inside the top, with hold
+  passing, and raised the global-route overflow to 11 tracks
+  (`runs/trs_top/tile_views_trial.rst`).
 - Global routing of the top ends with two gcell edges one track over the
   adjusted capacity, at the pin channel of SRAMs 2 and 3, with free tracks
   on both. Three fixes were tried and dropped (`runs/trs_top/closure2.rst`,
