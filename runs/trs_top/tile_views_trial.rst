@@ -41,7 +41,7 @@ global route overflow                    2 tracks on 2 edges   11 tracks on 10
                                                                edges
 router DRC                               0                     0
 hold buffers in the top's netlist        2,636                 3,451
-standard-cell area, no taps or fill     4,787 um2             4,942 um2
+standard-cell area, no taps or fill      4,787 um2             4,942 um2
 sign-off setup, func SS                  +10.0 ps              -2.4 ps (4 endpoints,
                                                                -8.1 ps in all)
 sign-off hold, func FF                   +8.5 ps               +10.4 ps
