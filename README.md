@@ -29,8 +29,8 @@ each check on its bad input, and ended with exit 0
 (`runs/trs_top/release2_third.rst`). Every figure below comes from that
 run unless it names another. Two earlier release runs, of `5ccb69d` and
 `444b329`, gave the same layouts byte for byte and failed in the hand-off
-model check and in one bad-input case. What is still open is listed
-below.
+model check and in one bad-input case. The commits after `fe193a1` add
+records and documents only. What is still open is listed below.
 
 ## Releases
 
