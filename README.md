@@ -118,8 +118,9 @@ Closed in 2.0:
   `make signoff`.
 - The bench's twelve runs took 36.2 s (tile) and 33.6 s (top) in the
   release run, within the 40 s aim.
-- CI (`.ci/run`) passed in 22 min on a clean clone of `71e4a1d` with an
-  empty home, 17 steps. The commits after it change documents only.
+- CI (`.ci/run`) passed on clean clones with an empty home, in 22 min on
+  `71e4a1d` and in 20 min on `10c4de4`, 17 steps each. The commits after
+  it change documents only.
 
 Open:
 
