@@ -26,6 +26,9 @@ module trs_cluster (
   logic       cutoff_q;
   logic       leak_q;
   logic       over_limit_q;
+  logic [9:0] next_period_q;
+  logic [7:0] next_position_q;
+  logic       next_empty_q;
   logic [9:0] last_period_q;
   logic [7:0] last_position_q;
   logic       empty_firing_q;
@@ -57,16 +60,26 @@ module trs_cluster (
   // Firing parameters
   // ---------------------------------------------------------------------------
 
-  // Kept as count minus one, which the channels reload directly.
+  // Kept as count minus one, which the channels reload directly. The new
+  // strobe's values wait one cycle and move to the channels with fire_q, since
+  // a channel can still start its old firing in the cycle before the restart.
+  always_ff @(posedge clk) begin
+    if (fire_strobe) begin
+      next_period_q   <= fire_cycles - 10'd1;
+      next_position_q <= fire_half_period - 8'd1;
+      next_empty_q    <= (fire_cycles == 10'd0) || (fire_half_period == 8'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       last_period_q   <= '0;
       last_position_q <= '0;
       empty_firing_q  <= 1'b1;
-    end else if (fire_strobe) begin
-      last_period_q   <= fire_cycles - 10'd1;
-      last_position_q <= fire_half_period - 8'd1;
-      empty_firing_q  <= (fire_cycles == 10'd0) || (fire_half_period == 8'd0);
+    end else if (fire_q) begin
+      last_period_q   <= next_period_q;
+      last_position_q <= next_position_q;
+      empty_firing_q  <= next_empty_q;
     end
   end
 

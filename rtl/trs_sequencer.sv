@@ -45,6 +45,7 @@ module trs_sequencer (
   logic [4:0]   entry_index_q;
   logic [7:0]   repeat_q;
   logic         reload_pending_q;
+  logic         stop_pending_q;
   logic         strobe_q;
   logic [23:0]  wait_q;
   logic         interval_done_q;
@@ -161,10 +162,22 @@ module trs_sequencer (
 
   // A strobe is never issued in the cycle after another one. This keeps the
   // precomputed shortened count current and sets the minimum spacing to 2.
+  // An ARM clear seen while the sequencer runs is held until it is idle, so a
+  // clear during a reload still stops it when ARM is set again before the end.
   assign start       = (state_q == IDLE) && arm && trigger_rise && !bist_busy;
-  assign stop        = !arm && !reload_pending_q;
+  assign stop        = (!arm || stop_pending_q) && !reload_pending_q;
   assign last_repeat = (repeat_q == entry_repeats_q);
-  assign fire        = (state_q == FIRE) && arm && interval_done_q && !reload_pending_q && !strobe_q;
+  assign fire        = (state_q == FIRE) && arm && !stop_pending_q && interval_done_q && !reload_pending_q && !strobe_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_pending_q <= 1'b0;
+    end else if (state_q == IDLE) begin
+      stop_pending_q <= 1'b0;
+    end else if (!arm) begin
+      stop_pending_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,7 +222,7 @@ module trs_sequencer (
       if (start) begin
         entry_index_q <= '0;
       end else if (fire && last_repeat) begin
-        entry_index_q <= (entry_index_q == last_entry) ? 5'd0 : entry_index_q + 5'd1;
+        entry_index_q <= (entry_index_q >= last_entry) ? 5'd0 : entry_index_q + 5'd1;
       end
 
       if (state_q == LOAD) begin
