@@ -78,8 +78,9 @@ set_output_delay {*}$register_outside -min 0    $register_outputs
 # ----------------------------------------------------------------------------
 
 # Both resets assert asynchronously and release through two-flop
-# synchronizers, so the pin path is bounded by 1 ns instead of a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# synchronizers. The pin path to the first register that a reset clears is
+# bounded by one clk period, the bound from which the reset edges count.
+set_max_delay 666.667 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers take care of release, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
