@@ -22,10 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M6 bus pins are found on the west edge, and each strap pair is centred
 # between two of them. A pair (2 x 0.288 um with 0.096 between, and 0.072 of
-# wide-wire spacing on each side) closes 13 of the 0.064 um tracks, so half of
-# the tracks stay free at any period over 1.7 um. A period of four M6 bus
-# pins (4.6 um at the present pin pitch) leaves 82% of the tracks to the bus
-# and the routing, and keeps the M5 span between straps short.
+# wide-wire spacing on each side) closes 13 of the 0.064 um tracks. A period
+# of four M6 bus pins (6.144 um at the 0.768 um bus pitch, 96 tracks) leaves
+# about 86% of the tracks to the bus and the routing.
 set m6_width   0.288
 set m6_spacing 0.096
 
@@ -61,7 +60,7 @@ if {$m6_offset < 0} {
 
 # The thin M1 and M2 rails carry most of the drop. With the clock tree built
 # and 50 mW drawn at the typical corner (activity 0.3), the stock pitch of
-# 5.4 um dropped 0.56% at the worst cell against 0.6% allowed, and half that
+# 5.4 um dropped 0.56% at the worst cell, over the tile's 0.45%, and half that
 # pitch 0.29%, for 9% of the M5 tracks. Offsets give the centre of the first
 # strap, here on an M5 track.
 set m5_width   0.12
