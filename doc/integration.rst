@@ -63,8 +63,10 @@ Clock        Functional mode             Shift mode      Setup / hold uncertaint
 ===========  ==========================  ==============  ==========================
 
 Every crossing between the clocks passes two-flop synchronizers inside the block, and its data
-paths are bounded to 600 ps, so the chip needs no phase relation between the clocks. No scan
-chain mixes the two clocks.
+paths are bounded to 600 ps, so the chip needs no phase relation between the clocks. ``clk``
+must run at least four times as fast as ``reg_clk``, because the register port waits a fixed
+number of ``reg_clk`` cycles for the ``clk`` side to finish an access. No scan chain mixes the
+two clocks.
 
 Insertion delay
 ---------------
@@ -141,9 +143,10 @@ access that does not wait for an SRAM takes 8 to 10 ``reg_clk`` cycles when the 
 ``csr_req`` in the cycle after ``csr_ack`` (the interface specification, section Register port).
 
 The resets assert asynchronously and are released through synchronizers inside the block, so
-they need no timing relation to either clock. Their paths from the pin are bounded to 1 ns inside
-the block and have no hold check. ``scan_en`` and ``test_mode`` are constants in each timed mode,
-so their switching is not timed.
+they need no timing relation to either clock. The path from ``rst_n`` and ``reg_rst_n`` through
+the synchronizer to the first register that each reset clears is bounded by one ``clk`` period
+(666.667 ps) in both modes, and has no hold check. ``scan_en`` and ``test_mode`` are constants in
+each timed mode, so their switching is not timed.
 
 Pins, bumps and supply
 ======================
@@ -261,8 +264,8 @@ Resets
 Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``reg_rst_n`` for
 ``reg_clk``. A reset asserts asynchronously, is released through a two-flop reset synchronizer
 in its domain and then travels as a pipelined synchronous reset, so both clocks must run while
-it is held. Each reset must be held for at least 20 ns (4 ``reg_clk`` cycles, 30 ``clk``
-cycles). What each does alone is listed below.
+it is held. Each reset must be held for at least 4 ``reg_clk`` cycles (20 ns at 200 MHz). What
+each does alone is listed below.
 
 ===================  =======================================================================
 Reset                Effect

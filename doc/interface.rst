@@ -99,7 +99,8 @@ Address           Name               Access  Reset      Contents
 0x3003            ``RELOAD_WORDS``   RO      0          words sent by the last reload
 0x3004            ``RELOAD_CYCLES``  RO      0          cycles from first to last word of
                                                         the last reload, inclusive
-0x3005            ``FIRE_COUNT``     RO      0          fire strobes since reset, wraps
+0x3005            ``FIRE_COUNT``     RO      0          fire strobes since reset, 32 bits,
+                                                        wraps
 0x3006            ``BURST_CYCLES``   RO      0          [9:0] cycles sent with the last
                                                         therapy strobe
 0x3100 + 16m + j  ``BIST_RESULT``    RO      0          results of macro m (0 to 7)
@@ -153,10 +154,10 @@ A master written for release 1.1 clears the interlock by writing ``CMD`` = 0x2. 
 quotes a count of 0 and clears the flag only while ``ILK_COUNT`` is 0, so such a master must be
 changed to quote the count.
 
-The fields of ``STATUS`` are listed below. Its other bits read 0. ``STATUS`` is read as it stood
-in the cycle in which the access was granted, so the three interlock fields of one read belong to
-one cycle. ``ILK_COUNT`` is not reset and powers up at any value. All other fields are 0 after
-``rst_n``.
+Every register is read as it stood in the cycle that ends at the grant edge K (see the register
+port section), so the three interlock fields of one ``STATUS`` read belong to one cycle. The
+fields of ``STATUS`` are listed below. Its other bits read 0. ``ILK_COUNT`` is not reset and
+powers up at any value. All other fields are 0 after ``rst_n``.
 
 =======  ================  =============================================================
 Bits     Field             Meaning
@@ -288,8 +289,9 @@ Register port
 =============
 
 The register port is a four-phase request and acknowledge port on ``reg_clk``. All its inputs
-are sampled and all its outputs are driven at rising ``reg_clk`` edges. Every access that it
-takes is executed at most once, also when a reset meets it. Its rules at the pins are these:
+are sampled and all its outputs are driven at rising ``reg_clk`` edges. ``clk`` must run at least
+four times as fast as ``reg_clk``. Every access that the port takes is executed at most once, also
+when a reset meets it. Its rules at the pins are these:
 
 #. The master drives ``csr_write``, ``csr_addr`` and ``csr_wdata``, raises ``csr_req`` and holds
    all four until it sees ``csr_ack`` high. It then lowers ``csr_req``.
@@ -361,16 +363,18 @@ free, both outcomes are allowed and a testbench must accept either.
    * - Requests that meet
      - Outcome at the ports
    * - Register access to SRAM p while a reload of p runs, or is granted in the same cycle
-     - The access waits for the reload's last read. The reload sends the old word, and
-       ``csr_ack`` comes after the reload.
+     - The access waits for the reload's last read and is granted within 2 cycles of the
+       reload's last address. The reload sends the old word, and ``csr_ack`` comes after the
+       reload.
    * - Register access to SRAM p granted before a reload of p is requested
      - The reload waits for the access to end (at most 8 clk cycles) and sends the new word. The
        next strobe is later by the same amount.
    * - Register access to another SRAM or to a non-table address during a reload
      - No interaction, and the order is free.
    * - Table access during a BIST run
-     - The access waits for the end of the run and then sees test data. Accesses to other
-       addresses are served at once, so ``STATUS`` can be polled.
+     - The access waits for the run and is granted within 2 cycles of the run's last SRAM
+       cycle. It then sees test data. Accesses to other addresses are served at once, so
+       ``STATUS`` can be polled.
    * - ``BIST_START`` while the sequencer runs, a reload is busy or a BIST run is in progress
      - Refused. ``STATUS.BIST_REFUSED`` is set and the write is acknowledged. Nothing else
        changes: maps, tables, schedule, firings and a running test go on as before. An
@@ -378,6 +382,12 @@ free, both outcomes are allowed and a testbench must accept either.
    * - ``trig_in`` rising edge while ``CTRL.ARM`` is 1 during a BIST run
      - Ignored, because a start is taken only while no BIST run is in progress. The run then
        clears ``ARM``. ``trig_out`` stays low and all drives stay idle.
+   * - ``BIST_START`` executed at the edge at which a ``trig_in`` rising edge starts the
+       sequencer
+     - Both are taken. The reload of entry 0 waits for the run, the run's end clears ``ARM``,
+       no strobe is issued, and ``STATUS.RUNNING`` falls after that reload.
+   * - ``CTRL`` write setting ``ARM`` at the edge at which a BIST run ends
+     - ``ARM`` is 0.
    * - ``trig_in`` rising edge while the sequencer runs or ``ARM`` is 0
      - Ignored.
    * - Fire strobe due while the reload of its entry is unfinished
@@ -394,10 +404,15 @@ free, both outcomes are allowed and a testbench must accept either.
      - Takes effect the next time the sequencer latches that entry. Repeats still to come of
        the current entry use the fields latched before.
    * - ``CTRL.LAST`` write while the sequencer runs
-     - The next entry change uses the new value. An entry k >= ``LAST`` is followed by entry 0.
+     - The entry change reads ``CTRL.LAST`` in the cycle that ends at edge F of the last
+       repeat's strobe. An entry k >= ``LAST`` is followed by entry 0, so a ``LAST`` lowered
+       below the running entry leads to entry 0 at the next entry change.
    * - ``CTRL.ARM`` cleared while the sequencer runs
-     - No further strobe. A reload in progress and the firing in progress complete, then
-       ``STATUS.RUNNING`` falls.
+     - No further strobe. A reload in progress completes, and ``STATUS.RUNNING`` falls at most
+       8 cycles after the later of the clear and the reload's last address. The firing in
+       progress runs on to its end on ``drv_out``. The sequencer stays stopped even if ``ARM``
+       is set again before it is idle, and a new start needs ``ARM`` and a new ``trig_in``
+       rising edge.
    * - ``CTRL.LEAK_RATE`` write during a firing
      - The tiles use the new rate within 4 clk cycles of the write's completion.
    * - ``ilk_in`` high during or before a firing
@@ -434,8 +449,8 @@ free, both outcomes are allowed and a testbench must accept either.
 Resets
 ======
 
-Each reset must be asserted for at least 20 ns (4 ``reg_clk`` cycles), as derived in the
-specification. Edges E1 to E5 and R are the edges of the clk reset pipeline given there. The
+Each reset must be asserted for at least 4 ``reg_clk`` cycles (20 ns at 200 MHz), as derived in
+the specification. Edges E1 to E5 and R are the edges of the clk reset pipeline given there. The
 register port has two edges of its own. A1 is the rising ``reg_clk`` edge at which the port
 takes a reset, the second after the assertion of ``rst_n`` or ``reg_rst_n`` (the third when the
 assertion falls within the setup window of the first). B1 is the first edge at which it runs

@@ -65,7 +65,7 @@ Channel
 -------
 
 A channel (``trs_channel``) holds the registers below. The cluster around it holds the firing's
-cycle count N and half-period H, captured with the fire strobe.
+cycle count N and half-period H, as the timeline below gives.
 
 =============  ====  ======  ===========================================
 Register       Bits  Reset   Function
@@ -93,8 +93,9 @@ Edge             Event
 F                sequencer strobe register high, with N and H beside it
 F + 1            spine station registers
 F + 2            tile entry registers
-F + 3            cluster fire register, N and H captured
-F + 4 (L)        active entry loaded from shadow, delay counter loaded with D, state WAIT
+F + 3            cluster fire register, N and H into the cluster's next-firing registers
+F + 4 (L)        N and H moved to the registers that the channels read, active entry loaded
+                 from shadow, delay counter loaded with D, state WAIT
 F + 5 + D        drive register first non-idle
 F + 6 + D        ``drv_out`` first non-idle (after the drive bank register)
 F + 6 + D + 2HN  ``drv_out`` idle again, channel IDLE
@@ -122,7 +123,9 @@ IDLE. N is the cycle count sent with the strobe, which for a therapy burst may b
 A strobe always restarts the channel at edge L, also while it still pulses, and the old burst is
 abandoned. On ``drv_out`` the old burst is seen until edge F + 6, the pair is ``00`` from edge
 F + 6 for D cycles, and the new burst starts at edge F + 6 + D. The accumulator and the cut are
-not changed by a strobe.
+not changed by a strobe. Because the channels see the new N and H only from L, a channel whose
+old delay ends in the cycle that ends at L still starts, or does not start, its old firing with
+the old N and H.
 
 While the cluster's cutoff register is high (the interlock through the spine), the drive
 register loads ``00``. The delay, phase and cycle counters run on, so the firing's time is not
@@ -213,12 +216,18 @@ specification. Operation follows these rules:
   ``interval`` cycles apart, also from the last strobe of one entry to the first of the next.
 * After the strobe of the last repeat, the sequencer moves to entry 0 if k >= ``CTRL.LAST``,
   else to k + 1, latches that entry and starts its reload. The reload therefore runs while the
-  last firing of the previous entry goes on.
+  last firing of the previous entry goes on. The entry change reads ``CTRL.LAST`` in the cycle
+  that ends at edge F of the last repeat's strobe, and a ``LAST`` lowered below the running entry
+  leads to entry 0 at the next entry change.
 * Schedule words written while the sequencer runs take effect the next time that entry is
   latched.
-* When ``CTRL.ARM`` is cleared, no further strobe is issued. A reload in progress completes, the
-  firing in progress completes on ``drv_out``, and ``STATUS.RUNNING`` falls when the sequencer is
-  back in its idle state.
+* When ``CTRL.ARM`` is cleared, no further strobe is issued. A reload in progress completes, and
+  ``STATUS.RUNNING`` falls at most 8 cycles after the later of the clear and the reload's last
+  address. The firing in progress runs on to its end on ``drv_out``. A clear seen while the
+  sequencer runs holds it stopped even if ``ARM`` is set again before it is idle. A new start
+  then needs ``ARM`` and a new rising edge of ``trig_in``. A clear within 6 cycles after the
+  strobe that ends an entry may or may not let the next entry's reload run. No strobe follows
+  either way.
 
 With the SRAM free, the reload's first address comes at most 6 cycles after the strobe that ends
 an entry, or after the edge that samples a ``trig_in`` rising edge, and the next strobe comes at
@@ -879,26 +888,28 @@ Tile partitions
 ---------------
 
 The tile is timed with separate budgets, chosen so that the top's share fits the paths around the
-tile. The tile's north inputs are registered at its entry, so they get most of the period less
-the top station's clock-to-q and wire. The budgets are listed below.
+tile. The tile's north inputs are registered at its entry and ``over_limit`` leaves from a
+register, so the tile needs little of the period for them, and the top's station clock-to-q and
+wire get most of it. The budgets of functional mode are listed below. In shift mode every tile
+port has 3.0 ns, which leaves 6.98 ns inside.
 
 ==========================  =====================  ===========  =========================================
 Tile ports                  Tile budget            Tile inside  Top's share
 ==========================  =====================  ===========  =========================================
-north inputs                input 250 ps           396.7 ps     station clock-to-q and up to about 130 um
+north inputs                input 420 ps           226.7 ps     station clock-to-q and up to about 150 um
                                                                 of buffered wire
-``over_limit``              output 250 ps          396.7 ps     wire to the tile's collection register
-``rx_in_*``                 input 360 ps           286.7 ps     90 ps for the port buffer and wire
+``over_limit``              output 420 ps          226.7 ps     wire to the tile's collection register
+``rx_in_*``                 input 330 ps           316.7 ps     60 ps for the port buffer and wire
                                                                 (tile 0), or the neighbour's ``rx_out``
-``rx_out_*``                output 360 ps          286.7 ps     90 ps for the wire and port buffer
+``rx_out_*``                output 330 ps          316.7 ps     60 ps for the wire and port buffer
                                                                 (tile 7), or the neighbour's ``rx_in``
 ``drv_out``                 output 360 ps          286.7 ps     60 ps for the strip wire and port buffer
-``scan_in``, ``scan_out``   5.0 ns (shift)         4.98 ns      1 ns from the top's scan ports
+``scan_in``, ``scan_out``   130 ps                 516.7 ps     the top's scan port budget, also 130 ps
 ``scan_en``, ``test_mode``  constant in each mode
 ==========================  =====================  ===========  =========================================
 
-Between two tiles the receive path is 286.7 + 286.7 = 573.4 ps of the 646.7 ps available, which
-leaves 73 ps for the 10 um channel wire. The minimum input and output delays at the tile are 0,
+Between two tiles the receive path is 316.7 + 316.7 = 633.4 ps of the 646.7 ps available, which
+leaves 13 ps for the 10 um channel wire. The minimum input and output delays at the tile are 0,
 so hold is met inside the tile against any top path.
 
 Power grid and IR drop
@@ -962,31 +973,39 @@ Level  Layer   Direction   Pitch (VDD and VSS pair)     Role
 top    M9      vertical    25 um                        under each bump column and halfway
 top    M8      horizontal  12.5 um                      under each bump row and between
 top    M7      vertical    5.4 um, 2.7 um over tiles    whole die, crosses tile M6 pins
-top    M5, M6  both        5.4 um, 10.8 um              north band only
+top    M5, M6  both        5.4 um, M6 as the tile's     outside the tiles
 top    M1, M2  rails       0.54 um                      top rows
-tile   M6      horizontal  10.8 um, 0.288 um wide       supply pins
-tile   M5      vertical    5.4 um, 0.12 um wide         feeds the rails
+tile   M6      horizontal  6.144 um, 0.288 um wide      supply pins
+tile   M5      vertical    2.7 um, 0.12 um wide         feeds the rails
 tile   M1, M2  rails       0.54 um                      cell rows
 =====  ======  ==========  ===========================  ===================================
 
-The top's M7 straps cross the tile's M6 straps at each M7 pitch. The M6 pitch of the tile leaves
-at least half of the M6 tracks to the receive bus and routing. A pair of 0.288 um straps with its
-spacing blocks about 12 of the 169 tracks in each 10.8 um, so 93% of the M6 tracks stay free.
+The tile's receive pins alternate between M4 and M6 at 0.768 um, and each M6 strap pair is
+centred between two M6 pins and repeats every four of them, at 6.144 um. A pair of 0.288 um
+straps 0.096 um apart, with its spacing on each side, closes 13 of the 96 M6 tracks in each
+6.144 um, so about 86% of the M6 tracks stay free for the receive bus and routing. The top's M6
+straps continue the tile's at the same heights across the tile channels, and the top's M7
+straps cross the tile's M6 straps every 2.7 um.
 
-The tile's drop at peak is estimated below from the layer resistances of the kit, with the tile's
-31 mW (49 mA at 0.63 V) spread evenly. Each line is a uniformly loaded strap fed at both ends.
+The tile's drop at peak is estimated below with the tile's 31 mW (49 mA at 0.63 V) spread evenly
+over its core. The resistances are those of the kit's wire model at minimum width, scaled to each
+strap's width: 70.4 and 46.2 ohm/um for the M1 and M2 rails in parallel, 19.3 ohm/um for M5 and
+11.9 ohm/um for M6. Each line is a uniformly loaded strap of one net, fed at both ends by the
+next layer's straps of that net.
 
-=================================  =============
-Segment                            Drop
-=================================  =============
-M1 and M2 rails between M5 straps  0.2 mV
-M5 straps between M6 straps        1.2 mV
-M6 straps between M7 crossings     1.1 mV
-total                              2.5 mV (0.4%)
-budget                             2.8 mV (0.45%)
-=================================  =============
+=================================  ==============  ==============  ==============
+Segment                            Load width      Span            Drop
+=================================  ==============  ==============  ==============
+M1 and M2 rails between M5 straps  0.54 um         2.7 um          0.04 mV
+M5 straps between M6 straps        2.7 um          6.144 um        0.14 mV
+M6 straps between M7 straps        6.144 um        2.7 um          0.02 mV
+total                                                              0.20 mV (0.03%)
+budget                                                             2.8 mV (0.45%)
+=================================  ==============  ==============  ==============
 
-The rest of the budget is left for vias and local peaks.
+Vias and the uneven spread of the load are not counted. Sign-off's analysis of the routed tile
+reads about 0.3%, so nearly all of the tile's drop lies in what this estimate leaves out, and the
+budget is held by that analysis, not by the estimate.
 
 Scan
 ====
