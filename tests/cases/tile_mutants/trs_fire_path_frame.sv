@@ -7,7 +7,7 @@
 // The sequencer and the stations take their resets from one stage of the
 // top's reset pipeline (unit_rst_n). The fire request and its count are
 // free, which covers every schedule. mutant_last_period_q is the cluster's
-// last_period_q as mutant 97 loads it, in every cycle.
+// last_period_q as a mutant loads it that drops its enable, in every cycle.
 //   TILE_PORTS 0  the count reaches the cluster along the path
 //   TILE_PORTS 1  the count is free at the tile's port, as the tile's own
 //                 ports allow; this one must fail
@@ -78,6 +78,7 @@ module trs_fire_path_frame #(
   // cluster
   logic       reset_q;
   logic       fire_q;
+  logic [9:0] next_period_q;
   logic [9:0] last_period_q;
   logic [9:0] mutant_last_period_q;
 
@@ -94,10 +95,14 @@ module trs_fire_path_frame #(
   end
 
   always_ff @(posedge clk) begin
+    next_period_q <= tile_cycles_q - 10'd1;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_q) begin
       last_period_q <= '0;
-    end else if (tile_strobe_q) begin
-      last_period_q <= tile_cycles_q - 10'd1;
+    end else if (fire_q) begin
+      last_period_q <= next_period_q;
     end
   end
 
@@ -105,7 +110,7 @@ module trs_fire_path_frame #(
     if (reset_q) begin
       mutant_last_period_q <= '0;
     end else begin
-      mutant_last_period_q <= tile_cycles_q - 10'd1;
+      mutant_last_period_q <= next_period_q;
     end
   end
 
