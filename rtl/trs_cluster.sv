@@ -60,13 +60,15 @@ module trs_cluster (
   // Firing parameters
   // ---------------------------------------------------------------------------
 
-  // Kept as count minus one, which the channels reload directly. The strobe's
-  // values wait one cycle and move to the channels with fire_q, since a
-  // channel can still start its old firing in the cycle before the restart.
+  // Kept as count minus one, which the channels reload directly. The new
+  // strobe's values wait one cycle and move to the channels with fire_q, since
+  // a channel can still start its old firing in the cycle before the restart.
   always_ff @(posedge clk) begin
-    next_period_q   <= fire_cycles - 10'd1;
-    next_position_q <= fire_half_period - 8'd1;
-    next_empty_q    <= (fire_cycles == 10'd0) || (fire_half_period == 8'd0);
+    if (fire_strobe) begin
+      next_period_q   <= fire_cycles - 10'd1;
+      next_position_q <= fire_half_period - 8'd1;
+      next_empty_q    <= (fire_cycles == 10'd0) || (fire_half_period == 8'd0);
+    end
   end
 
   always_ff @(posedge clk) begin

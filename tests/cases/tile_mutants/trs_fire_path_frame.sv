@@ -3,27 +3,25 @@
 // ============================================================================
 
 // The registers are those of trs_sequencer, trs_spine, trs_tile and
-// trs_cluster on the path of the fire strobe, its cycle count and rst_n.
+// trs_cluster on the path of the fire strobe and rst_n.
 // The sequencer and the stations take their resets from one stage of the
-// top's reset pipeline (unit_rst_n). The fire request and its count are
-// free, which covers every schedule. mutant_last_period_q is the cluster's
-// last_period_q as a mutant loads it that drops its enable, in every cycle.
-//   TILE_PORTS 0  the count reaches the cluster along the path
-//   TILE_PORTS 1  the count is free at the tile's port, as the tile's own
-//                 ports allow; this one must fail
+// top's reset pipeline (unit_rst_n). The fire request is free, and the count
+// is free at the tile's port, as the tile's own ports allow. The mutant
+// registers are the cluster's next_period_q and last_period_q as a mutant
+// loads them:
+//   BOTH_STAGES 0  next_period_q without its enable, in every cycle
+//   BOTH_STAGES 1  both registers without their enables; this one must fail
 module trs_fire_path_frame #(
-  parameter bit TILE_PORTS = 1'b0
+  parameter bit BOTH_STAGES = 1'b0
 ) (
   input logic       clk,
   input logic       unit_rst_n,
   input logic       fire,
-  input logic [9:0] entry_cycles,
   input logic [9:0] port_cycles
 );
 
   // sequencer
   logic       sequencer_strobe_q;
-  logic [9:0] sequencer_cycles_q;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -33,19 +31,11 @@ module trs_fire_path_frame #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      sequencer_cycles_q <= entry_cycles;
-    end
-  end
-
   // station
   logic       station_strobe_q;
-  logic [9:0] station_cycles_q;
   logic       station_tile_rst_n_q;
 
   always_ff @(posedge clk) begin
-    station_cycles_q     <= sequencer_cycles_q;
     station_tile_rst_n_q <= unit_rst_n;
   end
 
@@ -64,7 +54,7 @@ module trs_fire_path_frame #(
 
   always_ff @(posedge clk) begin
     tile_rst_n_q  <= station_tile_rst_n_q;
-    tile_cycles_q <= TILE_PORTS ? port_cycles : station_cycles_q;
+    tile_cycles_q <= port_cycles;
   end
 
   always_ff @(posedge clk) begin
@@ -80,6 +70,7 @@ module trs_fire_path_frame #(
   logic       fire_q;
   logic [9:0] next_period_q;
   logic [9:0] last_period_q;
+  logic [9:0] mutant_next_period_q;
   logic [9:0] mutant_last_period_q;
 
   always_ff @(posedge clk) begin
@@ -95,7 +86,9 @@ module trs_fire_path_frame #(
   end
 
   always_ff @(posedge clk) begin
-    next_period_q <= tile_cycles_q - 10'd1;
+    if (tile_strobe_q) begin
+      next_period_q <= tile_cycles_q - 10'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -107,10 +100,14 @@ module trs_fire_path_frame #(
   end
 
   always_ff @(posedge clk) begin
+    mutant_next_period_q <= tile_cycles_q - 10'd1;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_q) begin
       mutant_last_period_q <= '0;
-    end else begin
-      mutant_last_period_q <= next_period_q;
+    end else if (fire_q || BOTH_STAGES) begin
+      mutant_last_period_q <= mutant_next_period_q;
     end
   end
 
