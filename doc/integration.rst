@@ -303,13 +303,13 @@ lengths are those of the released layouts.
 =======================================  ===========================================  =======  ===============
 Ports                                    Chain                                        Clock    Flops
 =======================================  ===========================================  =======  ===============
-``scan_in[8t+k]``, ``scan_out[8t+k]``    chain k of tile t (t and k from 0 to 7),     clk      1,941 (chain 0)
-                                         passed straight to the ports                          or 1,942
+``scan_in[8t+k]``, ``scan_out[8t+k]``    chain k of tile t (t and k from 0 to 7),     clk      1,979 (chain 0)
+                                         passed straight to the ports                          or 1,980
 ``scan_in[70:64]``, ``scan_out[70:64]``  the top's own                                clk      985 or 986
 ``scan_in[71]``, ``scan_out[71]``        the top's own                                reg_clk  87
 =======================================  ===========================================  =======  ===============
 
-A load of the longest chain takes 1,942 shift cycles (19.42 us at 10 ns). Every flop is scanned
+A load of the longest chain takes 1,980 shift cycles (19.80 us at 10 ns). Every flop is scanned
 but the ten flops of the top's five synchronizers (the specification, section Scan).
 
 The two timed modes are set by the test inputs below, each with its own constraints file.

@@ -732,20 +732,20 @@ Step             CHANNELS  Cells   Flops   Area (um2)  Note
 ===============  ========  ======  ======  ==========  ===========================================
 plan estimate    128       36,000                      requirement's estimate
 first synthesis  80        38,913  9,871   5,786       releases 1.0 and 1.1
-this design      128       62,616  15,535  9,186       113 flops a channel, about 13,500 inverters
+this design      128       63,490  15,839  9,309       113 flops a channel, about 14,000 inverters
                                                        because the kit's flops have an inverted
                                                        output
 ===============  ========  ======  ======  ==========  ===========================================
 
-The tile at 128 channels is about 74% above the estimate. It keeps its function and is neither
+The tile at 128 channels is about 76% above the estimate. It keeps its function and is neither
 padded nor cut. The planned sizes that sign-off holds each level to are ceilings at twice the
 requirement's estimates, listed below, because synthesis settings alone move a count by half.
 
 =======  =========  ===============  ==========================
 Level    Estimate   Planned ceiling  Synthesized (RVT and LVT)
 =======  =========  ===============  ==========================
-tile     36,000     72,000           62,616
-top      25,000     50,000           18,522
+tile     36,000     72,000           63,490
+top      25,000     50,000           18,637
 =======  =========  ===============  ==========================
 
 The chosen value is the default of ``CHANNELS`` in ``trs_tile`` and ``trs_top``.
@@ -755,12 +755,12 @@ The tile's flops are listed below. They set the scan chain lengths and most of t
 Group            Per unit  Flops
 ===============  ========  ======
 channels (128)   113       14,464
-clusters (16)    24        384
+clusters (16)    43        688
 spine entry      160       160
 leak prescaler   14        14
 drive bank       256       256
 receive stage    257       257
-total                      15,535
+total                      15,839
 ===============  ========  ======
 
 The top holds about 7,000 flops, mostly the schedule (32 x 54 bits), the BIST results
@@ -1016,7 +1016,7 @@ clock gates take ``scan_en`` on their test enable. The chains are listed below.
 =====  ======  =======  ===============================  =============
 Level  Chains  Clock    Flops per chain                  Limit
 =====  ======  =======  ===============================  =============
-tile   8       clk      1,941 or 1,942 (15,535 in all)   at most 2,100
+tile   8       clk      1,979 or 1,980 (15,839 in all)   at most 2,100
 top    7       clk      985 or 986 (first full pass)     none
 top    1       reg_clk  87 (first full pass)             none
 top    64      clk      tile chains passed to the ports  as the tile
@@ -1116,8 +1116,7 @@ latency figures     ``FIGURE fire_latency`` (strobe to channel load, 4, the same
 Design status
 =============
 
-The RTL of this design is frozen at commit ``cd02593``, after its first full pass through
-layout and sign-off at both levels. A later change of the RTL needs a reason from a report, a
-review or a failing test, and is recorded with it in the run records. Releases 1.0 and 1.1 keep
-their own frozen RTL in their commits. The design
-review of the plan and its status are kept in the design review table.
+The RTL of this design (release 2.1) is frozen at commit ``a0fcaa0``. A later change of the RTL
+needs a reason from a report, a review or a failing test, and is recorded with it in the run
+records. Releases 1.0, 1.1 and 2.0 keep their own frozen RTL in their commits. The design review
+of the plan and its status are kept in the design review table.
