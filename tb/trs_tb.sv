@@ -731,8 +731,30 @@ module trs_tb;
     model.schedule_written();
   endtask
 
+  function automatic logic [31:0] ctrl_word(bit arm, int unsigned last_entry, int unsigned leak_rate);
+    return {20'h0, leak_rate[3:0], 2'b00, last_entry[4:0], arm};
+  endfunction
+
   task automatic write_ctrl(bit arm, int unsigned last_entry, int unsigned leak_rate);
-    csr_write_register(ADDR_CTRL, {20'h0, leak_rate[3:0], 2'b00, last_entry[4:0], arm});
+    csr_write_register(ADDR_CTRL, ctrl_word(arm, last_entry, leak_rate));
+  endtask
+
+  // A CTRL write that returns its edge W
+  task automatic timed_ctrl_write(bit arm, int unsigned last_entry, int unsigned leak_rate,
+                                  output longint execute_edge);
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          acknowledged;
+    data = ctrl_word(arm, last_entry, leak_rate);
+    fork
+      timed_transfer(1'b1, ADDR_CTRL, data, rdata, acknowledged);
+      begin
+        @(request_taken);
+        execute_edge = taken_edge + REGISTER_EXECUTE;
+      end
+    join
+    if (acknowledged)
+      model.write_register(ADDR_CTRL, data);
   endtask
 
   task automatic pulse_trigger();
@@ -1291,6 +1313,185 @@ module trs_tb;
     end
     check_counters("after the schedule");
     csr_check(ADDR_STATUS, "STATUS after the schedule");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reload_fire, restarts and entry changes
+  // --------------------------------------------------------------------------
+
+  // One element of pattern 2 fires, and BIST left the rest of it at 0
+  localparam int RESTART_PATTERN    = 2;
+  localparam int RESTART_ELEMENT    = 3 * CHANNELS + 5;
+  localparam int RESTART_WIDTH      = 3;
+  localparam int RESTART_HALF       = 4;
+  localparam int RESTART_INTERVAL   = 276;
+  localparam int RESTART_DELAY      = RESTART_INTERVAL - 1;
+
+  // Entry k has the interval 300 + 10k, so the spacing after each strobe
+  // names the entry that fired
+  localparam int STEP_INTERVAL      = 300;
+  localparam int STEP_LAST          = 4;
+  localparam int LATE_WRITE_EDGES   = 60;
+
+  localparam int REARM_INTERVAL     = 700;
+  localparam int REARM_CLEAR_WAIT   = 60;
+  localparam int RELOAD_FIRST_EDGES = 6;
+
+  // The pair of one element in the cycle after an edge
+  task automatic expect_pair(int element, longint edge_index, logic [1:0] pair, string what);
+    if (edge_count > edge_index)
+      fail($sformatf("drv_out of element %0d after edge %0d looked at after edge %0d", element, edge_index,
+                     edge_count));
+    while (edge_count < edge_index)
+      @(negedge clk);
+    if (drv_out[2*element +: 2] !== pair)
+      fail($sformatf("element %0d drv_out %b after edge %0d, expected %b %s", element,
+                     drv_out[2*element +: 2], edge_index, pair, what));
+  endtask
+
+  // The element's delay is one less than the interval, so each firing's
+  // delay ends in the cycle that ends at the next strobe's edge L. The
+  // channel starts its old burst in that cycle and restarts at L, so the
+  // old burst, with the N of its own strobe, shows for the one cycle from
+  // edge F + 5.
+  task automatic restart_at_delay_end();
+    longint abandoned;
+    longint restarted;
+
+    begin_load();
+    write_entry(RESTART_PATTERN, RESTART_ELEMENT, entry_word(RESTART_DELAY, RESTART_WIDTH, 255));
+    write_schedule(0, RESTART_PATTERN, 1'b0, 2, RESTART_HALF, 0, RESTART_INTERVAL);
+    write_schedule(1, RESTART_PATTERN, 1'b0, 0, RESTART_HALF, 0, RESTART_INTERVAL);
+    write_ctrl(1'b1, 1, 0);
+    end_load();
+    pulse_trigger();
+
+    // N = 2 restarted by N = 0
+    wait_strobes(2, 4000);
+    abandoned = strobe_edges[$];
+    expect_pair(RESTART_ELEMENT, abandoned + FIRE_TO_LOAD + 1, 2'b01,
+                "from the first cycle of a burst of N = 2 restarted as it starts");
+    expect_pair(RESTART_ELEMENT, abandoned + FIRE_TO_LOAD + DRIVE_STAGES, 2'b00,
+                "after the restart by a strobe of N = 0");
+
+    // N = 0 restarted by N = 2, which then runs out
+    wait_strobes(1, RESTART_INTERVAL + 100);
+    restarted = strobe_edges[$];
+    expect_pair(RESTART_ELEMENT, restarted + FIRE_TO_LOAD + 1, 2'b00,
+                "from a firing of N = 0 restarted as its delay ends");
+    write_ctrl(1'b0, 1, 0);
+    expect_pair(RESTART_ELEMENT, restarted + FIRE_TO_LOAD + DRIVE_STAGES + RESTART_DELAY, 2'b01,
+                "at the start of the burst of N = 2");
+    wait_quiet(4000);
+    wait_stopped();
+  endtask
+
+  function automatic int step_interval(int unsigned entry);
+    return STEP_INTERVAL + 10 * entry;
+  endfunction
+
+  // LAST is lowered from 4 after the first strobe of entry 2, to 1 while
+  // entry 2 still has its repeat to fire and, with no repeat, to 0 while
+  // entry 3 is already latched. Either entry is followed by entry 0.
+  task automatic last_lowered_while_running();
+    int     repeats;
+    int     last_entry;
+    int     expected [3];
+    int     spacing;
+    int     newest;
+    longint first;
+    longint execute_edge;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      repeats    = 1 - variant;
+      last_entry = 1 - variant;
+      begin_load();
+      for (int k = 0; k <= STEP_LAST; k++)
+        write_schedule(k, RESTART_PATTERN, 1'b0, 2, 2, (k == 2) ? repeats : 0, step_interval(k));
+      write_ctrl(1'b1, STEP_LAST, 0);
+      end_load();
+      pulse_trigger();
+      wait_strobes(3, 4000);
+      first = strobe_edges[$];
+
+      // The model takes the write at its acknowledge, which must come
+      // before the next strobe
+      wait_edges(variant * LATE_WRITE_EDGES);
+      timed_ctrl_write(1'b1, last_entry, 0, execute_edge);
+      if (execute_edge <= first || ack_edge >= first + step_interval(2))
+        fail($sformatf("LAST written at edge %0d and acknowledged after edge %0d, not between the strobes at %0d and %0d",
+                       execute_edge, ack_edge, first, first + step_interval(2)));
+      $display("LAST %0d written at edge F + %0d of entry 2 with R = %0d", last_entry, execute_edge - first,
+               repeats);
+
+      wait_strobes(3, 4 * STEP_INTERVAL);
+      expected[0] = step_interval(2);
+      expected[1] = step_interval(repeats ? 2 : 3);
+      expected[2] = step_interval(0);
+      newest = strobe_edges.size() - 1;
+      for (int k = 0; k < 3; k++) begin
+        spacing = int'(strobe_edges[newest - 2 + k] - strobe_edges[newest - 3 + k]);
+        if (spacing != expected[k])
+          fail($sformatf("strobe %0d after LAST %0d came %0d edges after the one before, expected %0d",
+                         k + 1, last_entry, spacing, expected[k]));
+      end
+
+      wait_strobe_clear(200);
+      stop_schedule(last_entry, 0);
+      wait_stopped();
+    end
+  endtask
+
+  // ARM cleared while the reload of entry 1 runs and set again before the
+  // reload ends, with trig_in low. No strobe may follow until a new trig_in
+  // edge, which starts entry 0 as from idle.
+  task automatic arm_cleared_in_reload();
+    int          strobes;
+    longint      reloading;
+    longint      cleared;
+    logic [31:0] status;
+
+    begin_load();
+    write_schedule(0, RESTART_PATTERN, 1'b0, 2, 2, 1, REARM_INTERVAL);
+    write_schedule(1, RESTART_PATTERN, 1'b0, 2, 2, 0, REARM_INTERVAL);
+    write_ctrl(1'b1, 1, 0);
+    end_load();
+    pulse_trigger();
+    wait_strobes(2, 4000);
+    reloading = strobe_edges[$];
+    strobes   = strobe_edges.size();
+
+    wait_edges(REARM_CLEAR_WAIT);
+    timed_ctrl_write(1'b0, 1, 0, cleared);
+    write_ctrl(1'b1, 1, 0);
+    if (cleared <= reloading + RELOAD_FIRST_EDGES || ack_edge >= reloading + RELOAD_WORDS)
+      fail($sformatf("ARM cleared at edge %0d and set before edge %0d, not inside the reload after the strobe at %0d",
+                     cleared, ack_edge, reloading));
+    $display("ARM cleared at edge F + %0d and set again before F + %0d, in the reload after strobe F",
+             cleared - reloading, ack_edge - reloading);
+
+    // past the strobe that entry 1 would give
+    while (edge_count < reloading + REARM_INTERVAL + 20)
+      @(negedge clk);
+    if (strobe_edges.size() != strobes)
+      fail("fire strobe after ARM was cleared in a reload and set again");
+    csr_read_register(ADDR_STATUS, status);
+    if (status[STATUS_RUNNING] !== 1'b0)
+      fail("STATUS.RUNNING high after ARM was cleared in a reload and set again");
+
+    pulse_trigger();
+    wait_strobes(1, 4000);
+    stop_schedule(1, 0);
+    wait_stopped();
+  endtask
+
+  task automatic test_restart(bit tables_known = 1'b0);
+    if (!tables_known)
+      run_bist(0);
+    restart_at_delay_end();
+    last_lowered_while_running();
+    arm_cleared_in_reload();
+    csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after the restarts");
   endtask
 
   // --------------------------------------------------------------------------
@@ -3461,7 +3662,11 @@ module trs_tb;
                        test_registers();
                        test_rxbus();
                      end
-      "reload_fire": test_reload_fire();
+      "reload_fire": begin
+                       test_reload_fire();
+                       test_restart(1'b1);
+                     end
+      "restart":     test_restart();
       "interleave":  begin
                        test_interleave();
                        test_longest(1'b1);
