@@ -5,6 +5,12 @@
 // The control registers are those of trs_cluster. The shadow and active
 // clocks run on every cycle with free shadow data, which allows every
 // sequence of entries that the gated clocks can give and more.
+// EARLY_FIRING moves the strobe's N and H to the channel one edge before
+// fire_q, as release 2.0 did, for the checks that must fail there.
+`ifndef EARLY_FIRING
+`define EARLY_FIRING 0
+`endif
+
 module trs_channel_frame (
   input logic        clk,
   input logic        rst_n,
@@ -20,6 +26,9 @@ module trs_channel_frame (
   logic       fire_q;
   logic       cutoff_q;
   logic       leak_q;
+  logic [9:0] next_period_q;
+  logic [7:0] next_position_q;
+  logic       next_empty_q;
   logic [9:0] last_period_q;
   logic [7:0] last_position_q;
   logic       empty_firing_q;
@@ -43,14 +52,26 @@ module trs_channel_frame (
   end
 
   always_ff @(posedge clk) begin
+    if (fire_strobe) begin
+      next_period_q   <= fire_cycles - 10'd1;
+      next_position_q <= fire_half_period - 8'd1;
+      next_empty_q    <= (fire_cycles == 10'd0) || (fire_half_period == 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_q) begin
       last_period_q   <= '0;
       last_position_q <= '0;
       empty_firing_q  <= 1'b1;
-    end else if (fire_strobe) begin
+    end else if (`EARLY_FIRING && fire_strobe) begin
       last_period_q   <= fire_cycles - 10'd1;
       last_position_q <= fire_half_period - 8'd1;
       empty_firing_q  <= (fire_cycles == 10'd0) || (fire_half_period == 8'd0);
+    end else if (!`EARLY_FIRING && fire_q) begin
+      last_period_q   <= next_period_q;
+      last_position_q <= next_position_q;
+      empty_firing_q  <= next_empty_q;
     end
   end
 
