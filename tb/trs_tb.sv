@@ -1337,6 +1337,11 @@ module trs_tb;
   localparam int REARM_CLEAR_WAIT   = 60;
   localparam int RELOAD_FIRST_EDGES = 6;
 
+  // The interval is shorter than a reload, so each strobe of the H = 0
+  // case follows the reload of its entry as soon as it can
+  localparam int HALF_ZERO_DELAY    = 2;
+  localparam int HALF_ZERO_INTERVAL = 40;
+
   // The pair of one element in the cycle after an edge
   task automatic expect_pair(int element, longint edge_index, logic [1:0] pair, string what);
     if (edge_count > edge_index)
@@ -1485,12 +1490,50 @@ module trs_tb;
     wait_stopped();
   endtask
 
+  // Entry 0 fires the element, whose W is 3, with N = 2 and H = 0, which
+  // gives no pulse, and entry 1 fires it again with H = 4. The pair must
+  // stay idle from the first strobe until the second burst starts.
+  task automatic half_period_zero();
+    longint empty;
+    longint restart;
+    longint first_drive;
+
+    begin_load();
+    write_entry(RESTART_PATTERN, RESTART_ELEMENT, entry_word(HALF_ZERO_DELAY, RESTART_WIDTH, 255));
+    write_schedule(0, RESTART_PATTERN, 1'b0, 2, 0, 0, HALF_ZERO_INTERVAL);
+    write_schedule(1, RESTART_PATTERN, 1'b0, 2, RESTART_HALF, 0, HALF_ZERO_INTERVAL);
+    write_ctrl(1'b1, 1, 0);
+    end_load();
+    pulse_trigger();
+
+    // no pulse up to the restart
+    wait_strobes(1, 4000);
+    empty = strobe_edges[$];
+    do
+      expect_pair(RESTART_ELEMENT, edge_count + 1, 2'b00, "in a firing of N = 2 and H = 0");
+    while (strobe_edges[$] == empty && edge_count < empty + 2 * RELOAD_WORDS);
+
+    restart     = strobe_edges[$];
+    first_drive = restart + FIRE_TO_LOAD + DRIVE_STAGES + HALF_ZERO_DELAY;
+    while (edge_count + 1 < first_drive)
+      expect_pair(RESTART_ELEMENT, edge_count + 1, 2'b00, "before the burst of H = 4");
+
+    // H = 4 pulses
+    expect_pair(RESTART_ELEMENT, first_drive, 2'b01, "at the start of the burst of H = 4");
+    expect_pair(RESTART_ELEMENT, first_drive + RESTART_HALF, 2'b10,
+                "in the negative half of the first period of H = 4");
+    write_ctrl(1'b0, 1, 0);
+    wait_quiet(4000);
+    wait_stopped();
+  endtask
+
   task automatic test_restart(bit tables_known = 1'b0);
     if (!tables_known)
       run_bist(0);
     restart_at_delay_end();
     last_lowered_while_running();
     arm_cleared_in_reload();
+    half_period_zero();
     csr_check(ADDR_FIRE_COUNT, "FIRE_COUNT after the restarts");
   endtask
 
