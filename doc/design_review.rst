@@ -457,6 +457,65 @@ and no quote read before a reset of either domain matches a later interlock. ``t
 every drive and ``trig_out`` low, and in a four-state simulation the unknown count reaches no
 control output unless a clear is issued, which the four-state reset run does not do.
 
+Release 2.1
+===========
+
+Three faults of the RTL and one constraint weaker than the specification were found in release
+2.0 by working cases through the specification, the interface document and the RTL, and were
+mended together in release 2.1 (rows G1 to G4). None changes the architecture. The runs named
+are those of the release 2.1 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Entries 0 to 4 run with ``LAST`` 4, and a ``CTRL`` write sets ``LAST`` to 1 after the
+       first strobe of entry 2. The entry change compared the index with ``LAST`` for equality,
+       so entry 2 was followed by entries 3 to 31, each latched, reloaded and fired, although
+       entries past ``LAST`` need not hold anything.
+     - high
+     - The entry change wraps to entry 0 at k >= ``LAST``. The specification states the cycle
+       in which ``LAST`` is read.
+     - ``+test=reload_fire`` (``LAST`` lowered to 1 with a repeat to come and to 0 with the
+       next entry latched, the strobe spacings checked)
+     - closed: release run of 2.1
+   * - G2
+     - ``ARM`` is cleared while the reload of the next entry runs and set again before the
+       reload ends, with ``trig_in`` low. The stop was a level that waited for the reload, so the
+       schedule went on without a trigger.
+     - high
+     - A clear seen while the sequencer runs is held until it is idle and blocks the strobe, so
+       a new start needs ``ARM`` and a ``trig_in`` rising edge.
+     - ``+test=reload_fire`` (no strobe after the clear, ``STATUS.RUNNING`` 0, then a new
+       trigger starts entry 0)
+     - closed: release run of 2.1
+   * - G3
+     - An element's delay ends in the cycle that ends at the next strobe's edge L. The cluster
+       loaded the new strobe's N and H at F + 3, so the channel started its old firing with the
+       new values: ``01`` for one cycle from F + 5 where the old firing had N = 0, and no pulse
+       where the new one has N = 0.
+     - medium
+     - N and H wait in registers of the cluster from F + 3 and reach the channels' registers at
+       L, with the restart.
+     - ``+test=reload_fire`` (both cases on one element, its pair checked at F + 5 and F + 6)
+     - closed: release run of 2.1
+   * - G4
+     - The reset pins were bounded by 1 ns (1.5 clk periods) where the reset edges of the
+       specification count from an assertion that reaches the first register within one clk
+       period.
+     - low
+     - ``set_max_delay 666.667`` from ``rst_n`` and ``reg_rst_n`` in every mode of the top, met
+       at sign-off.
+     - sign-off slack of ``trs_top`` (``rst_n`` to ``unit_rst_n_q[3]``)
+     - closed: release run of 2.1
+
 Notes
 =====
 

@@ -14,12 +14,14 @@ receive beamformer's 256-bit sample bus from its west edge to its east edge in e
 ``clk`` cycles, and is loaded through a 32-bit register port on its own clock. Its function is
 given in the specification and its ports and registers in the interface specification.
 
-This document describes release 2.0, the 128-channel block. Every figure below that comes from a
-layout is that of the release run, one ``make signoff`` from a clean clone of the release commit
-named in the README, unless it names another run. Releases 1.0 and 1.1 (80 channels, 640
-elements, a die of 619 x 296 um) keep the integration notes of their own commits. Against 1.1 the
-register port changes in two ways: ``ILK_CLEAR`` quotes ``ILK_COUNT``, and a register write met
-by a reset is never executed twice (section Resets and section Interlock below).
+This document describes release 2.1, the 128-channel block. Every figure below that comes from a
+layout is that of the release run of the release commit named in the README, unless it names
+another run. Releases 1.0 and 1.1 (80 channels, 640 elements, a die of 619 x 296 um) and 2.0 keep
+the integration notes of their own commits. Against 1.1 the register port changes in two ways:
+``ILK_CLEAR`` quotes ``ILK_COUNT``, and a register write met by a reset is never executed twice
+(section Resets and section Interlock below). Against 2.0 the pins and the die are the same, and
+the sequencer and the channels behave as the interface specification now states at a lowered
+``CTRL.LAST``, an ``ARM`` clear during a reload and a strobe at the end of a channel's delay.
 
 The die is 743.4 x 343.5 um (255,358 um2), north up. Its content is listed below.
 
@@ -218,10 +220,10 @@ FF      0.77 V, 0 C     ``PVT_0P77V_0C``         setup and hold
 ======  ==============  =======================  ==============================
 
 Peak load is every channel bursting at full width with a reload running, the receive bus
-toggling each cycle and every SRAM read in every cycle. Sign-off measured 320.4 mW at TT for the
+toggling each cycle and every SRAM read in every cycle. Sign-off measured 333.1 mW at TT for the
 block with its eight tiles over the peak-load window of the testbench, each tile counted at the
-30.18 mW of the tile's own run. A burst at width 1, where every drive bit toggles in every cycle,
-draws more: 360.3 mW for the block and 34.69 mW for a tile (``make power-width1``). The figures
+31.55 mW of the tile's own run. A burst at width 1, where every drive bit toggles in every cycle,
+draws more: 372.1 mW for the block and 35.96 mW for a tile (``make power-width1``). The figures
 are estimates, because each SRAM is counted as 4 mW. At 0.7 V the block draws about 0.51 A at
 width 1.
 
@@ -233,9 +235,9 @@ are estimates for the same reason.
 =====  ===================================  =============  ========================
 Level  Drop                                 Budget         Release run
 =====  ===================================  =============  ========================
-top    bumps to tile pins and top cells     1.95% at peak  1.42% (VDD), 1.26% (VSS)
-tile   inside a tile                        0.45% at peak  0.31% (VDD), 0.32% (VSS)
-total  top and tile, worst tile position    3% at 1.25 x   1.93% (VDD), 1.90% (VSS)
+top    bumps to tile pins and top cells     1.95% at peak  1.40% (VDD), 1.29% (VSS)
+tile   inside a tile                        0.45% at peak  0.21% (VDD), 0.23% (VSS)
+total  top and tile, worst tile position    3% at 1.25 x   1.87% (VDD), 1.85% (VSS)
                                             peak
 =====  ===================================  =============  ========================
 
@@ -248,14 +250,14 @@ marked.
 Position  Full VDD    Full VSS    Width 1     Width 1
                                   VDD         VSS
 ========  ==========  ==========  ==========  ==========
-tile 0    1.93%       1.90%       2.18%       2.15%
-tile 1    1.88%       1.81%       2.12%       2.04%
-tile 2    1.78%       1.58%       2.01%       1.77%
-tile 3    1.48%       1.28%       1.65%       1.42%
-tile 4    1.20%       1.59%       1.34%       1.78%
-tile 5    1.55%       1.80%       1.73%       2.03%
-tile 6    1.78%       1.89%       2.01%       2.14%
-tile 7    1.92%       1.88%       2.17%       2.12%
+tile 0    1.87%       1.85%       2.21%       2.14%
+tile 1    1.82%       1.75%       2.15%       2.02%
+tile 2    1.72%       1.52%       2.03%       1.75%
+tile 3    1.40%       1.20%       1.66%       1.38%
+tile 4    1.12%       1.53%       1.34%       1.76%
+tile 5    1.47%       1.75%       1.75%       2.02%
+tile 6    1.72%       1.84%       2.03%       2.13%
+tile 7    1.87%       1.83%       2.20%       2.11%
 ========  ==========  ==========  ==========  ==========
 
 Resets

@@ -936,7 +936,7 @@ The total is about 1.6 W/mm2 over the die and about 2.4 W/mm2 over the tiles, 3.
 0.63 V.
 
 The power runs of sign-off at TT over the workload's window are listed below, for the closing
-layouts of release 2.0, with 4 mW for each SRAM read. The top's figure counts each tile at the
+layouts of release 2.1, with 4 mW for each SRAM read. The top's figure counts each tile at the
 power of the tile's own run. The burst at width 1 draws more than the full-width burst that
 defines peak load, because every drive bit then toggles in every cycle. It stays within the 1.25
 times peak that the IR limit allows for, and its drop is recorded beside the peak's.
@@ -944,8 +944,8 @@ times peak that the IR limit allows for, and its drop is recorded beside the pea
 =============================  ===========  ==========
 Workload                       One tile     Top
 =============================  ===========  ==========
-full width, W = H = 255        30.2 mW      320.4 mW
-width 1, W = H = 1             34.7 mW      360.3 mW
+full width, W = H = 255        31.6 mW      333.1 mW
+width 1, W = H = 1             36.0 mW      372.1 mW
 =============================  ===========  ==========
 
 IR budget

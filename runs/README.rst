@@ -453,3 +453,63 @@ fix.
      - 0
      - 4,942
      - ``trs_top/tile_views_trial.rst``
+   * - tile 2.1
+     - repairs of 2.0, N and H captured at the strobe (kept)
+     - GDS, sign-off slack, electrical, clocks
+     - +11.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 11,108
+     - ``trs_top/release2_1.rst``
+   * - top 2.1
+     - repairs of 2.0, reset pins bounded by one clk period, on the kept tile
+     - GDS, sign-off slack, electrical, clocks
+     - +10.3
+     - 0
+     - +8.3
+     - 18
+     - 0
+     - 4,882
+     - ``trs_top/release2_1.rst``
+   * - tile 2.1
+     - N and H registered in every cycle, without the strobe as enable (dropped)
+     - GDS, sign-off slack, electrical
+     - +9.7
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 11,229 (flow, with taps)
+     - ``trs_top/release2_1.rst``
+   * - top 2.1
+     - the same on that tile (dropped: hold miss on ``ilk_in``)
+     - GDS, sign-off slack, electrical
+     - +14.6
+     - 0
+     - -2.6
+     - 6
+     - 0
+     - about 5,020 (flow)
+     - ``trs_top/release2_1.rst``
+   * - tile 2.1
+     - release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 54ba3de; SIGNOFF PASS
+     - GDS, sign-off
+     - +11.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 11,108
+     - ``trs_top/release2_1.rst``
+   * - top 2.1
+     - release run, the same; SIGNOFF PASS, make signoff stopped after it, clock-tree-sharing failed (tile alignment)
+     - GDS, sign-off, hand-off
+     - +10.3
+     - 0
+     - +8.3
+     - 18
+     - 0
+     - 4,882
+     - ``trs_top/release2_1.rst``
