@@ -16,26 +16,32 @@ notes for chip integration are in `doc/integration.rst`.
 
 <img src="doc/figures/trs_top.png" width="480" alt="Routed top, 743 x 344 um, eight tiles under the SRAM row">
 
-**Status.** Release 2.0 is signed off at `fe193a1` (RTL frozen at
-`cd02593`): the full 1,024-element array at 128 channels a tile, with the
-latched interlock of release 1.1 in the RTL and its replayed-clear fault
-closed. One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-`fe193a1` with an empty build folder (the release run, 2026-12-27,
-07:34 to 10:43 UTC) rebuilt both levels to GDS, gave SIGNOFF PASS on
-`trs_tile` (27 checks) and `trs_top` (29 checks, the locked limits, the
-levels and both outline goals among them), passed every project check,
-the hand-off views and their model check, BIST on the final netlist and
-each check on its bad input, and ended with exit 0
-(`runs/trs_top/release2_third.rst`). Every figure below comes from that
-run unless it names another. Two earlier release runs, of `5ccb69d` and
-`444b329`, gave the same layouts byte for byte and failed in the hand-off
-model check and in one bad-input case. The commits after `fe193a1` add
-records and documents only. What is still open is listed below.
+**Status.** Release 2.1 is built at `54ba3de` (RTL frozen at `a0fcaa0`):
+release 2.0 with three faults of the RTL mended (an entry change past a
+lowered `CTRL.LAST`, an `ARM` clear during a reload, and a strobe's N and
+H reaching a channel before its restart) and the reset pins bounded by one
+clk period, as the specification states. Its release run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of `54ba3de` with an empty
+build folder (2026-12-27 22:14 UTC to 2026-12-28 03:40 UTC), rebuilt both
+levels to GDS and gave SIGNOFF PASS on `trs_tile` (27 checks) and
+`trs_top` (29 checks, the locked limits, the levels and both outline goals
+among them), and every project check beside the top's sign-off passed. To
+end within the session, `make signoff` was stopped after the top's
+sign-off, and the checks after it were run from the same clone with the
+same make targets, the top's power and IR at width 1 from a copy of its
+layouts (the hand-off views, the model check, flat timing, the IR maps and the correlation passed there; flat timing was run a second time after its first run ran out of memory beside a CI run, and the checks on their bad inputs were stopped with that run after fourteen of their seventeen cases had failed as they should, the IR-map case then failing as it should alone and the two flat-timing cases not being run again). **Release 2.1 is not signed off:** the
+clock-tree-sharing check failed, because the tiles' registers are clocked
+up to 33.1 ps after the top's at FF against a window of 10 ps. The miss
+stands in `signoff/pending` and in the open items below
+(`runs/trs_top/release2_1.rst`). Every figure below comes from that run
+unless it names another. The commits after `54ba3de` add tests, records,
+documents and the pending list only.
 
 ## Releases
 
 | Release | Commit | What it is | Main figures | Run | Rebuild |
 |---|---|---|---|---|---|
+| 2.1 | `54ba3de` (RTL frozen at `a0fcaa0`) | 2.0 with the entry change at k >= `LAST`, an `ARM` clear held until idle, N and H moved to the channels at the restart, and the reset pins bounded by one clk period; laid out again at both levels | SIGNOFF PASS on tile and top with the outline goals, tile setup +11.4 ps and top +10.3 ps at SS, 333.1 mW; not signed off: tile clock alignment missed by up to 23.1 ps at FF | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `54ba3de`, stopped after the top's sign-off, the checks after it run by hand, `runs/trs_top/release2_1.rst` | check out `54ba3de`, `make signoff` |
 | 2.0 | `fe193a1` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements, `ILK_CLEAR` quotes `ILK_COUNT` and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals, every project check passed, tile setup +15.3 ps and top +10.0 ps at SS, 320.4 mW, hand-off models within 1.2 ps of flat timing | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `fe193a1`, exit 0, `runs/trs_top/release2_third.rst` (earlier runs of `5ccb69d` and `444b329` failed: `runs/trs_top/release2.rst`, `runs/trs_top/release2_second.rst`) | check out `fe193a1`, `make signoff` |
 | 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0, in which the interlock stays latched until `ILK_CLEAR`, with 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO, top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
 | 1.0 | `c1ff5cc` (RTL frozen at `398ac67`) | 80 channels, 640 elements, tile 67.392 x 168.48 um, top 619 x 296 um | SIGNOFF PASS on tile and top, release bars passed, tile setup +13.5 ps, top +5.1 ps | closing run and release sign-off, `runs/release.rst` | check out `c1ff5cc`, `make signoff` |
@@ -43,7 +49,7 @@ records and documents only. What is still open is listed below.
 Each release is rebuilt by checking out its own commit and running its
 `make signoff`. The main line has no target that builds another release.
 
-## Targets and results of 2.0
+## Targets and results of 2.1
 
 The targets are the specification's. The figures come from the release
 run (`runs/signoff.csv`, recorded by it), unless the last column names
@@ -52,103 +58,138 @@ and 5% OCV (10% on the typical-only SRAM view).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| clk at SS, 0.63 V, 100 C | 666.67 ps | +15.3 ps setup | +10.0 ps setup | sign-off slack |
-| hold, at FF too | 8 ps uncertainty | +4.9 ps | +8.5 ps | sign-off slack |
+| clk at SS, 0.63 V, 100 C | 666.67 ps | +11.4 ps setup | +10.3 ps setup (`ilk_in` to its register) | sign-off slack |
+| hold, at FF too | 8 ps uncertainty | +6.6 ps | +8.3 ps | sign-off slack |
 | reg_clk, asynchronous | 5 ns, 150 ps uncertainty | | met | sign-off slack |
-| scan shift, both modes timed | 10 ns | +6.70 ns setup | +240.6 ps setup at SS | sign-off slack |
-| port budgets (rx 270, drv 300, csr 2,500, trig and ilk 360 ps) | at mean arrival | met | met (`rx_in` into tile 0 +16.3 ps setup, +13.4 ps hold) | sign-off slack, sdc |
-| clock skew (port registers to mean) | 5% or 30 ps | 13.5 ps | 24.7 ps | sign-off clocks |
-| clock slew at TT (ASAP7) | 60 ps | 27.2 ps | 29.9 ps | sign-off clocks |
+| scan shift, both modes timed | 10 ns | +6.72 ns setup | +205.9 ps setup at SS | sign-off slack |
+| port budgets (rx 270, drv 300, csr 2,500, trig and ilk 360 ps) | at mean arrival | met | met (`ilk_in` +10.3 ps setup at SS, +14.1 ps hold at FF) | sign-off slack, sdc |
+| reset pins to the first register they clear | one clk period, 666.667 ps | | met, +277 ps (`rst_n` to `unit_rst_n_q[3]`) | sign-off slack |
+| clock skew (port registers to mean) | 5% or 30 ps | 10.8 ps | 16.7 ps | sign-off clocks |
+| clock slew at TT (ASAP7) | 60 ps | 26.7 ps | 25.4 ps | sign-off clocks |
 | tile outline (locked goal 17,950 um2) | about 1:2.6, N-S, 63% after routing | 82.944 x 216 um (1:2.60), 17,915.9 um2 | | sign-off goals, floorplan check |
-| tile utilization after routing | 63% | 62.78% | | sign-off placement, floorplan check |
+| tile utilization after routing | 63% | 63.7% | | sign-off placement, floorplan check |
 | top outline (locked goal 255,400 um2) | from the tile row | | 743.4 x 343.5 um, 255,357.9 um2 | sign-off goals |
 | tile channels | at most 10 um | | 9.97 um | floorplan check |
-| tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | -1.3 to +9.1 ps SS, -5.4 to +0.9 ps FF | clock-tree-sharing check |
-| SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 84.0 to 104.5 ps SS, 46.2 to 62.2 ps FF | clock-tree-sharing check |
-| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | `func` +9.8 ps setup at SS and +7.9 ps hold at FF, `shift` +240.6 ps and +7.9 ps | flat timing check |
+| tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | **missed**: -0.7 to +15.2 ps SS, +11.8 to +33.1 ps FF (listed in `signoff/pending`) | clock-tree-sharing check |
+| SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 90.0 to 105.1 ps SS, 52.3 to 65.5 ps FF | clock-tree-sharing check |
+| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | `func` +5.8 ps setup at SS (`ilk_in`) and +8.8 ps hold at FF, `shift` +205.9 ps and +8.8 ps | flat timing check |
 | routing layers | tile M1-M6, top M1-M7 | pass | pass (M8, M9 power only) | sign-off routing |
 | router DRC | 0 | 0 | 0 | sign-off routing, drc |
-| global route overflow | none | none | two gcell edges one track over (open) | router log |
+| global route overflow | none | none | 18 gcell edges one track over (open) | router log |
 | SLVT share | at most 25% | 0% | 0% | SLVT check |
-| static IR drop at peak | tile 0.45%, top 1.95% | 0.32% | 1.42% (VDD), 1.26% (VSS) | sign-off ir |
-| IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | full width 1.93% (VDD) and 1.90% (VSS), width 1 2.18% and 2.15%, worst at tile 0 in each case | IR map checks |
+| static IR drop at peak | tile 0.45%, top 1.95% | 0.23% | 1.40% (VDD), 1.29% (VSS) | sign-off ir |
+| IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | full width 1.87% (VDD) and 1.85% (VSS), width 1 2.21% and 2.14%, worst at tile 0 in each case | IR map checks |
 | fire strobe to every counter, at the first and last `drv_out` of each tile | at most 6 cycles, equal | 4 cycles, equal in all 8 tiles | | bench `fire_latency`, `workload` |
 | over-limit crossing to drive idle | at most 4 cycles | 3 cycles | | bench `cutoff_latency` |
 | receive bus crossing | exactly 8 cycles | 1 per tile | 8 | bench `registers` |
 | reload rate | 1 word per cycle | | 256 words in 256 cycles | bench `workload`, goal |
-| scan chains | tile at most 2,100 | 8 of 1,941 or 1,942 | 7 of 985 or 986 on clk, 1 of 87 on reg_clk | scan-shift check |
+| scan chains | tile at most 2,100 | 8 of 1,979 or 1,980 | 7 of 985 or 986 on clk, 1 of 87 on reg_clk | scan-shift check |
 | outputs known after reset (four-state) | | | `drv_out`, `rx_out_valid`, `trig_out`, `ilk_out`, `csr_ack` | reset check |
 | BIST locates macro and data bit | | | 8 of 8 runs on the routed netlists, a fault in every macro, the fault-free run clean | `make bist-netlist` |
-| cells (estimate, ceiling twice it) | 36,000 / 25,000 | 62,616 | 18,522 (518,776 with the tiles) | synthesis, sign-off size |
-| power at peak load (TT, estimate) | estimate 335 mW | 30.2 mW | 320.4 mW with the tiles and 4 mW per SRAM, 360.3 mW at width 1 | sign-off power, `make power-width1` |
-| mutants caught, all / control | 85% / 70% | 96.7% / 85% | 90% / 90% | sign-off mutants |
+| cells (estimate, ceiling twice it) | 36,000 / 25,000 | 63,490 | 18,637 (525,915 with the tiles) | synthesis, sign-off size |
+| power at peak load (TT, estimate) | estimate 335 mW | 31.6 mW, 36.0 mW at width 1 | 333.1 mW with the tiles and 4 mW per SRAM, 372.1 mW at width 1 | sign-off power, `make power-width1` |
+| mutants caught, all / control | 85% / 70% | 90% / 85% | 90% / 90% | sign-off mutants |
 | line and branch coverage | 90% | 100% / 100% | 99.3% / 98.5% | sign-off coverage |
-| hand-off timing models against flat timing | within 5 ps an arc | views within 0.8 ps at every corner | models within 1.2 ps at every mode and corner | model check |
+| hand-off timing models against flat timing | within 5 ps an arc | views within 0.6 ps at every corner | models within 3.4 ps at every mode and corner | model check |
 
 ## Closed and open
 
-Closed in 2.0:
+Closed in 2.1:
 
-- `CHANNELS` is 128 in both levels, and the latched interlock of 1.1 is
-  part of the RTL, model and bench. Review row E1 of 1.1 is closed by both
-  changes of the plan (no register write executes twice under a reset, a
-  held write is acknowledged once, `ILK_CLEAR` quotes `ILK_COUNT`). Rows
-  D1, D2 and F1 to F6 of `doc/design_review.rst` are closed by runs that
-  passed in the release run, F6 by `make ilk-shift` on the routed
-  netlists.
-- Both levels signed off in one release run with exit 0, the top's run
-  starting after the tile's had been judged, so that the top's levels and
-  power checks read the judged tile.
-- The hand-off's timing models of the top and views of the tile are held
-  to flat timing within 5 ps an arc at SS, TT and FF in OpenSTA with
-  sign-off's parasitics, joined into one flat SPEF
-  (`flow/handoff/flat_spef.py`), and the check fails on any loaded driver
-  that is not fully annotated.
-- Gate simulation passes at both levels, and BIST locates every injected
-  fault on the routed netlists in eight runs.
-- The flow's final slack is held against sign-off's at the worst 100
-  endpoints (`make correlate-trs_tile correlate-trs_top`), and the SRAM
-  clocks are set on the routed top by measurement, inside their windows
-  at SS and FF.
-- Mutant survivors: the top's two period-counter mutants and four of the
-  tile's are equivalent, each shown by a proof with a variant that must
-  fail (`make mutant-proofs`). Sign-off still counts them as survivors.
-- The count's wrap at 65,536 (`make ilk-count-wrap`), the `reg_rst_n`
-  boundary swept in clk steps, and the longest firing at full size run in
-  `make signoff`.
-- The bench's twelve runs took 36.2 s (tile) and 33.6 s (top) in the
-  release run, within the 40 s aim.
-- CI (`.ci/run`) passed on clean clones with an empty home, in 22 min on
-  `71e4a1d` and in 20 min on `10c4de4`, 17 steps each. The commits after
-  it change documents only.
+- An entry at or past `CTRL.LAST` is followed by entry 0, so a `LAST`
+  lowered below the running entry wraps at the next entry change (review
+  row G1).
+- An `ARM` clear seen while the sequencer runs is held until it is idle,
+  so `ARM` set again during a reload no longer resumes the schedule
+  without a trigger (G2).
+- A strobe's N and H reach the channels with the restart at edge L, so a
+  channel whose delay ends in the cycle before L starts its old firing
+  with the old values (G3).
+- The reset pins are bounded by one clk period (666.667 ps) in every mode
+  of the top and met at sign-off, with 277 ps to spare (G4).
+- The bench holds a case for each of G1 to G3 in its `reload_fire` run,
+  and each failed on the RTL of 2.0 (`runs/trs_top/release2_1.rst`,
+  section 1).
+- The documents state the ports and registers where requests meet, the
+  clock ratio, the reset length in `reg_clk` cycles, the tile's partition
+  budgets and the grid as built.
+- Both levels gave SIGNOFF PASS in the release run, the top's run
+  starting after the tile's had been judged. BIST on the routed netlists,
+  the longest firing, the count's wrap and its load by scan, the mutant
+  proofs and the scan, reset, SLVT, floorplan and flow checks passed beside
+  the top's run; the hand-off views, flat timing, the model check, the IR
+  maps, the correlation and every check on its bad input passed after it, but for the two flat-timing cases of the bad-input checks, which were not run again (`runs/trs_top/release2_1.rst`, section 4).
+- Mutant survivors: of the tile, 7, 15, 26, 90 and 109 are equivalent,
+  each shown by a proof with a variant that must fail (`make
+  mutant-proofs`; the proof of 15 and 26 was added after the release run),
+  and 100 is caught by a bench case added after it. Of the top, 26, 28 and
+  91 are equivalent by proofs and 10 and 94 by the analysis of the 2.0
+  record, whose RTL is unchanged (`runs/trs_top/release2_1.rst`, section
+  5). Sign-off still counts them as survivors.
+- CI (`.ci/run`) passed on a clean clone of `54ba3de` with an empty home,
+  17 steps, in 42 min while the release run used the machine beside it.
+  The commits after it add the bench case for a firing with H = 0 (which
+  passed sign-off's bench on a copy of the tree, twelve runs), the proofs
+  of `tests/cases/`, records, documents and the pending list. CI was not
+  run again on them: two later runs were stopped to leave the machine to
+  the release run.
+
+Kept from 2.0: the latched interlock and its quoted count (review rows
+E1, D1, D2, F1 to F6), the hand-off views held to flat timing, gate
+simulation at both levels, the flow's slack held against sign-off's, the
+SRAM clocks set by measurement, the count's wrap, the `reg_rst_n`
+boundary sweep and the longest firing at full size. Each ran again in the
+release run of 2.1.
 
 Open:
 
+- The tiles' registers are clocked late against the top's own registers:
+  -0.7 to +15.2 ps at SS and +11.8 to +33.1 ps at FF from the top's mean,
+  where the clock plan allows 10 ps either way (check-clock-tree-sharing,
+  listed in `signoff/pending`). The top's tree reaches the tile clock pins
+  late against the mean less the tile's insertion, the latest in the east
+  (tile 1 +11.8 ps, tile 7 +33.1 ps at FF). The layout was judged before the release run
+  by sign-off's slack, electrical and clock checks, which passed, but not
+  by this check. Closing it needs a new closure of the top's tree and a
+  new release run.
+- The bench's twelve runs took 72 s at the tile and 67 s at the
+  top in the release run, over the 40 s aim that keeps gate simulation
+  and mutants short. The same runs without this release's cases took 70
+  to 76 s on this machine while layouts ran beside them, and the new cases
+  add 2.7% of the bench's instructions (callgrind), so the time is mostly
+  the machine's; the aim was met on the machine of the 2.0 release run
+  (36.2 s).
+- The top's worst setup path is `ilk_in` to its port register (+10.3 ps
+  at SS), which the placer set about 97 um south of the pin, in the band
+  beside its loads. In the dropped layout of this release the same path
+  missed hold by 2.6 ps (`runs/trs_top/release2_1.rst`, section 2).
+  Placing the port registers of `trig_in` and `ilk_in` beside their pins
+  is not done.
 - The top's closure and sign-off time the tiles by the tile flow's views,
-  which are written from the router's own extraction (11 to 15% more wire
-  capacitance than sign-off's). Against the tile timed with sign-off's
-  parasitics they are off by -11.4 to +19.2 ps on setup and -16.9 to
-  +10.3 ps on hold at SS, and -3.8 to +9.0 and -7.9 to +3.6 ps at FF
-  (compared on the sign-off files of the first release run, whose layouts
-  are those of the release run), so
-  the top's sign-off at the tile pins can be optimistic by up to 11.4 ps
-  (setup, SS) and 7.9 ps (hold, FF). Flat timing, which uses no view,
-  passes (+9.8 ps setup at SS, +7.9 ps hold at FF) and is the reference.
-  Writing the flow's views from sign-off's parasitics changes the top's
-  inputs and needs a new closure of the top. The hand-off's tile views
-  are already written that way. A trial layout of the top against them
-  missed setup by 2.4 ps at four endpoints inside the top, with hold
-  passing, and raised the global-route overflow to 11 tracks
+  which are written from the router's own extraction. On the 2.0 layouts
+  they were off the tile timed with sign-off's parasitics by -11.4 to
+  +19.2 ps on setup and -16.9 to +10.3 ps on hold at SS. Flat timing, which
+  uses no view, passes in `func` (+5.8 ps setup at SS, +8.8 ps hold at FF)
+  and is the reference. Writing the
+  flow's views from sign-off's parasitics needs a new closure of the top
   (`runs/trs_top/tile_views_trial.rst`).
-- Global routing of the top ends with two gcell edges one track over the
-  adjusted capacity, at the pin channel of SRAMs 2 and 3, with free tracks
-  on both. Three fixes were tried and dropped (`runs/trs_top/closure2.rst`,
-  section 5). The detailed router routes every net with no violation.
-- The tile-alignment margin at SS is thin (+9.1 of 10 ps).
+- Global routing of the top ends with 18 gcell edges one track over the
+  adjusted capacity, in the band below the middle of the SRAM row where
+  the BIST comparators and result multiplexers stand, with free tracks on
+  each (2.0's layout had 2). Three fixes were tried and dropped in 2.0
+  (`runs/trs_top/closure2.rst`, section 5). The detailed router routes
+  every net with no violation.
+- The reference model takes a `CTRL` write at its acknowledge and stops
+  the sequencer there, where the design holds a clear until the reload
+  ends. A `trig_in` edge with `ARM` set again inside that window would be
+  started by the model and ignored by the design, and no bench case
+  triggers there. The model also predicts the strobe after a repeat of
+  interval 0 or 1 at F + 1, where the design gives F + 2; no case uses
+  such an interval with a repeat.
 - The SRAM has a typical timing view only and its power is the estimate
   of 4 mW per read, so power and IR figures are estimates. DRC checks 525
   of the top die's 2,625 windows.
-- The tile is 74% above its 36,000-cell estimate at 128 channels, with
+- The tile is 76% above its 36,000-cell estimate at 128 channels, with
   its function whole. It is neither padded nor cut.
 
 ## Build and test
