@@ -200,9 +200,9 @@ The first run of ``check-flat-timing`` beside a CI run ended when the
 machine ran out of memory and its shift FF session was killed (exit -9),
 and ``test-checks`` was stopped in its flat-timing case when that run was
 cleared away. Its first fourteen cases failed on their bad inputs as they
-should, and the IR-map case and the flat-timing case on a half period
-were run again alone afterwards and failed as they should. The flat-timing
-case of a SPEF without the net of tile 0's fire strobe was not run again. ``check-flat-timing`` was
+should, and the remaining three (the IR maps, flat timing on a half
+period, and flat timing on a SPEF without the net of tile 0's fire strobe)
+were run again alone afterwards and failed as they should. ``check-flat-timing`` was
 run again alone. It passed with no failing endpoint in either mode.
 
 The check of the clock tree shows the tiles clocked late against the
@@ -304,8 +304,7 @@ have no proof.
 
 - The tile clock alignment above, which needs a new closure of the top's
   tree and a new release run.
-- One ``make signoff`` ending with exit 0 (section 3), and the flat-timing
-  case of ``test-checks`` on a SPEF without a net.
+- One ``make signoff`` ending with exit 0 (section 3).
 - CI ran on ``54ba3de`` only; the bench case for H = 0 added after it
   passed sign-off's bench on a copy of the tree.
 - The top's global route ends with 18 gcell edges one track over the

@@ -29,7 +29,7 @@ among them), and every project check beside the top's sign-off passed. To
 end within the session, `make signoff` was stopped after the top's
 sign-off, and the checks after it were run from the same clone with the
 same make targets, the top's power and IR at width 1 from a copy of its
-layouts (the hand-off views, the model check, flat timing, the IR maps and the correlation passed there; flat timing was run a second time after its first run ran out of memory beside a CI run, and the checks on their bad inputs were stopped with that run after fourteen of their seventeen cases had failed as they should, the IR-map case and the flat-timing case on a half period then failing as they should alone, and the case of a SPEF without a net not being run again). **Release 2.1 is not signed off:** the
+layouts (the hand-off views, the model check, flat timing, the IR maps and the correlation passed there; flat timing was run a second time after its first run ran out of memory beside a CI run, and the checks on their bad inputs were stopped with that run after fourteen of their seventeen cases had failed as they should, the IR-map case and both flat-timing cases then failing as they should when run again alone). **Release 2.1 is not signed off:** the
 clock-tree-sharing check failed, because the tiles' registers are clocked
 up to 33.1 ps after the top's at FF against a window of 10 ps. The miss
 stands in `signoff/pending` and in the open items below
@@ -118,7 +118,7 @@ Closed in 2.1:
   the longest firing, the count's wrap and its load by scan, the mutant
   proofs and the scan, reset, SLVT, floorplan and flow checks passed beside
   the top's run; the hand-off views, flat timing, the model check, the IR
-  maps, the correlation and every check on its bad input passed after it, but for the flat-timing case of a SPEF without a net, which was not run again (`runs/trs_top/release2_1.rst`, section 4).
+  maps, the correlation and every check on its bad input passed after it, three of the bad-input cases when run again alone (`runs/trs_top/release2_1.rst`, section 4).
 - Mutant survivors: of the tile, 7, 15, 26, 90 and 109 are equivalent,
   each shown by a proof with a variant that must fail (`make
   mutant-proofs`; the proof of 15 and 26 was added after the release run),
