@@ -8,27 +8,23 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Tile clock pins
 # ---------------------------------------------------------------------------
-# The tree builder reaches each tile pin ahead of the top's registers by the
-# latest register latency of the tile's timing view, about 20 ps more than
-# the mean, and its skew bound leaves the eight pins another 20 ps apart.
-# Placement and global-route estimates price the trunks some 30% slower
-# than extraction, more on the long nets near the root, so a pin balanced
-# on them lands 10 to 20 ps off once routed. Each pin therefore gets delay
-# buffers here, on the extracted routed top, until the tile's registers, at
-# the pin arrival plus the tile's mean insertion, meet the mean of the top's
-# own registers at the slow corner. The fast corner follows, since both
-# trees are built of the same LVT buffers.
+# The tile pins have a tree of their own, built with the register tree and
+# aimed on placement estimates, see cts.tcl. Here, on the routed top, root
+# delay buffers and then delay buffers and sizes at each tile pin bring the
+# tile's registers, at the pin arrival plus the tile's mean insertion,
+# nearest the mean of the top's own registers at both corners. RVT and
+# heavily loaded buffers slow more at SS than light LVT ones, so the leaf's
+# master also trims the ratio of slow to fast delay.
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
-global tile_insertion register_target slow_scene fast_scene
+global tile_insertion register_target slow_scene fast_scene extract_script tile_pins
 source $::env(TILE_INSERTION)
 
+set extract_script [file join [file dirname [info script]] extract.tcl]
 set slow_scene   [lindex [lmap scene [sta::scenes] {$scene name}] 0]
 set fast_scene   [lindex [lmap scene [sta::scenes] {$scene name}] end]
 set delay_buffer BUFx4f_ASAP7_75t_L
 set step_delay   18.0
-set fine_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-                  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 proc arrival_at {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -71,33 +67,36 @@ proc needs_of {pin} {
   return $needs
 }
 
-proc need_of {pin} {
-  return [lindex [needs_of $pin] 0]
-}
-
 proc worst_need {pin} {
   lassign [needs_of $pin] slow fast
   return [expr {max(abs($slow), abs($fast))}]
 }
 
-proc delay_cell_of {pin} {
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  if {[string match tile_clock_delay* [get_full_name $driver]]} {
-    return $driver
-  }
-  return ""
+# The router's own extraction read the top's clock nets 10 to 15% lighter
+# than sign-off's, which put the tile pins 15 to 19 ps later at sign-off
+# than here. The routed top is therefore extracted by the open tool that
+# sign-off runs, with the same rules and via resistances, and read back.
+proc extract_for_alignment {} {
+  set folder [file join $::env(OBJECTS_DIR) clock_align]
+  file mkdir $folder
+  set ::env(EXTRACT_DEF)  [file join $folder routed.def]
+  set ::env(EXTRACT_SPEF) [file join $folder routed.spef]
+  write_def $::env(EXTRACT_DEF)
+  exec $::env(ALIGN_EXTRACTOR) -no_splash -no_init -threads $::env(NUM_CORES) -exit $::extract_script \
+    >& [file join $folder extract.log]
+  read_spef $::env(EXTRACT_SPEF)
 }
 
 proc route_changes {} {
   detailed_placement
   global_route -end_incremental
   detailed_route {*}$::all_args
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_alignment
 }
 
 set tile_pins [lmap tile [get_cells -filter "ref_name == trs_tile" *] {get_pins [get_full_name $tile]/clk}]
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_alignment
 set register_target(SS) [register_mean $slow_scene]
 set register_target(FF) [register_mean $fast_scene]
 
@@ -176,59 +175,115 @@ set register_target(SS) [register_mean $slow_scene]
 set register_target(FF) [register_mean $fast_scene]
 
 # ---------------------------------------------------------------------------
-# Tile clock pins, whole buffers
+# Root delay
 # ---------------------------------------------------------------------------
-
-# Whole buffers first, while a pin is short by more than half of one
-for {set round 1} {$round <= 4} {incr round} {
-  set short {}
-  foreach pin $tile_pins {
-    set need [need_of $pin]
-    puts [format "clock align: round %d %s needs %.1f ps" $round [get_full_name $pin] $need]
-    if {$need > 0.5 * $step_delay} {
-      lappend short $pin
-    }
+# The tile pins' tree and the register tree part at the split point, so the
+# tiles land within a few ps of each other and what is left is an offset
+# common to all. Where the tiles are late, root delay buffers at the split
+# point slow the registers until the tiles are early at both corners, since
+# the tile leaves below can only be slowed. One buffer there was measured
+# at 16.5 ps at SS and 9.2 ps at FF on the first routed top.
+proc mean_offsets {} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $::tile_pins {
+    lassign [needs_of $pin] pin_slow pin_fast
+    set slow [expr {$slow - $pin_slow / [llength $::tile_pins]}]
+    set fast [expr {$fast - $pin_fast / [llength $::tile_pins]}]
   }
-  if {![llength $short]} {
+  return [list $slow $fast]
+}
+
+set cell_slow  16.5
+set cell_fast  9.2
+set split_x    [[[$block findInst tile_clock_head] getBBox] xMin]
+set feed_input [get_pins clock_root_detour/A]
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [mean_offsets] late_slow late_fast
+  set cells [expr {int(ceil(max($late_slow / $cell_slow, $late_fast / $cell_fast)))}]
+  puts [format "clock align: round %d tiles late by %.1f ps at SS and %.1f ps at FF, %d root delay buffers more" \
+    $round $late_slow $late_fast [expr {max($cells, 0)}]]
+  if {$cells <= 0} {
     break
   }
-
   global_route -start_incremental
-  foreach pin $short {
-    set iterm [$block findITerm [get_full_name $pin]]
-    lassign [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yMax]] x y
-    insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
-      -buffer_name tile_clock_delay -net_name tile_clock_delay
+  set feed [$block findITerm clock_root_detour/A]
+  for {set added 0} {$added < $cells} {incr added} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins $feed_input \
+      -location [list [expr {double($split_x) / $dbu}] [expr {double([[$feed getBBox] yCenter]) / $dbu}]] \
+      -buffer_name clock_root_delay -net_name clock_root_delay
+  }
+  route_changes
+  set register_target(SS) [register_mean $slow_scene]
+  set register_target(FF) [register_mean $fast_scene]
+}
+
+# ---------------------------------------------------------------------------
+# Tile clock pins, whole buffers and sizes
+# ---------------------------------------------------------------------------
+
+# Buffers that serve one pin alone, nearest the pin first
+proc leaf_cells_of {pin} {
+  set cells {}
+  set current $pin
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $current] -filter "direction == output"]]
+    if {![string match tile_clock_tree*_leaf [get_full_name $driver]] && ![string match tile_clock_delay* [get_full_name $driver]]} {
+      break
+    }
+    lappend cells $driver
+    set current [get_pins [get_full_name $driver]/A]
+  }
+  return $cells
+}
+
+set leaf_masters {}
+foreach size {2 3 4 4f 5 6f 8 10 12f} {
+  foreach flavour {L R} {
+    lappend leaf_masters BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  # A delay buffer at each pin that is early at both corners
+  global_route -start_incremental
+  foreach pin $tile_pins {
+    lassign [needs_of $pin] slow fast
+    puts [format "clock align: pass %d %s needs %.1f ps at SS and %.1f ps at FF" $pass [get_full_name $pin] $slow $fast]
+    if {$slow > 0.5 * $step_delay && $fast > 0.25 * $step_delay} {
+      set iterm [$block findITerm [get_full_name $pin]]
+      lassign [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yMax]] x y
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3.0}]] \
+        -buffer_name tile_clock_delay -net_name tile_clock_delay
+    }
+  }
+
+  # Then each of those buffers in turn takes the master that keeps the
+  # worse corner nearest
+  foreach pin $tile_pins {
+    foreach round {1 2} {
+      foreach cell [leaf_cells_of $pin] {
+        set best_master [get_property $cell ref_name]
+        set best_need   [worst_need $pin]
+        foreach master $leaf_masters {
+          replace_cell $cell $master
+          set need [worst_need $pin]
+          if {$need < $best_need - 0.05} {
+            set best_master $master
+            set best_need   $need
+          }
+        }
+        replace_cell $cell $best_master
+      }
+    }
   }
   route_changes
 }
 
-# Then the last buffer at each pin takes the size that keeps both corners
-# nearest, since the fast corner does not follow the slow one exactly
-global_route -start_incremental
 foreach pin $tile_pins {
-  set cell [delay_cell_of $pin]
-  if {$cell eq ""} {
-    continue
-  }
-  set best_master [get_property $cell ref_name]
-  set best_need   [worst_need $pin]
-  foreach master $fine_cells {
-    replace_cell $cell $master
-    set need [worst_need $pin]
-    if {$need < $best_need} {
-      set best_master $master
-      set best_need   $need
-    }
-  }
-  replace_cell $cell $best_master
-}
-route_changes
-
-foreach pin $tile_pins {
-  puts [format "clock align: %s short by %.1f ps at the slow corner and %.1f ps at the fast one" \
-    [get_full_name $pin] {*}[needs_of $pin]]
+  puts [format "clock align: %s short by %.1f ps at the slow corner and %.1f ps at the fast one, %d buffers" \
+    [get_full_name $pin] {*}[needs_of $pin] [llength [leaf_cells_of $pin]]]
 }
 
 # ---------------------------------------------------------------------------
@@ -247,16 +302,21 @@ anchor_port_budgets
 # On the first routed top the flow read the worst setup paths up to 7 ps
 # better than sign-off, from the two extractions, so this repair keeps
 # 5 ps of setup in hand.
+# The routing of each repair moves the register nearest the mean, and
+# with it every port budget, which once left trig_in 4 ps short of hold at
+# FF, so the repair runs a second time on the budgets of the first.
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set ::env(SETUP_SLACK_MARGIN) 5
-global_route -start_incremental
-repair_timing_helper
-route_changes
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_timing_helper
+  route_changes
+  anchor_port_budgets
+}
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 
 foreach pin $tile_pins {
   puts [format "clock align: %s short by %.1f and %.1f ps after repair" [get_full_name $pin] {*}[needs_of $pin]]
 }
-anchor_port_budgets
 report_worst_slack -max
 report_worst_slack -min

@@ -22,6 +22,23 @@ foreach inst [$block getInsts] {
 puts "clock tree: [dict size $::sram_clock_nets] SRAM clock pins taken off the tree"
 
 # ---------------------------------------------------------------------------
+# Tile clock pins
+# ---------------------------------------------------------------------------
+# The tile pins are taken off the tree and get a tree of their own once this
+# one stands, see cts.tcl. On the builder's branches a tile aligned at SS
+# landed 12 to 33 ps late at FF.
+set ::tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "trs_tile"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend ::tile_clock_pins [$inst getName]
+  $iterm disconnect
+}
+puts "clock tree: [llength $::tile_clock_pins] tile clock pins taken off the tree"
+
+# ---------------------------------------------------------------------------
 # Wires and cells
 # ---------------------------------------------------------------------------
 # Clock trunks are routed on M4 to M7, so their wires are estimated on M5
@@ -36,10 +53,8 @@ set root_buffer  BUFx24_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 # Leaves and skew
 # ---------------------------------------------------------------------------
-# The tile clock pins are sinks with the insertion delay of the tile's
-# views, so the builder reaches each of them that much earlier than the
-# top's registers. Skew is bounded at 20 ps, so that registers on port paths
-# stay inside the 30 ps window after routing.
+# Skew is bounded at 20 ps, so that registers on port paths stay inside the
+# 30 ps window after routing.
 set ::env(CTS_ARGS) [list \
   -buf_list $tree_buffers \
   -root_buf $root_buffer \

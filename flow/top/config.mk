@@ -89,6 +89,9 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)release_ports.tcl
 export POST_DETAIL_ROUTE_TCL   = $(TOP_DIR)clock_align.tcl
 export TILE_INSERTION          = $(TILE_VIEWS)/clock_insertion.tcl
+# The tile clock alignment extracts the routed top with the open tool that
+# sign-off extracts with, see clock_align.tcl.
+export ALIGN_EXTRACTOR         ?= openroad
 
 # ---------------------------------------------------------------------------
 # Reports

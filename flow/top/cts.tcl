@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : SRAM clocks on the register tree, then repair
+# cts.tcl : SRAM and tile clocks, then repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -97,6 +97,7 @@ proc tree_nets_above {leaf} {
   return $nets
 }
 
+global tile_insertion register_pins macro_boxes tree_step tree_buffer leaf_buffer band_y
 estimate_parasitics -placement
 
 set register_pins {}
@@ -105,13 +106,186 @@ foreach clock_pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     lappend register_pins $clock_pin
   }
 }
-set target {}
-foreach scene $scenes {
+proc register_mean_at {scene} {
   set total 0.0
-  foreach clock_pin $register_pins {
+  foreach clock_pin $::register_pins {
     set total [expr {$total + [arrival_at $clock_pin $scene]}]
   }
-  set mean [expr {$total / [llength $register_pins]}]
+  return [expr {$total / [llength $::register_pins]}]
+}
+
+# ---------------------------------------------------------------------------
+# Tile clock tree
+# ---------------------------------------------------------------------------
+# Wire delay is the same at both corners and a cell's is 1.7 times longer
+# at SS, so two paths match at both corners only if they hold the same
+# share of wire. The builder's branches to the tile pins held 45 to 75 ps
+# of wire in 230 ps, far more than the tile's own tree and the register
+# branches, and a tile aligned at SS landed up to 33 ps late at FF.
+# The tile pins therefore get a tree of their own. A head beside the root
+# drives buffers down the gap between the middle SRAMs to a split point in
+# the band. From there a binary tree along the band, repeated every 95 um,
+# gives the eight pins paths of the same wire and the same buffers, with a
+# leaf buffer at each pin for the alignment on the routed top.
+source $::env(TILE_INSERTION)
+set head_buffer  BUFx12f_ASAP7_75t_L
+set tree_buffer  BUFx12f_ASAP7_75t_L
+set leaf_buffer  BUFx4f_ASAP7_75t_L
+set tree_step    [expr {round(95.0 * $dbu)}]
+set drop_step    [expr {round(45.0 * $dbu)}]
+set slow_scene   [lindex $scenes 0]
+set fast_scene   [lindex $scenes end]
+
+proc new_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  # A net named as an instance clashes with it in the written netlist, and
+  # sign-off then times the net without its parasitics.
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_arrival {iterm scene} {
+  return [arrival_at [get_pins [$iterm getName]] $scene]
+}
+
+# A node at the middle of its pins, with repeaters from its parent, then
+# the two halves below it; a single pin gets its leaf buffer
+proc tile_branch {pins input from_x name} {
+  set xs [lmap pin $pins {lindex [centre_of [$pin getBBox]] 0}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set segments [expr {max(1, int(ceil(abs($x - $from_x) / double($::tree_step))))}]
+  if {[llength $pins] == 1} {
+    incr segments -1
+  }
+  set net $input
+  for {set segment 1} {$segment <= $segments} {incr segment} {
+    set position [expr {$from_x + ($x - $from_x) * $segment / double($segments)}]
+    set net [new_clock_buffer $::tree_buffer ${name}_$segment $position $::band_y $net]
+  }
+  if {[llength $pins] == 1} {
+    set pin [lindex $pins 0]
+    lassign [centre_of [$pin getBBox]] pin_x pin_y
+    set leaf [new_clock_buffer $::leaf_buffer ${name}_leaf $pin_x [expr {$pin_y + 2 * [[ord::get_db_block] getDbUnitsPerMicron]}] $net]
+    $pin connect $leaf
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  tile_branch [lrange $pins 0 [expr {$half - 1}]] $net $x ${name}0
+  tile_branch [lrange $pins $half end] $net $x ${name}1
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+                              [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set root ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+if {$root eq ""} {
+  utl::error FLW 42 "no root buffer on the clk port"
+}
+lassign [centre_of [$root getBBox]] head_x head_y
+
+set tile_pins {}
+foreach name $::tile_clock_pins {
+  set pin [[$block findInst $name] findITerm clk]
+  lappend tile_pins [list [lindex [centre_of [$pin getBBox]] 0] $pin]
+}
+set tile_pins [lmap pair [lsort -real -index 0 $tile_pins] {lindex $pair 1}]
+lassign [centre_of [[lindex $tile_pins 0] getBBox]] pin_x pin_y
+set band_y [expr {$pin_y + round(5.0 * $dbu)}]
+
+# Head and drop to the split point
+set net [new_clock_buffer $head_buffer tile_clock_head $head_x [expr {$head_y - 2 * $dbu}] $port_net]
+set drops [expr {int(ceil(abs($head_y - $band_y) / double($drop_step)))}]
+for {set drop 1} {$drop <= $drops} {incr drop} {
+  set y [expr {$head_y + ($band_y - $head_y) * $drop / double($drops)}]
+  if {$drop < $drops && [inside_macro $head_x $y]} {
+    continue
+  }
+  set net [new_clock_buffer $head_buffer tile_clock_drop_$drop $head_x $y $net]
+}
+set split_net $net
+
+tile_branch $tile_pins $split_net $head_x tile_clock_tree
+estimate_parasitics -placement
+foreach scene [list $slow_scene $fast_scene] {
+  set total 0.0
+  foreach pin $tile_pins {
+    set total [expr {$total + [pin_arrival $pin $scene]}]
+  }
+  dict set tile_arrival $scene [expr {$total / [llength $tile_pins]}]
+}
+
+# ---------------------------------------------------------------------------
+# Root delay
+# ---------------------------------------------------------------------------
+# The register tree's root takes the clock from the split point, so both
+# trees share the head and the drop. Its feed makes a 90 um detour east
+# along the band before it climbs the gap, and that wire stands for the
+# wire of the tile's own tree. Delay buffers at the split point bring the
+# registers to the tile pins' mean arrival plus the tile's insertion at SS.
+set root_delay_buffer BUFx4f_ASAP7_75t_L
+set root_detour       [expr {round(90.0 * $dbu)}]
+set root_input        [$root findITerm A]
+$root_input disconnect
+set detour_net [new_clock_buffer $tree_buffer clock_root_detour [expr {$head_x + $root_detour}] $band_y $split_net]
+set feed_net   [new_clock_buffer $tree_buffer clock_root_feed $head_x [expr {$head_y - 4 * $dbu}] $detour_net]
+$root_input connect $feed_net
+set detour_input [get_pins clock_root_detour/A]
+estimate_parasitics -placement
+set register_aim [expr {[dict get $tile_arrival $slow_scene] + $::tile_insertion(SS,10)}]
+set before       [register_mean_at $slow_scene]
+
+proc add_root_delay {count master input location} {
+  for {set added 0} {$added < $count} {incr added} {
+    insert_buffer -buffer_cell $master -load_pins $input -location $location \
+      -buffer_name clock_root_delay -net_name clock_root_delay
+  }
+  estimate_parasitics -placement
+}
+
+# One buffer first, to measure its delay
+set split_location [list [expr {double($head_x) / $dbu}] [expr {double($band_y) / $dbu}]]
+add_root_delay 1 $root_delay_buffer $detour_input $split_location
+set mean [register_mean_at $slow_scene]
+set step [expr {max($mean - $before, 5.0)}]
+set delays [expr {1 + max(0, round(($register_aim - $mean) / $step))}]
+add_root_delay [expr {$delays - 1}] $root_delay_buffer $detour_input $split_location
+foreach scene [list $slow_scene $fast_scene] {
+  puts [format "clock tree: tile pins at %.1f ps, registers at %.1f ps at %s, %d delay buffers at the root" \
+    [dict get $tile_arrival $scene] [register_mean_at $scene] $scene $delays]
+}
+
+set target {}
+foreach scene $scenes {
+  set mean [register_mean_at $scene]
+  dict set register_mean $scene $mean
   dict set target $scene [expr {$mean - [dict get $sram_advance $scene]}]
   puts [format "clock tree: registers at %.1f ps at %s, SRAM pins aimed at %.1f ps" \
     $mean $scene [dict get $target $scene]]
@@ -188,6 +362,7 @@ foreach inst [$block getInsts] {
     [$inst getName] [$chosen getName] [join $report ", "] [expr {$best / double($dbu)}]]
   incr index
 }
+
 global_connect
 detailed_placement
 
