@@ -302,18 +302,124 @@ anchor_port_budgets
 # On the first routed top the flow read the worst setup paths up to 7 ps
 # better than sign-off, from the two extractions, so this repair keeps
 # 5 ps of setup in hand.
-# The routing of each repair moves the register nearest the mean, and
-# with it every port budget, which once left trig_in 4 ps short of hold at
-# FF, so the repair runs a second time on the budgets of the first.
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set margins [array get ::env SETUP_SLACK_MARGIN]
 set ::env(SETUP_SLACK_MARGIN) 5
-foreach round {1 2} {
+global_route -start_incremental
+repair_timing_helper
+route_changes
+anchor_port_budgets
+array unset ::env SETUP_SLACK_MARGIN
+array set ::env $margins
+
+# ---------------------------------------------------------------------------
+# Trigger and interlock inputs
+# ---------------------------------------------------------------------------
+# These inputs have 360 ps at SS and none at FF, against registers that the
+# tree may clock 25 ps after the mean, so a path can keep 20 ps of setup at
+# SS and miss hold at FF, and the repair's hold cells, about 28 ps at SS,
+# do not fit in it. Where such a path keeps less than 8 ps of either, each
+# cell on it in turn takes the size and threshold of its own kind that
+# leaves the most of the worse of the two, and a small buffer ahead of the
+# register is tried the same way.
+proc balance {endpoint} {
+  return [expr {min([get_property $endpoint slack_min], [get_property $endpoint slack_max])}]
+}
+
+# Cells from the register's D back to the port
+proc path_cells {endpoint} {
+  set cells {}
+  set current $endpoint
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction == output"]
+    if {![llength $drivers]} {
+      break
+    }
+    set cell [get_cells -of_objects $drivers]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[dict exists $::port_fanout [get_full_name $pin]]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] == 0} {
+      break
+    }
+    lappend cells $cell
+    set current [lindex $inputs 0]
+  }
+  return $cells
+}
+
+# Masters of the same function: the name up to the drive, any drive and threshold
+proc kin_of {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9]} $master -> family]} {
+    return $master
+  }
+  return [lsort -unique [lmap lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {get_name $lib_cell}]]
+}
+
+proc best_master {cell endpoint} {
+  set chosen [get_property $cell ref_name]
+  set best   [balance $endpoint]
+  foreach master [kin_of $cell] {
+    if {[string match *xp* $master] && ![string match HB* $master]} {
+      continue
+    }
+    replace_cell $cell $master
+    set value [balance $endpoint]
+    if {$value > $best + 0.05} {
+      set chosen $master
+      set best   $value
+    }
+  }
+  replace_cell $cell $chosen
+  return $best
+}
+
+global port_fanout
+set port_fanout {}
+foreach pin [get_fanout -from [get_ports {trig_in ilk_in}]] {
+  dict set port_fanout [get_full_name $pin] 1
+}
+set trimmed {}
+foreach endpoint [get_fanout -from [get_ports {trig_in ilk_in}] -endpoints_only] {
+  if {[balance $endpoint] < 8.0} {
+    lappend trimmed $endpoint
+  }
+}
+if {[llength $trimmed]} {
   global_route -start_incremental
-  repair_timing_helper
+  foreach endpoint $trimmed {
+    set before [list [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
+    set best [balance $endpoint]
+    foreach round {1 2} {
+      foreach cell [path_cells $endpoint] {
+        set best [best_master $cell $endpoint]
+      }
+    }
+
+    # A small buffer ahead of the register, kept only where it helps
+    set iterm [$block findITerm [get_full_name $endpoint]]
+    set location [list [expr {double([[$iterm getBBox] xCenter]) / $dbu}] [expr {double([[$iterm getBBox] yCenter]) / $dbu}]]
+    set input_net [$iterm getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $endpoint -location $location \
+      -buffer_name port_hold_trim -net_name port_hold_trim
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]]
+    if {[best_master $buffer $endpoint] <= $best + 0.05} {
+      set inst [$block findInst [get_full_name $buffer]]
+      set output_net [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+    puts [format "clock align: %s hold %.1f and setup %.1f ps, now %.1f and %.1f ps" [get_full_name $endpoint] \
+      {*}$before [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
+  }
   route_changes
   anchor_port_budgets
 }
-set ::env(SETUP_SLACK_MARGIN) $setup_margin
 
 foreach pin $tile_pins {
   puts [format "clock align: %s short by %.1f and %.1f ps after repair" [get_full_name $pin] {*}[needs_of $pin]]

@@ -132,7 +132,7 @@ set head_buffer  BUFx12f_ASAP7_75t_L
 set tree_buffer  BUFx12f_ASAP7_75t_L
 set leaf_buffer  BUFx4f_ASAP7_75t_L
 set tree_step    [expr {round(95.0 * $dbu)}]
-set drop_step    [expr {round(45.0 * $dbu)}]
+set drop_step    [expr {round(120.0 * $dbu)}]
 set slow_scene   [lindex $scenes 0]
 set fast_scene   [lindex $scenes end]
 
@@ -246,16 +246,20 @@ foreach scene [list $slow_scene $fast_scene] {
 # Root delay
 # ---------------------------------------------------------------------------
 # The register tree's root takes the clock from the split point, so both
-# trees share the head and the drop. Its feed makes a 90 um detour east
-# along the band before it climbs the gap, and that wire stands for the
-# wire of the tile's own tree. Delay buffers at the split point bring the
-# registers to the tile pins' mean arrival plus the tile's insertion at SS.
+# trees share the head and the drop. Its feed makes a 140 um detour east
+# along the band, climbs east of the SRAM row and comes back west along
+# the north edge, and that wire stands for the wire of the tile's own
+# tree. A buffer at each corner keeps the slew near that of the tree: the
+# detour and climb in one piece, 206 um, reached 120 ps at FF. Delay
+# buffers at the split point bring the registers to the tile pins' mean
+# arrival plus the tile's insertion at SS.
 set root_delay_buffer BUFx4f_ASAP7_75t_L
-set root_detour       [expr {round(90.0 * $dbu)}]
+set root_detour       [expr {round(140.0 * $dbu)}]
 set root_input        [$root findITerm A]
 $root_input disconnect
 set detour_net [new_clock_buffer $tree_buffer clock_root_detour [expr {$head_x + $root_detour}] $band_y $split_net]
-set feed_net   [new_clock_buffer $tree_buffer clock_root_feed $head_x [expr {$head_y - 4 * $dbu}] $detour_net]
+set climb_net  [new_clock_buffer $tree_buffer clock_root_climb [expr {$head_x + $root_detour}] [expr {$head_y - 4 * $dbu}] $detour_net]
+set feed_net   [new_clock_buffer $tree_buffer clock_root_feed $head_x [expr {$head_y - 4 * $dbu}] $climb_net]
 $root_input connect $feed_net
 set detour_input [get_pins clock_root_detour/A]
 estimate_parasitics -placement
