@@ -516,6 +516,84 @@ are those of the release 2.1 bench.
      - sign-off slack of ``trs_top`` (``rst_n`` to ``unit_rst_n_q[3]``)
      - closed: release run of 2.1
 
+Top clock plan after release 2.1
+================================
+
+The release run of 2.1 failed the clock-tree-sharing check (row G5), and the top's clock plan
+was changed: the tile pins have a tree of their own that splits from the register tree in the
+band (the specification, section Clocks). The changed plan was reviewed once, against the
+requirements, the specification and the integration notes alone, by working cases through it
+(rows G6 to G10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G5
+     - Release 2.1: the tile pins hung on the register tree's trunks, 45 to 75 ps of their
+       delay in wire, and were aligned on the router's extraction. The tile registers came out
+       -0.7 to +15.2 ps from the top's mean at SS and +11.8 to +33.1 ps at FF, against 10 ps.
+     - medium
+     - A tree of its own for the tile pins, the register tree fed from the split through root
+       delay and a wire detour, and the alignment on a copy of sign-off's extraction.
+     - clock-tree-sharing check (``tile_alignment``), sign-off slack of ``trs_top``
+     - closed on the layout of ``7bdeeb9``, release run to come
+   * - G6
+     - Worked from the plan's budgets: a receive path from tile 3 to tile 4 has 13.3 ps between
+       the tiles, while the 10 ps window allows 20 ps of skew and the unshared branches of the
+       pin tree about 17 ps of derate at SS.
+     - high
+     - None in the plan's budgets. The window is a bound, and the layout holds the tiles within
+       3.2 ps of the mean. Flat timing checks every path between tiles with both trees and the
+       tiles' own trees: the paths into tiles 1 to 7 keep at least 83.8 ps of setup at SS and
+       20.1 ps of hold at FF.
+     - flat timing (tile to tile paths at SS and FF)
+     - no fault shown on that layout
+   * - G7
+     - Worked from the plan's budgets: at the ``rx_in``, ``rx_out`` and ``drv_out`` ports the
+       derate of the clock paths that the top and the tile do not share leaves the port buffer
+       and strip wire 25 ps at SS for setup and asks 20 ps at FF for hold, which one cell path
+       cannot give at a ratio of 1.7.
+     - medium
+     - None in the budgets. Sign-off times these ports with the tile's views and flat timing
+       with the tiles' netlists, both with the derate on every unshared clock path. They pass,
+       the worst at ``rx_in`` into tile 0 with +4.0 ps of setup at SS at sign-off (+10.3 ps in
+       release 2.1) and +4.8 ps in flat timing.
+     - sign-off slack of ``trs_top``, flat timing (port boundary paths)
+     - no fault shown on that layout; the margin fell (listed open)
+   * - G8
+     - The integration notes ask the chip to clock the ``clk`` pin early by the block's
+       insertion, whose ratio of SS to FF (about 1.55) no buffer path matches, so a chip tree
+       balanced at SS leaves the block's registers about 30 ps late at FF, which every input with
+       a minimum delay of 0 loses in hold.
+     - medium
+     - The integration notes give the insertion at each corner and the hold that a chip tree
+       balanced at SS owes at the inputs.
+     - integration notes, section Insertion delay
+     - closed by the text
+   * - G9
+     - Gap: the plan gave no slew for the long runs of one buffer (the 186 um halves, the
+       detour), and a detour in one piece reached 120 ps at FF.
+     - low
+     - A climb buffer splits the detour, and the specification names the clock check that reads
+       the slew at every pin of both trees.
+     - sign-off clocks of ``trs_top`` (clock slew)
+     - closed on that layout
+   * - G10
+     - The stated cause (a share of wire) explains at most 14 of the 33 ps at FF, since the other
+       part came from the extraction that the alignment read.
+     - low
+     - The specification states the difference between the corners that the wire share causes
+       and that the alignment is set by measurement.
+     - specification, section Clocks
+     - closed by the text
+
 Notes
 =====
 

@@ -99,14 +99,15 @@ register port.
 Alignment inside the block
 --------------------------
 
-The block's tree clocks each tile's ``clk`` pin early by the tile's own insertion, so that the
-tile registers arrive with the top's within the 10 ps window of the specification (section
-Clocks). On the released layout the tile means lie between 1.3 ps before and 9.1 ps after the
-top's mean at SS and between 5.4 ps before and 0.9 ps after it at FF. The SRAM clock pins are
-clocked early on purpose, for the macros' 50 ps hold time. Each has delay buffers ahead of its
-clock buffer, set on the routed layout by measurement, and lies 84.0 to 104.5 ps ahead at SS and
-46.2 to 62.2 ps ahead at FF, inside the windows of 50 to 150 ps and 25 to 90 ps. Neither needs
-anything from the chip, and no port budget counts from them.
+The block clocks each tile's ``clk`` pin early by the tile's own insertion, through a tree of its
+own that parts from the register tree in the band (the specification, section Clocks), so that
+the tile registers arrive with the top's within the 10 ps window of the specification. On the
+current layout the tile means lie between 3.2 and 0.5 ps before the top's mean at SS and
+between 2.8 and 0.0 ps before it at FF (clock-tree-sharing check on sign-off's parasitics). The
+SRAM clock pins are clocked early on purpose, for the macros' 50 ps hold time. Each has delay
+buffers ahead of its clock buffer, set on the routed layout by measurement, and lies 81.9 to
+109.8 ps ahead at SS and 43.1 to 62.2 ps ahead at FF, inside the windows of 50 to 150 ps and 25
+to 90 ps. Neither needs anything from the chip, and no port budget counts from them.
 
 Port timing
 ===========

@@ -542,12 +542,37 @@ with the registers, while its read data keeps about 300 ps of setup slack into t
 registers. Each SRAM is therefore tapped from a higher branch of the register tree. Its inputs
 keep over 100 ps of setup slack with the advance at SS.
 
-The tree builder places each tile pin ahead by the latest register latency of the tile's timing
-view, about 20 ps more than the mean, and the estimates before routing price the trunks about
-30% slower than extraction. The tile pins are therefore aligned on the routed top. Delay buffers
-are added and sized at each tile pin until the tile's mean insertion (from the tile's own
-routed layout, at the slew at the pin) plus the pin's arrival meets the mean of the top's
-registers at both corners.
+The tile pins have a clock tree of their own. A wire's delay is the same at both corners, while
+a buffer's is about 1.7 times longer at SS than at FF, so a tile's registers meet the top's mean
+at both corners only if the path through the tile pin holds the same share of wire as the path
+to the top's registers. The tile's own tree holds about a fifth of its insertion in wire. Tile
+pins hung on the register tree's trunks held 45 to 75 ps of wire in about 230 ps, and the tile
+registers behind them came out 12 to 18 ps later against the top's mean at FF than at SS, which
+no delay at the pins can remove. The split below keeps that difference within a few ps, and the
+alignment itself is set by measurement on the routed top.
+
+The two trees are listed below. They share a head buffer beside the ``clk`` pin and a buffer
+at the split point in the band above the tile row, 116 um below it through the gap between
+SRAMs 3 and 4.
+
+=================  ===============================================================================
+Tree               Beyond the split point
+=================  ===============================================================================
+tile pins          a binary tree of ``BUFx12f`` along the band: a buffer at the split, two to the
+                   middle of each half (186 um), one to the middle of each quarter (93 um), so that
+                   every pin sees the same wire and cells, and a leaf buffer at each pin (46 um)
+top registers,     root delay buffers at the split, a detour buffer 140 um east along the band, a
+SRAM pins          climb buffer at the north edge east of the SRAM row, a feed buffer back at the
+                   root and the tree builder's tree below it (20 ps skew bound); the detour's wire
+                   stands for the wire of the tile's own tree
+=================  ===============================================================================
+
+The block is aligned on the routed top, extracted as sign-off extracts it. Root delay buffers are
+added while the tiles are late. Then delay buffers are added at each tile pin, and the leaf and
+those buffers each take the size and threshold (LVT or RVT, x2 to x12) that bring the tile's mean
+insertion, from the tile's own routed layout at the slew at the pin, plus the pin's arrival
+nearest the mean of the top's registers at both corners. Sign-off's clock check reads the slew
+at every pin of both trees at every corner, the long runs of the split and the detour included.
 
 Modes and test inputs
 ---------------------
