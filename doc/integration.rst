@@ -74,17 +74,17 @@ Insertion delay
 ---------------
 
 The insertion delays below are the mean clock arrival at the top's own registers that sign-off
-measured on the released layout, the mean of the early and late arrival of the rising edge in
+measured on the current layout, the mean of the early and late arrival of the rising edge in
 functional mode with the 5% variation of the constraints. Like the constraints, it counts the
 delay of their driver ahead of the pin (about 20 ps at SS). The tile registers arrive within
-10 ps of the same mean at SS and FF, and the SRAM clock pins 84 to 105 ps ahead of it at SS and
-46 to 63 ps at FF, on purpose (the specification, section Clocks).
+10 ps of the same mean at SS and FF, and the SRAM clock pins 82 to 110 ps ahead of it at SS and
+43 to 62 ps at FF, on purpose (the specification, section Clocks).
 
 =========================================  ===============  ===============  ===============
 Sinks                                      SS               TT               FF
 =========================================  ===============  ===============  ===============
-``clk`` to the top's registers (6,904)     564.4 ps         441.8 ps         369.8 ps
-``reg_clk`` to its registers (93)          115.7 ps         83.6 ps          65.8 ps
+``clk`` to the top's registers (6,904)     624.1 ps         484.6 ps         405.4 ps
+``reg_clk`` to its registers (93)          118.3 ps         86.5 ps          68.7 ps
 =========================================  ===============  ===============  ===============
 
 The port budgets of section 3 count from the mean arrival at the top's registers, not from the
@@ -93,6 +93,11 @@ insertion delay, than it reaches the chip registers that exchange data with the 
 both sides are clocked at the same time. The chip's clock tree should treat the pin as a sink
 with that insertion, which the timing models of section 9 carry in their clock tree path arcs.
 Any skew between a chip register and the block's mean arrival comes out of that port's budget.
+The insertion is 1.54 times longer at SS than at FF, where a chain of buffers is about 1.7
+times longer, because about 15% of it is wire. A chip path of buffers that matches it at SS
+reaches the block's registers 38 ps late at FF against the chip's registers, and every input
+with a minimum delay of 0 (``rx_in_*``, ``trig_in``, ``ilk_in``) then owes that much hold on
+the chip side. A chip path with the same share of wire matches both corners.
 The same holds for ``reg_clk``, whose insertion is small against the 2.5 ns budgets of the
 register port.
 

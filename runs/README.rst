@@ -513,3 +513,23 @@ fix.
      - 0
      - 4,882
      - ``trs_top/release2_1.rst``
+   * - top, main line
+     - tile pins on a tree of their own, fixed 90 um detour (dropped: ``trig_in`` hold)
+     - GDS, sign-off slack, electrical, clocks
+     - +10.3
+     - 0
+     - -4.0
+     - 18
+     - 0
+     - about 4,880 (flow)
+     - ``trs_top/tile_clock_tree.rst``
+   * - top, main line
+     - one drop buffer, climb buffer, 140 um detour, ``trig_in`` and ``ilk_in`` balanced (kept, ``7bdeeb9``)
+     - GDS, whole sign-off of the top on the 2.1 tile (levels and record failed)
+     - +4.0
+     - 0
+     - +9.1
+     - 18
+     - 0
+     - 4,899
+     - ``trs_top/tile_clock_tree.rst``

@@ -21,21 +21,32 @@ release 2.0 with three faults of the RTL mended (an entry change past a
 lowered `CTRL.LAST`, an `ARM` clear during a reload, and a strobe's N and
 H reaching a channel before its restart) and the reset pins bounded by one
 clk period, as the specification states. Its release run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of `54ba3de` with an empty
-build folder (2026-12-27 22:14 UTC to 2026-12-28 03:40 UTC), rebuilt both
-levels to GDS and gave SIGNOFF PASS on `trs_tile` (27 checks) and
-`trs_top` (29 checks, the locked limits, the levels and both outline goals
-among them), and every project check beside the top's sign-off passed. To
-end within the session, `make signoff` was stopped after the top's
-sign-off, and the checks after it were run from the same clone with the
-same make targets, the top's power and IR at width 1 from a copy of its
-layouts (the hand-off views, the model check, flat timing, the IR maps and the correlation passed there; flat timing was run a second time after its first run ran out of memory beside a CI run, and the checks on their bad inputs were stopped with that run after fourteen of their seventeen cases had failed as they should, the IR-map case and both flat-timing cases then failing as they should when run again alone). **Release 2.1 is not signed off:** the
-clock-tree-sharing check failed, because the tiles' registers are clocked
-up to 33.1 ps after the top's at FF against a window of 10 ps. The miss
-stands in `signoff/pending` and in the open items below
-(`runs/trs_top/release2_1.rst`). Every figure below comes from that run
-unless it names another. The commits after `54ba3de` add tests, records,
-documents and the pending list only.
+SIGNOFF_FLAGS=--record` from a clean clone of `54ba3de` (2026-12-27 22:14
+UTC to 2026-12-28 03:40 UTC), gave SIGNOFF PASS on `trs_tile` (27 checks)
+and `trs_top` (29 checks), and every project check beside the top's
+sign-off passed; `make signoff` was stopped after the top's sign-off and
+the checks after it were run by hand from the same clone
+(`runs/trs_top/release2_1.rst`). **Release 2.1 is not signed off:** its
+clock-tree-sharing check failed, the tiles' registers clocked up to 33.1
+ps after the top's at FF against a window of 10 ps.
+
+The main line mends that miss in the top's layout alone. The tile clock
+pins now have a tree of their own, which parts from the register tree in
+the band, and the alignment reads sign-off's extraction (specification,
+section Clocks; `runs/trs_top/tile_clock_tree.rst`). CI passed on a clean
+clone of `519a56b` (17 steps, 43 min). The tile, its RTL and
+the top's RTL and constraints are unchanged. On the top laid out at
+`7bdeeb9` with the tile of the 2.1 release run, `signoff run
+signoff/trs_top.toml` passed 28 checks (slack +4.0 ps setup at SS and
++9.1 ps hold at FF, clocks, electrical, DRC, LVS, IR 1.62%) and failed two
+that need the tile judged in the same build (`levels`, and `record`,
+whose power then lacks the tiles), the clock-tree-sharing
+check passed (tile registers -3.2 to +0.0 ps from the top's mean) and
+flat timing passed (`func` +4.8 ps setup at SS, +7.0 ps hold at FF). The
+main line has had no release run (`make signoff` from a clean clone), so
+it is not signed off either; that run is the next step. The table below
+gives the 2.1 release run's figures, with the main line's top beside them
+where they changed.
 
 ## Releases
 
@@ -58,7 +69,7 @@ and 5% OCV (10% on the typical-only SRAM view).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| clk at SS, 0.63 V, 100 C | 666.67 ps | +11.4 ps setup | +10.3 ps setup (`ilk_in` to its register) | sign-off slack |
+| clk at SS, 0.63 V, 100 C | 666.67 ps | +11.4 ps setup | +10.3 ps setup (`ilk_in` to its register); main line +4.0 ps (`rx_in_data[88]` into tile 0) | sign-off slack |
 | hold, at FF too | 8 ps uncertainty | +6.6 ps | +8.3 ps | sign-off slack |
 | reg_clk, asynchronous | 5 ns, 150 ps uncertainty | | met | sign-off slack |
 | scan shift, both modes timed | 10 ns | +6.72 ns setup | +205.9 ps setup at SS | sign-off slack |
@@ -70,7 +81,7 @@ and 5% OCV (10% on the typical-only SRAM view).
 | tile utilization after routing | 63% | 63.7% | | sign-off placement, floorplan check |
 | top outline (locked goal 255,400 um2) | from the tile row | | 743.4 x 343.5 um, 255,357.9 um2 | sign-off goals |
 | tile channels | at most 10 um | | 9.97 um | floorplan check |
-| tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | **missed**: -0.7 to +15.2 ps SS, +11.8 to +33.1 ps FF (listed in `signoff/pending`) | clock-tree-sharing check |
+| tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | **missed** in 2.1: -0.7 to +15.2 ps SS, +11.8 to +33.1 ps FF; main line (`7bdeeb9`): -3.2 to -0.5 ps SS, -2.8 to +0.0 ps FF | clock-tree-sharing check |
 | SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 90.0 to 105.1 ps SS, 52.3 to 65.5 ps FF | clock-tree-sharing check |
 | flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | `func` +5.8 ps setup at SS (`ilk_in`) and +8.8 ps hold at FF, `shift` +205.9 ps and +8.8 ps | flat timing check |
 | routing layers | tile M1-M6, top M1-M7 | pass | pass (M8, M9 power only) | sign-off routing |
@@ -141,17 +152,36 @@ SRAM clocks set by measurement, the count's wrap, the `reg_rst_n`
 boundary sweep and the longest firing at full size. Each ran again in the
 release run of 2.1.
 
+Closed on the main line after 2.1:
+
+- The tile registers are clocked with the top's: -3.2 to -0.5 ps at SS
+  and -2.8 to +0.0 ps at FF from the top's mean on the layout of
+  `7bdeeb9`, against 10 ps (review row G5). The tile pins have a tree of
+  their own with the same share of wire as the path to the top's
+  registers, and the alignment reads sign-off's extraction, since the
+  router's own read the top's clock nets 10 to 15% lighter.
+- The changed clock plan was reviewed by working cases through it (rows
+  G6 to G10): the integration notes now give the insertion at each corner
+  and the hold that a chip tree of buffers owes at FF, the specification
+  names the check that reads the clock slew, and no fault was shown on
+  the layout for the paths between tiles or at the receive and drive
+  ports.
+- The setup and hold of the `trig_in` and `ilk_in` paths are balanced on
+  the routed top (+12.4 and +10.5 ps, +11.6 and +11.7 ps in the flow).
+
 Open:
 
-- The tiles' registers are clocked late against the top's own registers:
-  -0.7 to +15.2 ps at SS and +11.8 to +33.1 ps at FF from the top's mean,
-  where the clock plan allows 10 ps either way (check-clock-tree-sharing,
-  listed in `signoff/pending`). The top's tree reaches the tile clock pins
-  late against the mean less the tile's insertion, the latest in the east
-  (tile 1 +11.8 ps, tile 7 +33.1 ps at FF). The layout was judged before the release run
-  by sign-off's slack, electrical and clock checks, which passed, but not
-  by this check. Closing it needs a new closure of the top's tree and a
-  new release run.
+- The main line has had no release run. Its top was judged by a whole
+  sign-off run of `trs_top` against the tile of the 2.1 release run, the
+  clock-tree-sharing check and flat timing, not by `make signoff` from a
+  clean clone.
+- The top's worst setup is +4.0 ps at SS at sign-off (`rx_in_data[88]`
+  into tile 0), +4.8 ps in flat timing, against +10.3 ps in 2.1: the two
+  clock trees now share only the head and the drop, so the 5% variation
+  on the unshared paths costs a port path into a tile about 6 ps more.
+- The flow's final report of the top reads the router's own extraction
+  and gives -3.75 ps of setup (tile 7 to `scan_out[58]`) on a layout that
+  sign-off passes, listed in `signoff/pending` for the flow check.
 - The bench's twelve runs took 72 s at the tile and 67 s at the
   top in the release run, over the 40 s aim that keeps gate simulation
   and mutants short. The same runs without this release's cases took 70
@@ -159,12 +189,10 @@ Open:
   add 2.7% of the bench's instructions (callgrind), so the time is mostly
   the machine's; the aim was met on the machine of the 2.0 release run
   (36.2 s).
-- The top's worst setup path is `ilk_in` to its port register (+10.3 ps
-  at SS), which the placer set about 97 um south of the pin, in the band
-  beside its loads. In the dropped layout of this release the same path
-  missed hold by 2.6 ps (`runs/trs_top/release2_1.rst`, section 2).
-  Placing the port registers of `trig_in` and `ilk_in` beside their pins
-  is not done.
+- The port register of `ilk_in` stands about 97 um south of its pin, in
+  the band beside its loads, and those of `trig_in` and `ilk_in` are
+  clocked up to 25 ps after the mean; their setup and hold are balanced
+  on the routed top, but placing them beside their pins is not done.
 - The top's closure and sign-off time the tiles by the tile flow's views,
   which are written from the router's own extraction. On the 2.0 layouts
   they were off the tile timed with sign-off's parasitics by -11.4 to
