@@ -1319,7 +1319,8 @@ module trs_tb;
   // reload_fire, restarts and entry changes
   // --------------------------------------------------------------------------
 
-  // One element of pattern 2 fires, and BIST left the rest of it at 0
+  // One element of pattern 2 fires, or one in each cluster for H = 0, and
+  // BIST left the rest of it at 0
   localparam int RESTART_PATTERN    = 2;
   localparam int RESTART_ELEMENT    = 3 * CHANNELS + 5;
   localparam int RESTART_WIDTH      = 3;
@@ -1490,16 +1491,31 @@ module trs_tb;
     wait_stopped();
   endtask
 
-  // Entry 0 fires the element, whose W is 3, with N = 2 and H = 0, which
-  // gives no pulse, and entry 1 fires it again with H = 4. The pair must
-  // stay idle from the first strobe until the second burst starts.
+  // The pairs of several elements in the cycle after an edge
+  task automatic expect_pairs(int elements [$], longint edge_index, logic [1:0] pair, string what);
+    foreach (elements[i])
+      expect_pair(elements[i], edge_index, pair, what);
+  endtask
+
+  // Entry 0 fires the elements, whose W is 3, with N = 2 and H = 0, which
+  // gives no pulse, and entry 1 fires them again with H = 4. The pairs must
+  // stay idle from the first strobe until the second burst starts. Each
+  // cluster decodes H = 0 for itself, so one element fires in every cluster
+  // of every tile, on a channel that turns with the cluster and the tile.
+  // Tile 3 keeps RESTART_ELEMENT in its cluster 0.
   task automatic half_period_zero();
+    int     elements [$];
     longint empty;
     longint restart;
     longint first_drive;
 
+    for (int tile = 0; tile < TILES; tile++)
+      for (int cluster = 0; cluster < CHANNELS / 8; cluster++)
+        elements.push_back(tile * CHANNELS + 8 * cluster + (tile + cluster + 2) % 8);
+
     begin_load();
-    write_entry(RESTART_PATTERN, RESTART_ELEMENT, entry_word(HALF_ZERO_DELAY, RESTART_WIDTH, 255));
+    foreach (elements[i])
+      write_entry(RESTART_PATTERN, elements[i], entry_word(HALF_ZERO_DELAY, RESTART_WIDTH, 255));
     write_schedule(0, RESTART_PATTERN, 1'b0, 2, 0, 0, HALF_ZERO_INTERVAL);
     write_schedule(1, RESTART_PATTERN, 1'b0, 2, RESTART_HALF, 0, HALF_ZERO_INTERVAL);
     write_ctrl(1'b1, 1, 0);
@@ -1510,17 +1526,17 @@ module trs_tb;
     wait_strobes(1, 4000);
     empty = strobe_edges[$];
     do
-      expect_pair(RESTART_ELEMENT, edge_count + 1, 2'b00, "in a firing of N = 2 and H = 0");
+      expect_pairs(elements, edge_count + 1, 2'b00, "in a firing of N = 2 and H = 0");
     while (strobe_edges[$] == empty && edge_count < empty + 2 * RELOAD_WORDS);
 
     restart     = strobe_edges[$];
     first_drive = restart + FIRE_TO_LOAD + DRIVE_STAGES + HALF_ZERO_DELAY;
     while (edge_count + 1 < first_drive)
-      expect_pair(RESTART_ELEMENT, edge_count + 1, 2'b00, "before the burst of H = 4");
+      expect_pairs(elements, edge_count + 1, 2'b00, "before the burst of H = 4");
 
     // H = 4 pulses
-    expect_pair(RESTART_ELEMENT, first_drive, 2'b01, "at the start of the burst of H = 4");
-    expect_pair(RESTART_ELEMENT, first_drive + RESTART_HALF, 2'b10,
+    expect_pairs(elements, first_drive, 2'b01, "at the start of the burst of H = 4");
+    expect_pairs(elements, first_drive + RESTART_HALF, 2'b10,
                 "in the negative half of the first period of H = 4");
     write_ctrl(1'b0, 1, 0);
     wait_quiet(4000);
