@@ -1319,10 +1319,9 @@ module trs_tb;
   // reload_fire, restarts and entry changes
   // --------------------------------------------------------------------------
 
-  // One element of pattern 2 fires, or one in each cluster for H = 0, and
-  // BIST left the rest of it at 0
+  // One element in each cluster of pattern 2 fires, and BIST left the rest
+  // of it at 0
   localparam int RESTART_PATTERN    = 2;
-  localparam int RESTART_ELEMENT    = 3 * CHANNELS + 5;
   localparam int RESTART_WIDTH      = 3;
   localparam int RESTART_HALF       = 4;
   localparam int RESTART_INTERVAL   = 276;
@@ -1355,17 +1354,36 @@ module trs_tb;
                      drv_out[2*element +: 2], edge_index, pair, what));
   endtask
 
-  // The element's delay is one less than the interval, so each firing's
+  // The pairs of several elements in the cycle after an edge
+  task automatic expect_pairs(int elements [$], longint edge_index, logic [1:0] pair, string what);
+    foreach (elements[i])
+      expect_pair(elements[i], edge_index, pair, what);
+  endtask
+
+  // One element in every cluster of every tile, on a channel that turns with
+  // the cluster and the tile. Each cluster decodes N = 0 and H = 0 for itself,
+  // so a firing that must give no pulse is checked in every cluster. Element
+  // 389 is the one in cluster 0 of tile 3.
+  function automatic void cluster_elements(output int elements [$]);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int cluster = 0; cluster < CHANNELS / 8; cluster++)
+        elements.push_back(tile * CHANNELS + 8 * cluster + (tile + cluster + 2) % 8);
+  endfunction
+
+  // The elements' delay is one less than the interval, so each firing's
   // delay ends in the cycle that ends at the next strobe's edge L. The
   // channel starts its old burst in that cycle and restarts at L, so the
   // old burst, with the N of its own strobe, shows for the one cycle from
   // edge F + 5.
   task automatic restart_at_delay_end();
+    int     elements [$];
     longint abandoned;
     longint restarted;
 
+    cluster_elements(elements);
     begin_load();
-    write_entry(RESTART_PATTERN, RESTART_ELEMENT, entry_word(RESTART_DELAY, RESTART_WIDTH, 255));
+    foreach (elements[i])
+      write_entry(RESTART_PATTERN, elements[i], entry_word(RESTART_DELAY, RESTART_WIDTH, 255));
     write_schedule(0, RESTART_PATTERN, 1'b0, 2, RESTART_HALF, 0, RESTART_INTERVAL);
     write_schedule(1, RESTART_PATTERN, 1'b0, 0, RESTART_HALF, 0, RESTART_INTERVAL);
     write_ctrl(1'b1, 1, 0);
@@ -1375,19 +1393,19 @@ module trs_tb;
     // N = 2 restarted by N = 0
     wait_strobes(2, 4000);
     abandoned = strobe_edges[$];
-    expect_pair(RESTART_ELEMENT, abandoned + FIRE_TO_LOAD + 1, 2'b01,
-                "from the first cycle of a burst of N = 2 restarted as it starts");
-    expect_pair(RESTART_ELEMENT, abandoned + FIRE_TO_LOAD + DRIVE_STAGES, 2'b00,
-                "after the restart by a strobe of N = 0");
+    expect_pairs(elements, abandoned + FIRE_TO_LOAD + 1, 2'b01,
+                 "from the first cycle of a burst of N = 2 restarted as it starts");
+    expect_pairs(elements, abandoned + FIRE_TO_LOAD + DRIVE_STAGES, 2'b00,
+                 "after the restart by a strobe of N = 0");
 
     // N = 0 restarted by N = 2, which then runs out
     wait_strobes(1, RESTART_INTERVAL + 100);
     restarted = strobe_edges[$];
-    expect_pair(RESTART_ELEMENT, restarted + FIRE_TO_LOAD + 1, 2'b00,
-                "from a firing of N = 0 restarted as its delay ends");
+    expect_pairs(elements, restarted + FIRE_TO_LOAD + 1, 2'b00,
+                 "from a firing of N = 0 restarted as its delay ends");
     write_ctrl(1'b0, 1, 0);
-    expect_pair(RESTART_ELEMENT, restarted + FIRE_TO_LOAD + DRIVE_STAGES + RESTART_DELAY, 2'b01,
-                "at the start of the burst of N = 2");
+    expect_pairs(elements, restarted + FIRE_TO_LOAD + DRIVE_STAGES + RESTART_DELAY, 2'b01,
+                 "at the start of the burst of N = 2");
     wait_quiet(4000);
     wait_stopped();
   endtask
@@ -1491,28 +1509,16 @@ module trs_tb;
     wait_stopped();
   endtask
 
-  // The pairs of several elements in the cycle after an edge
-  task automatic expect_pairs(int elements [$], longint edge_index, logic [1:0] pair, string what);
-    foreach (elements[i])
-      expect_pair(elements[i], edge_index, pair, what);
-  endtask
-
   // Entry 0 fires the elements, whose W is 3, with N = 2 and H = 0, which
   // gives no pulse, and entry 1 fires them again with H = 4. The pairs must
-  // stay idle from the first strobe until the second burst starts. Each
-  // cluster decodes H = 0 for itself, so one element fires in every cluster
-  // of every tile, on a channel that turns with the cluster and the tile.
-  // Tile 3 keeps RESTART_ELEMENT in its cluster 0.
+  // stay idle from the first strobe until the second burst starts.
   task automatic half_period_zero();
     int     elements [$];
     longint empty;
     longint restart;
     longint first_drive;
 
-    for (int tile = 0; tile < TILES; tile++)
-      for (int cluster = 0; cluster < CHANNELS / 8; cluster++)
-        elements.push_back(tile * CHANNELS + 8 * cluster + (tile + cluster + 2) % 8);
-
+    cluster_elements(elements);
     begin_load();
     foreach (elements[i])
       write_entry(RESTART_PATTERN, elements[i], entry_word(HALF_ZERO_DELAY, RESTART_WIDTH, 255));
