@@ -523,7 +523,7 @@ The release run of 2.1 failed the clock-tree-sharing check (row G5), and the top
 was changed: the tile pins have a tree of their own that splits from the register tree in the
 band (the specification, section Clocks). The changed plan was reviewed once, against the
 requirements, the specification and the integration notes alone, by working cases through it
-(rows G6 to G10).
+(rows G6 to G10). The changed plan was laid out and signed off as release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +543,7 @@ requirements, the specification and the integration notes alone, by working case
      - A tree of its own for the tile pins, the register tree fed from the split through root
        delay and a wire detour, and the alignment on a copy of sign-off's extraction.
      - clock-tree-sharing check (``tile_alignment``), sign-off slack of ``trs_top``
-     - closed on the layout of ``7bdeeb9``, release run to come
+     - closed: release run of 2.2
    * - G6
      - Worked from the plan's budgets: a receive path from tile 3 to tile 4 has 13.3 ps between
        the tiles, while the 10 ps window allows 20 ps of skew and the unshared branches of the
@@ -554,7 +554,7 @@ requirements, the specification and the integration notes alone, by working case
        tiles' own trees: the paths into tiles 1 to 7 keep at least 83.8 ps of setup at SS and
        20.1 ps of hold at FF.
      - flat timing (tile to tile paths at SS and FF)
-     - no fault shown on that layout
+     - no fault shown on the layout of 2.2
    * - G7
      - Worked from the plan's budgets: at the ``rx_in``, ``rx_out`` and ``drv_out`` ports the
        derate of the clock paths that the top and the tile do not share leaves the port buffer
@@ -566,7 +566,7 @@ requirements, the specification and the integration notes alone, by working case
        the worst at ``rx_in`` into tile 0 with +4.0 ps of setup at SS at sign-off (+10.3 ps in
        release 2.1) and +4.8 ps in flat timing.
      - sign-off slack of ``trs_top``, flat timing (port boundary paths)
-     - no fault shown on that layout; the margin fell (listed open)
+     - no fault shown on the layout of 2.2; the margin fell (listed open)
    * - G8
      - The integration notes ask the chip to clock the ``clk`` pin early by the block's
        insertion, whose ratio of SS to FF (about 1.55) no buffer path matches, so a chip tree
@@ -584,7 +584,7 @@ requirements, the specification and the integration notes alone, by working case
      - A climb buffer splits the detour, and the specification names the clock check that reads
        the slew at every pin of both trees.
      - sign-off clocks of ``trs_top`` (clock slew)
-     - closed on that layout
+     - closed: release run of 2.2
    * - G10
      - The stated cause (a share of wire) explains at most 14 of the 33 ps at FF, since the other
        part came from the extraction that the alignment read.

@@ -14,14 +14,16 @@ receive beamformer's 256-bit sample bus from its west edge to its east edge in e
 ``clk`` cycles, and is loaded through a 32-bit register port on its own clock. Its function is
 given in the specification and its ports and registers in the interface specification.
 
-This document describes release 2.1, the 128-channel block. Every figure below that comes from a
+This document describes release 2.2, the 128-channel block. Every figure below that comes from a
 layout is that of the release run of the release commit named in the README, unless it names
 another run. Releases 1.0 and 1.1 (80 channels, 640 elements, a die of 619 x 296 um) and 2.0 keep
 the integration notes of their own commits. Against 1.1 the register port changes in two ways:
 ``ILK_CLEAR`` quotes ``ILK_COUNT``, and a register write met by a reset is never executed twice
 (section Resets and section Interlock below). Against 2.0 the pins and the die are the same, and
 the sequencer and the channels behave as the interface specification now states at a lowered
-``CTRL.LAST``, an ``ARM`` clear during a reload and a strobe at the end of a channel's delay.
+``CTRL.LAST``, an ``ARM`` clear during a reload and a strobe at the end of a channel's delay. Against
+2.1 only the top's clock tree changes: the tile clock pins have a tree of their own, and the
+insertion delay of the ``clk`` pin grows (section Insertion delay).
 
 The die is 743.4 x 343.5 um (255,358 um2), north up. Its content is listed below.
 
@@ -226,10 +228,10 @@ FF      0.77 V, 0 C     ``PVT_0P77V_0C``         setup and hold
 ======  ==============  =======================  ==============================
 
 Peak load is every channel bursting at full width with a reload running, the receive bus
-toggling each cycle and every SRAM read in every cycle. Sign-off measured 333.1 mW at TT for the
+toggling each cycle and every SRAM read in every cycle. Sign-off measured 331.8 mW at TT for the
 block with its eight tiles over the peak-load window of the testbench, each tile counted at the
 31.55 mW of the tile's own run. A burst at width 1, where every drive bit toggles in every cycle,
-draws more: 372.1 mW for the block and 35.96 mW for a tile (``make power-width1``). The figures
+draws more: 371.1 mW for the block and 35.96 mW for a tile (``make power-width1``). The figures
 are estimates, because each SRAM is counted as 4 mW. At 0.7 V the block draws about 0.51 A at
 width 1.
 
@@ -241,7 +243,7 @@ are estimates for the same reason.
 =====  ===================================  =============  ========================
 Level  Drop                                 Budget         Release run
 =====  ===================================  =============  ========================
-top    bumps to tile pins and top cells     1.95% at peak  1.40% (VDD), 1.29% (VSS)
+top    bumps to tile pins and top cells     1.95% at peak  1.66% (VDD), 1.41% (VSS)
 tile   inside a tile                        0.45% at peak  0.21% (VDD), 0.23% (VSS)
 total  top and tile, worst tile position    3% at 1.25 x   1.87% (VDD), 1.85% (VSS)
                                             peak
@@ -257,7 +259,7 @@ Position  Full VDD    Full VSS    Width 1     Width 1
                                   VDD         VSS
 ========  ==========  ==========  ==========  ==========
 tile 0    1.87%       1.85%       2.21%       2.14%
-tile 1    1.82%       1.75%       2.15%       2.02%
+tile 1    1.82%       1.75%       2.15%       2.03%
 tile 2    1.72%       1.52%       2.03%       1.75%
 tile 3    1.40%       1.20%       1.66%       1.38%
 tile 4    1.12%       1.53%       1.34%       1.76%
@@ -466,8 +468,8 @@ kept for an engineering change inside a tile.
 Each timing model is held to flat timing of the routed top in OpenSTA, with sign-off's netlists
 and the flat parasitics, at a 20 ps slew and a 4 fF load, and the tile's views to the tile timed
 alone at the worst slew and load that the top presents at each tile pin. The tolerance is 5 ps.
-In the release run every model was within 1.17 ps of flat timing at every mode and corner, and
-every tile view within 0.76 ps, so the models and views can be used for timing of the block at
+In the release run every model was within 1.71 ps of flat timing at every mode and corner, and
+every tile view within 0.58 ps, so the models and views can be used for timing of the block at
 the chip level. The tile flow's own views, by which the top was closed and signed off, are not
 handed off; against the tile timed with sign-off's parasitics they are off by up to 19.2 ps at SS
 and 9.0 ps at FF, so the top's sign-off at the tile pins is backed by flat timing, which passes.

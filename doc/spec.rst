@@ -961,7 +961,7 @@ The total is about 1.6 W/mm2 over the die and about 2.4 W/mm2 over the tiles, 3.
 0.63 V.
 
 The power runs of sign-off at TT over the workload's window are listed below, for the closing
-layouts of release 2.1, with 4 mW for each SRAM read. The top's figure counts each tile at the
+layouts of release 2.2, with 4 mW for each SRAM read. The top's figure counts each tile at the
 power of the tile's own run. The burst at width 1 draws more than the full-width burst that
 defines peak load, because every drive bit then toggles in every cycle. It stays within the 1.25
 times peak that the IR limit allows for, and its drop is recorded beside the peak's.
@@ -969,8 +969,8 @@ times peak that the IR limit allows for, and its drop is recorded beside the pea
 =============================  ===========  ==========
 Workload                       One tile     Top
 =============================  ===========  ==========
-full width, W = H = 255        31.6 mW      333.1 mW
-width 1, W = H = 1             36.0 mW      372.1 mW
+full width, W = H = 255        31.6 mW      331.8 mW
+width 1, W = H = 1             36.0 mW      371.1 mW
 =============================  ===========  ==========
 
 IR budget
@@ -1141,7 +1141,7 @@ latency figures     ``FIGURE fire_latency`` (strobe to channel load, 4, the same
 Design status
 =============
 
-The RTL of this design (release 2.1) is frozen at commit ``a0fcaa0``. A later change of the RTL
+The RTL of this design (releases 2.1 and 2.2) is frozen at commit ``a0fcaa0``. A later change of the RTL
 needs a reason from a report, a review or a failing test, and is recorded with it in the run
 records. Releases 1.0, 1.1 and 2.0 keep their own frozen RTL in their commits. The design review
 of the plan and its status are kept in the design review table.

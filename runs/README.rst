@@ -533,3 +533,23 @@ fix.
      - 0
      - 4,899
      - ``trs_top/tile_clock_tree.rst``
+   * - tile 2.2
+     - release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of d5572e6; SIGNOFF PASS, layout of 2.1
+     - GDS, sign-off
+     - +11.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 11,108
+     - ``trs_top/release2_2.rst``
+   * - top 2.2
+     - release run, the same; SIGNOFF PASS, every project check passed, exit 0
+     - GDS, sign-off, hand-off
+     - +4.0
+     - 0
+     - +9.1
+     - 18
+     - 0
+     - 4,899
+     - ``trs_top/release2_2.rst``

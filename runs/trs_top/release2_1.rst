@@ -249,8 +249,9 @@ below with what followed. Each proof is in ``tests/cases/`` and runs in
    * - tile
      - 100
      - control
-     - ``trs_cluster.sv:70``, the H = 0 term of ``next_empty_q`` stuck at 0
-     - caught by a bench case added after the run
+     - ``trs_cluster.sv:70``, the H = 0 term of ``next_empty_q`` stuck at 0 (cluster 13)
+     - not caught by the bench case added after the run, which reached cluster 0 only
+       (``runs/trs_top/release2_2.rst``, section 3)
    * - top
      - 26
      - all
@@ -281,10 +282,14 @@ an idle channel with an empty firing, where a start without its state term
 keeps IDLE, drives ``00`` and loads only counters that the next start loads
 again. Its variant with the firing's values moved one edge early fails.
 
-Mutant 100 was caught by a case at the end of the ``reload_fire`` run that
+A case was added at the end of the ``reload_fire`` run for mutant 100. It
 fires one element (W = 3) from an entry of N = 2 and H = 0 and then from
-one of H = 4. On a copy of the RTL with the term stuck at 0, the bench
-failed with the lines below, and it passed on the design.
+one of H = 4. On a copy of the RTL with the term stuck at 0 in every
+cluster, the bench failed with the lines below, and it passed on the
+design. The mutant as drawn changes cluster 13 alone, and the element lies
+in cluster 0, so the case did not catch it. It survived the release run of
+2.2, and the case was then widened to every cluster of every tile
+(``runs/trs_top/release2_2.rst``, section 3).
 
 .. code-block:: text
 

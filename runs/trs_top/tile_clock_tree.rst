@@ -150,4 +150,6 @@ at SS and 405.4 ps at FF, the clock slew at most 30.1 ps and the port skew
 15.7 ps. Global routing ended with 18 gcell edges one track over, as in
 2.1, and the detailed router with no violation. Not run on this layout:
 the release run, the hand-off views and the model check, the IR maps, the
-width-1 power, and the checks on their bad inputs.
+width-1 power, and the checks on their bad inputs. They ran in the release
+run of 2.2, which rebuilt this layout byte for byte
+(``runs/trs_top/release2_2.rst``).

@@ -16,42 +16,26 @@ notes for chip integration are in `doc/integration.rst`.
 
 <img src="doc/figures/trs_top.png" width="480" alt="Routed top, 743 x 344 um, eight tiles under the SRAM row">
 
-**Status.** Release 2.1 is built at `54ba3de` (RTL frozen at `a0fcaa0`):
-release 2.0 with three faults of the RTL mended (an entry change past a
-lowered `CTRL.LAST`, an `ARM` clear during a reload, and a strobe's N and
-H reaching a channel before its restart) and the reset pins bounded by one
-clk period, as the specification states. Its release run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of `54ba3de` (2026-12-27 22:14
-UTC to 2026-12-28 03:40 UTC), gave SIGNOFF PASS on `trs_tile` (27 checks)
-and `trs_top` (29 checks), and every project check beside the top's
-sign-off passed; `make signoff` was stopped after the top's sign-off and
-the checks after it were run by hand from the same clone
-(`runs/trs_top/release2_1.rst`). **Release 2.1 is not signed off:** its
-clock-tree-sharing check failed, the tiles' registers clocked up to 33.1
-ps after the top's at FF against a window of 10 ps.
-
-The main line mends that miss in the top's layout alone. The tile clock
-pins now have a tree of their own, which parts from the register tree in
+**Status.** Release 2.2 is built at `d5572e6` (RTL frozen at `a0fcaa0`,
+as in 2.1). It is release 2.1 with the top's clock plan changed: the tile
+clock pins have a tree of their own, which parts from the register tree in
 the band, and the alignment reads sign-off's extraction (specification,
-section Clocks; `runs/trs_top/tile_clock_tree.rst`). CI passed on a clean
-clone of `519a56b` (17 steps, 43 min). The tile, its RTL and
-the top's RTL and constraints are unchanged. On the top laid out at
-`7bdeeb9` with the tile of the 2.1 release run, `signoff run
-signoff/trs_top.toml` passed 28 checks (slack +4.0 ps setup at SS and
-+9.1 ps hold at FF, clocks, electrical, DRC, LVS, IR 1.62%) and failed two
-that need the tile judged in the same build (`levels`, and `record`,
-whose power then lacks the tiles), the clock-tree-sharing
-check passed (tile registers -3.2 to +0.0 ps from the top's mean) and
-flat timing passed (`func` +4.8 ps setup at SS, +7.0 ps hold at FF). The
-main line has had no release run (`make signoff` from a clean clone), so
-it is not signed off either; that run is the next step. The table below
-gives the 2.1 release run's figures, with the main line's top beside them
-where they changed.
+section Clocks; `runs/trs_top/tile_clock_tree.rst`). This mends the miss
+of 2.1, whose tile registers were clocked up to 33.1 ps after the top's at
+FF against a window of 10 ps. The release run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of `d5572e6` (2026-12-28 15:27
+to 22:17 UTC), gave SIGNOFF PASS on `trs_tile` (27 checks) and `trs_top`
+(29 checks), and every project check passed, and `make signoff` ended with exit 0
+(`runs/trs_top/release2_2.rst`). **Release 2.2 is signed off.** The table below gives
+its figures. The commits after `d5572e6` widen two bench cases to every
+cluster of every tile, because the tile's mutant 100 survived the release
+run, and change documents. The RTL, constraints and layouts are unchanged.
 
 ## Releases
 
 | Release | Commit | What it is | Main figures | Run | Rebuild |
 |---|---|---|---|---|---|
+| 2.2 | `d5572e6` (RTL frozen at `a0fcaa0`) | 2.1 with the tile clock pins on a tree of their own and aligned on sign-off's extraction; the tile's layout is that of 2.1, the top laid out again | SIGNOFF PASS on tile and top with the outline goals, every project check passed, tile setup +11.4 ps and top +4.0 ps at SS, tile registers within 3.2 ps of the top's at SS and FF, 331.8 mW | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `d5572e6`, exit 0, `runs/trs_top/release2_2.rst` | check out `d5572e6`, `make signoff` |
 | 2.1 | `54ba3de` (RTL frozen at `a0fcaa0`) | 2.0 with the entry change at k >= `LAST`, an `ARM` clear held until idle, N and H moved to the channels at the restart, and the reset pins bounded by one clk period; laid out again at both levels | SIGNOFF PASS on tile and top with the outline goals, tile setup +11.4 ps and top +10.3 ps at SS, 333.1 mW; not signed off: tile clock alignment missed by up to 23.1 ps at FF | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `54ba3de`, stopped after the top's sign-off, the checks after it run by hand, `runs/trs_top/release2_1.rst` | check out `54ba3de`, `make signoff` |
 | 2.0 | `fe193a1` (RTL frozen at `cd02593`) | 128 channels, 1,024 elements, `ILK_CLEAR` quotes `ILK_COUNT` and no register write is executed twice under a reset | SIGNOFF PASS on tile and top with the outline goals, every project check passed, tile setup +15.3 ps and top +10.0 ps at SS, 320.4 mW, hand-off models within 1.2 ps of flat timing | `make signoff SIGNOFF_FLAGS=--record` from a clean clone of `fe193a1`, exit 0, `runs/trs_top/release2_third.rst` (earlier runs of `5ccb69d` and `444b329` failed: `runs/trs_top/release2.rst`, `runs/trs_top/release2_second.rst`) | check out `fe193a1`, `make signoff` |
 | 1.1 | `68a9078` (design, flow and sign-off inputs) | ECO of 1.0, in which the interlock stays latched until `ILK_CLEAR`, with 9 cells added to the routed top | SIGNOFF PASS on tile, top and ECO, top setup +5.1 ps SS, hold +8.5 ps FF, IR 1.35% / 1.50%, 239.1 mW | `make signoff` from a clean clone of `68a9078` | check out `68a9078`, `make signoff` |
@@ -60,7 +44,7 @@ where they changed.
 Each release is rebuilt by checking out its own commit and running its
 `make signoff`. The main line has no target that builds another release.
 
-## Targets and results of 2.1
+## Targets and results of 2.2
 
 The targets are the specification's. The figures come from the release
 run (`runs/signoff.csv`, recorded by it), unless the last column names
@@ -69,26 +53,26 @@ and 5% OCV (10% on the typical-only SRAM view).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| clk at SS, 0.63 V, 100 C | 666.67 ps | +11.4 ps setup | +10.3 ps setup (`ilk_in` to its register); main line +4.0 ps (`rx_in_data[88]` into tile 0) | sign-off slack |
-| hold, at FF too | 8 ps uncertainty | +6.6 ps | +8.3 ps | sign-off slack |
+| clk at SS, 0.63 V, 100 C | 666.67 ps | +11.4 ps setup | +4.0 ps setup (`rx_in_data[88]` into tile 0) | sign-off slack |
+| hold, at FF too | 8 ps uncertainty | +6.6 ps | +9.1 ps (`trig_in`) | sign-off slack |
 | reg_clk, asynchronous | 5 ns, 150 ps uncertainty | | met | sign-off slack |
-| scan shift, both modes timed | 10 ns | +6.72 ns setup | +205.9 ps setup at SS | sign-off slack |
-| port budgets (rx 270, drv 300, csr 2,500, trig and ilk 360 ps) | at mean arrival | met | met (`ilk_in` +10.3 ps setup at SS, +14.1 ps hold at FF) | sign-off slack, sdc |
-| reset pins to the first register they clear | one clk period, 666.667 ps | | met, +277 ps (`rst_n` to `unit_rst_n_q[3]`) | sign-off slack |
-| clock skew (port registers to mean) | 5% or 30 ps | 10.8 ps | 16.7 ps | sign-off clocks |
-| clock slew at TT (ASAP7) | 60 ps | 26.7 ps | 25.4 ps | sign-off clocks |
+| scan shift, both modes timed | 10 ns | +6.72 ns setup | +171.2 ps setup at SS | sign-off slack |
+| port budgets (rx 270, drv 300, csr 2,500, trig and ilk 360 ps) | at mean arrival | met | met (`rx_in_data[88]` +4.0 ps setup at SS; `ilk_in` +9.6 ps setup at SS, +10.6 ps hold at FF; `trig_in` +10.8 and +9.1 ps) | sign-off slack, sdc |
+| reset pins to the first register they clear | one clk period, 666.667 ps | | met, +291 ps (`rst_n` to `unit_rst_n_q[3]`) | sign-off slack |
+| clock skew (port registers to mean) | 5% or 30 ps | 10.8 ps | 15.7 ps | sign-off clocks |
+| clock slew at TT (ASAP7) | 60 ps | 26.7 ps | 30.1 ps | sign-off clocks |
 | tile outline (locked goal 17,950 um2) | about 1:2.6, N-S, 63% after routing | 82.944 x 216 um (1:2.60), 17,915.9 um2 | | sign-off goals, floorplan check |
 | tile utilization after routing | 63% | 63.7% | | sign-off placement, floorplan check |
 | top outline (locked goal 255,400 um2) | from the tile row | | 743.4 x 343.5 um, 255,357.9 um2 | sign-off goals |
 | tile channels | at most 10 um | | 9.97 um | floorplan check |
-| tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | **missed** in 2.1: -0.7 to +15.2 ps SS, +11.8 to +33.1 ps FF; main line (`7bdeeb9`): -3.2 to -0.5 ps SS, -2.8 to +0.0 ps FF | clock-tree-sharing check |
-| SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 90.0 to 105.1 ps SS, 52.3 to 65.5 ps FF | clock-tree-sharing check |
-| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | `func` +5.8 ps setup at SS (`ilk_in`) and +8.8 ps hold at FF, `shift` +205.9 ps and +8.8 ps | flat timing check |
+| tile registers against the top's (mean arrival) | within 10 ps at SS and FF | | -3.2 to -0.5 ps SS, -2.8 to +0.0 ps FF (2.1: -0.7 to +15.2 and +11.8 to +33.1, missed) | clock-tree-sharing check |
+| SRAM clock pins (early on purpose) | 50 to 150 ps SS, 25 to 90 ps FF early | | 81.9 to 109.8 ps SS, 43.1 to 62.2 ps FF | clock-tree-sharing check |
+| flat timing, top with tile netlists and the joined parasitics | met, both modes, SS and FF | | `func` +4.8 ps setup at SS (`rx_in_data[88]` into tile 0) and +7.0 ps hold at FF, `shift` +171.2 ps and +7.0 ps | flat timing check |
 | routing layers | tile M1-M6, top M1-M7 | pass | pass (M8, M9 power only) | sign-off routing |
 | router DRC | 0 | 0 | 0 | sign-off routing, drc |
 | global route overflow | none | none | 18 gcell edges one track over (open) | router log |
 | SLVT share | at most 25% | 0% | 0% | SLVT check |
-| static IR drop at peak | tile 0.45%, top 1.95% | 0.23% | 1.40% (VDD), 1.29% (VSS) | sign-off ir |
+| static IR drop at peak | tile 0.45%, top 1.95% | 0.23% | 1.66% (VDD), 1.41% (VSS) | sign-off ir |
 | IR drop, top plus tile, 8 positions, full width and width 1 | 3% at 1.25 x peak | | full width 1.87% (VDD) and 1.85% (VSS), width 1 2.21% and 2.14%, worst at tile 0 in each case | IR map checks |
 | fire strobe to every counter, at the first and last `drv_out` of each tile | at most 6 cycles, equal | 4 cycles, equal in all 8 tiles | | bench `fire_latency`, `workload` |
 | over-limit crossing to drive idle | at most 4 cycles | 3 cycles | | bench `cutoff_latency` |
@@ -98,97 +82,70 @@ and 5% OCV (10% on the typical-only SRAM view).
 | outputs known after reset (four-state) | | | `drv_out`, `rx_out_valid`, `trig_out`, `ilk_out`, `csr_ack` | reset check |
 | BIST locates macro and data bit | | | 8 of 8 runs on the routed netlists, a fault in every macro, the fault-free run clean | `make bist-netlist` |
 | cells (estimate, ceiling twice it) | 36,000 / 25,000 | 63,490 | 18,637 (525,915 with the tiles) | synthesis, sign-off size |
-| power at peak load (TT, estimate) | estimate 335 mW | 31.6 mW, 36.0 mW at width 1 | 333.1 mW with the tiles and 4 mW per SRAM, 372.1 mW at width 1 | sign-off power, `make power-width1` |
+| power at peak load (TT, estimate) | estimate 335 mW | 31.6 mW, 36.0 mW at width 1 | 331.8 mW with the tiles and 4 mW per SRAM, 371.1 mW at width 1 | sign-off power, `make power-width1` |
 | mutants caught, all / control | 85% / 70% | 90% / 85% | 90% / 90% | sign-off mutants |
 | line and branch coverage | 90% | 100% / 100% | 99.3% / 98.5% | sign-off coverage |
-| hand-off timing models against flat timing | within 5 ps an arc | views within 0.6 ps at every corner | models within 3.4 ps at every mode and corner | model check |
+| hand-off timing models against flat timing | within 5 ps an arc | views within 0.6 ps at every corner | models within 1.7 ps at every mode and corner | model check |
 
 ## Closed and open
 
-Closed in 2.1:
-
-- An entry at or past `CTRL.LAST` is followed by entry 0, so a `LAST`
-  lowered below the running entry wraps at the next entry change (review
-  row G1).
-- An `ARM` clear seen while the sequencer runs is held until it is idle,
-  so `ARM` set again during a reload no longer resumes the schedule
-  without a trigger (G2).
-- A strobe's N and H reach the channels with the restart at edge L, so a
-  channel whose delay ends in the cycle before L starts its old firing
-  with the old values (G3).
-- The reset pins are bounded by one clk period (666.667 ps) in every mode
-  of the top and met at sign-off, with 277 ps to spare (G4).
-- The bench holds a case for each of G1 to G3 in its `reload_fire` run,
-  and each failed on the RTL of 2.0 (`runs/trs_top/release2_1.rst`,
-  section 1).
-- The documents state the ports and registers where requests meet, the
-  clock ratio, the reset length in `reg_clk` cycles, the tile's partition
-  budgets and the grid as built.
-- Both levels gave SIGNOFF PASS in the release run, the top's run
-  starting after the tile's had been judged. BIST on the routed netlists,
-  the longest firing, the count's wrap and its load by scan, the mutant
-  proofs and the scan, reset, SLVT, floorplan and flow checks passed beside
-  the top's run; the hand-off views, flat timing, the model check, the IR
-  maps, the correlation and every check on its bad input passed after it, three of the bad-input cases when run again alone (`runs/trs_top/release2_1.rst`, section 4).
-- Mutant survivors: of the tile, 7, 15, 26, 90 and 109 are equivalent,
-  each shown by a proof with a variant that must fail (`make
-  mutant-proofs`; the proof of 15 and 26 was added after the release run),
-  and 100 is caught by a bench case added after it. Of the top, 26, 28 and
-  91 are equivalent by proofs and 10 and 94 by the analysis of the 2.0
-  record, whose RTL is unchanged (`runs/trs_top/release2_1.rst`, section
-  5). Sign-off still counts them as survivors.
-- CI (`.ci/run`) passed on a clean clone of `54ba3de` with an empty home,
-  17 steps, in 42 min while the release run used the machine beside it.
-  The commits after it add the bench case for a firing with H = 0 (which
-  passed sign-off's bench on a copy of the tree, twelve runs), the proofs
-  of `tests/cases/`, records, documents and the pending list. CI was not
-  run again on them: two later runs were stopped to leave the machine to
-  the release run.
-
-Kept from 2.0: the latched interlock and its quoted count (review rows
-E1, D1, D2, F1 to F6), the hand-off views held to flat timing, gate
-simulation at both levels, the flow's slack held against sign-off's, the
-SRAM clocks set by measurement, the count's wrap, the `reg_rst_n`
-boundary sweep and the longest firing at full size. Each ran again in the
-release run of 2.1.
-
-Closed on the main line after 2.1:
+Closed in 2.2:
 
 - The tile registers are clocked with the top's: -3.2 to -0.5 ps at SS
-  and -2.8 to +0.0 ps at FF from the top's mean on the layout of
-  `7bdeeb9`, against 10 ps (review row G5). The tile pins have a tree of
-  their own with the same share of wire as the path to the top's
-  registers, and the alignment reads sign-off's extraction, since the
-  router's own read the top's clock nets 10 to 15% lighter.
+  and -2.8 to +0.0 ps at FF from the top's mean, against 10 ps (review
+  row G5). The tile pins have a tree of their own with the same share of
+  wire as the path to the top's registers, and the alignment reads
+  sign-off's extraction, since the router's own read the top's clock nets
+  10 to 15% lighter.
 - The changed clock plan was reviewed by working cases through it (rows
-  G6 to G10): the integration notes now give the insertion at each corner
-  and the hold that a chip tree of buffers owes at FF, the specification
-  names the check that reads the clock slew, and no fault was shown on
-  the layout for the paths between tiles or at the receive and drive
-  ports.
+  G6 to G10): the integration notes give the insertion at each corner and
+  the hold that a chip tree of buffers owes at FF, the specification names
+  the check that reads the clock slew, and no fault was shown on the
+  layout for the paths between tiles or at the receive and drive ports.
 - The setup and hold of the `trig_in` and `ilk_in` paths are balanced on
-  the routed top (+12.4 and +10.5 ps, +11.6 and +11.7 ps in the flow).
+  the routed top (sign-off: `trig_in` +10.8 ps setup at SS and +9.1 ps
+  hold at FF, `ilk_in` +9.6 and +10.6 ps).
+- One `make signoff` from a clean clone judged both levels and every
+  project check, ending with exit 0, which 2.1 did not show.
+- Mutant survivors: of the tile, 7, 15, 26, 90 and 109 are equivalent,
+  each shown by a proof with a variant that must fail (`make
+  mutant-proofs`). Of the top, 26, 28 and 91 are equivalent by proofs and
+  10 and 94 by the analysis of the 2.0 record, whose RTL is unchanged.
+  Sign-off still counts them as survivors.
+- The tile's mutant 100 (the H = 0 term of a cluster's empty-firing flag
+  stuck at 0, drawn in cluster 13) survived the release run, because the
+  bench case for H = 0 fired one element in cluster 0 of tile 3. The 2.1
+  record had taken it as caught. The H = 0 case and the N = 0 restart case
+  now fire one element in every cluster of every tile (`f12596f`,
+  `4e42985`), and fail on copies of the RTL with either term stuck at 0 in
+  cluster 13 (`runs/trs_top/release2_2.rst`, section 3).
+
+Kept from 2.1 and 2.0: the entry change at k >= `LAST`, the held `ARM`
+clear, N and H at the restart and the bounded reset pins (rows G1 to G4),
+the latched interlock and its quoted count (rows E1, D1, D2, F1 to F6),
+the hand-off views held to flat timing, gate simulation at both levels,
+the flow's slack held against sign-off's, the SRAM clocks set by
+measurement, the count's wrap, the `reg_rst_n` boundary sweep and the
+longest firing at full size. Each ran again in the release run of 2.2.
 
 Open:
 
-- The main line has had no release run. Its top was judged by a whole
-  sign-off run of `trs_top` against the tile of the 2.1 release run, the
-  clock-tree-sharing check and flat timing, not by `make signoff` from a
-  clean clone.
 - The top's worst setup is +4.0 ps at SS at sign-off (`rx_in_data[88]`
-  into tile 0), +4.8 ps in flat timing, against +10.3 ps in 2.1: the two
-  clock trees now share only the head and the drop, so the 5% variation
+  into tile 0), +4.8 ps in flat timing, against +10.3 ps in 2.1: the
+  two clock trees share only the head and the drop, so the 5% variation
   on the unshared paths costs a port path into a tile about 6 ps more.
 - The flow's final report of the top reads the router's own extraction
   and gives -3.75 ps of setup (tile 7 to `scan_out[58]`) on a layout that
   sign-off passes, listed in `signoff/pending` for the flow check.
-- The bench's twelve runs took 72 s at the tile and 67 s at the
-  top in the release run, over the 40 s aim that keeps gate simulation
-  and mutants short. The same runs without this release's cases took 70
-  to 76 s on this machine while layouts ran beside them, and the new cases
-  add 2.7% of the bench's instructions (callgrind), so the time is mostly
-  the machine's; the aim was met on the machine of the 2.0 release run
-  (36.2 s).
+- Sign-off's mutant run has not been repeated on the widened bench, so
+  its score still counts the tile's mutant 100 as a survivor. CI runs the
+  bench and the top's mutants on every landing.
+- The bench's twelve runs took 69 s at the tile and 71 s at the top in
+  the release run, over the 40 s aim that keeps gate simulation and
+  mutants short. The aim was met on the machine of the 2.0 release run
+  (36.2 s). With the widened cases, sign-off's bench check of the top
+  passed its twelve runs in 77 s on this machine beside the release run's
+  last checks.
 - The port register of `ilk_in` stands about 97 um south of its pin, in
   the band beside its loads, and those of `trig_in` and `ilk_in` are
   clocked up to 25 ps after the mean; their setup and hold are balanced
@@ -196,10 +153,9 @@ Open:
 - The top's closure and sign-off time the tiles by the tile flow's views,
   which are written from the router's own extraction. On the 2.0 layouts
   they were off the tile timed with sign-off's parasitics by -11.4 to
-  +19.2 ps on setup and -16.9 to +10.3 ps on hold at SS. Flat timing, which
-  uses no view, passes in `func` (+5.8 ps setup at SS, +8.8 ps hold at FF)
-  and is the reference. Writing the
-  flow's views from sign-off's parasitics needs a new closure of the top
+  +19.2 ps on setup and -16.9 to +10.3 ps on hold at SS. Flat timing,
+  which uses no view, passes and is the reference. Writing the flow's
+  views from sign-off's parasitics needs a new closure of the top
   (`runs/trs_top/tile_views_trial.rst`).
 - Global routing of the top ends with 18 gcell edges one track over the
   adjusted capacity, in the band below the middle of the SRAM row where
