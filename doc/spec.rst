@@ -1067,9 +1067,14 @@ add delay to its resolution time. The SRAMs are tested by the BIST.
 Verification
 ============
 
-The testbench drives the top's ports alone and compares every ``drv_out`` pair, ``trig_out``,
-``ilk_out``, the receive bus and every register read with the reference model in every cycle.
-Its twelve runs make up the sign-off bench. Three more runs are too long for it and are make
+The testbench drives the top's ports alone and compares the ``drv_out`` pairs, ``trig_out``,
+``ilk_out``, the receive bus under traffic and every register read with the reference model
+cycle by cycle. The comparison stops while ``rst_n`` is asserted, where the outputs are held
+to their reset values instead, and in the few cases that check the pins directly. ``ilk_out`` is
+compared in every run but ``reload_fire``, from the case at which the run turns the comparison
+on, and again from the release of ``rst_n`` wherever it was compared at the assertion, so that
+an over-limit report standing at a reset must not reach ``ilk_out`` after the release. The
+testbench's twelve runs make up the sign-off bench. Three more runs are too long for it and are make
 targets of their own, listed below.
 
 =======================  ==================================================  =================

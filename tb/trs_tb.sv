@@ -561,7 +561,9 @@ module trs_tb;
 
   // Assert rst_n for its minimum length, checking the drive pins go idle.
   // The model leaves reset at the release, so that it keeps an ilk_in pulse
-  // sampled in the first edges after it.
+  // sampled in the first edges after it. ilk_out is compared with the model
+  // again from the release wherever it was before the assertion, so that an
+  // over-limit report standing at the assertion must not reach it after.
   // Receive traffic pauses from the assertion until the reset pipeline has
   // let go, because the valid registers stay cleared for a few edges after
   // the release and the data registers then hold what they had.
@@ -580,8 +582,10 @@ module trs_tb;
     longint      released;
     int unsigned traffic;
     bit          receive;
+    bit          interlock;
     traffic      = rx_mode;
     receive      = rx_check;
+    interlock    = ilk_check;
     rx_mode      = 0;
     rx_in_valid  = 1'b0;
     drive_check  = 1'b0;
@@ -603,6 +607,7 @@ module trs_tb;
           reg_rst_n = 1'b1;
         released = edge_count;
         model.reset_clk_domain();
+        ilk_check = interlock;
         -> clk_reset_released;
         -> reset_released;
       end
