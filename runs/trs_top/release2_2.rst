@@ -160,10 +160,48 @@ held at 0 by a parameter in cluster 13 of every tile and of tile 0 alone.
 Sign-off's mutant run was not repeated on the new bench, so its score
 still counts 100 as a survivor.
 
-4 What was not run or stays open
+4 Over-limit report held through rst_n
+--------------------------------------
+
+A copy of the RTL in which the sequencer's over-limit input register has
+no clear in its reset branch (``rtl/trs_sequencer.sv``, line 133) passed
+all twelve bench runs of ``9ae7922``. With the register at 1 when
+``rst_n`` is asserted, it keeps that value through the reset, and the
+interlock output register takes it in the first cycle after the control
+unit leaves reset, so ``ilk_out`` is high for one cycle. The bench turned
+its ``ilk_out`` comparison off at the assertion and on again only at its
+next case, so no comparison looked at that cycle.
+
+The reset task now turns the comparison on again at the release wherever
+it was on at the assertion, where the model leaves reset with ``ilk_out``
+at 0 (``1be72a3``). Sign-off's bench check of the top (``signoff run
+signoff/trs_top.toml --only lock,design,bench``) passed all twelve runs on
+the design, 59 s in all, and failed on the copy in the ``reset_clk`` run,
+in its read sweep, where ``rst_n`` meets an over-limit report left by the
+firing before it.
+
+.. code-block:: text
+
+   fail run/test=reset_clk: BENCH FAIL, after: ERROR 18259.924 ns edge 20200: ilk_out 1,
+   expected 0
+
+The project's four-state reset check, which runs in ``make signoff`` and
+not in CI, also fails on the copy, from an unknown and from a random
+start, since the register then enters the first reset unknown or at 1.
+
+.. code-block:: text
+
+   rtl, unknown start       ilk_out       FAIL unknown after clk edge 34 from the assertion (22.678 ns)
+   rtl, random start        ilk_out       FAIL not 0 after clk edge 34 from the assertion (22.678 ns)
+
+The copy was made outside the repository. Sign-off's mutant run was not
+repeated on the changed bench.
+
+5 What was not run or stays open
 --------------------------------
 
-- Sign-off's mutant run was not repeated on the widened bench (section 3).
+- Sign-off's mutant run was not repeated on the widened bench (sections 3
+  and 4).
 - The top's setup margin is +4.0 ps at SS, against +10.3 ps in 2.1.
 - The flow's final report of the top, which reads the router's own
   extraction, gives -3.75 ps of setup on this layout and stands in

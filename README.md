@@ -29,7 +29,8 @@ to 22:17 UTC), gave SIGNOFF PASS on `trs_tile` (27 checks) and `trs_top`
 (`runs/trs_top/release2_2.rst`). **Release 2.2 is signed off.** The table below gives
 its figures. The commits after `d5572e6` widen two bench cases to every
 cluster of every tile, because the tile's mutant 100 survived the release
-run, and change documents. The RTL, constraints and layouts are unchanged.
+run, compare `ilk_out` with the model again from each release of `rst_n`,
+and change documents. The RTL, constraints and layouts are unchanged.
 
 ## Releases
 
@@ -119,6 +120,12 @@ Closed in 2.2:
   now fire one element in every cluster of every tile (`f12596f`,
   `4e42985`), and fail on copies of the RTL with either term stuck at 0 in
   cluster 13 (`runs/trs_top/release2_2.rst`, section 3).
+- A copy of the RTL whose sequencer over-limit register keeps its value
+  through `rst_n` drives `ilk_out` high for one cycle after the reset,
+  and passed the bench, which compared `ilk_out` with the model only
+  from its next case. The comparison now resumes at each release of
+  `rst_n` (`1be72a3`), and the `reset_clk` run fails on that copy
+  (`runs/trs_top/release2_2.rst`, section 4).
 
 Kept from 2.1 and 2.0: the entry change at k >= `LAST`, the held `ARM`
 clear, N and H at the restart and the bounded reset pins (rows G1 to G4),
@@ -137,7 +144,7 @@ Open:
 - The flow's final report of the top reads the router's own extraction
   and gives -3.75 ps of setup (tile 7 to `scan_out[58]`) on a layout that
   sign-off passes, listed in `signoff/pending` for the flow check.
-- Sign-off's mutant run has not been repeated on the widened bench, so
+- Sign-off's mutant run has not been repeated on the changed bench, so
   its score still counts the tile's mutant 100 as a survivor. CI runs the
   bench and the top's mutants on every landing.
 - The bench's twelve runs took 69 s at the tile and 71 s at the top in
@@ -145,7 +152,7 @@ Open:
   mutants short. The aim was met on the machine of the 2.0 release run
   (36.2 s). With the widened cases, sign-off's bench check of the top
   passed its twelve runs in 77 s on this machine beside the release run's
-  last checks.
+  last checks, and in 59 s on `1be72a3` beside one other bench check.
 - CI (`.ci/run`) last passed by hand on a clean clone of `519a56b` (17
   steps, 43 min, empty home). The commits after it change the bench,
   whose sign-off check passed on `4e42985`, and documents.
