@@ -153,9 +153,8 @@ Open:
   (36.2 s). With the widened cases, sign-off's bench check of the top
   passed its twelve runs in 77 s on this machine beside the release run's
   last checks, and in 59 s on `1be72a3` beside one other bench check.
-- CI (`.ci/run`) last passed by hand on a clean clone of `519a56b` (17
-  steps, 43 min, empty home). The commits after it change the bench,
-  whose sign-off check passed on `4e42985`, and documents.
+- CI (`.ci/run`) last passed by hand on a clean clone of `1c1646d` (17
+  steps, 30 min, empty home). The commit after it changes this README.
 - The port register of `ilk_in` stands about 97 um south of its pin, in
   the band beside its loads, and those of `trig_in` and `ilk_in` are
   clocked up to 25 ps after the mean; their setup and hold are balanced
